@@ -1,0 +1,2 @@
+include = "signoff/ifs.limits.toml"
+design = "design.json"
