@@ -1,0 +1,147 @@
+===============
+Design review
+===============
+
+The plan was reviewed against the requirements by readers who had no part in it, each
+working concrete cases through it to break it. R1 to R14 are the faults of that review. S1 to
+S6 come from a second review of the plan, which worked the restore, reset and abort paths
+through cycle by cycle. Every fault was fixed in the plan before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Core 2 issues ID 17 and is serviced forty cycles later. A scoreboard that starts at
+       selection never saw ID 17, so the image is not taken at a drained boundary.
+     - high
+     - One scoreboard per core from reset. DRAIN trusts it 8 cycles after issue stop. Issue
+       and done on one ID in one cycle leave it set.
+     - test=drain, ``ifs_cycles.m``, ``ifs_messages.m``
+   * - R2
+     - A clamped core never receives the done of its outstanding load, so every service of
+       a busy core times out.
+     - high
+     - Staged clamp with one meaning per bit, issue stop first and the holds only once
+       drained.
+     - ``ifs_messages.m``, test=drain
+   * - R3
+     - ``rst_n`` alone in TEST drops the clamps of a core whose L1 holds scan data, and clears
+       the CRC needed to restore it.
+     - high
+     - Service record kept through ``rst_n``. Release before TEST, resume at the core reset
+       sequence after it, FENCED stays.
+     - test=resets, ``ifs_messages.m``
+   * - R4
+     - A fenced core keeps snoop hold, so another core waits forever on its line. A fabric
+       error fences a good core.
+     - high
+     - A failed test still fills and reads back, and FENCED keeps issue stop only. Fabric
+       errors, cancel and the watchdog end TEST and admit the core with TEST_ABORTED.
+     - test=pattern, test=errors, ``ifs_messages.m``
+   * - R5
+     - After BIST the signature memory holds zeros and a good core is fenced.
+     - high
+     - Every TEST loads the pattern set and refills both memories by halves. BIST clears
+       IMAGE_VALID.
+     - test=bist, test=pattern (more than 256 patterns)
+   * - R6
+     - 89 mW of macros over the north band, 2.8 W/mm2, gives about 4.7% static drop with
+       one source point a bump.
+     - high
+     - Mesh on M8 and M9 sized from 2.8 W/mm2, sources spread under 16-um bump pads at a
+       40-um pitch, drop budget of 21 mV per rail.
+     - Sign-off IR check on the routed design, floorplan-stage power-grid run (runs/)
+   * - R7
+     - The MISR of pattern 0 holds the core's live state, which no signature can match, and
+       the last response is never unloaded.
+     - medium
+     - Signature s checks the unload of pattern s, the first unload is masked, an
+       unload-only pass follows, and the round trip is fixed at two cycles.
+     - test=pattern with random chain start states and one flipped response bit,
+       ``make model-test``
+   * - R8
+     - With 2 lanes the spill takes 2,560 cycles and back-to-back fill requests miss their
+       slot.
+     - medium
+     - ``LANES`` = 4 is the design point. Fewer lanes cost 4/``LANES`` cycles a beat.
+     - test=workload (spill_cycles, fill_latency), trial synthesis (runs/)
+   * - R9
+     - ``rst_n`` with stimulus reads outstanding shifts every later word, and a write
+       acknowledged before the reset is performed twice.
+     - medium
+     - Responses dropped in reset and ``rst_n`` at least 1,030 cycles. Both handshake halves
+       reset, and a caught access is performed at most once with CAUGHT.
+     - test=resets, test=regport
+   * - R10
+     - A service requested during BIST spills into macros that BIST owns.
+     - medium
+     - BIST phase in the sequencer, and refusal of either request during the other.
+     - test=bist
+   * - R11
+     - Macro clock pins at the north end give 65 to 105 ps of clock slew, and the M4 pins lie
+       off grid.
+     - medium
+     - Macros placed MX or R180 with the pins at the south end.
+     - Floorplan check (orientation), clock-slew script on the final layout
+   * - R12
+     - The pin counts of the plan did not add up.
+     - medium
+     - Counts taken from the port list, 605 a core and 2,592 on the south edge.
+     - Pin-order check
+   * - R13
+     - A stimulus read snoops the core under test, which is in snoop hold, and TEST stalls.
+     - medium
+     - The pattern set lies in an uncached region, and TEST and every fabric read have
+       watchdogs.
+     - test=errors (a fabric that never answers one read)
+   * - R14
+     - The fill read path from bank 0 to the center and the fill bus misses 1 ns at the
+       slow corner.
+     - medium
+     - Read-ahead FIFO of decoded beats, four-cycle fill latency, LVT base.
+     - Placed timing at the slow corner (runs/), test=workload (fill_latency)
+   * - S1
+     - A core whose restore failed is fenced with issue stop only and answers snoops from a
+       corrupt L1.
+     - high
+     - ``cK_lost`` output. The holds stay and the interconnect ends every snoop with an error
+       response.
+     - ``ifs_messages.m``, test=errors
+   * - S2
+     - A snoop delivered just before snoop hold invalidates a line after the spill has saved
+       it, so the restore brings back a stale copy.
+     - high
+     - ``cK_hold_ack`` input. The spill waits for it and checks the scoreboard again.
+     - ``ifs_messages.m``, ``ifs_cycles.m``, test=drain
+   * - S3
+     - After the scan test the core's pipeline and L1 tags hold scan data and nothing resets
+       them before the restore.
+     - high
+     - ``cK_reset`` output, asserted for 16 cycles after every exit from TEST under output
+       hold.
+     - test=pattern, test=resets
+   * - S4
+     - ``rst_n`` asserted asynchronously reaches part of the service record one cycle before
+       the rest, which then holds a phase and clamps that do not match.
+     - medium
+     - Both edges of each reset pass the synchronizer, so every flop sees it at the same edge.
+     - test=resets (random start state, every cycle of a transfer)
+   * - S5
+     - A spill or fill cut short by a cancel or reset leaves the core mid-transfer, and its
+       next beats land in the following transfer.
+     - medium
+     - Starts are levels. The core abandons within 4 cycles and the unit keeps a start low
+       for 8 cycles.
+     - ``ifs_cycles.m``, test=cancel
+   * - S6
+     - ``rst_n`` and ``reg_rst_n`` overlapping clear the service record while the only copy
+       of a core's state is in the store.
+     - high
+     - ``por_n`` input, the only reset that clears the record.
+     - test=resets (both resets together)

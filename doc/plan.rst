@@ -1,0 +1,691 @@
+==================================
+Neenah-IFS design specification
+==================================
+
+Neenah-IFS is the in-field test unit of one four-core cluster. When you request a service
+of a core over the register port, the unit isolates that core at its cluster boundary, waits
+until its fabric transactions have drained, saves its L1 and register state, tests it from
+stored scan patterns, restores and reads back the state, and returns the core to service.
+The other three cores keep running. The unit is one level, ``ifs``, placed flat in ASAP7 at
+1.0 GHz with about 50,000 standard cells and 22 SRAM macros.
+
+The ports and registers, with every outcome that a testbench checks, are given in the
+interface description. Duties of the cluster interconnect and the cores, the pin order and
+the reset rules for the chip are given in the integration notes.
+
+Function
+========
+
+A service runs through the phases below. The sequencer holds the phase in the service
+record, so a reset of the core clock domain alone resumes it (see `Resets`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Phase
+     - Clamp
+     - What happens
+   * - IDLE
+     - 0000
+     - Waits for a service or a memory BIST request.
+   * - BIST
+     - 0000
+     - March C- runs on all 22 macros.
+   * - CLAMP
+     - 0001
+     - Issue stop is asserted for 8 cycles, which covers the round trip of the clamp to
+       the core and of its last issue back to the scoreboard.
+   * - DRAIN
+     - 0001, 0111
+     - Waits until the core's scoreboard is empty, asserts snoop and inbound hold, waits for
+       ``cK_hold_ack`` and checks the scoreboard again. If an ID is outstanding again the
+       holds are dropped and the wait starts over.
+   * - SPILL
+     - 0111
+     - The core sends its 1,280-beat image, which is encoded, stored and covered by a CRC.
+   * - TEST
+     - 1111
+     - The pattern engine loads the pattern set over the fabric port and runs it on the
+       core's 32 scan channels. The core reset sequence follows every exit from TEST.
+   * - FILL
+     - 0111
+     - The core requests its image back, one beat at a time, with a fixed latency.
+   * - READBACK
+     - 0111
+     - The core sends its restored image again and every beat is compared.
+   * - ADMIT
+     - 0111, 0001
+     - The holds drop, then issue stop drops two cycles later.
+   * - FENCED
+     - 0001 or 0111
+     - The core stays out of service until you write RELEASE.
+
+A service ends in ADMIT when the restore was exact, in FENCED with issue stop only when a
+signature mismatched, and in FENCED with the holds and ``cK_lost`` asserted when the state
+was lost. State is lost on an uncorrectable ECC error in the fill or readback reads, on a
+CRC mismatch of the fill data against the saved image's CRC, or on a readback mismatch. A
+fenced core with its state intact keeps answering snoops from its restored L1. A core whose
+state was lost must not answer them, so the interconnect ends every snoop to it with an
+error response while ``cK_lost`` is high.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``ifs_core_port`` x4
+     - Input and output registers next to the core's pins, the clamp register, the core's
+       slice of the spill bus and tap of the fill bus, and the 64-entry outstanding-ID
+       scoreboard. The scoreboard runs from reset whether or not the core is selected.
+   * - ``ifs_sequencer``
+     - Service state machine, drain and TEST watchdogs, core reset sequence, cancel,
+       interlocks, status and the service record.
+   * - ``ifs_datapath``
+     - Core select, four SEC-DED (72,64) encoders and decoders, the tag code, CRC-32, the
+       skid buffer of the spill path and the read-ahead FIFO of decoded beats.
+   * - ``ifs_save_store``
+     - Five banks (``ifs_bank``) and the two tag macros with their bank stations.
+   * - ``ifs_pattern_engine``
+     - Stimulus buffer, signature memory, fabric reader, decompressor and MISR.
+   * - ``ifs_mbist``
+     - One March C- controller for all 22 macros.
+   * - ``ifs_reg_bridge``, ``ifs_regs``
+     - Register port in ``reg_clk``, the handshake crossing, and the register file in ``clk``.
+   * - Wrappers
+     - ``ifs_sram_256x128``, ``ifs_sram_256x64``, ``ifs_sram_256x32`` (macro with BIST mux
+       and compare), ``ifs_clock_gate``, ``ifs_sync`` and ``ifs_reset_sync``.
+
+``LANES`` is 4, and this is the design point. Each lane carries 64 data and 8 check bits,
+so four lanes fill exactly one 288-bit bank word and a 256-bit beat passes every stage in one
+cycle. With 2 lanes each beat takes two cycles on every path, so the spill needs about
+2,600 cycles against the specification's 1,350, and the fill can no longer answer a request
+every cycle at a fixed latency. ``LANES`` therefore stays a parameter of the datapath only,
+and the ID register reports it.
+
+Image and store map
+===================
+
+The image of a core is 1,280 beats of 256 bits. It holds 512 L1 lines of 64 bytes (32 KB),
+their 512 tags with coherence state, and 128 beats (4 KB) of architectural and system
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Beats
+     - Contents
+   * - 9g to 9g+7 (g = 0 to 127)
+     - Lines 4g to 4g+3, two beats a line, lower 32 bytes first
+   * - 9g+8
+     - Tag beat of lines 4g+j in bits [64j+63:64j], with the top byte of each slot zero
+   * - 1,152 to 1,279
+     - Register beats r = 0 to 127
+
+A byte b of a beat is ``data[8b+7:8b]``. Counting data beats only, data beat d is stored in
+bank d/256 at word d mod 256, and register beat r in bank 4 at word r. A bank word holds four
+lanes of 64 data bits and 8 check bits. Lanes 0 and 1 are in the first 256x128 macro, lanes
+2 and 3 in the second, and the check byte of lane L is in bits [8L+7:8L] of the 256x32. The
+tag of line n is stored in tag macro n mod 2 at word n/2, with the 56 tag bits in [55:0] and
+their check byte in [63:56]. A tag beat therefore takes two write cycles, which are hidden
+under the eight data beats that follow it.
+
+ECC and CRC
+===========
+
+Both codes are Hsiao codes. Check bit i is the parity of the data bits whose column has bit
+i set. Data columns 0 to 55 are the 56 bytes of weight 3 in ascending order (0x07, 0x0B,
+0x0D and so on), and data columns 56 to 63 are 0x1F rotated left by 0 to 7. The check bits
+have unit columns. A lane codeword of the (72,64) code has the data in bits [63:0] and the
+check byte in [71:64]. The tag code (64,56) uses columns 0 to 55 only.
+
+A zero syndrome is clean. A syndrome of weight one, or equal to the column of a data bit of
+the code, is a single error and is corrected. Any other syndrome is uncorrectable. In the tag
+code the columns 56 to 63 are not part of the code, so they count as uncorrectable.
+
+The image CRC is CRC-32 of IEEE 802.3, reflected (polynomial 0xEDB88320, initial value and
+final XOR 0xFFFFFFFF). It is computed over the image bytes in beat order with bit 0 of each
+byte first, so it equals ``zlib.crc32`` of the 40,960 image bytes. It is computed over the
+spill data as received (the saved image's CRC in the record), over the fill data as sent, and
+over the readback data as received.
+
+Spill path
+==========
+
+While ``cK_spill_start`` is high, a beat is taken in every cycle in which
+``cK_spill_valid`` and ``cK_spill_ready`` are both high at the pins. The ready is registered
+at the core port, so the datapath keeps a skid buffer for the beats in flight when it lowers
+ready. A beat goes from the core port's input register through the AND-OR spill bus to the
+center, is split into four lanes, encoded, and written to its bank through the bank station.
+Every beat is taken at full rate, so 1,280 beats fit in the specification's 1,350 cycles
+from the rise of ``cK_spill_start`` to the last stored beat, which leaves 70 cycles for the
+start-up and the pipeline. CYCLES reports the measured figure.
+
+``cK_spill_start`` and ``cK_fill_start`` are levels. The core transfers only while its start
+is high. When the start falls, the core abandons the transfer within 4 cycles, including a
+pending spill beat and any fill request not yet sent, and it starts again from beat 0 at the
+next rise. The unit keeps each start low for at least 8 cycles between transfers, drops spill
+beats while ``cK_spill_start`` is low, and ignores ``cK_fill_req`` while ``cK_fill_start`` is
+low. A cancel or a reset therefore ends a transfer cleanly on both sides.
+
+Fill path
+=========
+
+The store is read ahead in image order through the bank stations (address register, SRAM,
+bank read register, bank mux at the center, decode), and decoded beats wait in a FIFO whose
+depth covers that round trip. The FIFO is filled before ``cK_fill_start`` rises, which takes
+at most 16 cycles. A tag beat reads both tag macros twice during the eight data beats before
+it. A request then only moves the FIFO head, so the latency is fixed at four cycles from pin
+to pin, against the specification's seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - The core launches ``cK_fill_req``
+     - Core
+   * - 1
+     - Request register
+     - Core port
+   * - 2
+     - FIFO head onto the fill bus
+     - Center
+   * - 3
+     - Output register
+     - Core port
+   * - 4
+     - The core captures ``cK_fill_data``
+     - Core
+
+Readback
+========
+
+After FILL the FIFO is filled again from beat 0 and ``cK_spill_start`` rises a second
+time. The core streams its restored image over the spill channel, and each beat is compared
+with the FIFO head. The spill channel's back-pressure covers a FIFO that runs dry. Any
+difference, and a CRC of the readback data that differs from the saved image's CRC, loses the
+state.
+
+Core reset sequence
+===================
+
+The scan test leaves the core's flops in an arbitrary state, so the core is reset before it
+is restored. After every exit from TEST, including the resume after a reset of ``rst_n``,
+the sequencer asserts ``cK_reset`` for 16 cycles while output hold is asserted, releases it,
+waits 8 cycles, releases output hold, waits another 8 cycles, and only then enters FILL.
+
+Pattern engine
+==============
+
+Pattern-set format
+------------------
+
+The pattern set lies in fabric memory at PATTERN_BASE in 16-byte words (byte address =
+base + 16 x word).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word
+     - Contents
+   * - 0
+     - Header. [15:0] P, the pattern count (1 to 65,535), and [23:16] S, the stimulus words
+       per pattern (1 to 255). Other bits are zero.
+   * - 1 + pS to 1 + pS + S - 1
+     - Stimulus of pattern p in shift order
+   * - 1 + PS + s/2
+     - Signature s in bits [64(s mod 2)+63:64(s mod 2)]
+
+Each pattern shifts L = 32S cycles. The stimulus buffer (four 256x128, 1,024 words) and the
+signature memory (256x64, 256 signatures) are loaded at TEST entry and refilled by halves
+(512 words, 128 signatures) as the run consumes them. The pattern set lies in a memory region
+that no core of the cluster caches, so no stimulus read can snoop the core under test.
+
+Decompressor
+------------
+
+In shift cycle j (0 to L-1) of pattern p the injector bits are inj = w[4(j mod 32)+3 :
+4(j mod 32)] of stimulus word w = p S + j/32. The ring R is 0 at the start of each pattern's
+load.
+
+.. code-block:: text
+
+   fb  = R[31] ^ R[21] ^ R[1] ^ R[0]
+   R'  = {R[30:0], fb} ^ (inj[0] << 0) ^ (inj[1] << 8) ^ (inj[2] << 16) ^ (inj[3] << 24)
+   test_in[c] = R'[c] ^ R'[(c+5) mod 32] ^ R'[(c+18) mod 32]
+   R   = R'
+
+MISR
+----
+
+The 64-bit MISR is cleared at the start of each unload and advanced in every unload shift
+cycle.
+
+.. code-block:: text
+
+   M' = {M[62:0], 1'b0} ^ (M[63] ? 64'h1B : 0) ^ {32'b0, test_out}
+
+The response of pattern p is unloaded by the L shift cycles that load pattern p+1. After the
+last capture an unload-only pass of L shift cycles follows with ``test_in`` at 0. The first
+unload, during the load of pattern 0, holds the core's live state and is not compressed.
+After the L-th unload shift of pattern s's response, M is compared with signature s. A
+mismatch sets SIGNATURE_MISMATCH and, for the first one, FAIL_PATTERN. The run continues to
+the end.
+
+Channel round trip
+------------------
+
+A shift command leaves the pattern engine's output register in cycle t, passes the core
+port's output register and is at the pins in cycle t+1. The core shifts on the edge that ends
+that cycle, and ``test_out`` during the cycle is the bit it shifts out. The unit samples it on
+the same edge, into the core port's input register, and the pattern engine sees it in cycle
+t+2. The round trip is therefore two cycles, and the MISR follows the shift commands with
+that fixed delay. Gaps with neither shift nor capture may occur at any point, for example
+while a refill is outstanding.
+
+TEST ends early on CANCEL, a fabric error response, a fabric read that stays unanswered for
+FABRIC_TIMEOUT cycles, or the TEST watchdog (TEST_TIMEOUT cycles from TEST entry). The
+core is then restored and admitted with TEST_ABORTED. Responses that arrive after TEST has
+ended are counted and dropped.
+
+Memory BIST
+===========
+
+One controller runs March C- on all 22 macros in parallel: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0), with solid backgrounds. That is 10 operations a word, or
+2,560 operation cycles, plus one pipeline station each way in the wrappers, well under 4,000
+cycles. The result is BIST_DONE and a sticky fail bit per macro. BIST clears IMAGE_VALID and
+leaves every macro at zero, including the pattern memories, which every TEST reloads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - BIST_FAIL bit
+     - Macro
+     - Instance
+   * - 2b, 2b+1
+     - Bank b (0 to 4), lanes 0 and 1, lanes 2 and 3 (256x128)
+     - ``u_store.g_bank[b].u_bank.u_data0``, ``u_data1``
+   * - 10 + b
+     - Bank b check bytes (256x32)
+     - ``u_store.g_bank[b].u_bank.u_check``
+   * - 15, 16
+     - Tag macros 0 and 1 (256x64)
+     - ``u_store.u_tag0``, ``u_store.u_tag1``
+   * - 17 to 20
+     - Stimulus buffer 0 to 3 (256x128)
+     - ``u_pattern.g_stim[i].u_stim``
+   * - 21
+     - Signature memory (256x64)
+     - ``u_pattern.u_sig``
+
+Each wrapper's macro instance is ``u_macro``.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Clock or mode
+     - Definition
+   * - ``clk``
+     - Core clock, 1.0 ns in func and mbist, 10 ns in shift
+   * - ``reg_clk``
+     - Register-port clock, 10 ns in every mode, asynchronous to ``clk``
+   * - func
+     - ``scan_en`` = 0, ``scan_mode`` = 0, BIST select held at 0
+   * - mbist
+     - As func, with the BIST select registers held at 1 by case analysis
+   * - shift
+     - ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 100 MHz
+
+Only the register bridge's handshake crosses between the clocks, through ``ifs_sync``. Clock
+gates are ICGx1 behind ``ifs_clock_gate`` with the test enable tied to ``scan_en``. The unit
+has 32 scan chains of at most 600 flops, stitched by location. The ``reg_clk`` flops form
+their own chain, so no chain changes clock, and no chain ends on a synchronizer's first
+stage.
+
+Resets
+======
+
+Every flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one.
+Each domain's reset passes a two-flop synchronizer on both edges, so it is seen two edges
+after the pin falls and released two edges after the pin rises. Every flop of a domain sees
+the reset at the same edge, so the service record is never half updated. With ``scan_mode``
+at 1 the synchronizer passes the pin directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Reset
+     - Domain reset
+     - Effect
+   * - ``por_n``
+     - ANDed into both domains, and alone clears the record
+     - Everything, including the service record. It is asserted together with the cores'
+       own power-on reset.
+   * - ``rst_n``
+     - ``clk`` domain (``rst_n`` AND ``por_n``)
+     - Every ``clk`` flop except the record. The service resumes from the record.
+   * - ``reg_rst_n``
+     - ``reg_clk`` domain (``reg_rst_n`` AND ``por_n``)
+     - The ``reg_clk`` half of the bridge and, through a synchronizer, the ``clk`` half of the
+       handshake. The register file, sequencer and record keep their state.
+
+The service record holds PHASE, CORE, the clamp state and LOST of each core, IMAGE_VALID,
+the saved image's CRC, FENCED, SIGNATURE_MISMATCH and the STATUS bits. Overlapping ``rst_n``
+and ``reg_rst_n`` keep the record exactly as ``rst_n`` alone does.
+
+While ``rst_n`` is asserted, the clamp outputs and ``cK_lost`` keep their record values, the
+starts, ``cK_spill_ready``, ``cK_fill_valid``, the test outputs, ``cK_reset`` and
+``fab_req_valid`` are 0, the scoreboards are cleared, and fabric responses are dropped. After
+the release the sequencer recovers by record phase. A service before TEST is released, since
+the core's own state is intact. A service from TEST to READBACK resumes at the core reset
+sequence and restores from the store, since the core's L1 then holds scan data. ADMIT
+completes and FENCED stays. The interface description gives the outcome for each phase.
+
+For DRAIN_TIMEOUT cycles after the release of ``rst_n`` the unit is in its resume window.
+A done for an ID that is not outstanding is then ignored rather than reported, because the
+reset cleared the scoreboard while transactions were in flight. A SERVICE written in the
+window waits until it ends. The window must therefore outlast the longest transaction of a
+core, which the integration notes require.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must stay low for at least 1,030 ``clk`` cycles. A stimulus read issued in the last
+cycle before the synchronized reset can be answered up to 1,024 cycles later (the fabric's
+maximum read latency), and its response must arrive while the domain is still in reset so
+that it is dropped. The synchronizer adds 2 cycles and 4 cycles are margin. This length also
+covers the 80 ``clk`` cycles (8 ``reg_clk`` periods) that the handshake crossing needs to
+clear.
+
+``reg_rst_n`` must stay low for at least 8 ``reg_clk`` periods. The synchronizer takes 2
+periods, the request and acknowledge synchronizers take 2 each, and 2 are margin.
+
+``por_n`` must stay low for at least 1,030 ``clk`` cycles and 8 ``reg_clk`` periods, for both
+reasons above.
+
+Floorplan
+=========
+
+The core area is 383 x 153 um (2.5:1). The macros are the kit's fakeram models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 14 17 17
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Total (um2)
+     - Power (mW)
+   * - fakeram_256x128
+     - 14
+     - 16.72 x 84.0
+     - 1,404.5
+     - 19,662.7
+     - 5 each, 70
+   * - fakeram_256x64
+     - 3
+     - 16.72 x 42.0
+     - 702.2
+     - 2,106.7
+     - 3 each, 9
+   * - fakeram7_256x32
+     - 5
+     - 8.36 x 42.0
+     - 351.1
+     - 1,755.6
+     - 2 each, 10
+   * - All
+     - 22
+     -
+     -
+     - 23,525.0
+     - 89
+
+With about 7,000 um2 of standard cells (50,000 cells with scan), utilization is
+(7,000 + 23,525) / (383 x 153) = 30,525 / 58,599 = 52%, counted as standard-cell plus macro
+area over core area at placement. The outline is fixed at RTL freeze from the measured scan
+netlist.
+
+Macro row
+---------
+
+All 22 macros stand in one row along the north edge, in the band from y = 69 to y = 153 um.
+The 84-um macros stand single, and the 42-um macros are stacked in pairs to the same height,
+which gives 18 columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Columns
+     - Contents (west to east)
+     - Width (um)
+     - Count
+   * - single
+     - Banks 0 to 4 (two 256x128 each), stimulus buffer 0 to 3
+     - 16.72
+     - 14
+   * - paired
+     - Tag 0 over tag 1, check 4 over the signature memory
+     - 16.72
+     - 2
+   * - paired
+     - Check 0 over check 1, check 2 over check 3
+     - 8.36
+     - 2
+
+The columns add up to 14 x 16.72 + 2 x 16.72 + 2 x 8.36 = 284.2 um. West to east the order
+is bank 0, bank 1, checks 0 and 1, bank 2, bank 3, checks 2 and 3, the tag pair, bank 4,
+check 4 with the signature memory, and the four stimulus macros. The tag pair sits near the
+middle above the datapath, and the pattern macros sit at the east end above the fabric
+port.
+
+A macro has its 267 signal pins on one long edge at a 0.288-um pitch. Columns are placed in
+pairs with their pin edges facing, the west column R180 (pins east) and the east column MX
+(pins west), so ``clk``, ``addr_in``, ``we_in`` and ``ce_in`` sit at the south end next to the
+logic, and the M4 pins land on the track grid. The 9 pairs leave 9 routing-only channels of
+9 um between facing pin edges, and the back-to-back edges abut with no halo. The row is then
+284.2 + 9 x 9 = 365.2 um long, which leaves 8.9 um at each end of the 383-um edge. Signals
+leave the macro pins on M4 and run over the macros on M5 to M7, since the macros block only
+M1 to M4.
+
+South band and pins
+-------------------
+
+The south band, from y = 0 to y = 69 um, holds about 255 rows of 0.27 um. The four core ports
+stand each over its own pin group, with core select, lanes, CRC, read-ahead FIFO and sequencer
+in the center. The bank stations with their BIST muxes and the write and read buses lie under
+the macro row. The register bridge, register file, MBIST controller and reset synchronizers
+are at the west end, and the pattern engine and fabric reader at the east end.
+
+The 2,592 south-edge pins are placed on M5 every third track (0.144 um), so they span
+373.2 um with 4.9 um to spare at each end. A core group is 605 x 0.144 = 87.1 um wide and
+the fabric group 24.8 um. The spill and fill buses, 512 wires east to west, run through the
+core ports on M4 and M6, where the band offers 1,437 and 1,078 horizontal tracks. The 146
+west-edge pins are placed on M4 every ninth track (0.432 um) from y = 2 um, so they span
+63 um inside the south band, next to the register bridge.
+
+Clock
+-----
+
+``clk`` enters at the west edge. Its tree holds every register on a south-edge port within
+30 ps of the mean arrival, and the macro clock pins, which face south, join the register tree
+after it is built. LVT is the base Vt and SLVT is held to 35% of cells.
+
+Power grid
+==========
+
+Signals use M1 to M7. The power mesh is on M8 (horizontal) and M9 (vertical) and reaches the
+M1 and M2 rails and the macros' M4 supply pins by via stacks. The macros draw 89 mW in the
+383 x 84 um north band, 2.8 W/mm2. The standard cells are estimated at 25 mW until the
+workload run measures them, so each rail carries about 160 mA at 0.7 V.
+
+The static drop at the workload's power is held to 3% of the typical supply, 21 mV, per
+rail. The rails are fed from bump pads of about 16 um on the M9 straps at a 40-um pitch in
+both directions, with VDD and VSS in a checkerboard, so every point of the block is within
+40 um of a source of each rail and each of the 20 sites of a rail serves 3,200 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Budget (mV)
+     - Basis
+   * - M8 and M9 mesh between sources
+     - 8
+     - 12.8 mA a source in the north band
+   * - Via stacks from M9 to M4 and M1
+     - 6
+     - Stacks at every strap crossing over the macros
+   * - Macro M4 supply lines and cell rails
+     - 7
+     - Kit structures
+   * - Total
+     - 21
+     - 3% of 0.7 V
+
+The mesh share sets the straps. A source at the center of a disc of radius 32 um (3,200 um2)
+feeding 12.8 mA through a sheet of effective resistance R drops about
+(I R / 2 pi) (ln(32 / 8) - 1/2) = 1.8 mA x R at the rim, with the 8-um pad radius. For 8 mV
+R must stay under 4.4 ohm per square. With about 0.4 ohm per square for M8 and M9 (the M7
+figure, since the kit gives none for the top layers), straps 1.0 um wide at a 10-um pitch per
+rail give 4.0 ohm per square, or about 7.2 mV. The straps then take 20% of M8 and M9. The
+floorplan-stage power-grid run and the sign-off IR check confirm the figures.
+
+Verification plan
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Method
+   * - Service protocol
+     - Murphi message model ``ifs_messages.m`` and cycle model ``ifs_cycles.m``, run by
+       ``make model`` before the sequencer RTL
+   * - Architectural correctness
+     - Python reference model (``make model-test``); the testbench compares the restored
+       image and CRC with it
+   * - Ports and registers
+     - Self-checking top-level testbench, written from the interface description, with four
+       core models, a fabric memory and a register-port master
+   * - Throughput
+     - Workload run, printing ``FIGURE spill_cycles`` and ``FIGURE fill_latency``
+   * - Memory BIST
+     - BIST run, printing ``FIGURE mbist_cycles`` and the fail bit of every macro
+   * - Resets
+     - Each reset alone and together, in mid-traffic, at the minimum length, from a random
+       state and in each cycle of a register transfer, with an access in the first cycle
+       after each reset ends
+   * - Scan
+     - Shift simulation through every chain
+   * - Reset values
+     - Four-state simulation in which no control output is unknown after reset
+   * - Implementation
+     - Sign-off of timing at both corners in every mode, IR drop, DRC and LVS; own scripts
+       for pin order, floorplan, chains, clock slew and the Vt mix
+
+The reference model follows "The Formal Verification Technology Used for the AAMP5 and
+AAMP-FV" (sections "General Microprocessor Correctness", "Specializing Correctness
+Criterion to the AAMP5" and "Formal Correctness Statement"). State is captured only at a
+visible state, which for this unit is a drained boundary with no outstanding ID, and the
+abstraction function is a projection of the core's L1 lines, tags and registers onto the
+image. A restore is correct when the projection of the restored core equals the saved image.
+
+Protocol models
+---------------
+
+The message model has two cores, one line and one ID per core, an MSI interconnect with a
+blocking home, the serviced core's L1, the clamp bits as the sequencer sets them, snoop
+retry, error responses, resets of ``rst_n`` and the save and restore of the line. Any message
+that a state does not expect is an error. The cycle model has one core port with two IDs,
+the clamp, scoreboard and hold_ack pipelines, and the spill start as a level with a
+three-beat image. Both check ownership, data, order and deadlock. Each row below is what a
+model found, or a choice that it forced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Model
+     - Result
+   * - ``ifs_messages.m``
+     - Without the wait for ``cK_hold_ack``, an invalidate delivered before snoop hold
+       reached the core after its spill and met the scan state.
+   * - ``ifs_messages.m``
+     - Without the error responses of ``cK_lost``, a fenced core answered a snoop from a lost
+       line.
+   * - ``ifs_messages.m``
+     - With the holds kept in FENCED, another core's request for a line of the fenced core
+       never completed.
+   * - ``ifs_messages.m``
+     - With the clamps released by ``rst_n`` in TEST, a snoop reached the core under test.
+   * - ``ifs_messages.m``
+     - The core halts at an instruction boundary when ``cK_spill_start`` rises, not at issue
+       stop, and resumes only when all four clamp bits are low.
+   * - ``ifs_messages.m``
+     - The resume window must outlast every transaction that the reset left untracked.
+   * - ``ifs_messages.m``
+     - A write-back that lost its race with a forward is acknowledged without writing
+       memory.
+   * - ``ifs_messages.m``
+     - RELEASE of a lost core is left to the integration, after the core's own reset and
+       after the interconnect has dropped its lines.
+   * - ``ifs_cycles.m``
+     - The drain stays safe down to a 5-cycle clamp wait, because the check after
+       ``cK_hold_ack`` catches a late issue, and fails at 4. The 8-cycle wait leaves 3 cycles
+       of margin.
+   * - ``ifs_cycles.m``
+     - ``cK_hold_ack`` must fall within 4 cycles of a hold falling. A fall of 14 cycles let a
+       stale acknowledgement start the next spill while snoops were still delivered.
+   * - ``ifs_cycles.m``
+     - The core must abandon a transfer within 4 cycles of its start falling. An abandon of
+       14 cycles put a stale beat into the next spill after a cancel.
+   * - ``ifs_cycles.m``
+     - An issue and a done on one ID in one cycle are reached and leave the ID set, and no
+       sequencer stall beyond the stated ones is needed.
+
+The models leave out interrupts (inbound hold is modeled only through ``cK_hold_ack``),
+more than one line, the ECC and CRC arithmetic, the pattern engine and BIST, and the timing
+of ``rst_n``. The message model has no RELEASE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+   * - ``ifs_messages.m``
+     - 63,234
+     - 276,004
+     - under 1 s
+   * - ``ifs_cycles.m``
+     - 24,268
+     - 796,964
+     - 6 s
+
+``make model`` also runs seven seeded faults, one for each of the first four and the
+ninth to eleventh rows above, and fails unless each is found.
