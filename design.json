@@ -20,20 +20,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true},
-    {"port": "por_n", "active": "low", "sync": true}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": "model/ifs_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ifs_func.sdc"]},
-  "goal": {"figure": "bench_spill_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/ifs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spill_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -468,8 +468,10 @@ IMAGE_VALID and IMAGE_CRC are set and ``cK_spill_start`` falls. Beats offered wh
 Fill
 ----
 
-``cK_fill_start`` rises once the read-ahead FIFO is filled. A ``cK_fill_req`` high at the
-pins in cycle n is answered by ``cK_fill_valid`` high with the beat in cycle n+4. Beats come
+``cK_fill_start`` rises once the read-ahead FIFO is filled. The fill latency is counted in
+clock edges, from the edge that launches ``cK_fill_req`` to the edge at which the core
+captures ``cK_fill_data``, and is exactly 4. As pin levels, a ``cK_fill_req`` high in cycle n
+is answered by ``cK_fill_valid`` high with the beat in cycle n+3. Beats come
 in image order, and ``cK_fill_valid`` is low in every other cycle. After 1,280 requests
 ``cK_fill_start`` falls. Requests beyond 1,280, and requests while ``cK_fill_start`` is low,
 are ignored.

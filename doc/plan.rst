@@ -180,8 +180,9 @@ The store is read ahead in image order through the bank stations (address regist
 bank read register, bank mux at the center, decode), and decoded beats wait in a FIFO whose
 depth covers that round trip. The FIFO is filled before ``cK_fill_start`` rises, which takes
 at most 16 cycles. A tag beat reads both tag macros twice during the eight data beats before
-it. A request then only moves the FIFO head, so the latency is fixed at four cycles from pin
-to pin, against the specification's seven.
+it. A request then only moves the FIFO head, so the latency is fixed at four cycles from the
+edge that launches the request to the edge that captures the data, against the
+specification's seven.
 
 .. list-table::
    :header-rows: 1
