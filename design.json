@@ -7,6 +7,10 @@
     "rtl/ifs_sram_256x128.sv",
     "rtl/ifs_sram_256x64.sv",
     "rtl/ifs_sram_256x32.sv",
+    "rtl/ifs_secded_encoder.sv",
+    "rtl/ifs_secded_decoder.sv",
+    "rtl/ifs_crc32.sv",
+    "rtl/ifs_fill_fifo.sv",
     "rtl/ifs_core_port.sv",
     "rtl/ifs_datapath.sv",
     "rtl/ifs_bank.sv",
