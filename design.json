@@ -52,7 +52,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ifs_tb",
+    "files": [
+      "tb/ifs_tb_pkg.sv",
+      "tb/ifs_core_model.sv",
+      "tb/ifs_fabric_model.sv",
+      "tb/ifs_reg_master.sv",
+      "tb/ifs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=drain",
+      "+test=resets",
+      "+test=transfer",
+      "+test=registers",
+      "+test=ecc",
+      "+test=patterns",
+      "+test=fabric",
+      "+test=cancel"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/ifs_model.py",
   "macros": [

@@ -445,8 +445,10 @@ in which the sequencer holds CLAMP.
      - With the scoreboard empty, snoop and inbound hold rise in the sequencer's register, and
        at the pins in D+1.
    * - A
-     - ``cK_hold_ack`` is high at the pins. The sequencer sees it in A+1, checks the
-       scoreboard again and raises ``cK_spill_start``, which is at the pins in A+3.
+     - ``cK_hold_ack`` is high at the pins. The sequencer sees it in A+1 and waits three
+       cycles so that the scoreboard has taken every issue and done seen up to A. It then
+       checks the scoreboard and ``cK_hold_ack`` again and raises ``cK_spill_start``, which is
+       at the pins in A+7.
 
 An issue sets its ID in the scoreboard and a done clears it. An issue and a done on the same
 ID in one cycle leave it set. A done for an ID that is not set, and an issue of an ID that is

@@ -1,0 +1,2106 @@
+// Neenah-IFS testbench
+module ifs_tb;
+  import ifs_tb_pkg::*;
+
+  // Clocks, resets and scan
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic por_n;
+  logic reg_rst_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+
+  // Register port
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Core ports
+  logic [3:0] clamp [4];
+  logic lost [4];
+  logic core_reset [4];
+  logic hold_ack [4];
+  logic txn_issue [4];
+  logic [5:0] txn_issue_id [4];
+  logic txn_done [4];
+  logic [5:0] txn_done_id [4];
+  logic spill_start [4];
+  logic spill_valid [4];
+  logic [255:0] spill_data [4];
+  logic spill_ready [4];
+  logic fill_start [4];
+  logic fill_req [4];
+  logic fill_valid [4];
+  logic [255:0] fill_data [4];
+  logic test_shift [4];
+  logic test_capture [4];
+  logic [31:0] test_in [4];
+  logic [31:0] test_out [4];
+
+  // Fabric port
+  logic fab_req_valid;
+  logic fab_req_ready;
+  logic [39:0] fab_req_addr;
+  logic fab_rsp_valid;
+  logic fab_rsp_err;
+  logic [127:0] fab_rsp_data;
+
+  ifs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .por_n(por_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .c0_clamp(clamp[0]),
+    .c0_lost(lost[0]),
+    .c0_reset(core_reset[0]),
+    .c0_hold_ack(hold_ack[0]),
+    .c0_txn_issue(txn_issue[0]),
+    .c0_txn_issue_id(txn_issue_id[0]),
+    .c0_txn_done(txn_done[0]),
+    .c0_txn_done_id(txn_done_id[0]),
+    .c0_spill_start(spill_start[0]),
+    .c0_spill_valid(spill_valid[0]),
+    .c0_spill_data(spill_data[0]),
+    .c0_spill_ready(spill_ready[0]),
+    .c0_fill_start(fill_start[0]),
+    .c0_fill_req(fill_req[0]),
+    .c0_fill_valid(fill_valid[0]),
+    .c0_fill_data(fill_data[0]),
+    .c0_test_shift(test_shift[0]),
+    .c0_test_capture(test_capture[0]),
+    .c0_test_in(test_in[0]),
+    .c0_test_out(test_out[0]),
+    .c1_clamp(clamp[1]),
+    .c1_lost(lost[1]),
+    .c1_reset(core_reset[1]),
+    .c1_hold_ack(hold_ack[1]),
+    .c1_txn_issue(txn_issue[1]),
+    .c1_txn_issue_id(txn_issue_id[1]),
+    .c1_txn_done(txn_done[1]),
+    .c1_txn_done_id(txn_done_id[1]),
+    .c1_spill_start(spill_start[1]),
+    .c1_spill_valid(spill_valid[1]),
+    .c1_spill_data(spill_data[1]),
+    .c1_spill_ready(spill_ready[1]),
+    .c1_fill_start(fill_start[1]),
+    .c1_fill_req(fill_req[1]),
+    .c1_fill_valid(fill_valid[1]),
+    .c1_fill_data(fill_data[1]),
+    .c1_test_shift(test_shift[1]),
+    .c1_test_capture(test_capture[1]),
+    .c1_test_in(test_in[1]),
+    .c1_test_out(test_out[1]),
+    .c2_clamp(clamp[2]),
+    .c2_lost(lost[2]),
+    .c2_reset(core_reset[2]),
+    .c2_hold_ack(hold_ack[2]),
+    .c2_txn_issue(txn_issue[2]),
+    .c2_txn_issue_id(txn_issue_id[2]),
+    .c2_txn_done(txn_done[2]),
+    .c2_txn_done_id(txn_done_id[2]),
+    .c2_spill_start(spill_start[2]),
+    .c2_spill_valid(spill_valid[2]),
+    .c2_spill_data(spill_data[2]),
+    .c2_spill_ready(spill_ready[2]),
+    .c2_fill_start(fill_start[2]),
+    .c2_fill_req(fill_req[2]),
+    .c2_fill_valid(fill_valid[2]),
+    .c2_fill_data(fill_data[2]),
+    .c2_test_shift(test_shift[2]),
+    .c2_test_capture(test_capture[2]),
+    .c2_test_in(test_in[2]),
+    .c2_test_out(test_out[2]),
+    .c3_clamp(clamp[3]),
+    .c3_lost(lost[3]),
+    .c3_reset(core_reset[3]),
+    .c3_hold_ack(hold_ack[3]),
+    .c3_txn_issue(txn_issue[3]),
+    .c3_txn_issue_id(txn_issue_id[3]),
+    .c3_txn_done(txn_done[3]),
+    .c3_txn_done_id(txn_done_id[3]),
+    .c3_spill_start(spill_start[3]),
+    .c3_spill_valid(spill_valid[3]),
+    .c3_spill_data(spill_data[3]),
+    .c3_spill_ready(spill_ready[3]),
+    .c3_fill_start(fill_start[3]),
+    .c3_fill_req(fill_req[3]),
+    .c3_fill_valid(fill_valid[3]),
+    .c3_fill_data(fill_data[3]),
+    .c3_test_shift(test_shift[3]),
+    .c3_test_capture(test_capture[3]),
+    .c3_test_in(test_in[3]),
+    .c3_test_out(test_out[3]),    .fab_req_valid(fab_req_valid),
+    .fab_req_ready(fab_req_ready),
+    .fab_req_addr(fab_req_addr),
+    .fab_rsp_valid(fab_rsp_valid),
+    .fab_rsp_err(fab_rsp_err),
+    .fab_rsp_data(fab_rsp_data)
+  );
+
+  // Core models
+  for (genvar k = 0; k < 4; k++) begin : g_core
+    ifs_core_model u_model (
+      .clk(clk),
+      .index(2'(k)),
+      .clamp(clamp[k]),
+      .lost(lost[k]),
+      .core_reset(core_reset[k]),
+      .hold_ack(hold_ack[k]),
+      .txn_issue(txn_issue[k]),
+      .txn_issue_id(txn_issue_id[k]),
+      .txn_done(txn_done[k]),
+      .txn_done_id(txn_done_id[k]),
+      .spill_start(spill_start[k]),
+      .spill_valid(spill_valid[k]),
+      .spill_data(spill_data[k]),
+      .spill_ready(spill_ready[k]),
+      .fill_start(fill_start[k]),
+      .fill_req(fill_req[k]),
+      .fill_valid(fill_valid[k]),
+      .fill_data(fill_data[k]),
+      .test_shift(test_shift[k]),
+      .test_capture(test_capture[k]),
+      .test_in(test_in[k]),
+      .test_out(test_out[k])
+    );
+  end
+
+  ifs_fabric_model fabric (
+    .clk(clk),
+    .req_valid(fab_req_valid),
+    .req_ready(fab_req_ready),
+    .req_addr(fab_req_addr),
+    .rsp_valid(fab_rsp_valid),
+    .rsp_err(fab_rsp_err),
+    .rsp_data(fab_rsp_data)
+  );
+
+  ifs_reg_master master (
+    .reg_clk(reg_clk),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  localparam int RESET_CLK = 1;
+  localparam int RESET_REG = 2;
+  localparam int RESET_POR = 4;
+
+  localparam int OUT_ADMIT = 0;
+  localparam int OUT_FENCED = 1;
+  localparam int OUT_LOST = 2;
+  localparam int OUT_RELEASED = 3;
+
+  localparam logic [31:0] STATUS_DEFINED = 32'h0F03FFFF;
+
+  string test_name;
+  int seed;
+  real period_ns;
+  longint watchdog_cycles;
+
+  // Settings that the register file loses at each clk-domain reset
+  logic [39:0] pattern_base;
+  logic [31:0] drain_timeout;
+  logic [31:0] test_timeout;
+  logic [31:0] fabric_timeout;
+
+  int expected_core;
+
+  // Reset monitor state
+  int clk_low_count;
+  int por_low_count;
+  int por_high_count;
+  int reg_low_count;
+  bit arm_checking;
+  bit ack_previous;
+  longint release_cycle;
+  logic [3:0] snapshot_clamp [4];
+  logic snapshot_lost [4];
+  bit snapshot_valid;
+
+  initial begin
+    clk = 0;
+    reg_clk = 0;
+    rst_n = 1;
+    por_n = 1;
+    reg_rst_n = 1;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    clk_low_count = 0;
+    por_low_count = 0;
+    por_high_count = 100;
+    reg_low_count = 0;
+    arm_checking = 0;
+    ack_previous = 0;
+    release_cycle = 0;
+    snapshot_valid = 0;
+    checking = 0;
+    clk_reset_low = 0;
+    clk_reset_acted = 0;
+    por_acted = 0;
+    clk_reset_count = 0;
+    reset_events = 0;
+    expected_core = -1;
+    cycle = 0;
+    pattern_base = 40'h3A_5C00_1200;
+    drain_timeout = 4096;
+    test_timeout = 32'h00100000;
+    fabric_timeout = 2048;
+    for (int k = 0; k < 4; k++) begin
+      snapshot_clamp[k] = '0;
+      snapshot_lost[k] = 0;
+      core_status[k] = '{default: 0};
+      core_config[k] = '{default: 0};
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($urandom(seed));
+  end
+
+  // Generate clocks
+  initial begin
+    #0.1;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(1.337 + 0.1 * real'($urandom % 70));
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Watch outputs while a reset is in effect
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_low_count = (!rst_n || !por_n) ? clk_low_count + 1 : 0;
+    por_low_count = !por_n ? por_low_count + 1 : 0;
+    por_high_count = por_n ? por_high_count + 1 : 0;
+    if (clk_low_count == 1) begin
+      clk_reset_count++;
+    end
+    clk_reset_low = clk_low_count > 0;
+    clk_reset_acted = clk_low_count >= 4;
+    por_acted = !por_n || por_high_count < 4;
+    if (arm_checking && por_low_count == 4) begin
+      checking = 1;
+    end
+    if (checking && clk_low_count == 4) begin
+      for (int k = 0; k < 4; k++) begin
+        snapshot_clamp[k] = clamp[k];
+        snapshot_lost[k] = lost[k];
+      end
+      snapshot_valid = 1;
+    end
+    if (checking && clk_low_count >= 4) begin
+      if (fab_req_valid) begin
+        bench_fail("fab_req_valid during the clk-domain reset");
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (spill_start[k] || fill_start[k] || fill_valid[k] || spill_ready[k] || test_shift[k] || test_capture[k] || core_reset[k]) begin
+          bench_fail($sformatf("core %0d channel output active during the clk-domain reset", k));
+        end
+        if (por_low_count >= 4 && (clamp[k] != 4'b0000 || lost[k])) begin
+          bench_fail($sformatf("core %0d clamp %04b lost %0b during por_n", k, clamp[k], lost[k]));
+        end
+        if (por_low_count == 0 && (clamp[k] != snapshot_clamp[k] || lost[k] != snapshot_lost[k])) begin
+          bench_fail($sformatf("core %0d clamp changed from %04b to %04b during rst_n", k, snapshot_clamp[k], clamp[k]));
+        end
+      end
+    end
+    if (checking && clk_low_count >= 40 && reg_ack && !ack_previous) begin
+      bench_fail("reg_ack rose while the clk domain was in reset");
+    end
+    ack_previous = reg_ack;
+    if (checking) begin
+      int clamped;
+      clamped = 0;
+      for (int k = 0; k < 4; k++) begin
+        clamped += (clamp[k] != 4'b0000) ? 1 : 0;
+      end
+      if (clamped > 1) begin
+        bench_fail("more than one core clamped");
+      end
+    end
+    if (cycle > watchdog_cycles && watchdog_cycles > 0) begin
+      bench_fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_low_count = (!reg_rst_n || !por_n) ? reg_low_count + 1 : 0;
+    if (checking && reg_low_count >= 4 && reg_ack) begin
+      bench_fail("reg_ack high during the reg_clk-domain reset");
+    end
+  end
+
+  // Basic steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic progress(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endtask
+
+  task automatic rd(input logic [7:0] address, output logic [31:0] data);
+    master.read(address, data);
+  endtask
+
+  task automatic wr(input logic [7:0] address, input logic [31:0] data);
+    master.write(address, data);
+  endtask
+
+  task automatic do_expect_reg(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    rd(address, data);
+    if (((data ^ value) & mask) != 0) begin
+      bench_fail($sformatf("%s: register %02x reads %08x, expected %08x under mask %08x", what, address, data, value, mask));
+    end
+  endtask
+
+
+  task automatic do_expect_status(input logic [31:0] value, input logic [31:0] care, input string what);
+    do_expect_reg(REG_STATUS, value, care, what);
+  endtask
+
+  task automatic clear_status();
+    wr(REG_STATUS, 32'hFFFFFFFF);
+  endtask
+
+  task automatic do_configure();
+    wr(REG_PATTERN_BASE_LO, pattern_base[31:0]);
+    wr(REG_PATTERN_BASE_HI, {24'b0, pattern_base[39:32]});
+    wr(REG_DRAIN_TIMEOUT, drain_timeout);
+    wr(REG_TEST_TIMEOUT, test_timeout);
+    wr(REG_FABRIC_TIMEOUT, fabric_timeout);
+  endtask
+
+  task automatic load_patterns(int patterns, int words_per_pattern);
+    build_pattern_set(patterns, words_per_pattern);
+    fabric.load_pattern_set(pattern_base);
+  endtask
+
+  function automatic int reset_length(int kind);
+    int length;
+    length = 0;
+    if ((kind & (RESET_CLK | RESET_POR)) != 0) begin
+      length = 1030;
+    end
+    if ((kind & (RESET_REG | RESET_POR)) != 0) begin
+      int reg_cycles;
+      reg_cycles = int'(80.0 / period_ns + 0.999);
+      if (reg_cycles > length) begin
+        length = reg_cycles;
+      end
+    end
+    return length;
+  endfunction
+
+  // Change asynchronous reset pins a quarter period after the clk edge
+  task automatic pulse_reset(int kind, int length);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    reset_events++;
+    if ((kind & RESET_CLK) != 0) begin
+      rst_n = 0;
+    end
+    if ((kind & RESET_REG) != 0) begin
+      reg_rst_n = 0;
+    end
+    if ((kind & RESET_POR) != 0) begin
+      por_n = 0;
+    end
+    repeat (length) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    reg_rst_n = 1;
+    por_n = 1;
+    release_cycle = cycle;
+    reset_events++;
+
+    // Wait for both halves of the bridge, since a request raised earlier is caught
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  task automatic default_cores();
+    for (int k = 0; k < 4; k++) begin
+      core_config[k] = '{default: 0};
+      core_config[k].traffic = 1;
+      core_config[k].issue_percent = 30;
+      core_config[k].done_latency_max = 40;
+      core_config[k].hold_delay = k;
+      core_config[k].check_stimulus = 1;
+    end
+  endtask
+
+  // Start from a random state, then power-on reset
+  task automatic power_up();
+    default_cores();
+    for (int k = 0; k < 4; k++) begin
+      core_config[k].traffic = 0;
+    end
+    scan_in = $urandom;
+    wait_cycles(5 + int'($urandom % 40));
+    scan_in = '0;
+    arm_checking = 1;
+    pulse_reset(RESET_POR, reset_length(RESET_POR));
+    wait_cycles(4);
+    fabric.enable = 1;
+    master.watch = 1;
+    default_cores();
+    configure();
+    progress("power-on reset done");
+  endtask
+
+  task automatic do_wait_end(output logic [31:0] state, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    do begin
+      rd(REG_STATE, state);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("service did not end within %0d cycles (STATE %08x)", limit, state));
+      end
+      if (state[3:0] != PHASE_IDLE && state[3:0] != PHASE_BIST && expected_core >= 0 && state[5:4] != 2'(expected_core)) begin
+        bench_fail($sformatf("STATE %08x names another core than %0d", state, expected_core));
+      end
+    end while (state[3:0] != PHASE_IDLE && state[3:0] != PHASE_FENCED);
+  endtask
+
+  task automatic wait_phase(input logic [3:0] phase, input int limit);
+    logic [31:0] state;
+    longint deadline;
+    deadline = cycle + limit;
+    do begin
+      rd(REG_STATE, state);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("phase %0d not reached within %0d cycles (STATE %08x)", phase, limit, state));
+      end
+    end while (state[3:0] != phase);
+  endtask
+
+  localparam int COUNT_SPILL_BEATS = 0;
+  localparam int COUNT_FILL_BEATS = 1;
+  localparam int COUNT_READBACK_BEATS = 2;
+  localparam int COUNT_SHIFTS = 3;
+
+  function automatic int counter(int core, int which);
+    case (which)
+      COUNT_SPILL_BEATS: return core_status[core].spill_beats;
+      COUNT_FILL_BEATS: return core_status[core].fill_beats;
+      COUNT_READBACK_BEATS: return core_status[core].readback_beats;
+      default: return core_status[core].shifts;
+    endcase
+  endfunction
+
+  task automatic wait_count(input string what, input int core, input int which, input int target, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (counter(core, which) < target) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("%s of core %0d: count %0d not reached within %0d cycles", what, core, target, limit));
+      end
+    end
+  endtask
+
+  task automatic start_service(int core);
+    wr(REG_COMMAND, CMD_SERVICE | (32'(core) << 4));
+  endtask
+
+  // Check the end of a service at the registers and pins
+  task automatic do_end_service(input int core, input core_status_t earlier, input int outcome, input logic [31:0] status_value, input logic [31:0] status_care, input bit restored, input bit complete_test);
+    logic [31:0] state;
+    logic [31:0] data;
+    expected_core = core;
+    do_wait_end(state, 400000);
+    expected_core = -1;
+    wait_cycles(4);
+    case (outcome)
+      OUT_ADMIT, OUT_RELEASED: begin
+        if (state[3:0] != PHASE_IDLE || clamp[core] != 4'b0000 || lost[core]) begin
+          bench_fail($sformatf("core %0d: expected release to IDLE, STATE %08x clamp %04b", core, state, clamp[core]));
+        end
+      end
+      OUT_FENCED: begin
+        if (state[3:0] != PHASE_FENCED || state[STATE_LOST] || clamp[core] != 4'b0001 || lost[core] || state[5:4] != 2'(core)) begin
+          bench_fail($sformatf("core %0d: expected FENCED with issue stop, STATE %08x clamp %04b lost %0b", core, state, clamp[core], lost[core]));
+        end
+      end
+      OUT_LOST: begin
+        if (state[3:0] != PHASE_FENCED || !state[STATE_LOST] || clamp[core] != 4'b0111 || !lost[core] || state[5:4] != 2'(core)) begin
+          bench_fail($sformatf("core %0d: expected FENCED with state lost, STATE %08x clamp %04b lost %0b", core, state, clamp[core], lost[core]));
+        end
+      end
+      default: begin
+      end
+    endcase
+    for (int k = 0; k < 4; k++) begin
+      if (k != core && (clamp[k] != 4'b0000 || lost[k])) begin
+        bench_fail($sformatf("core %0d clamp %04b while core %0d was serviced", k, clamp[k], core));
+      end
+    end
+    do_expect_status(status_value, status_care, $sformatf("STATUS after the service of core %0d", core));
+    if (restored) begin
+      if (core_status[core].fills_done <= earlier.fills_done || core_status[core].readbacks_done <= earlier.readbacks_done) begin
+        bench_fail($sformatf("core %0d was not filled and read back", core));
+      end
+      if (!state[STATE_IMAGE_VALID]) begin
+        bench_fail("IMAGE_VALID low after a restore");
+      end
+      do_expect_reg(REG_IMAGE_CRC, crc32_image(core), 32'hFFFFFFFF, "IMAGE_CRC against the CRC-32 of the spilled image");
+    end
+    if (complete_test) begin
+      if (core_status[core].patterns_checked != pattern_count || !core_status[core].unload_complete) begin
+        bench_fail($sformatf("core %0d test ran %0d of %0d patterns, unload %0b", core, core_status[core].patterns_checked, pattern_count, core_status[core].unload_complete));
+      end
+      if (core_status[core].tests_entered != earlier.tests_entered + 1) begin
+        bench_fail($sformatf("core %0d entered TEST %0d times", core, core_status[core].tests_entered - earlier.tests_entered));
+      end
+    end
+  endtask
+
+  // Run one service through and check it
+  task automatic do_service(input int core, input int outcome, input logic [31:0] status_value, input logic [31:0] status_care, input bit complete_test);
+    core_status_t earlier;
+    earlier = core_status[core];
+    clear_status();
+    start_service(core);
+    do_end_service(core, earlier, outcome, status_value, status_care, outcome != OUT_RELEASED, complete_test);
+    if (core_status[core].spills_done != earlier.spills_done + 1) begin
+      bench_fail($sformatf("core %0d spilled %0d times", core, core_status[core].spills_done - earlier.spills_done));
+    end
+  endtask
+
+  task automatic do_check_signatures_passed();
+    logic [31:0] low;
+    logic [31:0] high;
+    do_expect_reg(REG_FAIL_PATTERN, 32'h0, 32'h80000000, "FAIL_PATTERN valid after a passing test");
+    rd(REG_MISR_LO, low);
+    rd(REG_MISR_HI, high);
+    if ({high, low} != signature[pattern_count - 1]) begin
+      bench_fail($sformatf("MISR %016x, last signature %016x", {high, low}, signature[pattern_count - 1]));
+    end
+  endtask
+
+  task automatic do_release_fence(int core);
+    wr(REG_COMMAND, CMD_RELEASE);
+    wait_cycles(30);
+    do_expect_reg(REG_STATE, 32'h0, 32'h0000034F, "STATE after RELEASE");
+    if (clamp[core] != 4'b0000 || lost[core]) begin
+      bench_fail($sformatf("core %0d clamp %04b after RELEASE", core, clamp[core]));
+    end
+  endtask
+
+  // Sustained service at full rate
+  task automatic run_workload();
+    int spill_max;
+    int fill_max;
+    logic [31:0] data;
+    int order [2];
+    power_up();
+    load_patterns(16, 2);
+    fabric.latency_min = 4;
+    fabric.latency_max = 120;
+    spill_max = 0;
+    fill_max = 0;
+    order[0] = 1;
+    order[1] = 2;
+    for (int k = 0; k < 4; k++) begin
+      core_config[k].issue_percent = 40;
+      core_config[k].done_latency_max = 60;
+    end
+    foreach (order[i]) begin
+      int core;
+      core = order[i];
+      progress($sformatf("service of core %0d at full rate", core));
+      service(core, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      check_signatures_passed();
+      expect_reg(REG_ECC_CORRECTED, 32'h0, 32'hFFFFFFFF, "ECC_CORRECTED after a clean service");
+      rd(REG_CYCLES, data);
+      if (data < BEATS || data > 1350) begin
+        bench_fail($sformatf("CYCLES reads %0d", data));
+      end
+      progress($sformatf("core %0d: spill %0d cycles (CYCLES %0d), fill latency %0d", core, core_status[core].spill_cycles, data, core_status[core].fill_latency_max));
+      if (core_status[core].spill_cycles > spill_max) begin
+        spill_max = core_status[core].spill_cycles;
+      end
+      if (core_status[core].fill_latency_max > fill_max) begin
+        fill_max = core_status[core].fill_latency_max;
+      end
+    end
+    $display("FIGURE spill_cycles %0d", spill_max);
+    $display("FIGURE fill_latency %0d", fill_max);
+    if (spill_max > 1350) begin
+      bench_fail($sformatf("spill took %0d cycles, over the specification's 1,350", spill_max));
+    end
+    if (fill_max > 7) begin
+      bench_fail($sformatf("fill latency %0d cycles, over the specification's 7", fill_max));
+    end
+  endtask
+
+  function automatic string macro_name(int index);
+    if (index < 10) begin
+      return $sformatf("bank %0d data lanes %0d-%0d", index / 2, 2 * (index % 2), 2 * (index % 2) + 1);
+    end else if (index < 15) begin
+      return $sformatf("bank %0d check", index - 10);
+    end else if (index < 17) begin
+      return $sformatf("tag %0d", index - 15);
+    end else if (index < 21) begin
+      return $sformatf("stimulus %0d", index - 17);
+    end
+    return "signature";
+  endfunction
+
+  task automatic wait_bist_done(input realtime start, output int cycles);
+    logic [31:0] state;
+    longint deadline;
+    deadline = cycle + 20000;
+    do begin
+      rd(REG_STATE, state);
+      if (cycle > deadline) begin
+        bench_fail("BIST_DONE never rose");
+      end
+    end while (!state[STATE_BIST_DONE]);
+    cycles = int'((master.ack_time - start) / period_ns);
+    if (state[3:0] != PHASE_IDLE || state[STATE_BIST_FAIL] || state[STATE_IMAGE_VALID]) begin
+      bench_fail($sformatf("STATE %08x after BIST", state));
+    end
+  endtask
+
+  task automatic report_bist();
+    logic [31:0] fails;
+    rd(REG_BIST_FAIL, fails);
+    for (int m = 0; m < 22; m++) begin
+      $display("BIST macro %2d %-24s %s", m, macro_name(m), fails[m] ? "FAIL" : "PASS");
+    end
+    if (fails != 0) begin
+      bench_fail($sformatf("BIST_FAIL reads %08x", fails));
+    end
+  endtask
+
+  // Memory BIST and its interlocks
+  task automatic run_bist();
+    int cycles;
+    realtime start;
+    logic [31:0] state;
+    int rises;
+    power_up();
+    load_patterns(4, 1);
+
+    progress("BIST after power-on");
+    clear_status();
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    expect_reg(REG_STATE, {28'b0, PHASE_BIST}, 32'h0000040F, "STATE during BIST");
+    wait_bist_done(start, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles >= 4000) begin
+      bench_fail($sformatf("BIST took %0d cycles", cycles));
+    end
+    report_bist();
+    expect_status(32'h0, STATUS_DEFINED, "STATUS after BIST");
+
+    progress("service after BIST");
+    service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+
+    progress("cancel during BIST, then IMAGE_VALID cleared");
+    clear_status();
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    wr(REG_COMMAND, CMD_CANCEL);
+    wait_bist_done(start, cycles);
+    expect_status(32'h0, STATUS_DEFINED, "STATUS after a cancel during BIST");
+
+    progress("service request during BIST");
+    rises = core_status[3].clamp_rises;
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    start_service(3);
+    wait_bist_done(start, cycles);
+    expect_status(ST_REFUSED_BIST, STATUS_DEFINED, "STATUS after a service request during BIST");
+    if (core_status[3].clamp_rises != rises) begin
+      bench_fail("core 3 clamped by a service refused during BIST");
+    end
+
+    progress("BIST start during a service");
+    begin
+      core_status_t earlier;
+      earlier = core_status[2];
+      clear_status();
+      start_service(2);
+      wait_count("spill of core 2", 2, COUNT_SPILL_BEATS, 200, 20000);
+      wr(REG_COMMAND, CMD_BIST);
+      end_service(2, earlier, OUT_ADMIT, ST_DONE | ST_REFUSED_BIST, STATUS_DEFINED, 1, 1);
+      check_signatures_passed();
+    end
+
+    progress("BIST start while fenced");
+    core_config[1].flip_response = 1;
+    core_config[1].flip_pattern = 1;
+    core_config[1].flip_shift = 3;
+    core_config[1].flip_channel = 9;
+    service(1, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_DEFINED, 1);
+    core_config[1].flip_response = 0;
+    clear_status();
+    wr(REG_COMMAND, CMD_BIST);
+    wait_cycles(3000);
+    expect_status(ST_REFUSED_BIST, STATUS_DEFINED, "STATUS after BIST start while fenced");
+    expect_reg(REG_STATE, {28'b0, PHASE_FENCED}, 32'h0000000F, "STATE after BIST start while fenced");
+    release_fence(1);
+
+    progress("rst_n during BIST");
+    wr(REG_COMMAND, CMD_BIST);
+    wait_cycles(600);
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    rd(REG_STATE, state);
+    if (state[3:0] != PHASE_IDLE || state[STATE_BIST_DONE]) begin
+      bench_fail($sformatf("STATE %08x after rst_n during BIST", state));
+    end
+    wait_cycles(4500);
+    rd(REG_STATE, state);
+    if (state[3:0] != PHASE_IDLE || state[STATE_BIST_DONE] || state[STATE_RESUME_WINDOW]) begin
+      bench_fail($sformatf("STATE %08x, BIST restarted after rst_n", state));
+    end
+
+    progress("BIST to completion after the reset");
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    wait_bist_done(start, cycles);
+    report_bist();
+    service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+  endtask
+
+  // Drain, scoreboard and hold_ack
+  task automatic run_drain();
+    power_up();
+    load_patterns(3, 1);
+
+    progress("traffic in flight at the request, completed after issue stop");
+    core_config[0].issue_percent = 60;
+    core_config[0].done_latency_max = 600;
+    wait_cycles(300);
+    if (core_status[0].outstanding == 0) begin
+      bench_fail("core 0 had nothing outstanding at the request");
+    end
+    begin
+      int dones;
+      dones = core_status[0].dones_sent;
+      service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      if (core_status[0].dones_sent - dones < 5) begin
+        bench_fail("core 0 completed too few transactions during the drain");
+      end
+    end
+    default_cores();
+
+    for (int extra = 0; extra < 4; extra++) begin
+      progress($sformatf("issue every cycle until %0d cycles after issue stop", extra));
+      core_config[1].issue_percent = 100;
+      core_config[1].done_latency_max = 25;
+      core_config[1].extra_issue_cycles = extra;
+      service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    end
+    default_cores();
+
+    progress("issue and done on one ID in one cycle");
+    core_config[2].issue_percent = 90;
+    core_config[2].done_latency_max = 6;
+    core_config[2].reuse_ids = 1;
+    service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    default_cores();
+
+    progress("stray done and double issue");
+    clear_status();
+    core_config[3].stray_done = 1;
+    wait_cycles(200);
+    expect_status(ST_PROTOCOL_ERROR | (32'h8 << 24), STATUS_DEFINED, "STATUS after a stray done on core 3");
+    clear_status();
+    core_config[0].issue_percent = 50;
+    core_config[0].done_latency_max = 200;
+    wait_cycles(100);
+    core_config[0].double_issue = 1;
+    wait_cycles(200);
+    expect_status(ST_PROTOCOL_ERROR | (32'h1 << 24), STATUS_DEFINED, "STATUS after a double issue on core 0");
+    default_cores();
+    core_config[0].traffic = 0;
+    wait_cycles(600);
+    core_config[0].traffic = 1;
+    clear_status();
+    expect_status(32'h0, STATUS_DEFINED, "STATUS cleared");
+
+    progress("drain time-out");
+    drain_timeout = 400;
+    configure();
+    core_config[1].hold_dones = 1;
+    wait_cycles(100);
+    begin
+      core_status_t earlier;
+      earlier = core_status[1];
+      clear_status();
+      start_service(1);
+      end_service(1, earlier, OUT_RELEASED, ST_DRAIN_TIMEOUT, STATUS_DEFINED, 0, 0);
+      if (core_status[1].spills_started != earlier.spills_started) begin
+        bench_fail("spill started although the drain timed out");
+      end
+    end
+    core_config[1].hold_dones = 0;
+    wait_cycles(200);
+    expect_status(ST_DRAIN_TIMEOUT, STATUS_DEFINED, "STATUS after the late dones");
+    drain_timeout = 4096;
+    configure();
+
+    progress("hold_ack wait with an issue during the wait");
+    core_config[2].hold_delay = 150;
+    core_config[2].issue_in_hold_wait = 1;
+    core_config[2].done_latency_max = 40;
+    begin
+      int drops;
+      drops = core_status[2].hold_drops;
+      service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      if (core_status[2].hold_drops - drops < 2) begin
+        bench_fail("holds were not dropped for the issue during the hold_ack wait");
+      end
+    end
+    default_cores();
+
+    progress("hold_ack wait alone");
+    core_config[3].hold_delay = 300;
+    service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    default_cores();
+  endtask
+
+  // Wait for a phase at the pins of one core
+  task automatic wait_clamp(int core, logic [3:0] value, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (clamp[core] != value) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        bench_fail($sformatf("core %0d clamp %04b not seen within %0d cycles", core, value, limit));
+      end
+    end
+
+    // Let the core model record the change first
+    @(posedge clk);
+  endtask
+
+  task automatic wait_window_end();
+    logic [31:0] state;
+    longint deadline;
+    deadline = cycle + 10000;
+    do begin
+      rd(REG_STATE, state);
+      if (cycle > deadline) begin
+        bench_fail("RESUME_WINDOW never fell");
+      end
+    end while (state[STATE_RESUME_WINDOW]);
+  endtask
+
+  // Reset a service part-way and check the recovery
+  task automatic do_reset_in_phase(input string phase_name, input int core, input int kind, input bit resume);
+    core_status_t earlier;
+    logic [31:0] expected;
+    int shifts;
+    earlier = core_status[core];
+    progress($sformatf("reset %0d in %s of core %0d", kind, phase_name, core));
+    clear_status();
+
+    // Wait for the phase while the SERVICE write completes, since CLAMP is short
+    fork
+      start_service(core);
+      begin
+        wait_clamp(core, 4'b0001, 5000);
+        case (phase_name)
+          "CLAMP": begin
+          end
+          "DRAIN": wait_cycles(60);
+          "HOLD": wait_clamp(core, 4'b0111, 5000);
+          "SPILL": wait_count("spill", core, COUNT_SPILL_BEATS, 600, 20000);
+          "TEST": begin
+            wait_clamp(core, 4'b1111, 20000);
+            wait_cycles(60);
+            if (fabric.reads.size() == 0) begin
+              bench_fail("no fabric read outstanding at the reset in TEST");
+            end
+          end
+          "FILL": wait_count("fill", core, COUNT_FILL_BEATS, 600, 200000);
+          "READBACK": wait_count("readback", core, COUNT_READBACK_BEATS, 600, 200000);
+          default: bench_fail("unknown phase");
+        endcase
+        pulse_reset(kind, reset_length(kind));
+        shifts = core_status[core].shifts;
+        if (!snapshot_valid) begin
+          bench_fail("no clamp snapshot during the reset");
+        end
+      end
+    join
+    wr(REG_BRIDGE_STATUS, 32'h1);
+    snapshot_valid = 0;
+    do_configure();
+    if (resume) begin
+      expected = ST_DONE | ST_RESET_RESUME;
+      do_end_service(core, earlier, OUT_ADMIT, expected, STATUS_DEFINED & ~ST_TEST_ABORTED, 1, 0);
+      if (core_status[core].shifts != shifts) begin
+        bench_fail("TEST ran again after the reset");
+      end
+      if (core_status[core].reset_pulses == earlier.reset_pulses) begin
+        bench_fail("no core reset before the resumed fill");
+      end
+    end else begin
+      do_end_service(core, earlier, OUT_RELEASED, ST_RESET_RELEASE, STATUS_DEFINED, 0, 0);
+      if (core_status[core].fills_started != earlier.fills_started) begin
+        bench_fail("fill started after a reset before TEST");
+      end
+    end
+    wait_window_end();
+  endtask
+
+  // Resets alone and together in each service phase
+  task automatic run_resets();
+    logic [31:0] state;
+    power_up();
+    load_patterns(4, 2);
+
+    progress("rst_n alone in IDLE with traffic, stray done in the window");
+    clear_status();
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    rd(REG_STATE, state);
+    if (state[3:0] != PHASE_IDLE || !state[STATE_RESUME_WINDOW]) begin
+      bench_fail($sformatf("STATE %08x after rst_n in IDLE", state));
+    end
+    core_config[1].stray_done = 1;
+    begin
+      core_status_t earlier;
+      earlier = core_status[0];
+      start_service(0);
+      wait_clamp(0, 4'b0001, 8000);
+      if (core_status[0].clamp_rise_time - release_cycle < longint'(4096)) begin
+        bench_fail($sformatf("service in the window started %0d cycles after rst_n", core_status[0].clamp_rise_time - release_cycle));
+      end
+      end_service(0, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+    end
+
+    progress("stray done after the window");
+    core_config[1].stray_done = 1;
+    wait_cycles(100);
+    expect_status(ST_DONE | ST_PROTOCOL_ERROR | (32'h2 << 24), STATUS_DEFINED, "STATUS after a stray done outside the window");
+    clear_status();
+
+    reset_in_phase("CLAMP", 2, RESET_CLK, 0);
+    core_config[2].done_latency_max = 2000;
+    wait_cycles(200);
+    reset_in_phase("DRAIN", 2, RESET_CLK, 0);
+    core_config[2].done_latency_max = 40;
+    core_config[3].hold_delay = 1000000;
+    reset_in_phase("HOLD", 3, RESET_CLK, 0);
+    core_config[3].hold_delay = 2;
+    reset_in_phase("SPILL", 1, RESET_CLK, 0);
+    fabric.latency_min = 500;
+    fabric.latency_max = 1000;
+    reset_in_phase("TEST", 2, RESET_CLK, 1);
+    fabric.latency_min = 1;
+    fabric.latency_max = 30;
+    progress("service after the reset with fabric reads outstanding");
+    service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+    reset_in_phase("FILL", 0, RESET_CLK, 1);
+    reset_in_phase("READBACK", 3, RESET_CLK, 1);
+    reset_in_phase("TEST", 1, RESET_CLK | RESET_REG, 1);
+    reset_in_phase("SPILL", 0, RESET_CLK | RESET_REG, 0);
+
+    progress("rst_n alone in ADMIT");
+    begin
+      int delay;
+      bit caught;
+      core_status_t earlier;
+      service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      delay = int'(core_status[1].hold_drop_time - core_status[1].readback_last_time);
+      caught = 0;
+      for (int offset = -10; offset <= 2 && !caught; offset++) begin
+        int readbacks;
+        earlier = core_status[1];
+        readbacks = core_status[1].readbacks_done;
+        clear_status();
+        start_service(1);
+        while (core_status[1].readbacks_done == readbacks) begin
+          @(posedge clk);
+        end
+        wait_cycles(delay + offset);
+        pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+        configure();
+        progress($sformatf("reset at offset %0d caught clamp %04b", offset, snapshot_clamp[1]));
+        if (snapshot_clamp[1] == 4'b0000) begin
+          end_service(1, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+        end else begin
+          logic [31:0] status;
+          end_service(1, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED & ~ST_RESET_RESUME, 1, 0);
+          rd(REG_STATUS, status);
+          if ((status & ST_RESET_RESUME) != 0) begin
+            if (snapshot_clamp[1] != 4'b0111 || core_status[1].fills_done != earlier.fills_done + 2) begin
+              bench_fail("resume after a reset at the end of READBACK did not fill again");
+            end
+          end else begin
+            caught = 1;
+            if (core_status[1].fills_done != earlier.fills_done + 1) begin
+              bench_fail("ADMIT caught by rst_n filled again");
+            end
+          end
+        end
+        snapshot_valid = 0;
+        wait_window_end();
+      end
+      if (!caught) begin
+        bench_fail("no reset landed in ADMIT");
+      end
+    end
+
+    progress("rst_n alone in FENCED with state lost");
+    wr(REG_ECC_INJECT, 32'h1 | (32'h2 << 2) | (32'h1 << 8) | (32'd20 << 16));
+    core_config[2].allow_fill_error = 1;
+    core_config[2].allow_fill_lane = 1;
+    service(2, OUT_LOST, ST_DONE | ST_ECC_UNCORRECTABLE, ST_DONE | ST_ECC_UNCORRECTABLE | ST_RESET_RESUME | ST_RESET_RELEASE, 1);
+    core_config[2].allow_fill_error = 0;
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    wait_cycles(20);
+    expect_reg(REG_STATE, {22'b0, 1'b1, 1'b1, 2'b0, 2'd2, PHASE_FENCED}, 32'h0000033F, "STATE after rst_n in FENCED");
+    if (clamp[2] != 4'b0111 || !lost[2]) begin
+      bench_fail("core 2 fence not kept through rst_n");
+    end
+
+    progress("reg_rst_n alone in FENCED and in service");
+    pulse_reset(RESET_REG, reset_length(RESET_REG));
+    expect_reg(REG_STATE, {22'b0, 1'b1, 1'b1, 2'b0, 2'd2, PHASE_FENCED}, 32'h0000033F, "STATE after reg_rst_n in FENCED");
+    release_fence(2);
+    wait_window_end();
+    begin
+      core_status_t earlier;
+      earlier = core_status[3];
+      clear_status();
+      fork
+        start_service(3);
+        begin
+          wait_clamp(3, 4'b0001, 5000);
+          pulse_reset(RESET_REG, reset_length(RESET_REG));
+        end
+      join
+      wait_count("spill", 3, COUNT_SPILL_BEATS, 300, 20000);
+      pulse_reset(RESET_REG, reset_length(RESET_REG));
+      wait_clamp(3, 4'b1111, 20000);
+      wait_cycles(40);
+      pulse_reset(RESET_REG, reset_length(RESET_REG));
+      wait_count("fill", 3, COUNT_FILL_BEATS, 300, 200000);
+      pulse_reset(RESET_REG, reset_length(RESET_REG));
+      wait_count("readback", 3, COUNT_READBACK_BEATS, 300, 200000);
+      pulse_reset(RESET_REG, reset_length(RESET_REG));
+      end_service(3, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+      check_signatures_passed();
+    end
+
+    progress("por_n in FENCED with state lost");
+    wr(REG_ECC_INJECT, 32'h1 | (32'h2 << 2) | (32'h0 << 8) | (32'd3 << 16));
+    core_config[0].allow_fill_error = 1;
+    core_config[0].allow_fill_lane = 0;
+    service(0, OUT_LOST, ST_DONE | ST_ECC_UNCORRECTABLE, ST_DONE | ST_ECC_UNCORRECTABLE, 1);
+    core_config[0].allow_fill_error = 0;
+    pulse_reset(RESET_POR, reset_length(RESET_POR));
+    configure();
+    expect_reg(REG_STATE, 32'h0, 32'h00000FFF, "STATE after por_n");
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after por_n");
+    if (clamp[0] != 4'b0000 || lost[0]) begin
+      bench_fail("core 0 still fenced after por_n");
+    end
+
+    progress("por_n in TEST");
+    begin
+      core_status_t earlier;
+      earlier = core_status[1];
+      start_service(1);
+      wait_clamp(1, 4'b1111, 20000);
+      wait_cycles(100);
+      pulse_reset(RESET_POR, reset_length(RESET_POR));
+      configure();
+      expect_reg(REG_STATE, 32'h0, 32'h00000FFF, "STATE after por_n in TEST");
+      expect_status(32'h0, 32'hFFFFFFFF, "STATUS after por_n in TEST");
+    end
+    wait_window_end();
+    service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+  endtask
+
+  localparam logic [31:0] ID_VALUE = 32'h49465304;
+
+  // Release a reset just before a reg_clk edge and access at once
+  task automatic reset_then_access(int kind);
+    logic [31:0] data;
+    logic [31:0] bridge;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    reset_events++;
+    if ((kind & RESET_CLK) != 0) begin
+      rst_n = 0;
+    end
+    if ((kind & RESET_REG) != 0) begin
+      reg_rst_n = 0;
+    end
+    if ((kind & RESET_POR) != 0) begin
+      por_n = 0;
+    end
+    repeat (reset_length(kind)) @(posedge clk);
+    @(negedge reg_clk);
+    rst_n = 1;
+    reg_rst_n = 1;
+    por_n = 1;
+    release_cycle = cycle;
+    reset_events++;
+    rd(REG_ID, data);
+    rd(REG_BRIDGE_STATUS, bridge);
+    if (data != ID_VALUE) begin
+      if (data != 32'h0 || !bridge[0]) begin
+        bench_fail($sformatf("first access after reset %0d read ID %08x, CAUGHT %0b", kind, data, bridge[0]));
+      end
+    end
+    wr(REG_BRIDGE_STATUS, 32'h1);
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the first access");
+    expect_reg(REG_BRIDGE_STATUS, 32'h0, 32'h1, "BRIDGE_STATUS after clearing");
+    if ((kind & (RESET_CLK | RESET_POR)) != 0) begin
+      configure();
+    end
+  endtask
+
+  // Measure one register transfer in clk cycles
+  task automatic transfer_length(output int length);
+    longint start;
+    fork
+      wr(REG_SCRATCH, 32'h5A5A0000);
+      begin
+        wait (reg_req == 1'b1);
+        start = cycle;
+        wait (reg_req == 1'b0);
+        wait (reg_ack == 1'b0);
+        length = int'(cycle - start);
+      end
+    join
+  endtask
+
+  // Resets in each cycle of a register transfer
+  task automatic run_transfer();
+    int length;
+    int caught_count;
+    int performed_count;
+    int kinds [4];
+    logic [31:0] data;
+    power_up();
+    load_patterns(2, 1);
+
+    progress("access in the first cycle after each reset");
+    kinds[0] = RESET_POR;
+    kinds[1] = RESET_CLK;
+    kinds[2] = RESET_REG;
+    kinds[3] = RESET_CLK | RESET_REG;
+    foreach (kinds[i]) begin
+      reset_then_access(kinds[i]);
+    end
+    wait_window_end();
+
+    transfer_length(length);
+    progress($sformatf("register transfer spans %0d clk cycles", length));
+
+    progress("reg_rst_n in each cycle of a SERVICE write");
+    core_config[1].hold_dones = 1;
+    caught_count = 0;
+    performed_count = 0;
+    for (int offset = 0; offset <= length + 4; offset++) begin
+      logic [31:0] state;
+      logic [31:0] bridge;
+      clear_status();
+      fork
+        start_service(1);
+        begin
+          wait (reg_req == 1'b1);
+          wait_cycles(offset);
+          pulse_reset(RESET_REG, reset_length(RESET_REG));
+        end
+      join
+      wait_cycles(20);
+      rd(REG_STATE, state);
+      rd(REG_BRIDGE_STATUS, bridge);
+      expect_status(32'h0, ST_REFUSED_BUSY | ST_REFUSED_BIST | ST_CANCELLED, $sformatf("STATUS after reg_rst_n at offset %0d", offset));
+      caught_count += int'(bridge[0]);
+      if (state[3:0] != PHASE_IDLE) begin
+        performed_count++;
+        wr(REG_COMMAND, CMD_CANCEL);
+        wait_cycles(20);
+        expect_status(ST_CANCELLED, ST_CANCELLED | ST_REFUSED_BUSY | ST_DONE, "STATUS after the cancel");
+      end
+      wr(REG_BRIDGE_STATUS, 32'h1);
+    end
+    progress($sformatf("%0d writes performed, %0d caught", performed_count, caught_count));
+    if (caught_count == 0 || performed_count == 0) begin
+      bench_fail("the offsets did not cover both caught and performed writes");
+    end
+    core_config[1].hold_dones = 0;
+
+    foreach (kinds[i]) begin
+      if (kinds[i] == RESET_REG) begin
+        continue;
+      end
+      progress($sformatf("reset %0d in each cycle of a SCRATCH write", kinds[i]));
+      caught_count = 0;
+      for (int offset = 0; offset <= length + 4; offset += 2) begin
+        logic [31:0] value;
+        logic [31:0] bridge;
+        value = {8'(kinds[i]), 8'(offset), 16'($urandom)};
+        fork
+          wr(REG_SCRATCH, value);
+          begin
+            wait (reg_req == 1'b1);
+            wait_cycles(offset);
+            pulse_reset(kinds[i], reset_length(kinds[i]));
+          end
+        join
+        rd(REG_SCRATCH, data);
+        if (data != value && data != 32'h0) begin
+          bench_fail($sformatf("SCRATCH %08x after reset at offset %0d, wrote %08x", data, offset, value));
+        end
+        rd(REG_BRIDGE_STATUS, bridge);
+        caught_count += int'(bridge[0]);
+        wr(REG_BRIDGE_STATUS, 32'h1);
+        configure();
+        expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the reset");
+      end
+      progress($sformatf("%0d writes caught", caught_count));
+    end
+
+    progress("service after the reset loops");
+    wait_window_end();
+    service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+  endtask
+
+  // Register map, reset values and access kinds
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    power_up();
+    load_patterns(2, 1);
+
+    progress("reset values");
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    expect_reg(REG_COMMAND, 32'h0, 32'hFFFFFFFF, "COMMAND reads 0");
+    expect_reg(REG_STATE, 32'h0, 32'hFFFFEFFF, "STATE after power-on");
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after power-on");
+    expect_reg(REG_ECC_CORRECTED, 32'h0, 32'hFFFFFFFF, "ECC_CORRECTED");
+    expect_reg(REG_BIST_FAIL, 32'h0, 32'hFFFFFFFF, "BIST_FAIL");
+    expect_reg(REG_FAIL_PATTERN, 32'h0, 32'h80000000, "FAIL_PATTERN");
+    expect_reg(REG_BRIDGE_STATUS, 32'h0, 32'hFFFFFFFF, "BRIDGE_STATUS");
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    expect_reg(REG_SCRATCH, 32'h0, 32'hFFFFFFFF, "SCRATCH reset value");
+    expect_reg(REG_DRAIN_TIMEOUT, 32'd4096, 32'hFFFFFFFF, "DRAIN_TIMEOUT reset value");
+    expect_reg(REG_TEST_TIMEOUT, 32'h00100000, 32'hFFFFFFFF, "TEST_TIMEOUT reset value");
+    expect_reg(REG_FABRIC_TIMEOUT, 32'd2048, 32'hFFFFFFFF, "FABRIC_TIMEOUT reset value");
+    expect_reg(REG_ECC_INJECT, 32'h0, 32'hFFFFFFFF, "ECC_INJECT reset value");
+
+    progress("read and write registers");
+    for (int pass = 0; pass < 3; pass++) begin
+      value = $urandom;
+      wr(REG_SCRATCH, value);
+      expect_reg(REG_SCRATCH, value, 32'hFFFFFFFF, "SCRATCH");
+      wr(REG_PATTERN_BASE_LO, value);
+      expect_reg(REG_PATTERN_BASE_LO, value, 32'hFFFFFFF0, "PATTERN_BASE_LO");
+      wr(REG_PATTERN_BASE_HI, value);
+      expect_reg(REG_PATTERN_BASE_HI, value & 32'hFF, 32'hFFFFFFFF, "PATTERN_BASE_HI");
+      wr(REG_DRAIN_TIMEOUT, value);
+      expect_reg(REG_DRAIN_TIMEOUT, value, 32'hFFFFFFFF, "DRAIN_TIMEOUT");
+      wr(REG_TEST_TIMEOUT, value);
+      expect_reg(REG_TEST_TIMEOUT, value, 32'hFFFFFFFF, "TEST_TIMEOUT");
+      wr(REG_FABRIC_TIMEOUT, value);
+      expect_reg(REG_FABRIC_TIMEOUT, value, 32'hFFFFFFFF, "FABRIC_TIMEOUT");
+      wr(REG_ECC_INJECT, value);
+      expect_reg(REG_ECC_INJECT, value, 32'h007F030D, "ECC_INJECT");
+    end
+    wr(REG_ECC_INJECT, 32'h0);
+    configure();
+
+    progress("read-only and reserved addresses");
+    for (int address = 18; address < 64; address += 5) begin
+      wr(8'(address), 32'hFFFFFFFF);
+      expect_reg(8'(address), 32'h0, 32'hFFFFFFFF, $sformatf("reserved address %02x", address));
+    end
+    for (int address = 64; address < 256; address += 23) begin
+      wr(8'(address), 32'hFFFFFFFF);
+      expect_reg(8'(address), 32'h0, 32'hFFFFFFFF, $sformatf("reserved address %02x", address));
+    end
+    wr(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+    wr(REG_BIST_FAIL, 32'hFFFFFFFF);
+    expect_reg(REG_BIST_FAIL, 32'h0, 32'hFFFFFFFF, "BIST_FAIL after a write");
+    wr(REG_STATE, 32'hFFFFFFFF);
+    expect_reg(REG_STATE, 32'h0, 32'h00000FFF, "STATE after a write");
+    wr(REG_COMMAND, 32'h0);
+    wr(REG_COMMAND, 32'hFFFFFF00);
+    expect_reg(REG_STATE, 32'h0, 32'h0000004F, "STATE after a command with no bit");
+
+    progress("sticky status, write-one-to-clear");
+    core_config[2].stray_done = 1;
+    wait_cycles(50);
+    wr(REG_COMMAND, CMD_RELEASE);
+    wr(REG_COMMAND, CMD_CANCEL);
+    expect_status(ST_PROTOCOL_ERROR | (32'h4 << 24), STATUS_DEFINED, "STATUS after a stray done");
+    wr(REG_STATUS, ST_DONE | ST_CANCELLED);
+    expect_status(ST_PROTOCOL_ERROR | (32'h4 << 24), STATUS_DEFINED, "STATUS after clearing other bits");
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    expect_status(ST_PROTOCOL_ERROR | (32'h4 << 24), STATUS_DEFINED, "STATUS kept through rst_n");
+    pulse_reset(RESET_REG, reset_length(RESET_REG));
+    wr(REG_SCRATCH, 32'h13572468);
+    pulse_reset(RESET_REG, reset_length(RESET_REG));
+    expect_reg(REG_SCRATCH, 32'h13572468, 32'hFFFFFFFF, "SCRATCH kept through reg_rst_n");
+    wr(REG_STATUS, ST_PROTOCOL_ERROR);
+    expect_status(32'h4 << 24, STATUS_DEFINED, "STATUS after clearing PROTOCOL_ERROR");
+    wr(REG_STATUS, 32'h4 << 24);
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS cleared");
+
+    progress("SERVICE with BIST_START in one write");
+    wait_window_end();
+    begin
+      core_status_t earlier;
+      int cycles;
+      earlier = core_status[3];
+      clear_status();
+      wr(REG_COMMAND, CMD_SERVICE | CMD_BIST | (32'h3 << 4));
+      end_service(3, earlier, OUT_ADMIT, ST_DONE | ST_REFUSED_BIST, STATUS_DEFINED, 1, 1);
+      rd(REG_STATE, data);
+      if (data[STATE_BIST_DONE]) begin
+        bench_fail("BIST ran after SERVICE in the same write");
+      end
+      check_signatures_passed();
+    end
+  endtask
+
+  function automatic logic [31:0] inject_word(int count, int lane, int bit_index);
+    return 32'h1 | (32'(count) << 2) | (32'(lane) << 8) | (32'(bit_index) << 16);
+  endfunction
+
+  // Error injection into the save store
+  task automatic run_ecc();
+    logic [31:0] data;
+    bit crc_seen;
+    power_up();
+    load_patterns(2, 1);
+
+    progress("single-bit error, gaps, extra and stray fill requests");
+    for (int k = 0; k < 4; k++) begin
+      core_config[k].spill_gaps = 1;
+      core_config[k].fill_gaps = 1;
+      core_config[k].stray_fill_req = 1;
+    end
+    core_config[0].extra_fill_reqs = 5;
+    wr(REG_ECC_INJECT, inject_word(1, 2, 5));
+    service(0, OUT_ADMIT, ST_DONE | ST_ECC_CORRECTED, STATUS_DEFINED, 1);
+    expect_reg(REG_ECC_CORRECTED, 32'd2, 32'hFFFFFFFF, "ECC_CORRECTED after one flipped bit, read by fill and readback");
+    expect_reg(REG_ECC_INJECT, 32'h0, 32'h1, "ECC_INJECT ARM after use");
+    default_cores();
+
+    progress("single-bit error in a check bit");
+    wr(REG_ECC_INJECT, inject_word(0, 3, 70));
+    service(3, OUT_ADMIT, ST_DONE | ST_ECC_CORRECTED, STATUS_DEFINED, 1);
+    expect_reg(REG_ECC_CORRECTED, 32'd2, 32'hFFFFFFFF, "ECC_CORRECTED after one flipped check bit");
+
+    progress("double-bit error");
+    wr(REG_ECC_INJECT, inject_word(2, 1, 40));
+    core_config[1].allow_fill_error = 1;
+    core_config[1].allow_fill_lane = 1;
+    service(1, OUT_LOST, ST_DONE | ST_ECC_UNCORRECTABLE, ST_DONE | ST_ECC_UNCORRECTABLE | ST_ECC_CORRECTED | ST_RESET_RESUME, 1);
+    core_config[1].allow_fill_error = 0;
+    clear_status();
+    wr(REG_COMMAND, CMD_CANCEL);
+    wait_cycles(30);
+    expect_status(32'h0, STATUS_DEFINED, "STATUS after a cancel while fenced");
+    expect_reg(REG_STATE, {22'b0, 1'b1, 1'b1, 2'b0, 2'd1, PHASE_FENCED}, 32'h0000033F, "STATE after a cancel while fenced");
+    release_fence(1);
+
+    progress("triple-bit errors until one is miscorrected");
+    crc_seen = 0;
+    for (int trial = 0; trial < 8 && !crc_seen; trial++) begin
+      int bit_index;
+      bit_index = 3 + 7 * trial;
+      wr(REG_ECC_INJECT, inject_word(3, 3, bit_index));
+      core_config[2].allow_fill_error = 1;
+      core_config[2].allow_fill_lane = 3;
+      service(2, OUT_LOST, ST_DONE, ST_DONE | ST_RESET_RESUME, 1);
+      core_config[2].allow_fill_error = 0;
+      rd(REG_STATUS, data);
+      progress($sformatf("bits %0d to %0d: STATUS %08x", bit_index, bit_index + 2, data));
+      if ((data & (ST_CRC_MISMATCH | ST_ECC_UNCORRECTABLE)) == 0) begin
+        bench_fail("state lost with neither CRC_MISMATCH nor ECC_UNCORRECTABLE");
+      end
+      if ((data & ST_CRC_MISMATCH) != 0 && (data & ST_ECC_UNCORRECTABLE) == 0) begin
+        crc_seen = 1;
+      end
+      release_fence(2);
+    end
+    if (!crc_seen) begin
+      bench_fail("no triple-bit error reached the CRC check");
+    end
+
+    progress("readback mismatch");
+    core_config[3].corrupt_readback = 1;
+    core_config[3].corrupt_beat = 777;
+    service(3, OUT_LOST, ST_DONE | ST_READBACK_MISMATCH, STATUS_DEFINED & ~ST_CRC_MISMATCH, 1);
+    core_config[3].corrupt_readback = 0;
+    release_fence(3);
+
+    progress("clean service after the errors");
+    service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    expect_reg(REG_ECC_CORRECTED, 32'd0, 32'hFFFFFFFF, "ECC_CORRECTED cleared by SERVICE");
+  endtask
+
+  // Signatures, refills and the TEST watchdog
+  task automatic run_patterns();
+    logic [31:0] data;
+    power_up();
+
+    progress("signature mismatches from flipped response bits in patterns 2 and 4");
+    load_patterns(6, 1);
+    core_config[1].flip_response = 1;
+    core_config[1].flip_pattern = 2;
+    core_config[1].flip_shift = 5;
+    core_config[1].flip_channel = 7;
+    core_config[1].flip_twice = 1;
+    service(1, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_DEFINED, 1);
+    core_config[1].flip_twice = 0;
+    expect_reg(REG_FAIL_PATTERN, 32'h80000002, 32'h8000FFFF, "FAIL_PATTERN of the first of two mismatches");
+    begin
+      logic [31:0] low;
+      logic [31:0] high;
+      rd(REG_MISR_LO, low);
+      rd(REG_MISR_HI, high);
+      if ({high, low} != signature[pattern_count - 1]) begin
+        bench_fail($sformatf("MISR %016x after the run, last signature %016x", {high, low}, signature[pattern_count - 1]));
+      end
+    end
+    wr(REG_COMMAND, CMD_SERVICE | (32'h2 << 4));
+    expect_status(ST_DONE | ST_SIGNATURE_MISMATCH | ST_REFUSED_BUSY, STATUS_DEFINED, "STATUS after a service request while fenced");
+    release_fence(1);
+
+    progress("flipped bit in the masked first unload");
+    core_config[1].flip_pattern = -1;
+    service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+
+    progress("flipped bit in the unload-only pass");
+    core_config[1].flip_pattern = pattern_count - 1;
+    core_config[1].flip_shift = 31;
+    core_config[1].flip_channel = 31;
+    service(1, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_DEFINED, 1);
+    expect_reg(REG_FAIL_PATTERN, 32'h80000000 | 32'(pattern_count - 1), 32'h8000FFFF, "FAIL_PATTERN of the last pattern");
+    release_fence(1);
+    core_config[1].flip_response = 0;
+
+    progress("TEST watchdog");
+    load_patterns(20, 2);
+    test_timeout = 400;
+    configure();
+    service(2, OUT_ADMIT, ST_DONE | ST_TEST_WATCHDOG | ST_TEST_ABORTED, STATUS_DEFINED, 0);
+    if (core_status[2].patterns_checked >= pattern_count) begin
+      bench_fail("TEST ran to the end despite the watchdog");
+    end
+    test_timeout = 32'h00100000;
+    configure();
+
+    progress("270 patterns of 4 words, slow fabric: signature and stimulus refills");
+    load_patterns(270, 4);
+    fabric.latency_min = 1;
+    fabric.latency_max = 1024;
+    fabric.ready_gaps = 1;
+    service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+    progress($sformatf("%0d fabric reads", fabric.requests));
+  endtask
+
+  // Fabric error, late and lost reads
+  task automatic run_fabric();
+    power_up();
+    load_patterns(40, 2);
+    fabric.latency_min = 2;
+    fabric.latency_max = 60;
+
+    progress("error response");
+    fabric.error_at = fabric.requests + 3;
+    service(0, OUT_ADMIT, ST_DONE | ST_FABRIC_ERROR | ST_TEST_ABORTED, STATUS_DEFINED, 0);
+    if (fabric.errors_sent != 1) begin
+      bench_fail("the error response was not sent");
+    end
+    fabric.error_at = -1;
+
+    progress("clean service after the error");
+    service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+
+    progress("cancel while the header read is outstanding");
+    fabric.latency_min = 400;
+    fabric.latency_max = 600;
+    begin
+      core_status_t earlier;
+      earlier = core_status[3];
+      clear_status();
+      start_service(3);
+      wait_clamp(3, 4'b1111, 20000);
+      wr(REG_COMMAND, CMD_CANCEL);
+      end_service(3, earlier, OUT_ADMIT, ST_DONE | ST_TEST_ABORTED, STATUS_DEFINED, 1, 0);
+      if (core_status[3].shifts != earlier.shifts) begin
+        bench_fail("core 3 shifted although TEST was cancelled before the header arrived");
+      end
+    end
+    fabric.latency_min = 2;
+    fabric.latency_max = 60;
+    progress("clean service after the cancel");
+    service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+
+    progress("read later than FABRIC_TIMEOUT");
+    fabric_timeout = 200;
+    configure();
+    fabric.late_at = fabric.requests + 4;
+    fabric.late_cycles = 700;
+    service(2, OUT_ADMIT, ST_DONE | ST_FABRIC_TIMEOUT | ST_TEST_ABORTED, STATUS_DEFINED, 0);
+    fabric.late_at = -1;
+    fabric_timeout = 2048;
+    configure();
+    if (fabric.reads.size() != 0) begin
+      bench_fail("late reads still queued after the service");
+    end
+
+    progress("clean service after the late read");
+    service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+
+    progress("read that never returns");
+    fabric_timeout = 300;
+    configure();
+    fabric.hang_at = fabric.requests + 2;
+    service(3, OUT_ADMIT, ST_DONE | ST_FABRIC_TIMEOUT | ST_TEST_ABORTED, STATUS_DEFINED, 0);
+    if (!fabric.hung) begin
+      bench_fail("the fabric read was not held");
+    end
+    fabric.hang_at = -1;
+    fabric.flush();
+    fabric_timeout = 2048;
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    wait_window_end();
+
+    progress("clean service after the lost read and rst_n");
+    service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    check_signatures_passed();
+  endtask
+
+  // Cancel one service at a time in a phase seen at the pins
+  task automatic do_cancel_in_phase(input string phase_name, input int core);
+    core_status_t earlier;
+    earlier = core_status[core];
+    progress($sformatf("cancel in %s of core %0d", phase_name, core));
+    clear_status();
+    start_service(core);
+    case (phase_name)
+      "DRAIN": begin
+        wait_clamp(core, 4'b0001, 5000);
+        wait_cycles(30);
+      end
+      "HOLD": wait_clamp(core, 4'b0111, 5000);
+      "SPILL": wait_count("spill", core, COUNT_SPILL_BEATS, 400, 20000);
+      "TEST": wait_count("test", core, COUNT_SHIFTS, earlier.shifts + 40, 40000);
+      "FILL": wait_count("fill", core, COUNT_FILL_BEATS, 300, 200000);
+      "READBACK": wait_count("readback", core, COUNT_READBACK_BEATS, 300, 200000);
+      default: bench_fail("unknown phase");
+    endcase
+    wr(REG_COMMAND, CMD_CANCEL);
+    case (phase_name)
+      "DRAIN", "HOLD", "SPILL": begin
+        do_end_service(core, earlier, OUT_RELEASED, ST_CANCELLED, STATUS_DEFINED, 0, 0);
+        do_expect_reg(REG_STATE, 32'h0, 32'h000000CF, "STATE after a cancel before TEST");
+        if (core_status[core].fills_started != earlier.fills_started) begin
+          bench_fail("fill after a cancel before TEST");
+        end
+      end
+      "TEST": begin
+        do_end_service(core, earlier, OUT_ADMIT, ST_DONE | ST_TEST_ABORTED, STATUS_DEFINED, 1, 0);
+        if (core_status[core].patterns_checked >= pattern_count) begin
+          bench_fail("TEST ran to the end despite the cancel");
+        end
+      end
+      default: begin
+        do_end_service(core, earlier, OUT_ADMIT, ST_DONE | ST_CANCEL_IGNORED, STATUS_DEFINED, 1, 1);
+      end
+    endcase
+  endtask
+
+  // Time from a register request to its effect at the clamp pins
+  task automatic command_latency(input int core, output int latency);
+    longint start;
+    fork
+      wr(REG_COMMAND, CMD_CANCEL);
+      begin
+        wait (reg_req == 1'b1);
+        start = cycle;
+        while (clamp[core] != 4'b0000) begin
+          @(posedge clk);
+        end
+        latency = int'(cycle - start);
+      end
+    join
+  endtask
+
+  // Cancel, release and command order in every phase
+  task automatic run_cancel();
+    logic [31:0] state;
+    int cancel_latency;
+    int window_delay;
+    int durations;
+    power_up();
+    load_patterns(8, 1);
+
+    progress("cancel in IDLE and RELEASE outside FENCED");
+    clear_status();
+    wr(REG_COMMAND, CMD_CANCEL);
+    wr(REG_COMMAND, CMD_RELEASE);
+    expect_status(32'h0, STATUS_DEFINED, "STATUS after cancel and release in IDLE");
+
+    core_config[2].hold_dones = 1;
+    wait_cycles(40);
+    cancel_in_phase("DRAIN", 2);
+    core_config[2].hold_dones = 0;
+    core_config[3].hold_delay = 1000000;
+    cancel_in_phase("HOLD", 3);
+    core_config[3].hold_delay = 3;
+    cancel_in_phase("SPILL", 0);
+    cancel_in_phase("TEST", 1);
+    cancel_in_phase("FILL", 2);
+    cancel_in_phase("READBACK", 3);
+
+    progress("RELEASE during a service");
+    begin
+      core_status_t earlier;
+      earlier = core_status[0];
+      clear_status();
+      start_service(0);
+      wait_count("spill", 0, COUNT_SPILL_BEATS, 100, 20000);
+      wr(REG_COMMAND, CMD_RELEASE);
+      end_service(0, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+    end
+
+    progress("cancel in ADMIT, swept across the end of readback");
+    begin
+      int admit_delay;
+      int outcomes [2];
+      core_status_t earlier;
+      service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      admit_delay = int'(core_status[1].hold_drop_time - core_status[1].readback_last_time);
+      core_config[1].hold_dones = 1;
+      clear_status();
+      start_service(1);
+      wait_cycles(200);
+      command_latency(1, cancel_latency);
+      core_config[1].hold_dones = 0;
+      progress($sformatf("readback to ADMIT %0d cycles, cancel to clamp %0d cycles", admit_delay, cancel_latency));
+      outcomes[0] = 0;
+      outcomes[1] = 0;
+      for (int offset = -3; offset <= 6; offset++) begin
+        int release_at;
+        logic [31:0] status;
+        earlier = core_status[1];
+        core_config[1].hold_last_readback = -1;
+        clear_status();
+        start_service(1);
+        wait_count("readback", 1, COUNT_READBACK_BEATS, BEATS - 1, 200000);
+        wait_cycles(20);
+        @(posedge reg_clk);
+        release_at = int'(5.0 / period_ns) + cancel_latency - admit_delay - offset;
+        fork
+          wr(REG_COMMAND, CMD_CANCEL);
+          begin
+            if (release_at > 0) begin
+              wait_cycles(release_at);
+            end
+            core_config[1].hold_last_readback = 0;
+          end
+        join
+        end_service(1, earlier, OUT_ADMIT, ST_DONE, ST_DONE | ST_CANCELLED | ST_TEST_ABORTED, 1, 1);
+        rd(REG_STATUS, status);
+        outcomes[status[17]]++;
+      end
+      progress($sformatf("%0d cancels ignored, %0d after the service", outcomes[1], outcomes[0]));
+      if (outcomes[0] == 0 || outcomes[1] == 0) begin
+        bench_fail("the sweep did not cross the end of the service");
+      end
+    end
+
+    progress("cancel in CLAMP: service held by the window after rst_n");
+    core_config[1].hold_delay = 1000000;
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    start_service(1);
+    wait_clamp(1, 4'b0001, 8000);
+    window_delay = int'(core_status[1].clamp_rise_time - release_cycle);
+    wr(REG_COMMAND, CMD_CANCEL);
+    wait_cycles(40);
+    durations = 0;
+    for (int shift = 0; shift < 10; shift++) begin
+      longint target;
+      int duration;
+      core_status_t earlier;
+      earlier = core_status[1];
+      clear_status();
+      @(posedge reg_clk);
+      wait_cycles(shift);
+      pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+      configure();
+      start_service(1);
+      target = release_cycle + window_delay + 2 - cancel_latency;
+      while (cycle < target - 1) begin
+        @(posedge clk);
+      end
+      wr(REG_COMMAND, CMD_CANCEL);
+      wait_cycles(40);
+      if (core_status[1].clamp_rises != earlier.clamp_rises + 1 || clamp[1] != 4'b0000) begin
+        bench_fail($sformatf("cancel in CLAMP: clamp %04b, %0d rises", clamp[1], core_status[1].clamp_rises - earlier.clamp_rises));
+      end
+      duration = int'(core_status[1].clamp_fall_time - core_status[1].clamp_rise_time);
+      expect_status(ST_CANCELLED, STATUS_DEFINED, $sformatf("STATUS after a cancel %0d cycles into the service", duration));
+      if (duration < 8) begin
+        durations++;
+      end
+      wait_window_end();
+    end
+    progress($sformatf("%0d cancels landed in CLAMP", durations));
+    if (durations == 0) begin
+      bench_fail("no cancel landed in CLAMP");
+    end
+    core_config[1].hold_delay = 1;
+
+    progress("cancel during the core reset after TEST");
+    begin
+      core_status_t earlier;
+      earlier = core_status[3];
+      clear_status();
+      start_service(3);
+      while (!core_reset[3]) begin
+        @(posedge clk);
+      end
+      wr(REG_COMMAND, CMD_CANCEL);
+      end_service(3, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED & ~ST_CANCEL_IGNORED & ~ST_TEST_ABORTED, 1, 1);
+    end
+
+    progress("RELEASE, CANCEL and SERVICE in one write while fenced");
+    core_config[0].flip_response = 1;
+    core_config[0].flip_pattern = 0;
+    core_config[0].flip_shift = 1;
+    core_config[0].flip_channel = 0;
+    service(0, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_DEFINED, 1);
+    core_config[0].flip_response = 0;
+    wr(REG_COMMAND, CMD_CANCEL);
+    begin
+      core_status_t earlier;
+      earlier = core_status[2];
+      clear_status();
+      wr(REG_COMMAND, CMD_RELEASE | CMD_CANCEL | CMD_SERVICE | (32'h2 << 4));
+      end_service(2, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+    end
+    if (clamp[0] != 4'b0000) begin
+      bench_fail("core 0 still fenced after RELEASE");
+    end
+
+    progress("SERVICE replaced, then withdrawn, inside the window after rst_n");
+    begin
+      core_status_t earlier;
+      int rises;
+      longint deadline;
+      wait_window_end();
+      earlier = core_status[3];
+      rises = core_status[1].clamp_rises;
+      pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+      configure();
+      clear_status();
+      start_service(2);
+      start_service(3);
+      deadline = cycle + 8000;
+      while (clamp[2] == 4'b0000 && clamp[3] == 4'b0000) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          bench_fail("no service started after the window");
+        end
+      end
+      if (clamp[2] != 4'b0000) begin
+        bench_fail("a later SERVICE of core 3 in the window did not replace the held SERVICE of core 2");
+      end
+      end_service(3, earlier, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1, 1);
+      pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+      configure();
+      clear_status();
+      start_service(1);
+      wr(REG_COMMAND, CMD_CANCEL);
+      wait_window_end();
+      wait_cycles(200);
+      if (core_status[1].clamp_rises != rises) begin
+        bench_fail("CANCEL in the window did not withdraw the held SERVICE of core 1");
+      end
+      expect_status(32'h0, STATUS_DEFINED & ~ST_CANCELLED, "STATUS after a SERVICE withdrawn in the window");
+    end
+  endtask
+
+
+  // Procedure server, so that each long check is built once
+  localparam int OP_EXPECT_REG = 0;
+  localparam int OP_CONFIGURE = 1;
+  localparam int OP_WAIT_END = 2;
+  localparam int OP_END_SERVICE = 3;
+  localparam int OP_SERVICE = 4;
+  localparam int OP_CHECK_SIGNATURES = 5;
+  localparam int OP_RELEASE_FENCE = 6;
+  localparam int OP_RESET_IN_PHASE = 7;
+  localparam int OP_CANCEL_IN_PHASE = 8;
+
+  int server_op;
+  bit server_pending;
+  int server_int [5];
+  logic [31:0] server_word [3];
+  string server_text;
+  core_status_t server_status;
+
+  task automatic call(int op);
+    server_op = op;
+    server_pending = 1;
+    wait (!server_pending);
+  endtask
+
+  initial begin
+    server_pending = 0;
+    forever begin
+      wait (server_pending);
+      case (server_op)
+        OP_EXPECT_REG: do_expect_reg(server_word[0][7:0], server_word[1], server_word[2], server_text);
+        OP_CONFIGURE: do_configure();
+        OP_WAIT_END: do_wait_end(server_word[0], server_int[0]);
+        OP_END_SERVICE: do_end_service(server_int[0], server_status, server_int[1], server_word[0], server_word[1], server_int[2] != 0, server_int[3] != 0);
+        OP_SERVICE: do_service(server_int[0], server_int[1], server_word[0], server_word[1], server_int[3] != 0);
+        OP_CHECK_SIGNATURES: do_check_signatures_passed();
+        OP_RELEASE_FENCE: do_release_fence(server_int[0]);
+        OP_RESET_IN_PHASE: do_reset_in_phase(server_text, server_int[0], server_int[1], server_int[2] != 0);
+        OP_CANCEL_IN_PHASE: do_cancel_in_phase(server_text, server_int[0]);
+        default: bench_fail("unknown server operation");
+      endcase
+      server_pending = 0;
+    end
+  end
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask, input string what);
+    server_word[0] = {24'b0, address};
+    server_word[1] = value;
+    server_word[2] = mask;
+    server_text = what;
+    call(OP_EXPECT_REG);
+  endtask
+
+  task automatic expect_status(input logic [31:0] value, input logic [31:0] care, input string what);
+    expect_reg(REG_STATUS, value, care, what);
+  endtask
+
+  task automatic configure();
+    call(OP_CONFIGURE);
+  endtask
+
+  task automatic wait_end(output logic [31:0] state, input int limit);
+    server_int[0] = limit;
+    call(OP_WAIT_END);
+    state = server_word[0];
+  endtask
+
+  task automatic end_service(input int core, input core_status_t earlier, input int outcome, input logic [31:0] status_value, input logic [31:0] status_care, input bit restored, input bit complete_test);
+    server_int[0] = core;
+    server_status = earlier;
+    server_int[1] = outcome;
+    server_word[0] = status_value;
+    server_word[1] = status_care;
+    server_int[2] = int'(restored);
+    server_int[3] = int'(complete_test);
+    call(OP_END_SERVICE);
+  endtask
+
+  task automatic service(input int core, input int outcome, input logic [31:0] status_value, input logic [31:0] status_care, input bit complete_test);
+    server_int[0] = core;
+    server_int[1] = outcome;
+    server_word[0] = status_value;
+    server_word[1] = status_care;
+    server_int[3] = int'(complete_test);
+    call(OP_SERVICE);
+  endtask
+
+  task automatic check_signatures_passed();
+    call(OP_CHECK_SIGNATURES);
+  endtask
+
+  task automatic release_fence(int core);
+    server_int[0] = core;
+    call(OP_RELEASE_FENCE);
+  endtask
+
+  task automatic reset_in_phase(input string phase_name, input int core, input int kind, input bit resume);
+    server_text = phase_name;
+    server_int[0] = core;
+    server_int[1] = kind;
+    server_int[2] = int'(resume);
+    call(OP_RESET_IN_PHASE);
+  endtask
+
+  task automatic cancel_in_phase(input string phase_name, input int core);
+    server_text = phase_name;
+    server_int[0] = core;
+    call(OP_CANCEL_IN_PHASE);
+  endtask
+  // Select the run
+  task automatic finish_run();
+    wait_cycles(20);
+    progress($sformatf("done at cycle %0d", cycle));
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  initial begin
+    watchdog_cycles = 0;
+    #1;
+    crc32_self_test();
+    progress($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    case (test_name)
+      "workload": watchdog_cycles = 200000;
+      "bist": watchdog_cycles = 400000;
+      "drain": watchdog_cycles = 400000;
+      "resets": watchdog_cycles = 800000;
+      "transfer": watchdog_cycles = 800000;
+      "registers": watchdog_cycles = 200000;
+      "ecc": watchdog_cycles = 800000;
+      "patterns": watchdog_cycles = 400000;
+      "fabric": watchdog_cycles = 400000;
+      "cancel": watchdog_cycles = 600000;
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // Each run is its own process, to keep the generated code small
+  initial begin
+    #2;
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "drain") begin
+      run_drain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "transfer") begin
+      run_transfer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "ecc") begin
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "patterns") begin
+      run_patterns();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "fabric") begin
+      run_fabric();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "cancel") begin
+      run_cancel();
+      finish_run();
+    end
+  end
+
+endmodule
