@@ -43,13 +43,13 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - high
      - A failed test still fills and reads back, and FENCED keeps issue stop only. Fabric
        errors, cancel and the watchdog end TEST and admit the core with TEST_ABORTED.
-     - test=pattern, test=errors, ``ifs_messages.m``
+     - test=patterns, test=fabric, ``ifs_messages.m``
    * - R5
      - After BIST the signature memory holds zeros and a good core is fenced.
      - high
      - Every TEST loads the pattern set and refills both memories by halves. BIST clears
        IMAGE_VALID.
-     - test=bist, test=pattern (more than 256 patterns)
+     - test=bist, test=patterns (more than 256 patterns)
    * - R6
      - 89 mW of macros over the north band, 2.8 W/mm2, gives about 4.7% static drop with
        one source point a bump.
@@ -63,7 +63,7 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - medium
      - Signature s checks the unload of pattern s, the first unload is masked, an
        unload-only pass follows, and the round trip is fixed at two cycles.
-     - test=pattern with random chain start states and one flipped response bit,
+     - test=patterns with random chain start states and one flipped response bit,
        ``make model-test``
    * - R8
      - With 2 lanes the spill takes 2,560 cycles and back-to-back fill requests miss their
@@ -77,7 +77,7 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - medium
      - Responses dropped in reset and ``rst_n`` at least 1,030 cycles. Both handshake halves
        reset, and a caught access is performed at most once with CAUGHT.
-     - test=resets, test=regport
+     - test=resets, test=transfer, test=fabric
    * - R10
      - A service requested during BIST spills into macros that BIST owns.
      - medium
@@ -99,7 +99,7 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - medium
      - The pattern set lies in an uncached region, and TEST and every fabric read have
        watchdogs.
-     - test=errors (a fabric that never answers one read)
+     - test=fabric (a fabric that never answers one read), test=patterns
    * - R14
      - The fill read path from bank 0 to the center and the fill bus misses 1 ns at the
        slow corner.
@@ -112,7 +112,7 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - high
      - ``cK_lost`` output. The holds stay and the interconnect ends every snoop with an error
        response.
-     - ``ifs_messages.m``, test=errors
+     - ``ifs_messages.m``, test=ecc, test=resets
    * - S2
      - A snoop delivered just before snoop hold invalidates a line after the spill has saved
        it, so the restore brings back a stale copy.
@@ -125,23 +125,23 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - high
      - ``cK_reset`` output, asserted for 16 cycles after every exit from TEST under output
        hold.
-     - test=pattern, test=resets
+     - test=resets and every run that restores a core
    * - S4
      - ``rst_n`` asserted asynchronously reaches part of the service record one cycle before
        the rest, which then holds a phase and clamps that do not match.
      - medium
      - Both edges of each reset pass the synchronizer, so every flop sees it at the same edge.
-     - test=resets (random start state, every cycle of a transfer)
+     - test=resets, test=transfer (random start state, every cycle of a transfer)
    * - S5
      - A spill or fill cut short by a cancel or reset leaves the core mid-transfer, and its
        next beats land in the following transfer.
      - medium
      - Starts are levels. The core abandons within 4 cycles and the unit keeps a start low
        for 8 cycles.
-     - ``ifs_cycles.m``, test=cancel
+     - ``ifs_cycles.m``, test=resets, test=cancel
    * - S6
      - ``rst_n`` and ``reg_rst_n`` overlapping clear the service record while the only copy
        of a core's state is in the store.
      - high
      - ``por_n`` input, the only reset that clears the record.
-     - test=resets (both resets together)
+     - test=resets, test=transfer (both resets together)
