@@ -177,7 +177,8 @@ Fill path
 =========
 
 The store is read ahead in image order through the bank stations (address register, SRAM,
-bank read register, bank mux at the center, decode), and decoded beats wait in a FIFO whose
+bank read register, a register of every bank's word at the center, then the bank mux and the
+syndrome, decode), and decoded beats wait in a FIFO whose
 depth covers that round trip. The FIFO is filled before ``cK_fill_start`` rises, which takes
 at most 16 cycles. A tag beat reads both tag macros twice during the eight data beats before
 it. A request then only moves the FIFO head, so the latency is fixed at four cycles from the
@@ -305,7 +306,9 @@ Memory BIST
 One controller runs March C- on all 22 macros in parallel: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0), with solid backgrounds. That is 10 operations a word, or
 2,560 operation cycles, plus one pipeline station each way in the wrappers, well under 4,000
-cycles. The result is BIST_DONE and a sticky fail bit per macro. BIST clears IMAGE_VALID and
+cycles. The read comparison is split at the macro output: each byte's mismatch is registered
+next to the macro pins and the bytes are combined into the fail pulse one cycle later, four
+cycles after the command. The result is BIST_DONE and a sticky fail bit per macro. BIST clears IMAGE_VALID and
 leaves every macro at zero, including the pattern memories, which every TEST reloads.
 
 .. list-table::
