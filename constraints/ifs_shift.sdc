@@ -1,0 +1,3 @@
+# Scan shift mode
+set ifs_mode shift
+source [file join [file dirname [info script]] ifs_common.sdc]

@@ -1,0 +1,38 @@
+# Repair and detailed placement
+source [file dirname [info script]]/settings.tcl
+read_db $build_dir/3_1_global.odb
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/timing.tcl
+
+read_constraints func
+check_constraints func
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+repair_design
+report_mode func design
+
+# Repair setup at the slow corner with both corners loaded
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
+report_mode func repaired
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints func
+
+# Fail on a supply pin left open
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/place_grid_$net.rpt
+}
+
+# Report the functional mode at the slow corner
+report_mode func placed
+report_paths func
+write_db $build_dir/3_place.odb

@@ -1,0 +1,56 @@
+# Flow settings by stage
+
+set design ifs
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir $build_dir/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+file mkdir $report_dir
+
+# Libraries
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set cell_groups {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Synthesis
+set synth_period_ps 1000
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1*}
+set slvt_limit_pct 35
+
+# Scan
+set scan_chain_count 32
+set scan_chain_limit 600
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 2.5
+set core_margin 2.16
+set channel_width 9.0
+set macro_band_halo 1.08
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set min_signal_layer M2
+set max_signal_layer M7
+set pin_layer_south {M5 M7}
+set pin_layer_west M4
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.6
+set m9_pitch 6.4
+set m9_offset 1.0
+set m8_pitch 6.4
+set m8_offset 1.0
+set cut_pitch 0.114
+
+# Placement
+set place_density 0.62
+set timing_overflows {64 29}
+set setup_margin_ps 0
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}

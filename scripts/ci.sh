@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Check a signoff report's verdict line
+verdict() {
+  local log="$1"
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Run signoff with its own output folder
+signoff_step() {
+  local out="$1"
+  shift
+  mkdir -p build/ci
+  signoff run signoff/ifs.toml -j "$threads" --out "$out" "$@" 2>&1 | tee "$out.log"
+  verdict "$out.log"
+}
+
+step reference-model python3 model/ifs_model.py --self-test
+step function signoff_step build/ci/function --only lock,design,bench,mutants
+step place make place THREADS="$threads"
+step early signoff_step build/ci/early --early build/flow/3_place.odb
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-fails
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
