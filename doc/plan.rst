@@ -133,7 +133,10 @@ lanes of 64 data bits and 8 check bits. Lanes 0 and 1 are in the first 256x128 m
 2 and 3 in the second, and the check byte of lane L is in bits [8L+7:8L] of the 256x32. The
 tag of line n is stored in tag macro n mod 2 at word n/2, with the 56 tag bits in [55:0] and
 their check byte in [63:56]. A tag beat therefore takes two write cycles, which are hidden
-under the eight data beats that follow it.
+under the eight data beats that follow it. The top byte of a tag slot is not stored and is
+returned as zero on fill, while the image CRC is taken over the beat as received. A core
+that sends a tag slot with a non-zero top byte therefore gets CRC_MISMATCH after the fill
+and is fenced with its state reported lost, and no ECC status is set.
 
 ECC and CRC
 ===========
