@@ -41,6 +41,7 @@ module ifs_core_model
   bit spill_previous;
   bit readback_mode;
   int spill_index;
+  int spill_wait;
   longint spill_rise;
   longint spill_fall;
   bit filled;
@@ -64,6 +65,7 @@ module ifs_core_model
   longint reset_fall;
   bit pulse_in_test;
   bit reset_since_spill;
+  int reset_count_at_clamp;
 
   // Scan state
   chain_array_t chains;
@@ -91,6 +93,7 @@ module ifs_core_model
     spill_previous = 0;
     readback_mode = 0;
     spill_index = 0;
+    spill_wait = 0;
     spill_rise = 0;
     spill_fall = -100;
     filled = 0;
@@ -108,6 +111,7 @@ module ifs_core_model
     reset_fall = -100;
     pulse_in_test = 0;
     reset_since_spill = 0;
+    reset_count_at_clamp = 0;
     pattern = 0;
     shift = 0;
     ring = '0;
@@ -187,6 +191,13 @@ module ifs_core_model
       if (clamp_previous == 4'b0111 && clamp == 4'b0001) begin
         core_status[k].hold_drops++;
         core_status[k].hold_drop_time = now;
+        core_status[k].hold_drop_resets = clk_reset_count;
+      end
+      if (clamp_previous == 4'b0001 && clamp == 4'b0111) begin
+        core_status[k].hold_rise_time = now;
+      end
+      if (checking && clamp_previous == 4'b0001 && clamp == 4'b0111 && reset_count_at_clamp == clk_reset_count && now - core_status[k].clamp_rise_time < 8) begin
+        bench_fail($sformatf("%s holds rose %0d cycles after issue stop (8 at least)", name(), now - core_status[k].clamp_rise_time));
       end
       if (checking && clamp_previous == 4'b1111 && clamp == 4'b0111) begin
         if (!pulse_in_test) begin
@@ -206,6 +217,7 @@ module ifs_core_model
         core_status[k].patterns_checked = 0;
       end
       if (clamp_previous == 4'b0000) begin
+        reset_count_at_clamp = clk_reset_count;
         core_status[k].clamp_rise_time = now;
         core_status[k].clamp_rises++;
         core_status[k].spill_beats = 0;
@@ -365,6 +377,7 @@ module ifs_core_model
       end
       readback_mode = filled;
       spill_index = 0;
+      spill_wait = 0;
       spill_rise = now;
       if (readback_mode) begin
         core_status[k].readbacks_started++;
@@ -373,14 +386,19 @@ module ifs_core_model
         if (checking && !hold_ack) begin
           bench_fail($sformatf("%s spill started before hold_ack", name()));
         end
-        if (checking && (now - hold_ack_launch < 4 || now - hold_ack_launch > 9)) begin
-          bench_fail($sformatf("%s spill_start rose %0d cycles after hold_ack", name(), now - hold_ack_launch - 1));
+        // Expect spill_start at the pins 7 cycles after the first cycle of hold_ack
+        if (checking && now - hold_ack_launch != 8) begin
+          bench_fail($sformatf("%s spill_start at the pins %0d cycles after hold_ack (7 expected)", name(), now - hold_ack_launch - 1));
         end
         if (checking && core_status[k].outstanding != 0) begin
           bench_fail($sformatf("%s spill started with %0d transactions outstanding", name(), core_status[k].outstanding));
         end
         for (int i = 0; i < BEATS; i++) begin
           pending[i] = random_beat(i);
+        end
+        // Set the top byte of one tag slot, which the store drops
+        if (core_config[k].tag_top_bytes) begin
+          pending[9 * 37 + 8][64 * 2 + 56 +: 8] = 8'hA5;
         end
         core_status[k].spills_started++;
         core_status[k].spill_beats = 0;
@@ -391,6 +409,7 @@ module ifs_core_model
     end
     if (spill_start && spill_valid && spill_ready && spill_index < BEATS) begin
       spill_index++;
+      spill_wait = core_config[k].spill_every - 1;
       if (readback_mode) begin
         core_status[k].readback_beats = spill_index;
       end else begin
@@ -415,6 +434,11 @@ module ifs_core_model
       logic [255:0] beat;
       bit offer;
       offer = core_config[k].spill_gaps ? (($urandom % 4) != 0) : 1'b1;
+      // Hold back each beat for spill_every - 1 cycles after the last one taken
+      if (spill_wait > 0) begin
+        offer = 0;
+        spill_wait--;
+      end
       if (readback_mode) begin
         beat = image_restored[k][spill_index];
         if (core_config[k].corrupt_readback && spill_index == core_config[k].corrupt_beat) begin
@@ -485,7 +509,7 @@ module ifs_core_model
       if (int'(latency) > core_status[k].fill_latency_max) begin
         core_status[k].fill_latency_max = int'(latency);
       end
-      difference = fill_data ^ image_saved[k][fill_received];
+      difference = fill_data ^ stored_beat(fill_received, image_saved[k][fill_received]);
       if (core_config[k].allow_fill_error && fill_received == 0) begin
         difference[64*core_config[k].allow_fill_lane +: 64] = '0;
       end

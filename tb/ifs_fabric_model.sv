@@ -68,7 +68,7 @@ module ifs_fabric_model
       memory[base[39:4] + 36'(w)] = pattern_word(w);
     end
     window_low = base;
-    window_high = base + 40'(16 * (pattern_words() + 1024));
+    window_high = base + 40'(16 * pattern_words());
   endtask
 
   // Drop every read still queued, as after a lost transaction

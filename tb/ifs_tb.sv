@@ -553,6 +553,9 @@ module ifs_tb;
         if (state[3:0] != PHASE_IDLE || clamp[core] != 4'b0000 || lost[core]) begin
           bench_fail($sformatf("core %0d: expected release to IDLE, STATE %08x clamp %04b", core, state, clamp[core]));
         end
+        if (outcome == OUT_ADMIT && core_status[core].hold_drop_resets == clk_reset_count && core_status[core].clamp_fall_time - core_status[core].hold_drop_time != 2) begin
+          bench_fail($sformatf("core %0d: issue stop fell %0d cycles after the holds in ADMIT (2 expected)", core, core_status[core].clamp_fall_time - core_status[core].hold_drop_time));
+        end
       end
       OUT_FENCED: begin
         if (state[3:0] != PHASE_FENCED || state[STATE_LOST] || clamp[core] != 4'b0001 || lost[core] || state[5:4] != 2'(core)) begin
@@ -695,8 +698,34 @@ module ifs_tb;
       end
     end while (!state[STATE_BIST_DONE]);
     cycles = int'((master.ack_time - start) / period_ns);
+
+    // BIST_DONE may lead the return to IDLE by a cycle, so read once more
+    if (state[3:0] == PHASE_BIST) begin
+      rd(REG_STATE, state);
+    end
     if (state[3:0] != PHASE_IDLE || state[STATE_BIST_FAIL] || state[STATE_IMAGE_VALID]) begin
       bench_fail($sformatf("STATE %08x after BIST", state));
+    end
+
+    // March C- needs 10 operations on each of 256 words
+    if (cycles < 2560 || cycles >= 4000) begin
+      bench_fail($sformatf("BIST took %0d cycles, outside 2,560 to 3,999", cycles));
+    end
+  endtask
+
+  // Check that BIST runs and has not finished 2,400 cycles after its start
+  task automatic check_bist_running(input realtime start);
+    logic [31:0] state;
+    rd(REG_STATE, state);
+    if (state[3:0] != PHASE_BIST || state[STATE_BIST_DONE] || state[STATE_BIST_FAIL]) begin
+      bench_fail($sformatf("STATE %08x just after BIST_START", state));
+    end
+    while ($realtime < start + 2400.0 * period_ns) begin
+      @(posedge clk);
+    end
+    rd(REG_STATE, state);
+    if (state[3:0] != PHASE_BIST || state[STATE_BIST_DONE]) begin
+      bench_fail($sformatf("STATE %08x 2,400 cycles after BIST_START, before March C- can finish", state));
     end
   endtask
 
@@ -724,12 +753,9 @@ module ifs_tb;
     clear_status();
     wr(REG_COMMAND, CMD_BIST);
     start = master.ack_time;
-    expect_reg(REG_STATE, {28'b0, PHASE_BIST}, 32'h0000040F, "STATE during BIST");
+    check_bist_running(start);
     wait_bist_done(start, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
-    if (cycles >= 4000) begin
-      bench_fail($sformatf("BIST took %0d cycles", cycles));
-    end
     report_bist();
     expect_status(32'h0, STATUS_DEFINED, "STATUS after BIST");
 
@@ -742,6 +768,7 @@ module ifs_tb;
     wr(REG_COMMAND, CMD_BIST);
     start = master.ack_time;
     wr(REG_COMMAND, CMD_CANCEL);
+    check_bist_running(start);
     wait_bist_done(start, cycles);
     expect_status(32'h0, STATUS_DEFINED, "STATUS after a cancel during BIST");
 
@@ -800,7 +827,9 @@ module ifs_tb;
     progress("BIST to completion after the reset");
     wr(REG_COMMAND, CMD_BIST);
     start = master.ack_time;
+    check_bist_running(start);
     wait_bist_done(start, cycles);
+    progress($sformatf("BIST took %0d cycles", cycles));
     report_bist();
     service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
     check_signatures_passed();
@@ -901,6 +930,13 @@ module ifs_tb;
     progress("hold_ack wait alone");
     core_config[3].hold_delay = 300;
     service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    default_cores();
+
+    progress("service of a quiet core, holds at the end of CLAMP");
+    core_config[0].traffic = 0;
+    wait_cycles(100);
+    service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    progress($sformatf("holds rose %0d cycles after issue stop", core_status[0].hold_rise_time - core_status[0].clamp_rise_time));
     default_cores();
   endtask
 
@@ -1418,6 +1454,34 @@ module ifs_tb;
     return 32'h1 | (32'(count) << 2) | (32'(lane) << 8) | (32'(bit_index) << 16);
   endfunction
 
+  // Flip one bit in each of many store words during one spill, for every lane and codeword bit
+  task automatic inject_sweep(int core);
+    int next;
+    next = 0;
+    core_config[core].spill_every = 4;
+    while (next < 4 * 72) begin
+      core_status_t earlier;
+      int injected;
+      int first;
+      earlier = core_status[core];
+      first = next;
+      injected = 0;
+      clear_status();
+      start_service(core);
+      wait_count("spill", core, COUNT_SPILL_BEATS, 1, 20000);
+      while (next < 4 * 72 && core_status[core].spill_beats < BEATS - 100) begin
+        wr(REG_ECC_INJECT, inject_word(1, next % 4, next / 4));
+        next++;
+        injected++;
+      end
+      end_service(core, earlier, OUT_ADMIT, ST_DONE | ST_ECC_CORRECTED, STATUS_DEFINED, 1, 1);
+      expect_reg(REG_ECC_CORRECTED, 32'(2 * injected), 32'hFFFFFFFF, "ECC_CORRECTED after single-bit errors in many words");
+      expect_reg(REG_ECC_INJECT, 32'h0, 32'h1, "ECC_INJECT ARM after the sweep");
+      progress($sformatf("bits %0d to %0d of every lane corrected in %0d words", first / 4, (next - 1) / 4, injected));
+    end
+    core_config[core].spill_every = 0;
+  endtask
+
   // Error injection into the save store
   task automatic run_ecc();
     logic [31:0] data;
@@ -1487,14 +1551,28 @@ module ifs_tb;
     core_config[3].corrupt_readback = 0;
     release_fence(3);
 
+    progress("non-zero top byte in a tag slot");
+    core_config[1].tag_top_bytes = 1;
+    service(1, OUT_LOST, ST_DONE | ST_CRC_MISMATCH | ST_READBACK_MISMATCH, STATUS_DEFINED, 1);
+    core_config[1].tag_top_bytes = 0;
+    expect_reg(REG_ECC_CORRECTED, 32'd0, 32'hFFFFFFFF, "ECC_CORRECTED after a tag top byte");
+    release_fence(1);
+
     progress("clean service after the errors");
     service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
     expect_reg(REG_ECC_CORRECTED, 32'd0, 32'hFFFFFFFF, "ECC_CORRECTED cleared by SERVICE");
+
+    progress("single-bit errors swept over every lane and codeword bit");
+    load_patterns(1, 1);
+    inject_sweep(2);
   endtask
 
   // Signatures, refills and the TEST watchdog
   task automatic run_patterns();
     logic [31:0] data;
+
+    // Place the set across a 4 GB boundary, with the address bits above 31 unlike the other runs
+    pattern_base = 40'hC5_FFFF_C000;
     power_up();
 
     progress("signature mismatches from flipped response bits in patterns 2 and 4");
@@ -1557,6 +1635,7 @@ module ifs_tb;
 
   // Fabric error, late and lost reads
   task automatic run_fabric();
+    pattern_base = 40'hC5_FFFF_FC00;
     power_up();
     load_patterns(40, 2);
     fabric.latency_min = 2;
@@ -1814,6 +1893,74 @@ module ifs_tb;
       bench_fail("no cancel landed in CLAMP");
     end
     core_config[1].hold_delay = 1;
+
+    progress("SERVICE swept across the end of the window after rst_n");
+    begin
+      int service_latency;
+      int held;
+      int immediate;
+      longint start;
+      fork
+        start_service(3);
+        begin
+          wait (reg_req == 1'b1);
+          start = cycle;
+          while (clamp[3] == 4'b0000) begin
+            @(posedge clk);
+          end
+          service_latency = int'(cycle - start);
+        end
+      join
+      wr(REG_COMMAND, CMD_CANCEL);
+      wait_cycles(40);
+      held = 0;
+      immediate = 0;
+      for (int shift = 0; shift < 10; shift++) begin
+        longint target;
+        longint deadline;
+        int core;
+        int other;
+        int rise;
+        core = 2 + (shift % 2);
+        other = 5 - core;
+        clear_status();
+        @(posedge reg_clk);
+        wait_cycles(shift);
+        pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+        configure();
+        target = release_cycle + window_delay - service_latency - 4;
+        while (cycle < target - 1) begin
+          @(posedge clk);
+        end
+        wr(REG_COMMAND, CMD_SERVICE | (32'(core) << 4));
+        deadline = cycle + 2000;
+        while (clamp[core] == 4'b0000 && clamp[other] == 4'b0000) begin
+          @(posedge clk);
+          if (cycle > deadline) begin
+            bench_fail("no service started at the end of the window");
+          end
+        end
+        wait_cycles(2);
+        rise = int'(core_status[core].clamp_rise_time - release_cycle);
+        if (clamp[core] == 4'b0000) begin
+          bench_fail($sformatf("SERVICE of core %0d at the end of the window clamped core %0d", core, other));
+        end else if (rise < window_delay) begin
+          bench_fail($sformatf("SERVICE in the window clamped core %0d %0d cycles after rst_n, before the window ended", core, rise));
+        end
+        if (rise == window_delay) begin
+          held++;
+        end else begin
+          immediate++;
+        end
+        wr(REG_COMMAND, CMD_CANCEL);
+        wait_cycles(40);
+        expect_status(ST_CANCELLED, STATUS_DEFINED, "STATUS after a cancel of the service at the end of the window");
+      end
+      progress($sformatf("%0d requests held to the end of the window, %0d accepted after it", held, immediate));
+      if (held == 0 || immediate == 0) begin
+        bench_fail("the sweep did not cross the end of the window");
+      end
+    end
 
     progress("cancel during the core reset after TEST");
     begin

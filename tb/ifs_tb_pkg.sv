@@ -101,6 +101,8 @@ package ifs_tb_pkg;
     bit allow_fill_error;
     int allow_fill_lane;
     int hold_last_readback;
+    int spill_every;
+    bit tag_top_bytes;
   } core_config_t;
 
   // Core model counters, read by the test sequences
@@ -130,6 +132,8 @@ package ifs_tb_pkg;
     longint hold_drop_time;
     int clamp_rises;
     int hold_drops;
+    int hold_drop_resets;
+    longint hold_rise_time;
   } core_status_t;
 
   core_config_t core_config [4];
@@ -221,6 +225,18 @@ package ifs_tb_pkg;
       end
     end
     return beat;
+  endfunction
+
+  // Clear the top byte of each tag slot, which the store does not keep
+  function automatic logic [255:0] stored_beat(int index, logic [255:0] beat);
+    logic [255:0] value;
+    value = beat;
+    if (index < 1152 && (index % 9) == 8) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        value[64*slot + 56 +: 8] = 8'h00;
+      end
+    end
+    return value;
   endfunction
 
   // Decompressor ring generator and phase shifter
