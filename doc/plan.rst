@@ -135,8 +135,9 @@ tag of line n is stored in tag macro n mod 2 at word n/2, with the 56 tag bits i
 their check byte in [63:56]. A tag beat therefore takes two write cycles, which are hidden
 under the eight data beats that follow it. The top byte of a tag slot is not stored and is
 returned as zero on fill, while the image CRC is taken over the beat as received. A core
-that sends a tag slot with a non-zero top byte therefore gets CRC_MISMATCH after the fill
-and is fenced with its state reported lost, and no ECC status is set.
+that sends a tag slot with a non-zero top byte therefore gets CRC_MISMATCH and
+READBACK_MISMATCH (the readback CRC differs too) and is fenced with its state reported lost,
+and no ECC status is set.
 
 ECC and CRC
 ===========
@@ -313,6 +314,8 @@ cycles. The read comparison is split at the macro output: each byte's mismatch i
 next to the macro pins and the bytes are combined into the fail pulse one cycle later, four
 cycles after the command. The result is BIST_DONE and a sticky fail bit per macro. BIST clears IMAGE_VALID and
 leaves every macro at zero, including the pattern memories, which every TEST reloads.
+BIST_DONE can read 1 up to two cycles before PHASE leaves BIST, so you should wait for PHASE
+to read IDLE before a service request.
 
 .. list-table::
    :header-rows: 1
