@@ -5,8 +5,6 @@ source [file dirname [info script]]/libraries.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [$db getTech]
-set dbu [$block getDefUnits]
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
@@ -116,7 +114,6 @@ if {$end_space < 0} {
 set core_top [expr {$core_margin + $core_height}]
 set row_top [expr {floor(($core_top - 0.072) / 0.048) * 0.048 + 0.072}]
 set x [expr {$core_margin + $end_space}]
-set row_left $x
 set row_bottom $row_top
 foreach found $column_macros width $column_widths index [lsearch -all $columns *] {
   set orient [expr {$index % 2 == 0 ? "R180" : "MX"}]
@@ -136,31 +133,23 @@ foreach found $column_macros width $column_widths index [lsearch -all $columns *
   }
   set x [expr {$right + ($index % 2 == 0 ? $channel_width : 0)}]
 }
-set row_right $right
 puts [format "floorplan: macro row from y %.3f to %.3f, ends %.2f um" $row_bottom $row_top $end_space]
 
-# Keep rows out of the macro row, so that its channels stay routing only; keep the ends beside it
+# Keep rows and cells out of the whole north band, so that channels and row ends stay routing only
+# Rows beside the row ends drew cells out of the band sideways: a bank read register of bank 4
+# ended at the east edge, 350 um from the decoder that it feeds.
 set band_floor [expr {$row_bottom - $macro_band_halo}]
-set band_left [expr {$row_left - $macro_band_halo}]
-set band_right [expr {$row_right + $macro_band_halo}]
-set site_dbu [$site getWidth]
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[um [$box yMax]] <= $band_floor} continue
-  set name [$row getName]
-  set origin [$row getOrigin]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  set west_sites [expr {int(floor(($band_left - [um [lindex $origin 0]]) / $site_width))}]
-  if {$west_sites * $site_width >= 2.0} {
-    odb::dbRow_create $block ${name}_west $site {*}$origin $orient HORIZONTAL $west_sites $site_dbu
-  }
-  set east_x [expr {int(ceil($band_right / $site_width)) * $site_dbu}]
-  set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
-  if {$east_sites * $site_width >= 2.0} {
-    odb::dbRow_create $block ${name}_east $site $east_x [lindex $origin 1] $orient HORIZONTAL $east_sites $site_dbu
+  if {[um [[$row getBBox] yMax]] > $band_floor} {
+    odb::dbRow_destroy $row
   }
 }
+
+# Block placement over the band
+# The global placer ignores rows, so without a blockage it spreads cells into the channels.
+set dbu [$block getDefUnits]
+odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [expr {round($band_floor * $dbu)}] \
+  [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0

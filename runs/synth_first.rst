@@ -49,3 +49,10 @@ At 52% utilization the 8,623 um2 of cells and 23,525 um2 of macros need 61,820 u
 which at 2.5:1 is 393.12 x 157.14 um (the plan's estimate of 383 x 153 um assumed 7,000 um2 of
 cells). The macro row is 365.2 um wide with nine 9-um channels, so 13.9 um is left at each end,
 where rows beside the macro row take the register bridge and the pattern engine's logic.
+
+Current RTL
+-----------
+
+With the tap-matrix CRC and the other RTL changes since, synthesis gives 55,434 cells and
+8,210 um2 (datapath 24,884 cells), 14,752 flops and 16.9% SLVT (12.9% after placement). The scan
+netlist has 9,290 um2 of cells, so the outline is 397.17 x 158.76 um.
