@@ -56,3 +56,13 @@ Current RTL
 With the tap-matrix CRC and the other RTL changes since, synthesis gives 55,434 cells and
 8,210 um2 (datapath 24,884 cells), 14,752 flops and 16.9% SLVT (12.9% after placement). The scan
 netlist has 9,290 um2 of cells, so the outline is 397.17 x 158.76 um.
+
+Lane count
+----------
+
+The count was taken at ``LANES`` = 4, the only value the RTL elaborates. With 55,434 cells it
+is 11% over the planned 50,000 and well inside the ceiling of 100,000, so the count gives no
+reason to go below four lanes, and only four lanes meet the 1,350-cycle spill (the workload
+run measures 1,282). A 2-lane build was not synthesized, because the datapath has no 2-lane
+mode. Its saving would be at most two encoders, two decoders and the lane slices of the
+skid and FIFO registers, about a tenth of the datapath.
