@@ -64,5 +64,5 @@ The count was taken at ``LANES`` = 4, the only value the RTL elaborates. With 55
 is 11% over the planned 50,000 and well inside the ceiling of 100,000, so the count gives no
 reason to go below four lanes, and only four lanes meet the 1,350-cycle spill (the workload
 run measures 1,282). A 2-lane build was not synthesized, because the datapath has no 2-lane
-mode. Its saving would be at most two encoders, two decoders and the lane slices of the
-skid and FIFO registers, about a tenth of the datapath.
+mode. Its saving would be at most two encoders, two decoders and half of the center read
+registers, about a tenth of the datapath.
