@@ -39,7 +39,7 @@ signoff_step() {
 }
 
 step reference-model python3 model/ifs_model.py --self-test
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step place make place THREADS="$threads"
 step early signoff_step build/ci/early --early build/flow/3_place.odb
 step floorplan make check-floorplan

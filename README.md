@@ -34,6 +34,7 @@ parasitics and ideal clocks, so it is an estimate until the clock tree and routi
 | Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
 | Static IR drop | at most 3% per rail | not run yet | |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and of branches | 97.8% of lines, 96.7% of branches | `signoff run --only coverage` |
 
 ## What is closed and what is open
 
@@ -42,15 +43,15 @@ table (doc/design_review.rst), the Murphi protocol models and the Python referen
 full-size RTL with all 22 macros behind their wrappers, the self-checking testbench (ten
 runs, all passing), the constraints for func, mbist and shift, and the flow through detailed
 placement with scan flops, 32 stitched chains, the floorplan, pins and the M8/M9 power mesh.
-`signoff run signoff/ifs.toml --only lock,design,bench,mutants` passes, and the early check on
+`signoff run signoff/ifs.toml --only lock,design,bench,coverage,mutants` passes, and the early check on
 the placed database passes.
 
 Open:
 - Clock tree, routing, GDS and the whole sign-off run. The design is not signed off.
 - Hold timing, clock skew at the port registers and clock slew, which need the clock tree.
 - Static IR drop. The bump sources for the drop analysis are not placed yet.
-- Coverage in CI, which starts at RTL freeze. The RTL is not frozen, and the outline still
-  follows the synthesized area.
+- RTL freeze. The RTL is not frozen, and the outline still follows the synthesized area.
+  Coverage already runs in CI.
 - The hand-off views (LEF, Liberty, netlist, SPEF, SDC).
 - `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
   was not run. Only 4 lanes meet the 1,350-cycle spill, and the 4-lane count (55,434 cells)
@@ -68,7 +69,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Reference model self-test, `signoff --only lock,design,bench,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its failing case |
+| `make ci` | Reference model self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its failing case |
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make model` | Runs the Murphi protocol models |
 | `make model-test` | Runs the reference model's self-test |
