@@ -44,6 +44,10 @@ step place make place THREADS="$threads"
 step early signoff_step build/ci/early --early build/flow/3_place.odb
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step reset-x make check-reset-x
+step reset-x-bad-input make check-reset-x-fails
+step scan-flush make check-scan-flush
+step scan-flush-bad-input make check-scan-flush-fails
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
