@@ -972,9 +972,19 @@ module ifs_tb;
     core_status_t earlier;
     logic [31:0] expected;
     int shifts;
+    int saved_latency_min;
+    int saved_latency_max;
     earlier = core_status[core];
     progress($sformatf("reset %0d in %s of core %0d", kind, phase_name, core));
     clear_status();
+
+    // Slow the fabric so that reads are still owed when the reset falls in TEST
+    saved_latency_min = fabric.latency_min;
+    saved_latency_max = fabric.latency_max;
+    if (phase_name == "TEST") begin
+      fabric.latency_min = 200;
+      fabric.latency_max = 400;
+    end
 
     // Wait for the phase while the SERVICE write completes, since CLAMP is short
     fork
@@ -1005,6 +1015,8 @@ module ifs_tb;
         end
       end
     join
+    fabric.latency_min = saved_latency_min;
+    fabric.latency_max = saved_latency_max;
     wr(REG_BRIDGE_STATUS, 32'h1);
     snapshot_valid = 0;
     do_configure();
