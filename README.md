@@ -43,12 +43,17 @@ table (doc/design_review.rst), the Murphi protocol models and the Python referen
 full-size RTL with all 22 macros behind their wrappers, the self-checking testbench (ten
 runs, all passing), the constraints for func, mbist and shift, and the flow through detailed
 placement with scan flops, 32 stitched chains, the floorplan, pins and the M8/M9 power mesh.
-`signoff run signoff/ifs.toml --only lock,design,bench,coverage,mutants` passes, and the early check on
-the placed database passes.
+`signoff run signoff/ifs.toml --only lock,design,bench,coverage,mutants` passes, the early check on
+the placed database passes, and so do the project's own four-state reset simulation and scan
+flush through all 32 chains (runs/own_checks.rst). A CI run from a clean clone takes about
+34 minutes.
 
 Open:
 - Clock tree, routing, GDS and the whole sign-off run. The design is not signed off.
 - Hold timing, clock skew at the port registers and clock slew, which need the clock tree.
+- Gate-level simulation passed 40 of 40 runs on the synthesized netlist and 39 of 40 on the
+  placed one. The miss was a precondition of the bench, since fixed, and the check was not
+  run again (runs/gatesim_first.rst).
 - Static IR drop. The bump sources for the drop analysis are not placed yet.
 - RTL freeze. The RTL is not frozen, and the outline still follows the synthesized area.
   Coverage already runs in CI.
