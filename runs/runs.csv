@@ -2,3 +2,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 place_serial_crc,detailed placement,-1767.2,-56731.3,,,,9484
 place_matrix_crc,detailed placement,-154.4,-914.3,,,,9948
 place_band_free,detailed placement,8.3,0.0,,,,9967
+cts_first_tree,clock tree,-40.4,-675.0,-21.3,,,
+cts_branches_balanced,clock tree,3.0,0.0,-4.4,,,11370
+cts_post_test_controls,clock tree,1.6,0.0,7.3,,,11525
+grt_unbuffered_enable,global route,,,,,,11370
+grt_incremental_hold,global route,-76.5,-3549.5,-56.8,0,,11525
+grt_setup_only,global route,0.5,0.0,-56.8,0,,11525

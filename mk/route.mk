@@ -1,0 +1,48 @@
+# Implementation flow from the clock tree to GDS
+
+TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
+
+.PHONY: cts route gds
+
+cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
+  $(FLOW_BUILD)/reports/cts_shift.rpt
+route: $(FLOW_BUILD)/5_3_fill.odb
+gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/final_func.rpt $(FLOW_BUILD)/reports/final_mbist.rpt $(FLOW_BUILD)/reports/final_shift.rpt
+
+$(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call key,$< flow/cts.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
+	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+# Buffer the test controls and repair hold in mbist
+$(FLOW_BUILD)/4_3_post_cts.key: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call key,$< flow/post_cts.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/4_3_post_cts.odb: $(FLOW_BUILD)/4_3_post_cts.key
+	$(OPENROAD) -log $(FLOW_BUILD)/4_3_post_cts.log flow/post_cts.tcl
+
+$(FLOW_BUILD)/5_1_grt.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE
+	$(call key,$< flow/global_route.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
+
+# Detailed route writes 5_2_route.odb on the way to the filled database, and the final stage the views and GDS
+$(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call key,$< flow/route.tcl,Floorplan|Placement)
+$(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
+	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# Time every mode after the tree and after routing
+$(FLOW_BUILD)/reports/cts_%.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE
+	$(call key,$< flow/stage_report.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/reports/cts_%.rpt: $(FLOW_BUILD)/reports/cts_%.key
+	STAGE=cts MODE=$* $(OPENROAD) -log $(FLOW_BUILD)/reports/cts_$*.log flow/stage_report.tcl
+
+$(FLOW_BUILD)/reports/final_%.key: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call key,$< flow/stage_report.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+$(FLOW_BUILD)/reports/final_%.rpt: $(FLOW_BUILD)/reports/final_%.key
+	STAGE=final MODE=$* $(OPENROAD) -log $(FLOW_BUILD)/reports/final_$*.log flow/stage_report.tcl
