@@ -115,6 +115,5 @@ on four threads, with 25 GB of memory:
         Completing 30% with 11454 violations.
         elapsed time = 00:13:20, memory = 24424.13 (MB).
 
-No DRC count, antenna check, fill, extracted timing or GDS of the routed design exists yet. The
-picture in runs/layout_routed.png is a stream of the global-routed database, with cells and
-macros but no signal wires.
+No DRC count, antenna check, fill, extracted timing or GDS of the routed design exists yet.
+The detailed route was stopped with the session, before its first iteration ended.
