@@ -22,7 +22,9 @@ parasitics and ideal clocks, so it is an estimate until the clock tree and routi
 | --- | --- | --- | --- |
 | Core clock, func and mbist | 1.0 GHz, WNS >= 0 | +8.3 ps, TNS 0 (placed) | `make place`, runs/place_first.rst |
 | Scan shift | 100 MHz | +32.6 ps against a 1,000 ps bound on the reset bypass (placed) | `make place` |
-| Hold at FF | met | not run yet | |
+| Hold | met at FF and SS | +7.3 ps after the clock tree (placement parasitics), -52.0 ps at FF and -56.8 ps at SS after global route | runs/cts_first.rst, runs/route_first.rst |
+| Clock and port skew | port registers within 30 ps of the mean | -30.0 to +25.6 ps after the tree, -40.9 to +74.8 ps on global-route parasitics | runs/cts_first.rst |
+| Global route | no overflow | 0 overflow, M4 at 52% | runs/route_first.rst |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 2,570 cycles, 22 macros pass | bench run test=bist |
@@ -49,8 +51,11 @@ flush through all 32 chains (runs/own_checks.rst). A CI run from a clean clone t
 34 minutes.
 
 Open:
-- Clock tree, routing, GDS and the whole sign-off run. The design is not signed off.
-- Hold timing, clock skew at the port registers and clock slew, which need the clock tree.
+- Detailed routing, GDS and the whole sign-off run. The clock tree and global route stages
+  exist (`make cts route gds`), but detailed routing has not finished once, so the design is
+  not signed off.
+- Hold after global route (-57 ps), the port-register window on routed parasitics, and the
+  clock-pin slew at the signature memory (115 ps at the slow corner).
 - Gate-level simulation passed 40 of 40 runs on the synthesized netlist and 39 of 40 on the
   placed one. The miss was a precondition of the bench, since fixed, and the check was not
   run again (runs/gatesim_first.rst).
