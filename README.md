@@ -84,6 +84,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make model` | Runs the Murphi protocol models |
 | `make model-test` | Runs the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each saved under build/flow |
+| `make cts`, `make route`, `make gds` | Clock tree, routing and final stages, not yet run to the end |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 
 Every stage of the flow is keyed on a hash of its inputs, so a stage is rebuilt when the
