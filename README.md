@@ -47,7 +47,7 @@ runs, all passing), the constraints for func, mbist and shift, and the flow thro
 placement with scan flops, 32 stitched chains, the floorplan, pins and the M8/M9 power mesh.
 `signoff run signoff/ifs.toml --only lock,design,bench,coverage,mutants` passes, the early check on
 the placed database passes, and so do the project's own four-state reset simulation and scan
-flush through all 32 chains (runs/own_checks.rst). A CI run from a clean clone takes about
+flush through all 32 chains (runs/own_checks.rst). A CI run from a clean clone takes 28 to
 34 minutes.
 
 Open:
