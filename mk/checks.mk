@@ -36,3 +36,50 @@ check-scan-flush-fails:
 	grep "^FAIL flush chain 7:" $(CHECKS_DIR)/scan_flush_case.out
 	tail -1 $(CHECKS_DIR)/scan_flush_case.out
 	@echo "check-scan-flush-fails: the check failed on the swapped flops, as it must"
+
+CLOCK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_BUILD)/6_final.spef
+CLOCK_PARASITICS ?= --spef $(CLOCK_SPEF)
+VT_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+
+.PHONY: check-clock-tree check-clock-tree-fails check-vt-mix check-vt-mix-fails
+
+# Measure the port-register window and the clock slew in every mode at each corner
+# CLOCK_PARASITICS=--estimate times a globally routed database on its routes instead of a SPEF.
+check-clock-tree:
+	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree \
+	  --database $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
+
+# Show the check failing on a port register behind four delay cells, on leaf nets behind a weak cell,
+# and at the fast corner against a clock-path slew limit
+check-clock-tree-fails:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree_late \
+	  --database $(CLOCK_DATABASE) $(CLOCK_PARASITICS) --modes func --corners typical \
+	  --case tests/cases/clock_late_port_register.tcl > $(CHECKS_DIR)/clock_tree_late.out; test $$? -ne 0
+	grep "^FAIL skew func typical: .* behind case_clock_delay_4," $(CHECKS_DIR)/clock_tree_late.out
+	tail -1 $(CHECKS_DIR)/clock_tree_late.out
+	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree_weak \
+	  --database $(CLOCK_DATABASE) $(CLOCK_PARASITICS) --modes func --corners typical \
+	  --case tests/cases/clock_weak_leaf.tcl > $(CHECKS_DIR)/clock_tree_weak.out; test $$? -ne 0
+	grep "^FAIL slew func typical: worst .* driven by case_weak_clock," $(CHECKS_DIR)/clock_tree_weak.out
+	tail -1 $(CHECKS_DIR)/clock_tree_weak.out
+	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree_limit \
+	  --database $(CLOCK_DATABASE) $(CLOCK_PARASITICS) --modes func --corners fast \
+	  --case tests/cases/clock_path_limit.tcl > $(CHECKS_DIR)/clock_tree_limit.out; test $$? -ne 0
+	grep "^FAIL slew func fast: .* pins of clk over the SDC's clock-path limit of 15.0 ps" $(CHECKS_DIR)/clock_tree_limit.out
+	tail -1 $(CHECKS_DIR)/clock_tree_limit.out
+	@echo "check-clock-tree-fails: the check failed on the late register, the weak leaf driver and the clock-path limit, as it must"
+
+# Count the standard cells by threshold flavour
+check-vt-mix:
+	python3 scripts/check_vt_mix.py --build $(CHECKS_DIR)/vt_mix --database $(VT_DATABASE)
+
+# Show the check failing with SLVT one point over its share
+check-vt-mix-fails:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_vt_mix.py --build $(CHECKS_DIR)/vt_mix_case --database $(VT_DATABASE) \
+	  --case tests/cases/vt_slvt_swap.tcl > $(CHECKS_DIR)/vt_mix_case.out; test $$? -ne 0
+	grep "^FAIL SLVT 36.0% of" $(CHECKS_DIR)/vt_mix_case.out
+	tail -1 $(CHECKS_DIR)/vt_mix_case.out
+	@echo "check-vt-mix-fails: the check failed with SLVT over its share, as it must"
