@@ -475,11 +475,12 @@ With about 7,000 um2 of standard cells (50,000 cells with scan), utilization is
 area over core area at placement. The outline is fixed at RTL freeze from the measured scan
 netlist.
 
-The flow computes the core from the synthesized netlist at every run. The current RTL
-measures 9,290 um2 of standard cells after the scan swap, so the core at 52% and 2.5:1 is
-(9,290 + 23,525) / 0.52 = 63,105 um2, or 397.17 x 158.76 um. The macro row keeps its 84 um at
-the top of the core, the channels keep their 9 um, and the extra width goes to the ends of
-the row and to the south band. The sizes below are those of the 383 x 153 um estimate.
+The outline was fixed at RTL freeze (RTL as of commit 170e898) from the placed scan netlist. Its
+standard cells and taps cover 9,967 um2 after placement, so the core at 52% and 2.5:1 is
+(9,967 + 23,525) / 0.52 = 64,408 um2, rounded to 401.274 x 160.38 um (7,431 sites by 594
+rows). With the 2.16-um margin the die is 405.594 x 164.70 um, or 66,801 um2. The macro row
+keeps its 84 um at the top of the core, the channels keep their 9 um, and the extra width goes
+to the ends of the row and to the south band. The sizes below are those of the 383 x 153 um estimate.
 
 Macro row
 ---------

@@ -24,21 +24,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the area at the target utilization
+# Check the frozen outline against the netlist
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+  error "core height $core_height um is not a whole number of $row_height-um rows"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, synthesized utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -31,6 +31,8 @@ set scan_chain_limit 600
 # Floorplan
 set utilization 0.52
 set aspect_ratio 2.5
+set core_width 401.274  ;# fixed at RTL freeze, so that the placed cells and taps (9,967 um2) and macros fill 52%
+set core_height 160.38  ;# 594 rows
 set core_margin 2.16
 set channel_width 9.0
 set macro_band_halo 1.08
@@ -54,3 +56,12 @@ set place_density 0.62
 set timing_overflows {64 29}
 set setup_margin_ps 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+
+# Clock tree
+set clock_max_wire_um 40
+
+# Global route
+set clock_ndr {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set window_target_ps 22.0
+set window_step_ps 15.0
+set grt_hold_margin_ps 10

@@ -14,10 +14,11 @@ floorplan: $(FLOW_BUILD)/2_3_grid.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/placed_mbist.rpt $(FLOW_BUILD)/reports/placed_shift.rpt
 
 # Rewrite a stage's key only when the hash of its inputs changes, so that make sees content, not dates.
-# A stage hashes the common part of the settings and its own sections only.
+# A stage hashes the common part of the settings and its own sections only. The file names stay out
+# of the hash, so that a build folder can be moved or copied.
 define key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) flow/libraries.tcl; awk -v keep='$(2)' '/^# /{section = substr($$0, 3)} \
+	@{ for file in $(1) flow/libraries.tcl; do sha256sum < $$file; done; awk -v keep='$(2)' '/^# /{section = substr($$0, 3)} \
 	  section ~ "^(Flow settings by stage|Libraries|" keep ")$$"' flow/settings.tcl; } | sha256sum | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
