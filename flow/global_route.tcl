@@ -4,12 +4,24 @@ read_db $build_dir/4_3_post_cts.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
+source [file dirname [info script]]/balance.tcl
 
 set_dont_use $place_dont_use
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
+
+# Widen the macro clock nets
+# Four macros have their clock pins 50 um into the row-free band, and their nets reached
+# 110 ps of slew on default-width wires. Double width and spacing halve the wire resistance.
+create_ndr -name clock_wide -width $clock_ndr -spacing $clock_ndr
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    assign_ndr -ndr clock_wide -net [[[$inst findITerm clk] getNet] getName]
+  }
+}
 
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.
@@ -18,25 +30,83 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 pin_access
 
 # Stop on overflow, with the congestion map kept for the viewer
-set congestion_report $report_dir/congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
-  write_db $build_dir/5_1_grt-failed.odb
-  error "global route: $message"
+proc route_all {name} {
+  global report_dir build_dir
+  if {[catch {global_route -congestion_report_file $report_dir/congestion_$name.rpt -verbose} message]} {
+    write_db $build_dir/5_1_grt-failed.odb
+    error "global route: $message"
+  }
+  estimate_parasitics -global_routing
 }
-estimate_parasitics -global_routing
+route_all first
 report_corners func routed
 report_clock_tree routed
 
-# Repair setup on routed parasitics, rerouting only the nets that change
-# Hold is not repaired here: each hold buffer made the incremental router rebuild its whole grid
-# (Graph2D::rebuildUsedGrids under RepairHold::makeHoldDelay), and 3,118 endpoints had not
-# finished after 15 minutes.
+# Balance the port-register window on the routes
+# Each round reroutes only the clock nets that changed.
+set port_registers [port_register_names]
+# Overflow left by an incremental route is settled by the last one.
+proc balance_rounds {port_registers} {
+  global window_target_ps window_step_ps
+  for {set round 1} {$round <= 4} {incr round} {
+    global_route -start_incremental
+    set edits [balance_port_window clk $window_target_ps $window_step_ps $port_registers]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    read_constraints func
+    puts "global_route: balance round $round, $edits edits"
+    if {$edits == 0} break
+  }
+}
+balance_rounds $port_registers
+report_clock_tree balanced
+
+# Repair setup, rerouting only the nets that change
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
 detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+report_corners func setup_repaired
+
+# Repair hold, then route everything again
+# Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
+# endpoints had not finished in 15 minutes. Outside it the repair took 74 s, and a full route
+# afterwards costs about three minutes.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+
+# Repair memory BIST, whose station-to-macro paths are timed only with the select held at 1
+read_constraints mbist
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+read_constraints func
+detailed_placement
+check_placement -verbose
+route_all final
+report_corners func rerouted
+
+# Balance and repair again on the new routes
+# The full route moves the clock wires too, and left the window at -17 to +29 ps.
+balance_rounds $port_registers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# Settle any overflow, by a full route if the incremental one can't
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt} message]} {
+  puts "global_route: incremental route left overflow ($message), routing everything again"
+  route_all settled
+}
+estimate_parasitics -global_routing
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  report_corners $mode grt
+}
+report_clock_tree grt
 
 # Fail on a supply pin left open
 global_connect
@@ -45,5 +115,4 @@ foreach net {VDD VSS} {
 }
 
 write_db $build_dir/5_1_grt.odb
-report_corners func grt
 report_design_area

@@ -2,15 +2,16 @@
 
 TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
 
-.PHONY: cts route gds
+.PHONY: cts route gds views
 
 cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
   $(FLOW_BUILD)/reports/cts_shift.rpt
 route: $(FLOW_BUILD)/5_3_fill.odb
-gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/final_func.rpt $(FLOW_BUILD)/reports/final_mbist.rpt $(FLOW_BUILD)/reports/final_shift.rpt
+views: $(FLOW_BUILD)/views/ifs_slow.lib $(FLOW_BUILD)/views/ifs_typical.lib $(FLOW_BUILD)/views/ifs_fast.lib
+gds: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call key,$< flow/cts.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+	$(call key,$< flow/cts.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Clock tree)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
 	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 
@@ -21,7 +22,7 @@ $(FLOW_BUILD)/4_3_post_cts.odb: $(FLOW_BUILD)/4_3_post_cts.key
 	$(OPENROAD) -log $(FLOW_BUILD)/4_3_post_cts.log flow/post_cts.tcl
 
 $(FLOW_BUILD)/5_1_grt.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE
-	$(call key,$< flow/global_route.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+	$(call key,$< flow/global_route.tcl flow/balance.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route)
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
 
@@ -35,6 +36,12 @@ $(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# Write a timing model for each corner, one session each
+$(FLOW_BUILD)/views/ifs_%.key: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call key,$< $(FLOW_BUILD)/6_final.spef flow/views.tcl $(CONSTRAINTS),Libraries)
+$(FLOW_BUILD)/views/ifs_%.lib: $(FLOW_BUILD)/views/ifs_%.key
+	CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views/ifs_$*.log flow/views.tcl
 
 # Time every mode after the tree and after routing
 $(FLOW_BUILD)/reports/cts_%.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE
