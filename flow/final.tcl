@@ -10,6 +10,10 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [list $tap_cell FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $build_dir/6_final.v
 
+# Write the abstract with the pin order
+file mkdir $build_dir/views
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+
 # Stream the GDS with the kit's layer map and cell layouts
 # The technology file is written here with absolute LEF paths, because KLayout reads a .lyt's
 # relative paths from the DEF's folder and silently drops the vias when they miss.
@@ -38,10 +42,14 @@ puts "final: GDS written, [file size $build_dir/6_final.gds] bytes"
 # Time the functional mode on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
-read_constraints func
-check_constraints func
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  check_constraints $mode
+  report_corners $mode final
+  write_sdc -no_timestamp $build_dir/views/${design}_$mode.sdc
+}
 report_parasitic_annotation
-report_corners func final
 report_clock_tree final
 report_design_area

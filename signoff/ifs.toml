@@ -1,9 +1,14 @@
-include = "signoff/ifs.limits.toml"
+include = ["signoff/ifs.limits.toml", "signoff/ifs.power.toml"]
 design = "design.json"
 
+# Build folder of the flow, replaced with -D flow_build=FOLDER for another build
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/6_final.odb"
+gds = "$flow_build/6_final.gds"
 
 # Modes
 [[mode]]

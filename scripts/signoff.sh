@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Full sign-off run
+set -uo pipefail
+
+threads="${THREADS:-8}"
+flow_build="${FLOW_BUILD:-build/flow}"
+out="${SIGNOFF_OUT:-build/signoff/ifs}"
+passed=0
+open=0
+failed=0
+failures=()
+opened=()
+
+# Tell whether signoff/pending lists an own check by its key
+pending() {
+  [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+# Run one own check; a failure listed in signoff/pending counts as open
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  elif pending "$name"; then
+    open=$((open + 1))
+    opened+=("$name")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s, listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Run the sign-off command on the final database
+run_signoff() {
+  mkdir -p "$(dirname "$out")"
+  signoff run signoff/ifs.toml -j "$threads" --out "$out" 2>&1 | tee "$out.log"
+  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
+}
+
+step signoff run_signoff
+step check-floorplan make check-floorplan FLOW_BUILD="$flow_build"
+step check-floorplan-fails make check-floorplan-fails FLOW_BUILD="$flow_build"
+step check-reset-x make check-reset-x
+step check-reset-x-fails make check-reset-x-fails
+step check-scan-flush make check-scan-flush FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
+step check-scan-flush-fails make check-scan-flush-fails FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
+step check-clock-tree make check-clock-tree FLOW_BUILD="$flow_build"
+step check-clock-tree-fails make check-clock-tree-fails FLOW_BUILD="$flow_build"
+step check-vt-mix make check-vt-mix FLOW_BUILD="$flow_build"
+step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
+
+echo
+if [ ${#opened[@]} -gt 0 ]; then
+  echo "open steps: ${opened[*]}"
+fi
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: ${passed} passed, ${open} open, ${failed} failed; verdict $(tail -n 1 "$out.log" 2>/dev/null)"
+[ "$failed" -eq 0 ]
