@@ -585,9 +585,11 @@ The mesh share sets the straps. A source at the center of a disc of radius 32 um
 feeding 12.8 mA through a sheet of effective resistance R drops about
 (I R / 2 pi) (ln(32 / 8) - 1/2) = 1.8 mA x R at the rim, with the 8-um pad radius. For 8 mV
 R must stay under 4.4 ohm per square. With about 0.4 ohm per square for M8 and M9 (the M7
-figure, since the kit gives none for the top layers), straps 1.0 um wide at a 10-um pitch per
-rail give 4.0 ohm per square, or about 7.2 mV. The straps then take 20% of M8 and M9. The
-floorplan-stage power-grid run and the sign-off IR check confirm the figures.
+figure, since the kit gives none for the top layers), the M9 straps of 1.6 um at a 6.4-um
+pitch per rail give 1.6 ohm per square, or about 2.9 mV, and the M8 straps over the macros
+are the same. The straps take half of M9 and, over the macros, half of M8. The sign-off IR
+check measures the drop with the source points that ``scripts/power_sources.tcl`` places
+under the pads (``signoff/ifs.power.toml``).
 
 Verification plan
 =================

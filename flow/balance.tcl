@@ -147,10 +147,15 @@ proc balance_port_window {clock limit_ps step_ps port_registers} {
   dict for {gate_name offsets} $branches {
     set gate [$block findInst $gate_name]
     set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
     set available [llength [gate_delay_buffers $gate]]
-    set count [expr {min($available, int(round($mean / $step_ps)))}]
+    set count [expr {$high > $limit_ps ? min($available, int(round($mean / $step_ps))) : 0}]
+    while {$count > 0 && $low - $count * $step_ps < -$limit_ps} {
+      incr count -1
+    }
     puts [format "balance: %s branch %+.1f ps (%+.1f to %+.1f), %d delay buffers, removing %d" $gate_name $mean \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $available [expr {max($count, 0)}]]
+      $low $high $available [expr {max($count, 0)}]]
     for {set index 0} {$index < $count} {incr index} {
       remove_gate_delay $gate
       incr edits

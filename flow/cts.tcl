@@ -100,13 +100,6 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-
-# Split long clock wires
-# The registers behind the end core ports' clock gates spread over 100 um, and the upper nets of
-# those branches reached 119 ps of slew on one BUFx12 each.
-repair_clock_nets -max_wire_length $clock_max_wire_um
-detailed_placement
-estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
 
 # Read the constraints again against the built tree

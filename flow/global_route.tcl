@@ -43,9 +43,10 @@ report_corners func routed
 report_clock_tree routed
 
 # Balance the port-register window on the routes
-# Each round reroutes only the clock nets that changed.
+# Each round reroutes only the clock nets that changed, and overflow that one leaves is settled by
+# the full route that follows the repairs. The constraints are read again after each estimate, so
+# that the port budgets follow the new mean arrival.
 set port_registers [port_register_names]
-# Overflow left by an incremental route is settled by the last one.
 proc balance_rounds {port_registers} {
   global window_target_ps window_step_ps
   for {set round 1} {$round <= 4} {incr round} {
@@ -62,19 +63,12 @@ proc balance_rounds {port_registers} {
 balance_rounds $port_registers
 report_clock_tree balanced
 
-# Repair setup, rerouting only the nets that change
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_corners func setup_repaired
-
-# Repair hold, then route everything again
+# Repair setup and hold on the routes, then route everything again
 # Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
-# endpoints had not finished in 15 minutes. Outside it the repair took 74 s, and a full route
-# afterwards costs about three minutes.
+# endpoints had not finished in 15 minutes. Outside it the repair took 74 s.
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 
 # Repair memory BIST, whose station-to-macro paths are timed only with the select held at 1
@@ -87,18 +81,13 @@ check_placement -verbose
 route_all final
 report_corners func rerouted
 
-# Balance and repair again on the new routes
-# The full route moves the clock wires too, and left the window at -17 to +29 ps.
+# Balance again, since the full route moves the clock wires too
 balance_rounds $port_registers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
 
-# Settle any overflow, by a full route if the incremental one can't
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt} message]} {
-  puts "global_route: incremental route left overflow ($message), routing everything again"
+# Stop on overflow left by the clock edits, with a full route as the fallback
+global_route -start_incremental
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_settled.rpt} message]} {
+  puts "global_route: the clock edits left overflow ($message), routing everything again"
   route_all settled
 }
 estimate_parasitics -global_routing

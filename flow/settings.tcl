@@ -57,9 +57,6 @@ set timing_overflows {64 29}
 set setup_margin_ps 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
-# Clock tree
-set clock_max_wire_um 40
-
 # Global route
 set clock_ndr {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set window_target_ps 22.0

@@ -2,6 +2,7 @@
 # Full sign-off run
 set -uo pipefail
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command
 threads="${THREADS:-8}"
 flow_build="${FLOW_BUILD:-build/flow}"
 out="${SIGNOFF_OUT:-build/signoff/ifs}"
@@ -39,7 +40,7 @@ step() {
 # Run the sign-off command on the final database
 run_signoff() {
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/ifs.toml -j "$threads" --out "$out" 2>&1 | tee "$out.log"
+  signoff run signoff/ifs.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
