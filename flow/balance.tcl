@@ -4,7 +4,6 @@
 # the specification's 30. These procedures measure the window on the routes and move whole
 # branches and single leaf nets towards the mean:
 # - a gated branch that is late loses the delay buffers that the tree stage put in front of its gate;
-# - a leaf net whose port registers are late is hung one buffer higher in the tree;
 # - a leaf net whose port registers are early gets delay buffers in front of its leaf buffer.
 
 # Registers that capture from or launch to a south-edge port
@@ -117,18 +116,6 @@ proc delay_leaf {leaf_buffer count} {
   $input_pin connect $net
 }
 
-# Hang a leaf buffer on the net above its parent buffer; returns 0 where the parent is no plain buffer
-proc lift_leaf {leaf_buffer} {
-  set input_pin [$leaf_buffer findITerm A]
-  set parent [net_driver [$input_pin getNet]]
-  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
-    return 0
-  }
-  $input_pin disconnect
-  $input_pin connect [[$parent findITerm A] getNet]
-  return 1
-}
-
 # One round of balance at the slow corner; returns the number of edits
 proc balance_port_window {clock limit_ps step_ps port_registers} {
   set block [ord::get_db_block]
@@ -174,12 +161,7 @@ proc balance_port_window {clock limit_ps step_ps port_registers} {
     set high [tcl::mathfunc::max {*}$offsets]
     set leaf_buffer [net_driver $net]
     if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} continue
-    if {$high > $limit_ps} {
-      if {[lift_leaf $leaf_buffer]} {
-        puts [format "balance: %s %+.1f to %+.1f ps, lifted" $name $low $high]
-        incr edits
-      }
-    } elseif {$low < -$limit_ps} {
+    if {$low < -$limit_ps} {
       set count [expr {int(ceil((-$limit_ps - $low) / $step_ps))}]
       if {$high + $count * $step_ps > $limit_ps} {
         set count [expr {max(0, int(floor(($limit_ps - $high) / $step_ps)))}]

@@ -63,10 +63,11 @@ proc balance_rounds {port_registers} {
 balance_rounds $port_registers
 report_clock_tree balanced
 
-# Repair setup and hold on the routes, then route everything again
-# Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
-# endpoints had not finished in 15 minutes. Outside it the repair took 74 s.
-estimate_parasitics -global_routing
+# Repair setup and hold on fresh routes
+# repair_timing stops with EST-0104 after an incremental route, so everything is routed again
+# first. Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
+# endpoints had not finished in 15 minutes; outside it the repair took 74 s.
+route_all balanced
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10

@@ -19,7 +19,9 @@ report_mode func design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
 report_mode func repaired
 
-# Legalize
+# Legalize with a site free on each side of every cell
+# Detailed routing of the first layout broke spacing on M2 and M3 among the densest cells.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
