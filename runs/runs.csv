@@ -8,3 +8,5 @@ cts_post_test_controls,clock tree,1.6,0.0,7.3,,,11525
 grt_unbuffered_enable,global route,,,,,,11370
 grt_incremental_hold,global route,-76.5,-3549.5,-56.8,0,,11525
 grt_setup_only,global route,0.5,0.0,-56.8,0,,11525
+grt_balanced_trial,global route,-6.3,-23.7,10.0,0,,11525
+route_trial_density62,detailed route (2 iterations),,,,0,9326,11525
