@@ -8,7 +8,7 @@ source [file dirname [info script]]/stage_timing.tcl
 # Write the views before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [list $tap_cell FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $build_dir/6_final.v
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build_dir/6_final.v
 
 # Write the abstract with the pin order
 file mkdir $build_dir/views

@@ -24,9 +24,10 @@ if {![design_is_routed]} {
 }
 write_db $build_dir/5_2_route.odb
 
-# Fill the rows with plain filler cells
+# Fill the rows with plain filler cells of every threshold flavour
 # Decap cells put in after routing can break M1 spacing to the wires, so only fillers are used.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer needs a filler of each flavour beside cells of that flavour (DPL-0050).
+filler_placement $filler_cells
 check_placement -verbose
 global_connect
 write_db $build_dir/5_3_fill.odb

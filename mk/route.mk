@@ -28,12 +28,12 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
 
 # Detailed route writes 5_2_route.odb on the way to the filled database, and the final stage the views and GDS
 $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call key,$< flow/route.tcl,Floorplan|Placement)
+	$(call key,$< flow/route.tcl,Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
 
 $(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
-	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement)
+	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
