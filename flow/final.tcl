@@ -43,6 +43,12 @@ puts "final: GDS written, [file size $build_dir/6_final.gds] bytes"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# Annotate both corners from the file
+# Extraction alone left every driver unannotated in a session with two corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode
