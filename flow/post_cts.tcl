@@ -20,6 +20,13 @@ read_constraints func
 # cost mbist 285 ps of setup.
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
+
+# Buffer the BIST select registers too
+# Their outputs are held by case analysis as well, and each drove its 135 to 142 mux inputs from
+# an SDFHx1 with 3 ns of slew on the routed layout.
+set select_outputs [get_pins -of_objects [get_cells *sel_q*] -filter "direction == output"]
+puts "post_cts: [llength $select_outputs] select register outputs"
+unset_case_analysis $select_outputs
 buffer_ports -inputs -buffer_cell $buffer_cell
 set_max_fanout 150 [current_design]
 repair_design

@@ -27,12 +27,19 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
 
 # Detailed route writes 5_2_route.odb on the way to the filled database, and the final stage the views and GDS
+# The ECO stage removes and places the fillers again, so the filler list is keyed there.
 $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call key,$< flow/route.tcl,Floorplan|Placement|Detailed route)
+	$(call key,$< flow/route.tcl,Floorplan|Placement)
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
+# Repair the last timing misses on the routed database
+$(FLOW_BUILD)/5_4_eco.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
+	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_4_eco.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl

@@ -72,14 +72,15 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # Register handshake between reg_clk and clk
+# Synthesis names the launching flops of the request and acknowledge after the synchronizers' inputs.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.xreq_q"]
+from = ["u_bridge.u_sync_xreq.d"]
 reason = "request of the four-phase register handshake, reg_clk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.xack_q"]
+from = ["u_bridge.u_sync_xack.d"]
 reason = "acknowledge of the four-phase register handshake, clk to reg_clk"
 
 [[crossing]]
@@ -104,12 +105,6 @@ scheme = "reset"
 from = ["rst_n", "por_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous pins, each taken only by a two-flop reset synchronizer of its domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "por_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode passes each reset pin straight to the registers so that a tester controls it; the pins are held inactive while the chains shift"
 
 # Scan, stitched after global placement
 [[inserted]]
