@@ -64,6 +64,5 @@ set window_step_ps 15.0
 set grt_hold_margin_ps 10
 
 # Detailed route
-set eco_hold_margin_ps 5
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -33,13 +33,7 @@ $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
 
-# Repair the last timing misses on the routed database
-$(FLOW_BUILD)/5_4_eco.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
-	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.key
-	$(OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
-
-$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_4_eco.odb FORCE
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
