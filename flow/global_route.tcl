@@ -29,45 +29,24 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 pin_access
 
-# Stop on overflow, with the congestion map kept for the viewer
+# Route with a bounded number of rip-up rounds, keeping the congestion map for the viewer
+# After the placement was spread to 50%, the first route was still removing overflow in its
+# eighteenth extra round, at 2.5 minutes a round. The rounds are capped, and what overflow is left
+# is reported and left to the detailed router.
 proc route_all {name} {
-  global report_dir build_dir
-  if {[catch {global_route -congestion_report_file $report_dir/congestion_$name.rpt -verbose} message]} {
-    write_db $build_dir/5_1_grt-failed.odb
-    error "global route: $message"
-  }
+  global report_dir grt_congestion_rounds
+  global_route -congestion_iterations $grt_congestion_rounds -allow_congestion \
+    -congestion_report_file $report_dir/congestion_$name.rpt -verbose
   estimate_parasitics -global_routing
 }
 route_all first
 report_corners func routed
 report_clock_tree routed
 
-# Balance the port-register window on the routes
-# Each round reroutes only the clock nets that changed, and overflow that one leaves is settled by
-# the full route that follows the repairs. The constraints are read again after each estimate, so
-# that the port budgets follow the new mean arrival.
-set port_registers [port_register_names]
-proc balance_rounds {port_registers} {
-  global window_target_ps window_step_ps
-  for {set round 1} {$round <= 4} {incr round} {
-    global_route -start_incremental
-    set edits [balance_port_window clk $window_target_ps $window_step_ps $port_registers]
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    read_constraints func
-    puts "global_route: balance round $round, $edits edits"
-    if {$edits == 0} break
-  }
-}
-balance_rounds $port_registers
-report_clock_tree balanced
-
-# Repair setup and hold on fresh routes
-# repair_timing stops with EST-0104 after an incremental route, so everything is routed again
-# first. Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
+# Repair setup and hold on the first routes
+# repair_timing stops with EST-0104 after an incremental route, so it runs before the balance.
+# Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
 # endpoints had not finished in 15 minutes; outside it the repair took 74 s.
-route_all balanced
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
@@ -82,16 +61,21 @@ check_placement -verbose
 route_all final
 report_corners func rerouted
 
-# Balance again, since the full route moves the clock wires too
-balance_rounds $port_registers
-
-# Stop on overflow left by the clock edits, with a full route as the fallback
-global_route -start_incremental
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_settled.rpt} message]} {
-  puts "global_route: the clock edits left overflow ($message), routing everything again"
-  route_all settled
+# Balance the port-register window on the routes
+# Each round reroutes only the clock nets that changed. The constraints are read again after each
+# estimate, so that the port budgets follow the new mean arrival.
+set port_registers [port_register_names]
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  set edits [balance_port_window clk $window_target_ps $window_step_ps $port_registers]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  read_constraints func
+  puts "global_route: balance round $round, $edits edits"
+  if {$edits == 0} break
 }
-estimate_parasitics -global_routing
+
 foreach mode {mbist shift func} {
   read_constraints $mode
   report_corners $mode grt

@@ -62,6 +62,7 @@ set clock_ndr {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set window_target_ps 22.0
 set window_step_ps 15.0
 set grt_hold_margin_ps 10
+set grt_congestion_rounds 8
 
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
