@@ -38,9 +38,12 @@ step() {
 }
 
 # Run the sign-off command on the final database
+# The first full run writes runs/signoff.csv, which later runs are held to.
 run_signoff() {
+  local record=""
+  [ -f runs/signoff.csv ] || record="--record"
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/ifs.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
+  signoff run signoff/ifs.toml -j "$threads" --out "$out" $record ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
