@@ -10,7 +10,8 @@ if {![grt::have_routes]} {
 # Route on the global guides, keeping M8 and M9 for the power mesh
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+# The rounds are capped, since the first trial needed 24 minutes for the first round alone.
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 25 -verbose 1
 
 # Check antennas
 # The kit's technology LEF states no antenna rules and its library has no diode, so a violation
