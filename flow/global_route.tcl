@@ -12,17 +12,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 
-# Widen the macro clock nets
-# Four macros have their clock pins 50 um into the row-free band, and their nets reached
-# 110 ps of slew on default-width wires. Double width and spacing halve the wire resistance.
-create_ndr -name clock_wide -width $clock_ndr -spacing $clock_ndr
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    assign_ndr -ndr clock_wide -net [[[$inst findITerm clk] getNet] getName]
-  }
-}
-
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer

@@ -58,7 +58,6 @@ set setup_margin_ps 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
 # Global route
-set clock_ndr {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set window_target_ps 22.0
 set window_step_ps 15.0
 set grt_hold_margin_ps 10
