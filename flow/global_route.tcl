@@ -12,6 +12,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 
+# Take the tree's non-default rules off its root nets
+# With them the router spent its rip-up rounds taking the rules away one net at a time
+# (GRT-0273), eight rounds each, and the first route had not ended after 35 minutes.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
