@@ -79,13 +79,17 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Reference model self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, and the floorplan check with its failing case |
+| `make ci` | Reference model self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation and the scan flush, each own check also on its failing case |
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make model` | Runs the Murphi protocol models |
 | `make model-test` | Runs the reference model's self-test |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saved under build/flow |
-| `make cts`, `make route`, `make gds` | Clock tree, routing and final stages, not yet run to the end |
-| `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
+| `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
+| `make cts`, `make route`, `make gds` | Clock tree, global and detailed routing, final database with GDS, abstract, SPEF and SDC by mode |
+| `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
+| `make signoff` | Everything above from a clean checkout, then `signoff run signoff/ifs.toml` and every own check with its failing case (`scripts/signoff.sh`) |
+| `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix` | The own checks one at a time; each has a `-fails` target |
+| `make power-sources` | Writes the bump source points of the IR check from the grid database |
 
-Every stage of the flow is keyed on a hash of its inputs, so a stage is rebuilt when the
-content of its inputs changes.
+Every stage of the flow is keyed on a hash of the content of its inputs, so a stage is rebuilt
+when that content changes, wherever the build folder lies. `THREADS` (default 8) sets the
+thread count of every tool, and runs repeat exactly only at the same count.
