@@ -9,7 +9,9 @@ slow, typical and fast corners on a layout put together from the trial stages:
 - two rounds of detailed routing, stopped with 9,326 router markers open (runs/route_trial.rst);
 - the fill and final stages of this commit's flow, with the GDS, the SPEF and the views.
 
-It was run as ``signoff run signoff/ifs.toml -D flow_build=FOLDER -j 4`` and took 57 minutes.
+The global-route database came from the flow of commit 113e6b8, and the fill, final stage and
+sign-off configuration were those of commit 8aa098a. It was run as ``signoff run
+signoff/ifs.toml -D flow_build=FOLDER -j 4`` and took 57 minutes.
 It is a dirty run by intent: it shows every check working on a full-size GDS and lists what is
 left. It is not the clean-checkout run that ``make signoff`` makes.
 
