@@ -11,6 +11,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_results import fail, failures, finish, succeed
+
 ROOT = Path(__file__).resolve().parent.parent
 REPORT_SCRIPT = ROOT / "scripts" / "clock_tree_report.tcl"
 MODES = ["func", "mbist", "shift"]
@@ -33,25 +35,6 @@ RESULT_FORMATS = {
 REPEATED = {"limit", "over"}
 REQUIRED = ["unannotated", "registers", "mean", "ports", "skew", "slew", "done"]
 
-passed = 0
-failed = 0
-
-
-def fail(message):
-    global failed
-    failed += 1
-    print(f"FAIL {message}", flush=True)
-
-
-def succeed(message):
-    global passed
-    passed += 1
-    print(f"PASS {message}", flush=True)
-
-
-def finish():
-    print(f"{passed} passed, {failed} failed", flush=True)
-    sys.exit(1 if failed else 0)
 
 
 def measure(mode, corner, arguments, build):
@@ -187,7 +170,7 @@ def main():
     for name in corners:
         if name not in CORNERS:
             fail(f"unknown corner {name}")
-    if failed:
+    if failures():
         finish()
 
     # Run one session for each mode and corner

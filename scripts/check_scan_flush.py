@@ -11,6 +11,8 @@ import sys
 import time
 from pathlib import Path
 
+from check_results import fail, failures, finish, succeed
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan_flush" / "ifs_scan_flush_tb.sv"
 NETLIST_SCRIPT = ROOT / "scripts" / "scan_netlist.tcl"
@@ -28,25 +30,6 @@ ICG_MODEL = """module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input
 endmodule
 """
 
-passed = 0
-failed = 0
-
-
-def fail(message):
-    global failed
-    failed += 1
-    print(f"FAIL {message}", flush=True)
-
-
-def succeed(message):
-    global passed
-    passed += 1
-    print(f"PASS {message}", flush=True)
-
-
-def finish():
-    print(f"{passed} passed, {failed} failed", flush=True)
-    sys.exit(1 if failed else 0)
 
 
 def run(command, log, timeout):
@@ -158,7 +141,7 @@ def main():
     for path in (database, report):
         if not path.is_file():
             fail(f"{path} is missing")
-    if failed:
+    if failures():
         finish()
 
     # Write the netlist and trace the chains

@@ -10,30 +10,13 @@ import sys
 import time
 from pathlib import Path
 
+from check_results import fail, failures, finish, succeed
+
 ROOT = Path(__file__).resolve().parent.parent
 COUNT_SCRIPT = ROOT / "scripts" / "vt_cells.tcl"
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SLVT_LIMIT_PCT = 35.0
 
-passed = 0
-failed = 0
-
-
-def fail(message):
-    global failed
-    failed += 1
-    print(f"FAIL {message}", flush=True)
-
-
-def succeed(message):
-    global passed
-    passed += 1
-    print(f"PASS {message}", flush=True)
-
-
-def finish():
-    print(f"{passed} passed, {failed} failed", flush=True)
-    sys.exit(1 if failed else 0)
 
 
 def main():
@@ -53,7 +36,7 @@ def main():
     for path in (database, case):
         if path is not None and not path.is_file():
             fail(f"{path} is missing")
-    if failed:
+    if failures():
         finish()
 
     # List the masters
