@@ -20,7 +20,9 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 
 report_mode func repaired
 
 # Legalize with a site free on each side of every cell
-# Detailed routing of the first layout broke spacing on M2 and M3 among the densest cells.
+# Detailed routing of the first layout broke spacing on M2 and M3 among the densest cells. A
+# global density of 50% instead stretched the datapath's wires and left 3,484 overflows at the
+# center after eight rip-up rounds, so the density stays at 62% and only the legalizer pads.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -52,7 +52,7 @@ set m8_offset 1.0
 set cut_pitch 0.114
 
 # Placement
-set place_density 0.50
+set place_density 0.62
 set timing_overflows {64 29}
 set setup_margin_ps 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
