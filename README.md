@@ -29,14 +29,14 @@ estimate. The design is one flat level, so flat timing across a hierarchy does n
 | Hold | met at FF and SS | -51.3 ps at FF on the trial layout; +10.0 ps on global routes after repair in the balance trial | runs/signoff_trial.rst, runs/route_trial.rst |
 | Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -46.6 to +75.0 ps on the trial layout; -17.2 to +29.4 ps on global routes after the balance | runs/signoff_trial.rst, runs/route_trial.rst |
 | Clock-pin slew | at most 60 ps at typical | sign-off's clock check passed it on the trial layout; 127 tree pins over 60 ps in the own check, worst 172 ps | runs/signoff_trial.rst |
-| Global route | no overflow | 0 overflow on the first outline; the spread placement of the frozen outline still overflowed after 8 rip-up rounds | runs/route_first.rst, clean-clone run |
+| Global route | no overflow | 0 overflow on the first outline at 62% placement density; 3,484 overflows on the frozen outline at 50%, so 62% is back | runs/route_first.rst, runs/make_signoff_first.rst |
 | Detailed route, DRC, LVS | clean | not finished: 9,326 markers after two rounds of the trial | runs/route_trial.rst |
 | Static IR drop | at most 3% per rail | 27.1% VDD, 17.1% VSS at single macros; the standard cells drop up to 8.1% | runs/signoff_trial.rst |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 2,570 cycles, 22 macros pass | bench run test=bist |
 | Cells | about 50,000 planned, 100,000 ceiling | 55,412 after synthesis | sign-off size check |
-| Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), 52.6% placed | `make check-floorplan` on the clean-clone placement |
+| Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), 52.6% placed | `make check-floorplan` on the clean-clone placement of commit 47efa2a |
 | Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order | `make check-floorplan` |
 | Vt mix | SLVT at most 35% of cells | 10.2% SLVT | `make check-vt-mix` on the trial layout |
 | Scan | 32 chains of at most 600 flops | 32 chains, 86 to 474 flops, flushed through the final netlist | `make check-floorplan`, `make check-scan-flush` |
@@ -60,11 +60,12 @@ sign-off run on the trial layout, 20 checks passed, among them equivalence, the 
 gate-level simulation, the power grid and every constraint check.
 
 Open:
-- No `make signoff` has run to the end from a clean checkout. The clean-clone run reached the
-  global route of the frozen outline, where the spread placement overflowed and the router
-  spent its rounds removing the tree's non-default rules one net at a time; the flow now takes
-  those rules off first and caps the rounds. Detailed routing has not been finished on any
-  layout, so routing, DRC and LVS are open, and runs/signoff.csv is not written yet.
+- No `make signoff` has run to the end from a clean checkout (runs/make_signoff_first.rst).
+  The clean-clone run placed the frozen outline at a density of 50%, and its global route kept
+  3,484 overflows over the datapath, so the placement is back at 62% with the legalizer's
+  padding kept. The run restarted on that commit had not reached detailed routing when the
+  session ended. Detailed routing has not been finished on any layout, so routing, DRC and LVS
+  are open, and runs/signoff.csv is not written yet.
 - Timing on extracted wires: the reset synchronizer's fan-out to 440 registers (-116.6 ps), the
   reset bypass in shift (-29.9 ps) and hold at FF on the trial layout. A repair stage on the
   routed database was tried and taken out (the resizer crashed without global routes loaded, and
