@@ -480,7 +480,9 @@ standard cells and taps cover 9,967 um2 after placement, so the core at 52% and 
 (9,967 + 23,525) / 0.52 = 64,408 um2, rounded to 401.274 x 160.38 um (7,431 sites by 594
 rows). With the 2.16-um margin the die is 405.594 x 164.70 um, or 66,801 um2. The macro row
 keeps its 84 um at the top of the core, the channels keep their 9 um, and the extra width goes
-to the ends of the row and to the south band. The sizes below are those of the 383 x 153 um estimate.
+to the ends of the row and to the south band. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test. The sizes below are those of the 383 x 153 um
+estimate.
 
 Macro row
 ---------
