@@ -3,25 +3,7 @@
 set -uo pipefail
 
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count it
-step() {
-  local name="$1"
-  shift
-  echo "=== ${name}: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
-  fi
-}
+source "$(dirname "$0")/steps.sh"
 
 # Check a signoff report's verdict line
 verdict() {
@@ -49,9 +31,6 @@ step reset-x-bad-input make check-reset-x-fails
 step scan-flush make check-scan-flush
 step scan-flush-bad-input make check-scan-flush-fails
 
-echo
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
+step_report
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

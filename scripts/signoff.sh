@@ -6,35 +6,11 @@ set -uo pipefail
 threads="${THREADS:-8}"
 flow_build="${FLOW_BUILD:-build/flow}"
 out="${SIGNOFF_OUT:-build/signoff/ifs}"
-passed=0
-open=0
-failed=0
-failures=()
-opened=()
+source "$(dirname "$0")/steps.sh"
 
-# Tell whether signoff/pending lists an own check by its key
-pending() {
+# Count a failure of an own check listed in signoff/pending as open
+step_open() {
   [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
-}
-
-# Run one own check; a failure listed in signoff/pending counts as open
-step() {
-  local name="$1"
-  shift
-  echo "=== ${name}: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: passed in $((SECONDS - start)) s"
-  elif pending "$name"; then
-    open=$((open + 1))
-    opened+=("$name")
-    echo "=== ${name}: FAILED in $((SECONDS - start)) s, listed in signoff/pending"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
-  fi
 }
 
 # Run the sign-off command on the final database
@@ -59,12 +35,6 @@ step check-clock-tree-fails make check-clock-tree-fails FLOW_BUILD="$flow_build"
 step check-vt-mix make check-vt-mix FLOW_BUILD="$flow_build"
 step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 
-echo
-if [ ${#opened[@]} -gt 0 ]; then
-  echo "open steps: ${opened[*]}"
-fi
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
+step_report
 echo "signoff: ${passed} passed, ${open} open, ${failed} failed; verdict $(tail -n 1 "$out.log" 2>/dev/null)"
 [ "$failed" -eq 0 ]
