@@ -554,7 +554,11 @@ Power grid
 ==========
 
 Signals use M1 to M7. The power mesh is on M8 (horizontal) and M9 (vertical) and reaches the
-M1 and M2 rails and the macros' M4 supply pins by via stacks. The macros draw 89 mW in the
+M1 and M2 rails and the macros' M4 supply pins by via stacks. M9 straps cover the whole core.
+M8 straps run only across the macro band, from one edge of the die to the other, because the
+band has no rows: over a row, a rail's stack to M9 would short to an M8 strap of the other
+supply. The band's M8 straps join every M9 strap to its neighbours, so that a strap with no
+bump pad of its own still reaches one. The macros draw 89 mW in the
 383 x 84 um north band, 2.8 W/mm2. The standard cells are estimated at 25 mW until the
 workload run measures them, so each rail carries about 160 mA at 0.7 V.
 
@@ -588,8 +592,10 @@ feeding 12.8 mA through a sheet of effective resistance R drops about
 (I R / 2 pi) (ln(32 / 8) - 1/2) = 1.8 mA x R at the rim, with the 8-um pad radius. For 8 mV
 R must stay under 4.4 ohm per square. With about 0.4 ohm per square for M8 and M9 (the M7
 figure, since the kit gives none for the top layers), the M9 straps of 1.6 um at a 6.4-um
-pitch per rail give 1.6 ohm per square, or about 2.9 mV, and the M8 straps over the macros
-are the same. The straps take half of M9 and, over the macros, half of M8. The sign-off IR
+pitch per rail give 1.6 ohm per square, or about 2.9 mV. The M8 straps of 1.8 um at a 5.6-um
+pitch per rail are a little stronger. The straps take half of M9 and, over the band, 64% of
+M8. Each macro's M4 supply lines reach M8 through stacks of up to six cuts a level (one on V5,
+the only via that the kit's rules allow there), about 16 ohm a stack. The sign-off IR
 check measures the drop with the source points that ``scripts/power_sources.tcl`` places
 under the pads (``signoff/ifs.power.toml``).
 

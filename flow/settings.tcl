@@ -44,11 +44,12 @@ set pin_layer_west M4
 
 # Power grid
 set rail_width 0.018
-set strap_width 1.6
+set m9_width 1.6
 set m9_pitch 6.4
 set m9_offset 1.0
-set m8_pitch 6.4
-set m8_offset 1.0
+set m8_width 1.8
+set m8_pitch 5.6
+set macro_stack_columns 6
 set cut_pitch 0.114
 
 # Placement
