@@ -7,12 +7,11 @@ patterns, restores and reads back the state, and returns the core to service whi
 three cores keep running. The block `ifs` is one flat ASAP7 level at 1.0 GHz with about 55,000
 standard cells.
 
-![Routed trial layout, signal metals M2 to M7: macro row in the north band with wires over the macros, standard cells in the south band](runs/layout_routed_trial.png)
+![Routed layout of the first clean-clone make signoff, signal metals M2 to M7: macro row in the north band, standard cells in the south band](runs/layout_routed.png)
 
-The picture is the trial layout of runs/signoff_trial.rst (two rounds of detailed routing, not
-finished), drawn from its GDS by `scripts/layout_picture.py`. The trial layout's figures come
-from the global route of commit 113e6b8 and the final stage and sign-off configuration of
-commit 8aa098a.
+The picture is the routed layout of the first clean-clone `make signoff`
+(runs/make_signoff_first.rst), drawn from its GDS by `scripts/layout_picture.py`. That run
+used commit b1bb77b, whose flow equals that of commit 6476912.
 
 ## Targets and results
 
@@ -24,22 +23,23 @@ estimate. The design is one flat level, so flat timing across a hierarchy does n
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | +0.4 ps placed (frozen outline); -116.6 ps on the trial layout, extracted | clean-clone placement at commit 47efa2a, runs/signoff_trial.rst |
-| Scan shift | 100 MHz | -29.9 ps on the trial layout, on the 1,000 ps bound of the reset bypass | runs/signoff_trial.rst |
-| Hold | met at FF and SS | -51.3 ps at FF on the trial layout; +10.0 ps on global routes after repair in the balance trial | runs/signoff_trial.rst, runs/route_trial.rst |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -46.6 to +75.0 ps on the trial layout; -17.2 to +29.4 ps on global routes after the balance | runs/signoff_trial.rst, runs/route_trial.rst |
-| Clock-pin slew | at most 60 ps at typical | sign-off's clock check passed it on the trial layout; 127 tree pins over 60 ps in the own check, worst 172 ps | runs/signoff_trial.rst |
-| Global route | no overflow | 0 overflow on the first outline at 62% placement density; 3,484 overflows on the frozen outline at 50%, so 62% is back | runs/route_first.rst, runs/make_signoff_first.rst |
-| Detailed route, DRC, LVS | clean | not finished: 9,326 markers after two rounds of the trial | runs/route_trial.rst |
-| Static IR drop | at most 3% per rail | 27.1% VDD, 17.1% VSS at single macros; the standard cells drop up to 8.1% | runs/signoff_trial.rst |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | -103.8 ps at SS on extracted wires (reset synchronizer fan-out), -5.6 ps on global routes | runs/make_signoff_first.rst (b1bb77b) |
+| Scan shift | 100 MHz | -40.9 ps at SS on the 1,000 ps bound of the reset bypass from `por_n` | runs/make_signoff_first.rst (b1bb77b) |
+| Hold | met at every corner | -25.2 ps at FF (366 endpoints), -14.3 ps at TT, -14.1 ps at SS | runs/make_signoff_first.rst (b1bb77b) |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -31.9 to +64.4 ps at SS | runs/make_signoff_first.rst (b1bb77b) |
+| Clock-pin slew | at most 60 ps at typical | 124.7 ps at 6 of 14,752 register clock pins; 174 tree pins over 60 ps in the own check, worst 187.6 ps | runs/make_signoff_first.rst (b1bb77b) |
+| Slew and load | Liberty and SDC limits | 2,903 pins over 320 ps at SS, worst 0.70 ns; 8 pins over their load | runs/make_signoff_first.rst (b1bb77b) |
+| Global route | no overflow | 11 overflows (M6 7, M2 2, M4 2) | runs/make_signoff_first.rst (b1bb77b) |
+| Detailed route, DRC, LVS | clean | 4 M4 spacing markers at stacked macro pairs; DRC (140 of 697 windows) and LVS clean | runs/make_signoff_first.rst (b1bb77b) |
+| Static IR drop | at most 3% per rail | 11.5% VDD, 25.3% VSS with the grid of b1bb77b; 2.14% on each rail with the grid of ecfbb05 on the trial layout | runs/make_signoff_first.rst (b1bb77b), runs/ir_grid.rst (ecfbb05) |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 2,570 cycles, 22 macros pass | bench run test=bist |
-| Cells | about 50,000 planned, 100,000 ceiling | 55,412 after synthesis | sign-off size check |
-| Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), 52.6% placed | `make check-floorplan` on the clean-clone placement of commit 47efa2a |
+| Cells | about 50,000 planned, 100,000 ceiling | 55,412 after synthesis, 84,461 placed after repair and the tree | sign-off size check, `make check-vt-mix` (b1bb77b) |
+| Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), 52.6% placed; die 66,801.3 um2 | `make check-floorplan` (b1bb77b) |
 | Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order | `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells | 10.2% SLVT | `make check-vt-mix` on the trial layout |
-| Scan | 32 chains of at most 600 flops | 32 chains, 86 to 474 flops, flushed through the final netlist | `make check-floorplan`, `make check-scan-flush` |
+| Vt mix | SLVT at most 35% of cells | 9.6% SLVT | `make check-vt-mix` (b1bb77b) |
+| Scan | 32 chains of at most 600 flops | 32 chains, 86 to 474 flops, flushed through the final netlist | `make check-floorplan`, `make check-scan-flush` (b1bb77b) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and of branches | 97.8% of lines, 96.7% of branches | `signoff run --only coverage`, in CI |
@@ -52,32 +52,31 @@ figure and cause, and the own checks that fail under keys without a colon.
 Closed: the specification, the review table, the protocol and reference models, the full-size
 RTL (frozen), the self-checking testbench, the constraints for func, mbist and shift, scan with
 32 chains, the floorplan of the frozen outline, the power mesh with bump sources for the IR
-check, the flow through the clock tree, the global-route stage with hold repair and the
-port-window balance, the detailed-route, fill and final stages with GDS, abstract, SPEF, SDC
-and timing models, `make signoff`, and the own checks (reset simulation, scan flush, floorplan,
-port-register window and clock slew, Vt mix), each shown failing on a bad input. In a whole
-sign-off run on the trial layout, 20 checks passed, among them equivalence, the RTL match,
-gate-level simulation, the power grid and every constraint check.
+check, the whole flow to GDS, abstract, SPEF, SDC and timing models, `make signoff`, and the own
+checks (reset simulation, scan flush, floorplan, port-register window and clock slew, Vt mix),
+each shown failing on a bad input. One `make signoff` has run to the end from a clean clone
+(runs/make_signoff_first.rst). In its whole sign-off run, 20 checks passed, among them
+equivalence, the RTL match, gate-level simulation, crossings, the power grid, every constraint
+check and the mutants; DRC and LVS found nothing, and runs/signoff.csv holds its figures.
 
 Open:
-- No `make signoff` has run to the end from a clean checkout (runs/make_signoff_first.rst).
-  The clean-clone run placed the frozen outline at a density of 50%, and its global route kept
-  3,484 overflows over the datapath, so the placement is back at 62% with the legalizer's
-  padding kept. The run restarted on that commit had not reached detailed routing when the
-  session ended. Detailed routing has not been finished on any layout, so routing, DRC and LVS
-  are open, and runs/signoff.csv is not written yet.
-- Timing on extracted wires: the reset synchronizer's fan-out to 440 registers (-116.6 ps), the
-  reset bypass in shift (-29.9 ps) and hold at FF on the trial layout. A repair stage on the
-  routed database was tried and taken out (the resizer crashed without global routes loaded, and
-  stopped on stale guides with them).
-- The port-register window (75 ps on the trial layout) and the slew inside core ports 0 and 3's
-  gated clock branches, whose registers spread over 300 um.
-- IR drop at single macros, cause not yet found (runs/signoff_trial.rst).
+- Timing on extracted wires of that run: setup -103.8 ps (reset synchronizer fan-out),
+  shift -40.9 ps (reset bypass), hold -25.2 ps at FF. That run had no repair on extracted wires.
+- 2,903 pins over the slew limit and 8 over their load, because no slew repair ran after
+  global routing.
+- The port-register window (-31.9 to +64.4 ps) and the clock slew inside core port 3's gated
+  branch (187.6 ps at typical), whose upper nets span over 100 um.
+- 11 global-route overflows, and 4 detailed-route markers where stacked macros' pin rows face
+  each other.
+- IR drop: 11.5% and 25.3% in that run. The cause is found and the grid is changed (commit
+  ecfbb05, 2.14% on each rail on the trial layout), but no routed layout of the frozen outline
+  has the new grid yet, and its via arrays have not been through DRC.
 - `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
   was not run. Only 4 lanes meet the 1,350-cycle spill.
 - Four mutants survive. Two cannot be seen at the ports (a bank address bit inverted on every
   access, and a syndrome comparator that no legal injection reaches). Two need a failing
   macro (the BIST_FAIL register read and one wrapper's select register).
+- The three SRAM wrappers repeat about 90 lines each.
 - CI takes about 30 minutes against the 20-minute aim; placement is most of it.
 
 ## Using the repository
