@@ -39,16 +39,8 @@ exec klayout -zz -rd design_name=$design -rd in_def=[file normalize $build_dir/6
   -r $::env(FLOW_HOME)/util/def2stream.py > $report_dir/stream.log 2>@1
 puts "final: GDS written, [file size $build_dir/6_final.gds] bytes"
 
-# Time the functional mode on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-
-# Annotate both corners from the file
-# Extraction alone left every driver unannotated in a session with two corners.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+# Time every mode on extracted parasitics
+annotate_extracted $build_dir/6_final.spef
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode

@@ -41,6 +41,11 @@ route_all first
 report_corners func routed
 report_clock_tree routed
 
+# Repair slew and load on the routes
+# Placement estimates missed long nets: after extraction a fill bus bit of 185 um behind an INVx3
+# reached 0.70 ns of slew against 0.32, and 2,903 pins were over at SS.
+repair_design
+
 # Repair setup and hold on the first routes
 # repair_timing stops with EST-0104 after an incremental route, so it runs before the balance.
 # Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
@@ -79,6 +84,7 @@ foreach mode {mbist shift func} {
   report_corners $mode grt
 }
 report_clock_tree grt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/grt_electrical.rpt
 
 # Fail on a supply pin left open
 global_connect

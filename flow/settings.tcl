@@ -67,3 +67,6 @@ set grt_congestion_rounds 8
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Routed repair
+set eco_hold_margin_ps 5

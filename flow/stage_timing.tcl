@@ -85,3 +85,15 @@ proc report_clock_tree {stage} {
   puts $out $line
   close $out
 }
+
+# Extract the routed wires into a SPEF and annotate both corners from it
+# Extraction alone left every driver unannotated in a session with two corners.
+proc annotate_extracted {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

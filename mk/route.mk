@@ -2,7 +2,7 @@
 
 TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
 
-.PHONY: cts route gds views
+.PHONY: cts route gds views eco-repair
 
 cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
   $(FLOW_BUILD)/reports/cts_shift.rpt
@@ -27,11 +27,19 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
 
 # Detailed route writes 5_2_route.odb on the way to the filled database, and the final stage the views and GDS
-# The ECO stage removes and places the fillers again, so the filler list is keyed there.
 $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call key,$< flow/route.tcl,Floorplan|Placement)
+	$(call key,$< flow/route.tcl,Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
+
+# Repair timing on the routed database, up to the global route of the changed nets
+# Not yet in the chain to the GDS: the detailed route of its result grew past 41 GB at a fifth of
+# its first round, at four threads as at eight, and was stopped (runs/eco_trial.rst).
+eco-repair: $(FLOW_BUILD)/5_4_repaired.odb
+$(FLOW_BUILD)/5_4_repaired.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
+	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
+$(FLOW_BUILD)/5_4_repaired.odb: $(FLOW_BUILD)/5_4_repaired.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_4_repaired.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)

@@ -61,9 +61,12 @@ check and the mutants; DRC and LVS found nothing, and runs/signoff.csv holds its
 
 Open:
 - Timing on extracted wires of that run: setup -103.8 ps (reset synchronizer fan-out),
-  shift -40.9 ps (reset bypass), hold -25.2 ps at FF. That run had no repair on extracted wires.
+  shift -40.9 ps (reset bypass), hold -25.2 ps at FF. `make eco-repair` brings every mode to
+  setup +0.1 ps and hold +5.0 ps on that database with 181 resized cells and 852 hold buffers,
+  but the detailed route of its result needs more than the machine's 48 GB (runs/eco_trial.rst).
 - 2,903 pins over the slew limit and 8 over their load, because no slew repair ran after
-  global routing.
+  global routing. The global-route stage now runs one (254 nets buffered in a trial), but no
+  run of that stage has reached its end with it.
 - The port-register window (-31.9 to +64.4 ps) and the clock slew inside core port 3's gated
   branch (187.6 ps at typical), whose upper nets span over 100 um.
 - 11 global-route overflows, and 4 detailed-route markers where stacked macros' pin rows face
@@ -94,6 +97,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make model-test` | Runs the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
 | `make cts`, `make route`, `make gds` | Clock tree, global and detailed routing, final database with GDS, abstract, SPEF and SDC by mode |
+| `make eco-repair` | Timing repair on the routed database, up to the global route of the changed nets; its detailed route does not fit in 48 GB yet (runs/eco_trial.rst) |
 | `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/ifs.toml` and every own check with its failing case (`scripts/signoff.sh`) |
 | `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix` | The own checks one at a time; each has a `-fails` target |
