@@ -86,16 +86,29 @@ set_input_delay {*}$reg_clk_reference -min 0 [get_ports {scan_in[31]}]
 set_output_delay {*}$reg_clk_reference -max $scan_budget [get_ports {scan_out[31]}]
 set_output_delay {*}$reg_clk_reference -min 0 [get_ports {scan_out[31]}]
 
-# Asynchronous resets
-# The zero input delays only give the pins an arrival, so that the bound below is timed.
-set_input_delay 0 -clock clk [get_ports {rst_n por_n}]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-# Each pin reaches only the first stage of its two-flop synchronizer (and, with scan_mode high,
-# the registers directly). The bound keeps the pin-to-flop wire within one core clock period,
-# so a reset edge is seen by every first stage in the same cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n por_n reg_rst_n}]
-# A reset edge is asynchronous, so it has no hold requirement.
-set_false_path -hold -from [get_ports {rst_n por_n reg_rst_n}]
+# Reset pins
+# The input delays keep one form in every mode, since OpenSTA cannot safely replace a delay that
+# has a reference pin with one that has none, and the flow reads the modes in one session.
+set reset_pins [get_ports {rst_n por_n reg_rst_n}]
+set reset_budget [expr {$ifs_mode eq "shift" ? $scan_budget : 0}]
+set_input_delay {*}$clk_reference -max $reset_budget [get_ports {rst_n por_n}]
+set_input_delay {*}$clk_reference -min 0 [get_ports {rst_n por_n}]
+set_input_delay {*}$reg_clk_reference -max $reset_budget [get_ports reg_rst_n]
+set_input_delay {*}$reg_clk_reference -min 0 [get_ports reg_rst_n]
+
+# Bound the reset pins' paths
+# In func and mbist each pin reaches only the first stage of its two-flop synchronizer, and the
+# zero input delay only gives it an arrival. The bound keeps the pin-to-flop wire within one core
+# clock period, so a reset edge is seen by every first stage in the same cycle.
+# In shift, scan_mode takes each pin through the reset bypass straight to the registers' reset
+# logic. The tester drives the pins like the scan inputs, on the shift clock, and holds them
+# through each load, so they get the scan ports' budget. They reach registers of both clocks,
+# and the register handshake's one-period bounds between the clocks would take those paths too,
+# so the bound is a whole shift period.
+# The same exception is written in every mode, so that a mode read later replaces it. Hold from
+# the pins is timed in every mode.
+set reset_bound [expr {$ifs_mode eq "shift" ? $clk_period : 1000}]
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_pins
 
 # Register handshake, reg_clk to clk: request, address, write data and the reset level pass
 # two-flop synchronizers or are held stable until the synchronized request has arrived.
