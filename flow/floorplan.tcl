@@ -126,7 +126,9 @@ foreach found $column_macros width $column_widths index [lsearch -all $columns *
     set left [expr {ceil($left / $site_width - 1e-6) * $site_width}]
     set bottom [expr {$top - $macro_height}]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
-    set top $bottom
+    # Abutted, the lower macro's top pin wire (rdata[0], 0.060 um below its edge) broke M4 spacing
+    # to the upper macro at all four stacked pairs, so a gap of whole M4 tracks is left between them.
+    set top [expr {$bottom - $stack_gap}]
     set right [expr {max($right, $left + $macro_width)}]
     set row_bottom [expr {min($row_bottom, $bottom)}]
   }

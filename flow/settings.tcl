@@ -36,6 +36,7 @@ set core_height 160.38  ;# 594 rows
 set core_margin 2.16
 set channel_width 9.0
 set macro_band_halo 1.08
+set stack_gap 0.192  ;# four M4 tracks
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set min_signal_layer M2
 set max_signal_layer M7
