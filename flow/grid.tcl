@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M2}
+# Space the rail cuts 0.54 um apart
+# The default fills each rail pair with cuts at the minimum pitch, 3.3 million in all, and the
+# detailed router held them in every worker: without them it needed a third less memory.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch [list $rail_cut_pitch $rail_cut_pitch]
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch
 
 # Find the macro band

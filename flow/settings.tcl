@@ -45,6 +45,7 @@ set pin_layer_west M4
 
 # Power grid
 set rail_width 0.018
+set rail_cut_pitch 0.54
 set m9_width 1.6
 set m9_pitch 6.4
 set m9_offset 1.0
