@@ -7,6 +7,15 @@ source [file dirname [info script]]/stage_timing.tcl
 source [file dirname [info script]]/balance.tcl
 
 set_dont_use $place_dont_use
+
+# Give the signal layers the capacitance that extraction finds
+# With the platform's values the global-route estimate read a reset path 137 ps faster than the
+# extracted layout. These values are fitted to the extracted capacitance of the 7,854 signal nets
+# of 50 um or more (runs/correlation.rst); resistance and vias keep the platform's values.
+foreach {layer values} $grt_layer_rc {
+  lassign $values resistance capacitance
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -24,20 +33,25 @@ foreach net [[ord::get_db_block] getNets] {
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# Reserve more of the lower layers
+# With 0.25 on every layer the router filled M2 and M3 with wires that the detailed router then
+# fought over (23,000 and 14,000 of 50,179 markers after its first round), while M7 stayed 9% used.
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 
 # Route with a bounded number of rip-up rounds, keeping the congestion map for the viewer
 # After the placement was spread to 50%, the first route was still removing overflow in its
-# eighteenth extra round, at 2.5 minutes a round. The rounds are capped, and what overflow is left
-# is reported and left to the detailed router.
-proc route_all {name} {
-  global report_dir grt_congestion_rounds
-  global_route -congestion_iterations $grt_congestion_rounds -allow_congestion \
+# eighteenth extra round, at 2.5 minutes a round. The first route only feeds the repairs, so its
+# rounds are capped low. The final route, which the detailed router follows, gets more.
+proc route_all {name rounds} {
+  global report_dir
+  global_route -congestion_iterations $rounds -allow_congestion \
     -congestion_report_file $report_dir/congestion_$name.rpt -verbose
   estimate_parasitics -global_routing
 }
-route_all first
+route_all first $grt_congestion_rounds
 report_corners func routed
 report_clock_tree routed
 
@@ -51,17 +65,21 @@ repair_design
 # Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
 # endpoints had not finished in 15 minutes; outside it the repair took 74 s.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 
 # Repair memory BIST, whose station-to-macro paths are timed only with the select held at 1
 read_constraints mbist
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+
+# Repair hold in shift, where the chains' SI pins and the reset pins are timed at the shift clock
+read_constraints shift
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 read_constraints func
 detailed_placement
 check_placement -verbose
-route_all final
+route_all final $grt_final_congestion_rounds
 report_corners func rerouted
 
 # Balance the port-register window on the routes

@@ -63,8 +63,19 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 # Global route
 set window_target_ps 22.0
 set window_step_ps 15.0
-set grt_hold_margin_ps 10
+set grt_layer_rc {
+  M2 {4.62311e-2 0.2082}
+  M3 {3.63251e-2 0.1603}
+  M4 {2.03083e-2 0.2225}
+  M5 {1.93005e-2 0.1667}
+  M6 {1.18619e-2 0.2137}
+  M7 {1.25311e-2 0.1520}
+}  ;# kohm/um and fF/um
+set grt_setup_margin_ps 30  ;# the fitted estimate still read the worst 50 paths 41 ps early on average
+set grt_hold_margin_ps 15
+set grt_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set grt_congestion_rounds 8
+set grt_final_congestion_rounds 30
 
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
