@@ -2,10 +2,42 @@
 Integration notes
 ===================
 
-``ifs`` sits between the four cores of a cluster and the cluster interconnect, with its wide
-ports on the south edge facing the interconnect and its register, clock and scan ports on the
-west edge. This page gives the pin order of the abstract view and what the interconnect, the
-cores and the chip's reset logic must do for a service to be safe.
+``ifs`` sits between the four cores of a cluster and the cluster interconnect. It is one flat
+block of 405.594 x 164.70 um with its wide ports on the south edge, facing the interconnect,
+and its register, clock and scan ports on the west edge. You place it as a hard macro from the
+views below, and the interconnect, the cores and the chip's reset logic must meet the duties
+on this page for a service to be safe.
+
+Views
+=====
+
+``make handoff`` builds every view from the final database into ``handoff/`` of the flow's
+build folder. ``make check-lef-pins`` holds the abstract to the pin order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``ifs.gds``
+     - Layout, as the final stage streamed it and sign-off read it. The fakeram macros are
+       empty cells, since the kit has no layout for them.
+   * - ``ifs.lef``
+     - Abstract with every signal pin and the M9 supply straps. M1 to M9 are obstructed over
+       the whole block, so nothing of yours may route across it.
+   * - ``ifs_slow.lib``, ``ifs_typical.lib``, ``ifs_fast.lib``
+     - Timing models of the func mode at SS, TT and FF, each written with that corner alone
+       and with the ports undriven
+   * - ``ifs.v``, ``ifs_physical.v``
+     - Scan- and BIST-inserted netlist, without taps and fillers, and with them and the supply
+       pins
+   * - ``ifs_slow.spef``, ``ifs_typical.spef``, ``ifs_fast.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the three files
+       hold the same RC.
+   * - ``ifs_func.sdc``, ``ifs_mbist.sdc``, ``ifs_shift.sdc``
+     - The block's constraints of each mode, with the port delays against the register
+       nearest the mean clock arrival
 
 Pin order
 =========
@@ -54,6 +86,31 @@ Inside core group K the pins are, in this order:
 #. for i from 0 to 31, ``cK_test_in[i]`` then ``cK_test_out[i]``
 
 That is 7 + 14 + 6 + 512 + 2 + 64 = 605 pins a core, and 4 x 605 + 172 = 2,592 in all.
+Every south pin is an M5 rectangle of 0.024 x 0.384 um at a 0.144-um pitch inside its group.
+The groups are 7.1 um apart and span the pin centers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - First pin (x, um)
+     - Last pin (x, um)
+   * - ``c0_``
+     - 2.172
+     - 89.148
+   * - ``c1_``
+     - 96.252
+     - 183.228
+   * - ``c2_``
+     - 190.332
+     - 277.308
+   * - ``c3_``
+     - 284.412
+     - 371.388
+   * - ``fab_``
+     - 378.492
+     - 403.116
 
 West edge
 ---------
@@ -63,12 +120,95 @@ The 146 west-edge pins run from south to north: ``clk``, ``rst_n``, ``por_n``,
 ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, ``scan_en``,
 ``scan_mode``, ``scan_in[0]`` to ``[31]``, ``scan_out[0]`` to ``[31]``.
 
-Port budgets
-------------
+Every west pin is an M4 rectangle of 0.384 x 0.024 um at a 0.384-um pitch, with centers
+from y = 4.476 um (``clk``) to 60.156 um (``scan_out[31]``).
 
-Core ports have 400 ps and the fabric port 450 ps of input and output delay, the register port
-5.5 ns, all against the mean clock arrival in func and mbist. Each input is driven by a BUFx2
-of the base Vt and each output carries 4 fF.
+Port budgets
+============
+
+Each budget is an input or output delay against the clock edge at the mean arrival of the
+block's registers, which the SDC names as the register nearest that mean. Your registers on
+these paths must therefore be clocked at the block's mean arrival (below). Each input is
+driven by a BUFx2 of the base Vt and each output carries 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Modes
+   * - ``c0_`` to ``c3_``
+     - ``clk``
+     - 0 to 400 ps
+     - every mode
+   * - ``fab_``
+     - ``clk``
+     - 0 to 450 ps
+     - every mode
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 0 to 5.5 ns
+     - every mode
+   * - ``scan_in[0]`` to ``[30]``, ``scan_out[0]`` to ``[30]``
+     - ``clk``
+     - 0 to 2.0 ns
+     - shift (0 to 400 ps in func and mbist)
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - ``reg_clk``
+     - 0 to 2.0 ns
+     - shift (0 to 400 ps in func and mbist)
+   * - ``rst_n``, ``por_n``, ``reg_rst_n``
+     - none
+     - at most 1 ns from the pin to the first synchronizer stage
+     - func and mbist
+   * - ``rst_n``, ``por_n`` and ``reg_rst_n``
+     - ``clk``, ``reg_clk``
+     - 0 to 2.0 ns, held through each load
+     - shift, where ``scan_mode`` takes the pins straight to the registers
+
+Clock insertion and port registers
+==================================
+
+The figures below were measured on the routed database of the trial run of commit b1bb77b,
+with its extracted parasitics and the func constraints, one corner at a time. The mean is
+the reference of the port budgets. The window is the spread of the registers on south-edge
+ports around the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 26 20
+
+   * - Corner
+     - ``clk`` earliest (ps)
+     - ``clk`` mean (ps)
+     - ``clk`` latest (ps)
+     - Port registers from the mean (ps)
+     - ``reg_clk`` mean (ps)
+   * - SS
+     - 373.6
+     - 443.4
+     - 541.4
+     - -31.9 to +64.4
+     - 109.8
+   * - TT
+     - 292.0
+     - 345.0
+     - 428.8
+     - -28.8 to +57.6
+     - 84.2
+   * - FF
+     - 239.9
+     - 289.3
+     - 364.6
+     - -29.0 to +53.0
+     - 69.4
+
+The insertion delays count from an ideal edge at the clock pin to the register clock pins,
+with the early and late derates of the constraints. The BUFx2 that the constraints
+put on the pin adds 42, 25 and 17 ps at SS, TT and FF. The specification holds the port
+registers to 30 ps of the mean, which the trial misses on core 3 (see `Known limits`_).
 
 Clamp bits
 ==========
@@ -137,6 +277,11 @@ Duties of the interconnect and the cores
      - Every transaction of a core completes within DRAIN_TIMEOUT cycles (4,096 by default),
        so the resume window after a reset outlasts every transaction that the reset left
        untracked.
+   * - ``cK_test_shift``, ``cK_test_capture``
+     - The core shifts its chains only in cycles with ``cK_test_shift`` at 1 and captures only
+       with ``cK_test_capture`` at 1. TEST can end after any cycle (a cancel, a fabric error or
+       time-out, or the watchdog), and ``cK_reset`` follows, so the core must not depend on a
+       complete unload.
    * - Write-backs
      - A write-back that loses its race with a forward of the same line is acknowledged
        without writing memory.
@@ -223,3 +368,181 @@ Lengths count from the pin and include the 2 cycles of the reset synchronizer. T
 derivations are in the specification. Both clocks must run while a reset is asserted, since
 every flop has a synchronous reset. Do not assert ``por_n`` while a core's only copy of its
 state is in the save store, since that clears the record which the restore needs.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on M9 only, as straps of 1.6 um at a 6.4-um pitch for each rail
+across the whole height of the block. Feed them from bump pads of about 16 um at a 40-um
+pitch in both directions, VDD and VSS in a checkerboard: 10 columns by 4 rows, 20 sites a
+rail. Site (c, r), with c from 0 to 9 west to east and r from 0 to 3 south to north, is
+centered at x = 22.797 + 40 c um and y = 22.35 + 40 r um, and is VDD where c + r is even.
+Each pad must reach the straps of its own rail that pass under it. The sign-off drop is
+computed with sources at three points 6 um apart on each such strap (150 points a rail).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - Block power, func at TT
+     - 190.7 mW
+     - Estimate, from the sign-off power check of commit b1bb77b on the testbench's sustained
+       workload
+   * - of which the 22 macros
+     - 151.6 mW
+     - Estimate, from the macros' views and the specification's SRAM figures
+   * - Leakage at TT
+     - 3.0 mW
+     - Same run
+   * - Static drop allowed
+     - 3% per rail (21 mV)
+     - Specification
+
+The block's drop is computed from ideal sources at the pads. The drop in the bumps and the
+package adds to it, so the specification's 3% must be shared between the block and the chip.
+The grid in the current scripts reads 2.15% (VDD) and 2.09% (VSS) on the placed database of
+the frozen outline, an estimate that rests on the macros' estimated power, which leaves about
+0.85 points (6 mV) for the chip.
+
+Scan
+====
+
+In shift mode you drive ``scan_en`` and ``scan_mode`` high and run both clocks at 100 MHz. In
+func and mbist you hold both low, since the block is timed only with them low there. With
+``scan_mode`` high the reset synchronizers pass their pins directly to the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Ports
+   * - 0 to 29
+     - ``clk``
+     - 474
+     - ``scan_in[c]`` to ``scan_out[c]``
+   * - 30
+     - ``clk``
+     - 446
+     - ``scan_in[30]`` to ``scan_out[30]``
+   * - 31
+     - ``reg_clk``
+     - 86
+     - ``scan_in[31]`` to ``scan_out[31]``
+
+The chains hold 14,752 flops, as stitched in the trial run of commit b1bb77b. The stitching
+follows placement, so the lengths and the flop order change with every layout; take them
+from the flow's scan chain report of the delivered database. Every flop is an SDFHx1, which
+shifts its scan input and drives the next flop from its inverted output. Every chain has an
+even length and no inverter in its wiring, so a bit applied at ``scan_in[c]`` leaves
+``scan_out[c]`` uninverted L shift cycles later, where L is the chain's length, and the flops
+hold it inverted at every second position.
+
+Memory BIST and status registers
+================================
+
+You run the memory BIST over the register port while PHASE is IDLE:
+
+#. Write COMMAND (0x01) with BIST_START (bit 2) set.
+#. Read STATE (0x02) until PHASE (bits [3:0]) reads IDLE (0) and BIST_DONE (bit 10) is 1.
+   The March C- run takes 2,570 ``clk`` cycles in the testbench.
+#. Read BIST_FAIL (0x0C). A set bit names a failing macro, as below. STATE bit 11 is the OR
+   of them.
+
+A BIST_START outside IDLE is refused with STATUS bit 1 (REFUSED_BIST). BIST clears
+IMAGE_VALID, so run it only when no core's state is in the save store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - BIST_FAIL bit
+     - Macro
+     - Instance
+   * - 2b, 2b+1
+     - Bank b (0 to 4), data lanes 0 and 1, lanes 2 and 3
+     - ``u_store.g_bank[b].u_bank.u_data0``, ``u_data1``
+   * - 10 + b
+     - Bank b check bytes
+     - ``u_store.g_bank[b].u_bank.u_check``
+   * - 15, 16
+     - Tag memories 0 and 1
+     - ``u_store.u_tag0``, ``u_store.u_tag1``
+   * - 17 to 20
+     - Stimulus buffers 0 to 3
+     - ``u_pattern.g_stim[i].u_stim``
+   * - 21
+     - Signature memory
+     - ``u_pattern.u_sig``
+
+The registers below are the ones that chip software needs to watch a service. The
+specification's interface description (Ports and registers, Registers) gives every field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Addr
+     - Register
+     - Use
+   * - 0x00
+     - ID
+     - Reads 0x49465304 for the four-lane build
+   * - 0x02
+     - STATE
+     - PHASE, CORE, BUSY, IMAGE_VALID, FENCED, LOST, BIST_DONE, BIST_FAIL, RESUME_WINDOW
+   * - 0x03
+     - STATUS
+     - Sticky outcome of the last services (DONE, refusals, time-outs, errors, mismatches,
+       reset outcomes), cleared by writing 1
+   * - 0x0C
+     - BIST_FAIL
+     - Fail bit per macro, cleared at BIST_START
+   * - 0x3F
+     - BRIDGE_STATUS
+     - Bit 0 CAUGHT, an access cut short by a reset, cleared by writing 1
+
+Known limits
+============
+
+The views of the trial run come from a routed database that is not signed off. Its misses
+stand in the sign-off pending list and are summarized here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - What it means for you
+   * - Timing of the trial database
+     - Setup -103.8 ps at SS (reset synchronizer to 489 registers) and hold -25.2 ps at FF,
+       with no repair on the extracted wires. The port registers of core 3 lie up to 64.4 ps
+       after the mean at SS, against the specification's 30 ps window.
+   * - Supply grid of the trial database
+     - It predates the M8 straps across the macro band, and its drop read 11.5% on VDD and
+       25.3% on VSS. The supply pins of a database built with the current grid may differ.
+   * - Timing models carry nominal delays
+     - write_timing_model leaves out the on-chip variation of the block's constraints
+       (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup
+       and hold arcs are up to 33 ps larger with it at SS on ``clk`` and 12 ps on
+       ``reg_clk``. Time the paths through the block's ports flat, from the netlist and
+       parasitics, or add the differences that the run record of the hand-off views gives to
+       your margins.
+   * - One clock-to-output value
+     - Each output has the late arc only. The block's earliest clock-to-output lies up to
+       72 ps before it at SS and 37 ps at FF, which a hold check on the model does not see.
+   * - Clock-to-output arcs late
+     - The models' clock-to-output arcs are 8 to 10 ps later than the block's nominal timing at
+       SS and 4 to 5 ps at FF. The cause is not known.
+   * - Macros have typical views only
+     - Every figure on a path through a macro is an estimate. The block's constraints derate
+       the macros by ±10% at every corner.
+   * - Parasitics
+     - The kit has one set of extraction rules, so the SPEF of every corner holds the same RC.
+   * - Macro layout
+     - The fakeram macros have no layout, so the GDS holds empty cells for them.

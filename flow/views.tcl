@@ -16,11 +16,15 @@ foreach macro $macro_masters {
 }
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/ifs_func.sdc
 
-# Take the driving cells off the clock ports
-# write_timing_model adds the clock port's driver delay to every arc, which would make the model's
-# hold look about 25 ps better than the block is.
-set_drive 0 [get_ports {clk reg_clk}]
+# Read the constraints without the port drivers
+# write_timing_model adds each port's driver delay to its arcs, 42 ps on clk at SS, which moved
+# every clock-to-output and hold arc late. set_drive 0 does not take a driving cell off, so the
+# command that set_driving_cell calls is skipped while the file is read.
+rename ::sta::set_drive_cell_cmd ::sta::views_set_drive_cell_cmd
+proc ::sta::set_drive_cell_cmd {args} {}
+read_sdc constraints/ifs_func.sdc
+rename ::sta::set_drive_cell_cmd {}
+rename ::sta::views_set_drive_cell_cmd ::sta::set_drive_cell_cmd
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
 puts "views: wrote ${design}_$corner.lib"
