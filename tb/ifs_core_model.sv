@@ -510,6 +510,7 @@ module ifs_core_model
         core_status[k].fill_latency_max = int'(latency);
       end
       difference = fill_data ^ stored_beat(fill_received, image_saved[k][fill_received]);
+      difference &= ~fill_error_mask[k][fill_received];
       if (core_config[k].allow_fill_error && fill_received == 0) begin
         difference[64*core_config[k].allow_fill_lane +: 64] = '0;
       end

@@ -272,7 +272,11 @@ module ifs_tb;
       snapshot_lost[k] = 0;
       core_status[k] = '{default: 0};
       core_config[k] = '{default: 0};
+      for (int i = 0; i < BEATS; i++) begin
+        fill_error_mask[k][i] = '0;
+      end
     end
+    plant_counting = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
@@ -2044,6 +2048,365 @@ module ifs_tb;
     end
   endtask
 
+  // Kit SRAM instance of each BIST_FAIL bit, named below the design
+  function automatic string macro_site(int index);
+    if (index < 10) begin
+      return $sformatf("u_store.g_bank[%0d].u_bank.u_data%0d.u_macro", index / 2, index % 2);
+    end else if (index < 15) begin
+      return $sformatf("u_store.g_bank[%0d].u_bank.u_check.u_macro", index - 10);
+    end else if (index < 17) begin
+      return $sformatf("u_store.u_tag%0d.u_macro", index - 15);
+    end else if (index < 21) begin
+      return $sformatf("u_pattern.g_stim[%0d].u_stim.u_macro", index - 17);
+    end
+    return "u_pattern.u_sig.u_macro";
+  endfunction
+
+  function automatic string macro_type(int index);
+    if (index >= 10 && index < 15) begin
+      return "fakeram7_256x32";
+    end else if (index == 15 || index == 16 || index == 21) begin
+      return "fakeram_256x64";
+    end
+    return "fakeram_256x128";
+  endfunction
+
+  function automatic int macro_bits(int index);
+    case (macro_type(index))
+      "fakeram7_256x32": return 32;
+      "fakeram_256x64": return 64;
+      default: return 128;
+    endcase
+  endfunction
+
+  // Stop unless a plant is bound into each of the 22 macros
+  task automatic check_plant_sites();
+    if (plant_sites.size() != 22) begin
+      bench_fail($sformatf("%0d SRAM plants bound, 22 expected (build with tb/ifs_plant.sv)", plant_sites.size()));
+      return;
+    end
+    for (int m = 0; m < 22; m++) begin
+      if (!plant_types.exists(macro_site(m)) || plant_types[macro_site(m)] != macro_type(m)) begin
+        bench_fail($sformatf("no %s plant at %s", macro_type(m), macro_site(m)));
+        return;
+      end
+    end
+    progress("a plant is bound into each of the 22 macros");
+  endtask
+
+  // Run BIST and read its results over the register port
+  task automatic bist_for_results(output logic [31:0] fails, output int cycles);
+    logic [31:0] state;
+    realtime start;
+    longint deadline;
+    foreach (plant_sites[i]) begin
+      plant_accesses[plant_sites[i]] = 0;
+    end
+    clear_status();
+    plant_counting = 1;
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    deadline = cycle + 20000;
+    do begin
+      rd(REG_STATE, state);
+      if (cycle > deadline) begin
+        bench_fail("BIST_DONE never rose");
+      end
+    end while (!state[STATE_BIST_DONE]);
+    cycles = int'((master.ack_time - start) / period_ns);
+    plant_counting = 0;
+
+    // BIST_DONE may lead the return to IDLE by a cycle
+    if (state[3:0] == PHASE_BIST) begin
+      rd(REG_STATE, state);
+    end
+    rd(REG_BIST_FAIL, fails);
+    if (state[3:0] != PHASE_IDLE || state[STATE_BIST_FAIL] != (fails != 0) || state[STATE_IMAGE_VALID]) begin
+      bench_fail($sformatf("STATE %08x with BIST_FAIL %08x after BIST", state, fails));
+    end
+    if (cycles < 2560 || cycles >= 4000) begin
+      bench_fail($sformatf("BIST took %0d cycles, outside 2,560 to 3,999", cycles));
+    end
+    expect_status(32'h0, STATUS_DEFINED, "STATUS after BIST");
+  endtask
+
+  // Print one row for each macro, then hold BIST_FAIL to the planted macros
+  task automatic report_macros(input string plant, input logic [31:0] fails, input int cycles, input logic [31:0] planted);
+    for (int m = 0; m < 22; m++) begin
+      $display("RESULT bist plant=%s macro=%0d site=%s type=%s result=%s expected=%s cycles=%0d accesses=%0d",
+               plant, m, macro_site(m), macro_type(m), fails[m] ? "FAIL" : "PASS", planted[m] ? "FAIL" : "PASS",
+               cycles, plant_accesses[macro_site(m)]);
+    end
+    for (int m = 0; m < 22; m++) begin
+      if (plant_accesses[macro_site(m)] != 2560) begin
+        bench_fail($sformatf("macro %0d (%s) saw %0d BIST accesses, March C- makes 2,560", m, macro_site(m), plant_accesses[macro_site(m)]));
+      end
+    end
+    if (fails != planted) begin
+      bench_fail($sformatf("BIST_FAIL reads %08x with plant %s, expected %08x", fails, plant, planted));
+    end
+  endtask
+
+  // Stick one cell of a macro, at an address and bit that differ from macro to macro
+  function automatic plant_stuck_t stuck_cell(int index);
+    plant_stuck_t stuck;
+    stuck.site = macro_site(index);
+    stuck.address = (37 * index + 11) % 256;
+    stuck.bit_index = (13 * index + 3) % macro_bits(index);
+    stuck.value = 1'(index % 2);
+    return stuck;
+  endfunction
+
+  task automatic run_bist_results();
+    logic [31:0] fails;
+    int cycles;
+    power_up();
+    check_plant_sites();
+    progress("BIST with no fault planted");
+    bist_for_results(fails, cycles);
+    report_macros("none", fails, cycles, 32'h0);
+    $display("FIGURE mbist_cycles %0d", cycles);
+  endtask
+
+  // One stuck cell in each selected macro in turn, then a clean BIST
+  task automatic run_bist_plant();
+    string which;
+    int first;
+    int last;
+    int also;
+    logic [31:0] fails;
+    int cycles;
+    power_up();
+    check_plant_sites();
+    if (!$value$plusargs("plant=%s", which)) begin
+      bench_fail("+plant=N (0 to 21) or +plant=all is needed");
+    end
+    if (which == "all") begin
+      first = 0;
+      last = 21;
+    end else begin
+      first = which.atoi();
+      last = first;
+      if (first < 0 || first > 21 || $sformatf("%0d", first) != which) begin
+        bench_fail($sformatf("+plant=%s is no macro index", which));
+      end
+    end
+    if (!$value$plusargs("plant_also=%d", also)) begin
+      also = -1;
+    end
+    for (int m = first; m <= last; m++) begin
+      plant_stuck_t stuck;
+      stuck = stuck_cell(m);
+      plant_stucks.delete();
+      plant_stucks.push_back(stuck);
+      if (also >= 0) begin
+        plant_stucks.push_back(stuck_cell(also));
+      end
+      progress($sformatf("BIST with bit %0d of word %0d stuck at %0b in macro %0d (%s)", stuck.bit_index, stuck.address, stuck.value, m, stuck.site));
+      bist_for_results(fails, cycles);
+      report_macros($sformatf("%0d:w%0d.b%0d=%0b", m, stuck.address, stuck.bit_index, stuck.value), fails, cycles, 32'h1 << m);
+    end
+    plant_stucks.delete();
+    progress("BIST after the plants are removed");
+    bist_for_results(fails, cycles);
+    report_macros("removed", fails, cycles, 32'h0);
+  endtask
+
+  // Image beat held in a bank word: data beats 9g to 9g+7 in banks 0 to 3, register beats in bank 4
+  function automatic int store_beat(int bank, int word);
+    int data_beat;
+    data_beat = 256 * bank + word;
+    if (data_beat < 1024) begin
+      return 9 * (data_beat / 8) + data_beat % 8;
+    end
+    if (data_beat >= 1024 + BEATS - 1152) begin
+      bench_fail($sformatf("bank %0d word %0d holds no image beat", bank, word));
+    end
+    return 1152 + data_beat - 1024;
+  endfunction
+
+  function automatic int restored_differences(int core);
+    int count;
+    count = 0;
+    for (int i = 0; i < BEATS; i++) begin
+      if (image_restored[core][i] != stored_beat(i, image_saved[core][i])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Print the outcome of one readback case at the registers and pins
+  task automatic report_readback(input int core, input string name, input string plant, input string outcome);
+    logic [31:0] state;
+    logic [31:0] status;
+    logic [31:0] corrected;
+    rd(REG_STATE, state);
+    rd(REG_STATUS, status);
+    rd(REG_ECC_CORRECTED, corrected);
+    if (corrected != 0) begin
+      bench_fail($sformatf("ECC_CORRECTED reads %0d after the %s case of core %0d", corrected, name, core));
+    end
+    $display("RESULT readback core=%0d case=%s plant=%s outcome=%s state=%08x status=%08x clamp=%04b lost=%0b corrected=%0d differing=%0d",
+             core, name, plant, outcome, state, status, clamp[core], lost[core], corrected, restored_differences(core));
+  endtask
+
+  task automatic readback_clean(int core);
+    progress($sformatf("clean service of core %0d", core));
+    service(core, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+    if (restored_differences(core) != 0) begin
+      bench_fail($sformatf("core %0d restored %0d beats unlike its image", core, restored_differences(core)));
+    end
+    report_readback(core, "clean", "none", "ADMIT");
+  endtask
+
+  task automatic readback_mismatch(int core);
+    int beat;
+    beat = 97 + 311 * core;
+    progress($sformatf("readback beat %0d of core %0d returned with bit 37 flipped", beat, core));
+    core_config[core].corrupt_readback = 1;
+    core_config[core].corrupt_beat = beat;
+    service(core, OUT_LOST, ST_DONE | ST_READBACK_MISMATCH, STATUS_DEFINED, 1);
+    core_config[core].corrupt_readback = 0;
+    report_readback(core, "readback_mismatch", $sformatf("beat%0d.b37", beat), "LOST");
+    release_fence(core);
+  endtask
+
+  // Flip stored bits while the core is in TEST, between its spill and its fill
+  task automatic service_with_flips(int core, logic [31:0] status_value);
+    core_status_t earlier;
+    longint deadline;
+    bit pending;
+    earlier = core_status[core];
+    clear_status();
+    start_service(core);
+    wait_clamp(core, 4'b1111, 100000);
+    foreach (plant_flips[i]) begin
+      plant_flips[i].done = 0;
+    end
+    deadline = cycle + 10;
+    do begin
+      @(posedge clk);
+      pending = 0;
+      foreach (plant_flips[i]) begin
+        pending |= !plant_flips[i].done;
+      end
+      if (cycle > deadline) begin
+        bench_fail("planted flips were not applied");
+      end
+    end while (pending);
+    if (clamp[core] != 4'b1111) begin
+      bench_fail($sformatf("core %0d left TEST before the flips were applied", core));
+    end
+    end_service(core, earlier, OUT_LOST, status_value, STATUS_DEFINED, 1, 1);
+  endtask
+
+  function automatic void plant_flip(int macro, int word, int bit_index);
+    plant_flip_t flip;
+    flip.site = macro_site(macro);
+    flip.address = word;
+    flip.bit_index = bit_index;
+    flip.done = 1;
+    plant_flips.push_back(flip);
+  endfunction
+
+  // Two data bits of one lane in one stored word, a double error
+  task automatic readback_double(int core, int bits);
+    int bank;
+    int lane;
+    int word;
+    int beat;
+    int first;
+    int second;
+    string plant;
+    bank = (core == 3) ? 4 : core;
+    lane = core;
+    word = (29 + 61 * core) % ((bank == 4) ? 128 : 256);
+    beat = store_beat(bank, word);
+    first = 3 + 5 * core;
+    second = 41 + 3 * core;
+    plant_flips.delete();
+    plant_flip(2 * bank + lane / 2, word, 64 * (lane % 2) + first);
+    fill_error_mask[core][beat][64 * lane + first] = 1'b1;
+    plant = $sformatf("%s.w%0d.b%0d", macro_site(2 * bank + lane / 2), word, 64 * (lane % 2) + first);
+    if (bits > 1) begin
+      plant_flip(2 * bank + lane / 2, word, 64 * (lane % 2) + second);
+      fill_error_mask[core][beat][64 * lane + second] = 1'b1;
+      plant = $sformatf("%s+b%0d", plant, 64 * (lane % 2) + second);
+    end
+    progress($sformatf("%0d stored bits of lane %0d flipped in bank %0d word %0d (beat %0d) of core %0d", bits, lane, bank, word, beat, core));
+    service_with_flips(core, ST_DONE | ST_ECC_UNCORRECTABLE | ST_CRC_MISMATCH | ST_READBACK_MISMATCH);
+    fill_error_mask[core][beat] = '0;
+    plant_flips.delete();
+    report_readback(core, "double_bit", plant, "LOST");
+    release_fence(core);
+  endtask
+
+  // Data bit j and check bit 0 of a lane, for each j whose column lacks check bit 0
+  // The syndrome is the column with bit 0 set, which a comparator that ignores syndrome bit 0
+  // takes for a single error at bit j.
+  task automatic readback_syndrome(int core);
+    int word;
+    int beat;
+    int bank;
+    bank = 1;
+    word = 0;
+    plant_flips.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 64; j++) begin
+        if (!hsiao_column(j)[0]) begin
+          beat = store_beat(bank, word);
+          plant_flip(2 * bank + lane / 2, word, 64 * (lane % 2) + j);
+          plant_flip(10 + bank, word, 8 * lane);
+          fill_error_mask[core][beat][64 * lane + j] = 1'b1;
+          word++;
+        end
+      end
+    end
+    progress($sformatf("%0d double errors of a data bit and check bit 0 in bank %0d of core %0d", word, bank, core));
+    service_with_flips(core, ST_DONE | ST_ECC_UNCORRECTABLE | ST_CRC_MISMATCH | ST_READBACK_MISMATCH);
+    for (int i = 0; i < BEATS; i++) begin
+      fill_error_mask[core][i] = '0;
+    end
+    plant_flips.delete();
+    report_readback(core, "syndrome_sweep", $sformatf("bank%0d.w0-%0d.lanes0-3", bank, word - 1), "LOST");
+    release_fence(core);
+  endtask
+
+  // Readback compare of each core: clean, a wrong readback beat, a double error in the store
+  task automatic run_readback();
+    string which;
+    int only;
+    int bits;
+    power_up();
+    load_patterns(2, 1);
+    check_plant_sites();
+    if (!$value$plusargs("case=%s", which)) begin
+      which = "all";
+    end
+    if (!$value$plusargs("core=%d", only)) begin
+      only = -1;
+    end
+    if (!$value$plusargs("plant_bits=%d", bits)) begin
+      bits = 2;
+    end
+    if (which != "all" && which != "services" && which != "syndrome") begin
+      bench_fail($sformatf("+case=%s is none of all, services and syndrome", which));
+    end
+    if (which != "syndrome") begin
+      for (int k = 0; k < 4; k++) begin
+        if (only < 0 || only == k) begin
+          readback_clean(k);
+          readback_mismatch(k);
+          readback_double(k, bits);
+        end
+      end
+    end
+    if (which != "services") begin
+      readback_syndrome(only < 0 ? 2 : only);
+    end
+  endtask
+
 
   // Procedure server, so that each long check is built once
   localparam int OP_EXPECT_REG = 0;
@@ -2177,6 +2540,9 @@ module ifs_tb;
       "patterns": watchdog_cycles = 400000;
       "fabric": watchdog_cycles = 400000;
       "cancel": watchdog_cycles = 600000;
+      "bist_results": watchdog_cycles = 100000;
+      "bist_plant": watchdog_cycles = 400000;
+      "readback": watchdog_cycles = 800000;
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2258,6 +2624,30 @@ module ifs_tb;
     #2;
     if (test_name == "cancel") begin
       run_cancel();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "bist_results") begin
+      run_bist_results();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "bist_plant") begin
+      run_bist_plant();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "readback") begin
+      run_readback();
       finish_run();
     end
   end

@@ -157,6 +157,76 @@ package ifs_tb_pkg;
   int reset_events;
   longint cycle;
 
+  // Fill bits that may differ from the saved image, set where a planted error is not corrected
+  logic [255:0] fill_error_mask [4][BEATS];
+
+  // Faults planted in the SRAM models by the plant modules bound into them
+  typedef struct {
+    string site;
+    int address;
+    int bit_index;
+    bit done;
+  } plant_flip_t;
+
+  typedef struct {
+    string site;
+    int address;
+    int bit_index;
+    bit value;
+  } plant_stuck_t;
+
+  string plant_sites [$];
+  string plant_types [string];
+  int plant_accesses [string];
+  bit plant_counting;
+  plant_stuck_t plant_stucks [$];
+  plant_flip_t plant_flips [$];
+
+  // Name a macro by its path below the design, the same in the RTL and in a flat netlist
+  function automatic string plant_register(string hierarchy, string macro);
+    string site;
+    int start;
+    site = "";
+    for (int i = 0; i < hierarchy.len(); i++) begin
+      if (hierarchy[i] != "\\" && hierarchy[i] != " ") begin
+        site = {site, string'(hierarchy[i])};
+      end
+    end
+    start = 0;
+    for (int i = 0; i + 4 <= site.len(); i++) begin
+      if (site.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    end
+    site = site.substr(start, site.len() - 1);
+    if (site.len() > 8 && site.substr(site.len() - 8, site.len() - 1) == ".u_plant") begin
+      site = site.substr(0, site.len() - 9);
+    end
+    plant_sites.push_back(site);
+    plant_types[site] = macro;
+    plant_accesses[site] = 0;
+    return site;
+  endfunction
+
+  // Column of data bit j in the Hsiao code of the specification
+  function automatic logic [7:0] hsiao_column(int bit_index);
+    int found;
+    if (bit_index >= 56) begin
+      return 8'((16'h1F1F << (bit_index - 56)) >> 8);
+    end
+    found = 0;
+    for (int value = 0; value < 256; value++) begin
+      if ($countones(8'(value)) == 3) begin
+        if (found == bit_index) begin
+          return 8'(value);
+        end
+        found++;
+      end
+    end
+    return 8'h00;
+  endfunction
+
   // Report a failure and stop
   function automatic void bench_fail(string message);
     $display("[%0t] ERROR %s", $time, message);
