@@ -433,7 +433,9 @@ reasons above.
 Floorplan
 =========
 
-The core area is 383 x 153 um (2.5:1). The macros are the kit's fakeram models.
+The block is one rectangle with every macro in a row along the north edge and the standard
+cells in a band below it (see the picture in the run records, Floorplan as built). The macros
+are the kit's fakeram models.
 
 .. list-table::
    :header-rows: 1
@@ -470,85 +472,200 @@ The core area is 383 x 153 um (2.5:1). The macros are the kit's fakeram models.
      - 23,525.0
      - 89
 
-With about 7,000 um2 of standard cells (50,000 cells with scan), utilization is
-(7,000 + 23,525) / (383 x 153) = 30,525 / 58,599 = 52%, counted as standard-cell plus macro
-area over core area at placement. The outline is fixed at RTL freeze from the measured scan
-netlist.
-
-The outline was fixed at RTL freeze (RTL as of commit 170e898) from the placed scan netlist. Its
-standard cells and taps cover 9,967 um2 after placement, so the core at 52% and 2.5:1 is
+The outline was fixed at RTL freeze (RTL as of commit 170e898) from the placed scan netlist.
+Its standard cells and taps cover 9,967 um2 after placement, so a core at 52% and 2.5:1 is
 (9,967 + 23,525) / 0.52 = 64,408 um2, rounded to 401.274 x 160.38 um (7,431 sites by 594
-rows). With the 2.16-um margin the die is 405.594 x 164.70 um, or 66,801 um2. The macro row
-keeps its 84 um at the top of the core, the channels keep their 9 um, and the extra width goes
-to the ends of the row and to the south band. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test. The sizes below are those of the 383 x 153 um
-estimate.
+rows), with a margin of 2.16 um to the die edge. The macro row keeps its 84 um at the top of
+the core and its channels their 9 um, so the extra width went to the ends of the row and the
+extra height to the cell band. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test.
+
+All figures in this section and the next ones are those of the floorplan and power grid
+stages as built from commit ed44022 with the 0.192-um gap between stacked macros that the
+floorplan script adds (``stack_gap`` in the Floorplan section of the flow settings).
+``scripts/floorplan_report.tcl`` prints them from the two stage databases. Coordinates are
+in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As built
+   * - Die
+     - 405.594 x 164.70 um, 66,801 um2
+   * - Core
+     - 2.16 to 403.434 in x, 2.16 to 162.54 in y (401.274 x 160.38 um, 2.502:1)
+   * - Macro band
+     - y = 78.312 to 162.504 (84.192 um), routing only over the whole core width
+   * - Cell band
+     - 278 rows of 0.27 um from y = 2.16 to 77.22, over the whole core width
+   * - Placement blockage
+     - y = 77.232 to 162.54 over the whole core width
 
 Macro row
 ---------
 
-All 22 macros stand in one row along the north edge, in the band from y = 69 to y = 153 um.
 The 84-um macros stand single, and the 42-um macros are stacked in pairs to the same height,
-which gives 18 columns.
+which gives 18 columns. A macro has its 267 signal pins on one long edge at a 0.288-um pitch.
+The columns are placed in pairs with their pin edges facing a channel, the west column of a
+pair R180 (pins east) and the east column MX (pins west). Both orientations put ``clk``,
+``addr_in``, ``we_in`` and ``ce_in`` at the south end next to the logic, and the M4 pins land
+on the track grid. The single macros stand from y = 78.504 to 162.504. In a stacked pair the
+north macro stands from 120.504 to 162.504 and the south one from 78.312 to 120.312. The
+0.192-um gap (four M4 tracks) between them is needed because the ``rdata[0]`` pin wire of the
+south macro, 0.060 um below its top edge, breaks M4 spacing to an abutted north macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 15 15
+   :widths: 8 24 10 58
 
-   * - Columns
-     - Contents (west to east)
-     - Width (um)
-     - Count
-   * - single
-     - Banks 0 to 4 (two 256x128 each), stimulus buffer 0 to 3
-     - 16.72
-     - 14
-   * - paired
-     - Tag 0 over tag 1, check 4 over the signature memory
-     - 16.72
-     - 2
-   * - paired
-     - Check 0 over check 1, check 2 over check 3
-     - 8.36
-     - 2
+   * - Column
+     - x (um)
+     - Orient
+     - Macros, north to south
+   * - 1
+     - 20.196 to 36.916
+     - R180
+     - bank 0 data0 (256x128)
+   * - 2
+     - 45.954 to 62.674
+     - MX
+     - bank 0 data1 (256x128)
+   * - 3
+     - 62.694 to 71.054
+     - R180
+     - check 0 over check 1 (256x32)
+   * - 4
+     - 80.082 to 96.802
+     - MX
+     - bank 1 data0 (256x128)
+   * - 5
+     - 96.822 to 113.542
+     - R180
+     - bank 1 data1 (256x128)
+   * - 6
+     - 122.580 to 139.300
+     - MX
+     - bank 2 data0 (256x128)
+   * - 7
+     - 139.320 to 156.040
+     - R180
+     - bank 2 data1 (256x128)
+   * - 8
+     - 165.078 to 173.438
+     - MX
+     - check 2 over check 3 (256x32)
+   * - 9
+     - 173.448 to 190.168
+     - R180
+     - tag 0 over tag 1 (256x64)
+   * - 10
+     - 199.206 to 215.926
+     - MX
+     - bank 3 data0 (256x128)
+   * - 11
+     - 215.946 to 232.666
+     - R180
+     - bank 3 data1 (256x128)
+   * - 12
+     - 241.704 to 258.424
+     - MX
+     - bank 4 data0 (256x128)
+   * - 13
+     - 258.444 to 275.164
+     - R180
+     - bank 4 data1 (256x128)
+   * - 14
+     - 284.202 to 300.922
+     - MX
+     - signature memory (256x64) over check 4 (256x32, x = 284.202 to 292.562)
+   * - 15
+     - 300.942 to 317.662
+     - R180
+     - stimulus 0 (256x128)
+   * - 16
+     - 326.700 to 343.420
+     - MX
+     - stimulus 1 (256x128)
+   * - 17
+     - 343.440 to 360.160
+     - R180
+     - stimulus 2 (256x128)
+   * - 18
+     - 369.198 to 385.918
+     - MX
+     - stimulus 3 (256x128)
 
-The columns add up to 14 x 16.72 + 2 x 16.72 + 2 x 8.36 = 284.2 um. West to east the order
-is bank 0, bank 1, checks 0 and 1, bank 2, bank 3, checks 2 and 3, the tag pair, bank 4,
-check 4 with the signature memory, and the four stimulus macros. The tag pair sits near the
-middle above the datapath, and the pattern macros sit at the east end above the fabric
-port.
-
-A macro has its 267 signal pins on one long edge at a 0.288-um pitch. Columns are placed in
-pairs with their pin edges facing, the west column R180 (pins east) and the east column MX
-(pins west), so ``clk``, ``addr_in``, ``we_in`` and ``ce_in`` sit at the south end next to the
-logic, and the M4 pins land on the track grid. The 9 pairs leave 9 routing-only channels of
-9 um between facing pin edges, and the back-to-back edges abut with no halo. The row is then
-284.2 + 9 x 9 = 365.2 um long, which leaves 8.9 um at each end of the 383-um edge. Signals
-leave the macro pins on M4 and run over the macros on M5 to M7, since the macros block only
-M1 to M4.
+The tag pair sits near the middle above the datapath, and the pattern macros sit at the east
+end above the fabric port. The row runs from x = 20.196 to 385.918 (365.722 um). The 9 channels
+between facing pin edges, between columns 1 and 2, 3 and 4, and so on up to 17 and 18, are
+9.038 um wide, except the one between columns 3 and 4, which is 9.028 um. The back-to-back
+edges of the other pairs of columns are 0.010 to 0.020 um apart, because every macro is
+placed on the 0.054-um site grid. The row ends are 18.036 um at the west end and 17.516 um at
+the east end. The 8.36 x 42 um space beside check 4 in column 14 is routing only, like the
+channels and the row ends, because the band has no rows. Signals leave the macro pins on M4
+and run over the macros on M5 to M7, since the macros block only M1 to M4.
 
 South band and pins
 -------------------
 
-The south band, from y = 0 to y = 69 um, holds about 255 rows of 0.27 um. The four core ports
-stand each over its own pin group, with core select, lanes, CRC, read-ahead FIFO and sequencer
-in the center. The bank stations with their BIST muxes and the write and read buses lie under
-the macro row. The register bridge, register file, MBIST controller and reset synchronizers
-are at the west end, and the pattern engine and fabric reader at the east end.
+The cell band holds 278 rows, and its top row ends 1.092 um below the lowest macro. The
+four core ports stand each over its own pin group, with core select, lanes, CRC, read-ahead
+FIFO and sequencer in the center. The bank stations with their BIST muxes and the write and
+read buses lie under the macro row. The register bridge, register file, MBIST controller and
+reset synchronizers are at the west end, and the pattern engine and fabric reader at the east
+end.
 
-The 2,592 south-edge pins are placed on M5 every third track (0.144 um), so they span
-373.2 um with 4.9 um to spare at each end. A core group is 605 x 0.144 = 87.1 um wide and
-the fabric group 24.8 um. The spill and fill buses, 512 wires east to west, run through the
-core ports on M4 and M6, where the band offers 1,437 and 1,078 horizontal tracks. The 146
-west-edge pins are placed on M4 every ninth track (0.432 um) from y = 2 um, so they span
-63 um inside the south band, next to the register bridge.
+The 2,592 south-edge pins are placed on M5 every third track (0.144 um), each 0.024 x 0.384 um
+at the die edge, in the order of the integration notes. The groups are split evenly by the
+spare width, 7.08 um between groups. The spill and fill buses, 512 wires east to west, run
+through the core ports on M4 and M6, where the cell band offers about 1,560 and 1,170
+horizontal tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Group
+     - Pins
+     - x (um)
+     - Span (um)
+   * - core 0 (``c0_``)
+     - 605
+     - 2.160 to 89.160
+     - 87.000
+   * - core 1 (``c1_``)
+     - 605
+     - 96.240 to 183.240
+     - 87.000
+   * - core 2 (``c2_``)
+     - 605
+     - 190.320 to 277.320
+     - 87.000
+   * - core 3 (``c3_``)
+     - 605
+     - 284.400 to 371.400
+     - 87.000
+   * - fabric (``fab_``)
+     - 172
+     - 378.480 to 403.128
+     - 24.648
+   * - All
+     - 2,592
+     - 2.160 to 403.128
+     - 400.968
+
+The 146 west-edge pins are placed on M4 every eighth track (0.384 um), from ``clk`` at
+y = 4.476 um to ``scan_out[31]`` at y = 60.156 um (pin centers), inside the cell band next to
+the register bridge.
 
 Clock
 -----
 
-``clk`` enters at the west edge. Its tree holds every register on a south-edge port within
-30 ps of the mean arrival, and the macro clock pins, which face south, join the register tree
-after it is built. LVT is the base Vt and SLVT is held to 35% of cells.
+``clk`` enters at the south end of the west edge. Its tree holds every register on a
+south-edge port within 30 ps of the mean arrival, and the macro clock pins, which face south,
+join the register tree after it is built. LVT is the base Vt and SLVT is held to 35% of cells.
 
 Power grid
 ==========
@@ -558,14 +675,54 @@ M1 and M2 rails and the macros' M4 supply pins by via stacks. M9 straps cover th
 M8 straps run only across the macro band, from one edge of the die to the other, because the
 band has no rows: over a row, a rail's stack to M9 would short to an M8 strap of the other
 supply. The band's M8 straps join every M9 strap to its neighbours, so that a strap with no
-bump pad of its own still reaches one. The macros draw 89 mW in the
-383 x 84 um north band, 2.8 W/mm2. The standard cells are estimated at 25 mW until the
-workload run measures them, so each rail carries about 160 mA at 0.7 V.
+bump pad of its own still reaches one. The macros draw 89 mW in the 401.3 x 84.2 um macro
+band, 2.6 W/mm2. The standard cells are estimated at 25 mW until the workload run measures
+them, so each rail carries about 160 mA at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Layer
+     - Straps per rail
+     - As built
+   * - M9
+     - 63, 1.6 um wide
+     - 6.4-um pitch per rail over the die height, VDD centers x = 6.36 to 403.16, VSS
+       centers x = 3.16 to 399.96
+   * - M8
+     - 15, 1.8 um wide
+     - 5.6-um pitch per rail over the die width, VSS centers y = 79.212 to 157.612, VDD
+       centers y = 82.012 to 160.412
 
 The static drop at the workload's power is held to 3% of the typical supply, 21 mV, per
-rail. The rails are fed from bump pads of about 16 um on the M9 straps at a 40-um pitch in
-both directions, with VDD and VSS in a checkerboard, so every point of the block is within
-40 um of a source of each rail and each of the 20 sites of a rail serves 3,200 um2.
+rail. The rails are fed from bump pads of 16 um on the M9 straps at a 40-um pitch in both
+directions, with VDD and VSS in a checkerboard, so every point of the block is within 40 um
+of a source of each rail and each of the 20 sites of a rail serves about 3,200 um2. The 10 x 4
+sites are centered on the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Site row y (um)
+     - VDD sites, x (um)
+     - VSS sites, x (um)
+   * - 142.35
+     - 62.797, 142.797, 222.797, 302.797, 382.797
+     - 22.797, 102.797, 182.797, 262.797, 342.797
+   * - 102.35
+     - 22.797, 102.797, 182.797, 262.797, 342.797
+     - 62.797, 142.797, 222.797, 302.797, 382.797
+   * - 62.35
+     - 62.797, 142.797, 222.797, 302.797, 382.797
+     - 22.797, 102.797, 182.797, 262.797, 342.797
+   * - 22.35
+     - 22.797, 102.797, 182.797, 262.797, 342.797
+     - 62.797, 142.797, 222.797, 302.797, 382.797
+
+A pad covers two or three M9 straps of its own rail, and the sign-off IR check takes three
+source points 6 um apart along each of them (150 points per rail).
 
 .. list-table::
    :header-rows: 1
