@@ -112,3 +112,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones before the floorplan, and the chains are stitched by location after global placement"
+
+# Fault plants in the SRAM models
+# The plants bind into the kit's SRAM models, which the main bench may not reach, so they run as a
+# bench of their own. Each macro's planted fault must read FAIL for that macro alone, and a wrong
+# readback beat or a double-bit error in the store must fence the core with state lost.
+[[extra_bench]]
+top = "ifs_tb"
+files = ["tb/ifs_tb_pkg.sv", "tb/ifs_core_model.sv", "tb/ifs_fabric_model.sv", "tb/ifs_reg_master.sv",
+  "tb/ifs_tb.sv", "tb/ifs_plant.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_plant +plant=all", "+test=readback"]
