@@ -9,6 +9,7 @@ read_constraints func
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Estimate clock wires on M5
 # The platform's clock estimate of 51 ohm/um is nearly three times M5's, and leaves the tree too deep.
@@ -27,77 +28,291 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins detached"
 
-# Build the trees of clk and reg_clk
+# Split a list of {pin x y} into clusters by halving the longer side at the median
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+# Place an instance with its center at x, y in um
+proc place_at {inst x y} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clone each clock gate per group of register clusters
+# Flat synthesis leaves one gate for each enable, and the registers of one core port's datapath
+# spread over 340 um of the die. The builder gave such a branch an H-tree of its own, whose long
+# nets reached 188 ps of slew on the routes, and clocked it apart from the ungated registers.
+# The registers are split into clusters, each with a tree buffer at its centroid, and nearby
+# clusters share a copy of the gate (same enable and test enable) that drives them through one
+# more buffer. A gate with its two buffers then stands in for the two lowest levels of the
+# register tree. The gates are hung on that tree once it is built, so that the builder sees only
+# ungated registers.
 set tree_buffer BUFx12_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set buffer_count 0
+
+# Add a tree buffer at x, y between a net and a new net
+proc add_tree_buffer {input x y} {
+  global block buffer_master buffer_count
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_gated_$buffer_count]
+  set output [odb::dbNet_create $block clknet_gated_$buffer_count]
+  incr buffer_count
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  place_at $buffer $x $y
+  return $output
+}
+
+set gate_clocks {}
+set gate_leaves {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set clusters {}
+  foreach cluster [split_sinks $sinks $gate_cluster_size $gate_cluster_span_um] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+    lappend clusters [list $cluster $x $y]
+  }
+  set groups [split_sinks $clusters $gate_group_size $gate_group_span_um]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+      set output $gated
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      set output [odb::dbNet_create $block [$gated getName]_$index]
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+      [$copy findITerm GCLK] connect $output
+    }
+    $output setSigType CLOCK
+    set x [expr {[tcl::mathop::+ {*}[lmap cluster $group {lindex $cluster 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap cluster $group {lindex $cluster 2}]] / [llength $group]}]
+    place_at $copy $x $y
+    set trunk [add_tree_buffer $output $x $y]
+    foreach cluster $group {
+      lassign $cluster members cluster_x cluster_y
+      set leaf [add_tree_buffer $trunk $cluster_x $cluster_y]
+      foreach sink $members {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      lappend gate_leaves [list $copy $leaf]
+    }
+    set clock_pin [$copy findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      set root_name [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+    }
+    lappend gate_clocks [list $clock_pin $root_name]
+    incr index
+  }
+  puts [format "cts: %s drives %d registers in %d clusters under %d gates" [$gate getName] [llength $sinks] \
+    [llength $clusters] [llength $groups]]
+}
+
+# Build the trees of clk and reg_clk
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load -balance_levels
+  -dont_use_dummy_load
 detailed_placement
 estimate_parasitics -placement
 
-# Collect the leaf nets below a clock net, stopping at clock gates
-proc clock_leaves {root} {
-  set leaves {}
+# The instance driving a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Collect the nets of a tree below its root, stopping at clock gates
+proc tree_nets {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set has_register 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^BUF} [$master getName]]} {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[$master isSequential]} {
-        set has_register 1
       }
     }
-    if {$has_register && [llength [$net getBTerms]] == 0} {
-      lappend leaves $net
+  }
+  return $nets
+}
+
+# Collect the leaf nets below a clock net, stopping at clock gates
+proc clock_leaves {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    if {[llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend leaves $net
+        break
+      }
     }
   }
   return $leaves
 }
 
-# Hang each macro on the tree through a buffer of its own
-# A macro clock pin loads 25 fF, and the stacked macros' pins lie 50 um into the band, so a leaf
-# net that took one directly reached 130 ps of slew. The buffer is driven from the net above the
-# nearest leaf, so that the macro is clocked about when the leaf's registers are.
-set buffer_master [[ord::get_db] findMaster $tree_buffer]
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
+# Find the driver of the leaf net nearest a pin
+proc nearest_leaf {leaves iterm} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach net [clock_leaves [$block findNet $root_name]] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [$driver getAvgXY] found leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
+  foreach net $leaves {
+    set driver [net_driver $net]
+    lassign [[$driver findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  if {$best eq ""} {
+  return [list $best $best_distance]
+}
+
+set split_count 0
+
+# Split a tree net in two along the longer side of its loads' box
+# The second half is driven by a copy of the net's driver at the centroid of that half.
+proc split_tree_net {net} {
+  global block dbu
+  set driver [net_driver $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name [incr ::split_count]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$name]
+  set output [odb::dbNet_create $block clknet_split_$name]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at $copy [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
+  return $output
+}
+
+# Split the builder's heavy inner nets
+# On the global routes its level-6 nets, with up to 28 leaf buffers each, reached 99 ps of slew at
+# the slow corner. A net that drives more tree buffers than the limit is halved until none does.
+# The leaf nets are left as built.
+set pending [tree_nets [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers > $tree_split_fanout} {
+    set output [split_tree_net $net]
+    puts "cts: [$net getName] with $buffers tree buffers split"
+    lappend pending $net $output
+  }
+}
+
+# Hang each clock gate on the register tree, two levels above the nearest leaf
+set leaves_by_root {}
+foreach entry $gate_clocks {
+  lassign $entry clock_pin root_name
+  if {![dict exists $leaves_by_root $root_name]} {
+    dict set leaves_by_root $root_name [clock_leaves [$block findNet $root_name]]
+  }
+  lassign [nearest_leaf [dict get $leaves_by_root $root_name] $clock_pin] leaf_buffer distance
+  set tap [[$leaf_buffer findITerm A] getNet]
+  set above [net_driver $tap]
+  if {$above ne "" && [regexp {^BUF} [[$above getMaster] getName]]} {
+    set tap [[$above findITerm A] getNet]
+  }
+  $clock_pin connect $tap
+}
+
+# Hang each macro on the tree through a buffer of its own
+# A macro clock pin loads 25 fF, and the stacked macros' pins lie 50 um into the band, so a leaf
+# net that took one directly reached 130 ps of slew, and a BUFx12 placed level with the leaf
+# still gave the signature memory 94 ps. A BUFx24 is placed under the pin, and the legalizer
+# takes it to the nearest row beside the band. It is driven from the net above the nearest leaf,
+# so that the macro is clocked about when the leaf's registers are.
+set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  if {![dict exists $leaves_by_root $root_name]} {
+    dict set leaves_by_root $root_name [clock_leaves [$block findNet $root_name]]
+  }
+  lassign [nearest_leaf [dict get $leaves_by_root $root_name] $iterm] leaf_buffer distance
+  if {$leaf_buffer eq ""} {
     error "no leaf of $root_name found for [[$iterm getInst] getName]"
   }
-  set leaf_buffer [$best getInst]
+  lassign [$iterm getAvgXY] found x y
   set parent [[$leaf_buffer findITerm A] getNet]
   set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $buffer setLocation $x $leaf_y
-  $buffer setPlacementStatus PLACED
+  place_at $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
   puts [format "cts: %s on %s from %s, %.1f um from the leaf" [[$iterm getInst] getName] [$buffer getName] \
-    [$parent getName] [expr {$best_distance / double([$block getDefUnits])}]]
+    [$parent getName] [expr {$distance / double($dbu)}]]
 }
+
+# Buffer the gate enables
+# Each enable now reaches up to 16 gate copies across the die.
 global_connect
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
@@ -108,84 +323,94 @@ set ::clock_tree_built 1
 read_constraints func
 check_constraints func
 
-# Find the clock gate above a register clock pin, if any
-proc clock_gate_of {iterm} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-  }
-  return ""
+# Arrival of the clock at a pin at the slow corner, in ps
+proc slow_arrival {clock iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
-# Measure each gated branch's mean offset from the clock's mean arrival at the slow corner
-proc gate_offsets {clock} {
+# Measure each gate copy's mean offset from the clock's mean arrival at the slow corner
+proc gate_offsets {clock gate_leaves} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set all {}
-  set by_gate {}
+  set by_leaf {}
   dict for {pin corners} $pins {
-    set time [dict get $corners slow]
+    set time [sta::time_sta_ui [dict get $corners slow]]
     lappend all $time
-    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
-    if {$gate ne ""} {
-      dict lappend by_gate $gate $time
-    }
+    dict lappend by_leaf [[[sta::sta_to_db_pin $pin] getNet] getName] $time
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set offsets {}
-  dict for {gate times} $by_gate {
-    dict set offsets $gate [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
+  set by_gate {}
+  foreach entry $gate_leaves {
+    lassign $entry gate leaf
+    dict lappend by_gate [$gate getName] {*}[dict get $by_leaf [$leaf getName]]
   }
-  return $offsets
+  set offsets {}
+  dict for {name times} $by_gate {
+    dict set offsets $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  }
+  return [list $mean $offsets]
 }
 
-# Delay the early gated branches
-# The builder balances each clock gate's branch against the ungated tree only roughly, and the
-# branches of the end core ports arrived 27 to 33 ps early on average, which breaks the port
-# register window. Buffers in front of the gate's clock pin move each branch towards the mean.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set delay_step_ps 15.0
-for {set round 0} {$round < 2} {incr round} {
-  set inserted 0
-  dict for {gate offset} [gate_offsets clk] {
-    set count [expr {int(round(-$offset / $delay_step_ps))}]
-    puts [format "cts: %s branch %+.1f ps from the mean, %d delay buffers" [$gate getName] $offset [expr {max($count, 0)}]]
-    if {$count <= 0} continue
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    lassign [$gate getLocation] gate_x gate_y
-    for {set index 0} {$index < $count} {incr index} {
-      set name [llength [$block getInsts]]
-      set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_$name]
-      set next [odb::dbNet_create $block clknet_gate_$name]
-      $next setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $next
-      $buffer setLocation $gate_x $gate_y
-      $buffer setPlacementStatus PLACED
-      set net $next
-    }
-    $clock_pin connect $net
-    incr inserted $count
-  }
-  if {$inserted == 0} break
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+# Balance the gate copies by the level of their tap
+# Each copy moves to the net of the register tree, within reach of the gate and with room for
+# another load, whose arrival puts the copy's registers nearest the mean. The gate and its
+# buffers give a fixed delay from the tap, measured on the current tap.
+set tree [tree_nets [$block findNet clk]]
+set tap_arrivals {}
+set tap_loads {}
+foreach net $tree {
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match clknet_macro_* [$net getName]]} continue
+  set output [$driver findITerm Y]
+  lassign [$output getAvgXY] found x y
+  dict set tap_arrivals [$net getName] [list $x $y [slow_arrival clk $output]]
+  dict set tap_loads [$net getName] 0
 }
-read_constraints func
+foreach entry $gate_clocks {
+  dict incr tap_loads [[[lindex $entry 0] getNet] getName]
+}
+for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  lassign [gate_offsets clk $gate_leaves] mean offsets
+  set moved 0
+  foreach entry $gate_clocks {
+    set clock_pin [lindex $entry 0]
+    set name [[$clock_pin getInst] getName]
+    set offset [dict get $offsets $name]
+    if {abs($offset) <= $gate_balance_tolerance_ps} continue
+    set tap [$clock_pin getNet]
+    set delay [expr {$mean + $offset - [lindex [dict get $tap_arrivals [$tap getName]] 2]}]
+    lassign [$clock_pin getAvgXY] found x y
+    set best [$tap getName]
+    set best_offset $offset
+    dict for {candidate place} $tap_arrivals {
+      lassign $place tap_x tap_y arrival
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $gate_tap_radius_um * $dbu} continue
+      if {[dict get $tap_loads $candidate] >= $gate_tap_fanout} continue
+      set predicted [expr {$arrival + $delay - $mean}]
+      if {abs($predicted) < abs($best_offset) - 5.0} {
+        set best $candidate
+        set best_offset $predicted
+      }
+    }
+    if {$best eq [$tap getName]} continue
+    puts [format "cts: %s %+.1f ps on %s, moved to %s for %+.1f ps" $name $offset [$tap getName] $best $best_offset]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    dict incr tap_loads [$tap getName] -1
+    dict incr tap_loads $best
+    incr moved
+  }
+  puts "cts: balance round $round, $moved gates moved"
+  if {$moved == 0} break
+  estimate_parasitics -placement
+  read_constraints func
+}
+lassign [gate_offsets clk $gate_leaves] mean offsets
+dict for {name offset} $offsets {
+  puts [format "cts: %s %+.1f ps from the mean" $name $offset]
+}
 write_db $build_dir/4_2_balanced.odb
 report_clock_tree tree
 report_corners func tree

@@ -60,6 +60,17 @@ set timing_overflows {64 29}
 set setup_margin_ps 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
 
+# Clock tree
+set gate_cluster_size 24
+set gate_cluster_span_um 40.0  ;# width plus height of a cluster's box
+set gate_group_size 4
+set gate_group_span_um 80.0
+set gate_tap_radius_um 40.0
+set gate_tap_fanout 4
+set gate_balance_tolerance_ps 8.0
+set gate_balance_rounds 2
+set tree_split_fanout 10
+
 # Global route
 set window_target_ps 22.0
 set window_step_ps 15.0
