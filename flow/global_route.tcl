@@ -60,22 +60,24 @@ report_clock_tree routed
 # reached 0.70 ns of slew against 0.32, and 2,903 pins were over at SS.
 repair_design
 
-# Repair setup and hold on the first routes
+# Repair setup on the first routes
 # repair_timing stops with EST-0104 after an incremental route, so it runs before the balance.
-# Inside an incremental route each hold buffer rebuilt the router's whole grid, and 3,118
-# endpoints had not finished in 15 minutes; outside it the repair took 74 s.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 
 # Repair memory BIST, whose station-to-macro paths are timed only with the select held at 1
 read_constraints mbist
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 
-# Repair hold in shift, where the chains' SI pins and the reset pins are timed at the shift clock
-read_constraints shift
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+# Repair hold in every mode on placement estimates
+# On the global routes each hold buffer started an incremental route of the whole grid, and
+# 6,870 endpoints had not passed their first round in 30 minutes. The placement estimates are not
+# correlated with extraction for hold, so the margin and the routed repair cover the difference.
+estimate_parasitics -placement
+foreach mode {func mbist shift} {
+  read_constraints $mode
+  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+}
 read_constraints func
 detailed_placement
 check_placement -verbose
