@@ -5,95 +5,173 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
 
-set_dont_use $place_dont_use
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Route globally on the routed placement
-# The resizer reports each changed net to the global router and estimates it from its global
-# route. Without an incremental session it crashed in GlobalRouter::addDirtyNet, and the guides
-# kept in the database no longer matched the pins (RSZ-0074).
-global_route -allow_congestion
-global_route -start_incremental
-
 # Annotate both corners from the extracted wires
-# Under an estimate's source the resizer refused the extracted parasitics (EST-0104), so no
-# estimate is made and the source is named as detailed routing.
 annotate_extracted $build_dir/5_3_fill.spef
-est::set_parasitics_src detailed_routing
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode
   report_corners $mode eco_before
 }
 
-# Record every net's pins and their places
+# Record each cell's place and each net's pins
+# The repair only swaps cells for their twins of another threshold flavour, which share the
+# footprint and the pin shapes, so no wire has to change. The records prove it afterwards.
+set block [ord::get_db_block]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
+  }
+  return $places
+}
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
     set terms {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
 }
-remove_fillers
-set before [net_pins]
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+set places_before [cell_places]
+set pins_before [net_pins]
+
+# Find a cell's twin in another flavour, or none
+# The regular-threshold XOR, XNOR and half-adder cells are left out, because their slow and fast
+# views have different arcs (STA-1111).
+set flavour_order {SL L R}
+set flavour_excluded {^(XOR|XNOR|HA).*_R$}
+proc flavour_twin {master step} {
+  global flavour_order
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavour_order]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem[lindex $flavour_order $index]]
+  if {$twin eq "NULL" || [regexp $::flavour_excluded [$twin getName]]} {
+    return ""
+  }
+  return $twin
 }
 
-# Repair setup by sizing, then hold, in every mode
-# Buffering, unbuffering, cloning and pin swaps rebuild nets whose global routes the resizer then
-# could not find (RSZ-0074), so setup is repaired by sizing and Vt swaps alone.
+# Worst slack of a check over every path group, in ps
+# The timer's cached worst slack read hundreds of ps off after swaps, so the paths are searched.
+proc worst_slack_by_search {side_property} {
+  set side [expr {$side_property eq "slack_max" ? "max" : "min"}]
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+# Swap the data cells of failing paths to their twins of another flavour
+# For setup a cell moves one flavour faster while its hold slack stays above the reserve, and for
+# hold one flavour slower while its setup slack does. A swap that does not improve the endpoint is
+# undone. Sizing, buffering and pin swaps would move cells and change nets, and the detailed route
+# of a changed layout did not fit in the machine's memory (runs/router_memory.rst). All figures
+# are in ps.
+proc repair_by_flavour {side margin_ps reserve_ps rounds} {
+  set block [ord::get_db_block]
+  if {$side eq "max"} {
+    lassign {-1 slack_max slack_min} step own other
+  } else {
+    lassign {1 slack_min slack_max} step own other
+  }
+  set other_floor [worst_slack_by_search $other]
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    set undo {}
+    # Read the paths out first, since a swap invalidates the timer's path objects
+    set failing {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $margin_ps -sort_by_slack] {
+      # Walk back from the endpoint to the launching register or input port
+      # The path lists its pins from the endpoint back to the clock source.
+      set outputs {}
+      foreach pin [lrange [[$path path] pins] 1 end] {
+        if {[$pin is_top_level_port]} break
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isSequential] || [$master isBlock]} break
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs [get_full_name $pin] [get_full_name $cell]
+        }
+      }
+      lappend failing [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]] $outputs]
+    }
+    foreach entry $failing {
+      lassign $entry endpoint slack outputs
+      foreach {pin_name inst_name} $outputs {
+        if {$slack >= $margin_ps} break
+        set inst [sta::sta_to_db_inst [sta::find_instance $inst_name]]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} continue
+        set twin [flavour_twin $master $step]
+        if {$twin eq "" || [get_property [sta::find_pin $pin_name] $other] < 2 * $reserve_ps} continue
+        $inst swapMaster $twin
+        set after [get_property [sta::find_pin $endpoint] $own]
+        if {$after <= $slack || [get_property [sta::find_pin $pin_name] $other] < $reserve_ps} {
+          $inst swapMaster $master
+        } else {
+          incr changed
+          lappend undo $inst $master
+          set slack $after
+        }
+      }
+    }
+
+    # Undo the whole round if the other check got worse anywhere
+    if {[worst_slack_by_search $other] < min($other_floor, $reserve_ps)} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      puts "eco: round [expr {$round + 1}] undone, $changed swaps cost the other check"
+      break
+    }
+    incr swaps $changed
+    if {$changed == 0} break
+  }
+  return $swaps
+}
+
+# Repair setup, then hold, in every mode
+# The constraints are read again before each report, since the timer's worst slack read up to
+# 970 ps off until the next full update.
 foreach mode {func mbist shift} {
   read_constraints $mode
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10000 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
+  puts "eco: $mode setup, [repair_by_flavour max $setup_margin_ps $eco_setup_reserve_ps 3] cells moved to a faster flavour"
+  read_constraints $mode
+  report_corners $mode eco_setup
+}
+foreach mode {func mbist shift} {
+  read_constraints $mode
+  puts "eco: $mode hold, [repair_by_flavour min $eco_hold_margin_ps $eco_setup_reserve_ps 3] cells moved to a slower flavour"
+  read_constraints $mode
+  report_corners $mode eco_hold
+}
+
+# Prove that no cell moved and no net changed
+set places_after [cell_places]
+set pins_after [net_pins]
+if {$places_after ne $places_before} {
+  error "the repair moved or resized a cell"
+}
+if {$pins_after ne $pins_before} {
+  error "the repair changed a net"
+}
+
+# Time every mode after the swaps
+read_constraints func
+foreach mode {mbist shift func} {
+  read_constraints $mode
   report_corners $mode eco_repaired
 }
-read_constraints func
-
-# Legalize new and resized cells, leaving the others in place
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net whose pins changed or moved
-# The detailed router keeps a routed net's wires, so such a net would stay open at the changed pins.
-set after [net_pins]
-set rerouted 0
-dict for {name terms} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-
-# Route the changed nets globally
-# The detailed route is left to a session of its own. In this one, with the extracted parasitics
-# and the resizer loaded, the router grew past 46 GB at a fifth of its first round.
-global_route -end_incremental -allow_congestion
 write_db $build_dir/5_4_repaired.odb

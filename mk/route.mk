@@ -6,7 +6,7 @@ TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
 
 cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
   $(FLOW_BUILD)/reports/cts_shift.rpt
-route: $(FLOW_BUILD)/5_5_eco.odb
+route: $(FLOW_BUILD)/5_4_repaired.odb
 views: $(FLOW_BUILD)/views/ifs_slow.lib $(FLOW_BUILD)/views/ifs_typical.lib $(FLOW_BUILD)/views/ifs_fast.lib
 gds: $(FLOW_BUILD)/6_final.odb
 
@@ -32,19 +32,14 @@ $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
 
-# Repair timing on the routed database, then route the changed nets in a session of their own
-eco-repair: $(FLOW_BUILD)/5_5_eco.odb
+# Repair timing on the routed database by threshold swaps, which leave every wire in place
+eco-repair: $(FLOW_BUILD)/5_4_repaired.odb
 $(FLOW_BUILD)/5_4_repaired.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
-	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route|Routed repair)
+	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
 $(FLOW_BUILD)/5_4_repaired.odb: $(FLOW_BUILD)/5_4_repaired.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_4_repaired.log flow/eco.tcl
 
-$(FLOW_BUILD)/5_5_eco.key: $(FLOW_BUILD)/5_4_repaired.odb FORCE
-	$(call key,$< flow/eco_route.tcl,Floorplan|Placement|Detailed route)
-$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_5_eco.key
-	$(OPENROAD) -log $(FLOW_BUILD)/5_5_eco.log flow/eco_route.tcl
-
-$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_5_eco.odb FORCE
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_4_repaired.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl

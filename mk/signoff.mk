@@ -3,7 +3,7 @@
 .PHONY: signoff power-sources
 
 # Build through GDS and the views, then run the sign-off command and the own checks
-signoff: gds views
+signoff: gds views handoff
 	bash scripts/signoff.sh
 
 # Regenerate the power source points after a grid change

@@ -32,6 +32,10 @@ step check-scan-flush make check-scan-flush FLOW_BUILD="$flow_build" SCAN_DATABA
 step check-scan-flush-fails make check-scan-flush-fails FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
 step check-clock-tree make check-clock-tree FLOW_BUILD="$flow_build"
 step check-clock-tree-fails make check-clock-tree-fails FLOW_BUILD="$flow_build"
+step bist-results make bist-results NETLIST="$flow_build/6_final.v"
+step readback-results make readback-results NETLIST="$flow_build/6_final.v"
+step check-lef-pins make check-lef-pins FLOW_BUILD="$flow_build"
+step check-lef-pins-fails make check-lef-pins-fails FLOW_BUILD="$flow_build"
 step check-vt-mix make check-vt-mix FLOW_BUILD="$flow_build"
 step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 
