@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements by readers who had no part in it, each
 working concrete cases through it to break it. R1 to R14 are the faults of that review. S1 to
 S6 come from a second review of the plan, which worked the restore, reset and abort paths
-through cycle by cycle. Every fault was fixed in the plan before the RTL.
+through cycle by cycle. Every fault was fixed in the plan before the RTL. L1 to L6 come from
+the first full layout of the frozen RTL (runs/make_signoff_first.rst). They changed the
+constraints and the flow, not the RTL or the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,44 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL.
      - high
      - ``por_n`` input, the only reset that clears the record.
      - test=resets, test=transfer (both resets together)
+   * - L1
+     - The detailed router held 35 GB after its first round, so no second job and no routed
+       repair fitted beside it in 48 GB.
+     - high
+     - The rails' M1 to M2 cuts are spaced 0.54 um apart in place of 3.3 million cuts at the
+       minimum pitch. The routed repair swaps only threshold flavours, so it needs no route.
+     - runs/router_memory.rst, runs/closure_first.rst
+   * - L2
+     - The lower macro of each stacked pair had its top pin wire 0.036 um from the upper
+       macro, and four M4 spacing markers stayed after 25 routing rounds.
+     - medium
+     - Four M4 tracks (0.192 um) are left between stacked macros.
+     - runs/closure_first.rst (detailed-route markers)
+   * - L3
+     - The global-route estimate read a reset path 137 ps faster than extraction, so the
+       repairs before routing stopped early.
+     - high
+     - Layer capacitance fitted to the extracted nets, and 30 ps of setup margin at global
+       route.
+     - runs/correlation.rst, runs/closure_first.rst
+   * - L4
+     - In shift the reset pins reach every register through the bypass, and the one-cycle
+       bound written for the synchronizers failed by 40.9 ps.
+     - medium
+     - In shift the pins get the scan ports' budget and a shift period, and hold from the
+       pins is timed in every mode.
+     - runs/closure_first.rst (shift mode)
+   * - L5
+     - Core port 3's clock gate drove 512 registers over 343 x 75 um, and its H-tree reached
+       187.6 ps of slew at typical.
+     - high
+     - Each gate is cloned per group of register clusters, with buffers at the centroids, and
+       hung two levels above the nearest leaf.
+     - runs/clock_tree.rst, ``make check-clock-tree``
+   * - L6
+     - Hold misses of 25.2 ps at FF on scan inputs were left after routing, and shift hold
+       had no repair before routing.
+     - medium
+     - Hold is repaired in shift at global route with a 15 ps margin, and the routed repair
+       slows the failing paths' cells by one threshold flavour.
+     - runs/closure_first.rst

@@ -109,8 +109,37 @@ The rails are now joined by cuts 0.54 um apart (``rail_cut_pitch`` in the power 
 reaches M2. The rest of the growth follows the M1 shapes of the cells themselves (1.86 million
 in the region query), which the design needs.
 
-Not yet measured
-----------------
+Result
+------
 
-No whole route with the new rail cuts has run at the time of this record. The figures after the
-fix come from the closure run, whose record gives them.
+The closure run (runs/closure_first.rst) routed the current layout with the new rail cuts at
+8 threads. Its own lines from the first round::
+
+      Completing 10% with 0 violations.
+      elapsed time = 00:01:54, memory = 9191.06 (MB).
+  [INFO DRT-0199]   Number of violations = 29624.
+  [INFO DRT-0267] cpu time = 02:29:35, elapsed time = 00:19:42, memory = 24808.13 (MB), peak = 26736.80 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b1bb77b
+     - Closure run
+   * - Memory at 10% of the first round
+     - 13.5 GB
+     - 9.2 GB
+   * - Memory after the first round (peak)
+     - 34.9 GB (36.8 GB)
+     - 24.8 GB (26.7 GB)
+   * - Markers after the first round
+     - 50,179
+     - 29,624
+   * - Time of the first round
+     - 29 min 05 s
+     - 19 min 42 s
+
+The closure run also changed the global route's layer reserve, so the fewer markers and part
+of the time come from there. The memory stays above half of the machine, so the aim of two
+routes side by side is not met. The routed repair no longer needs a detailed route
+(runs/eco_flavour.rst), so it does not add a second route.
