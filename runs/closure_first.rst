@@ -140,3 +140,27 @@ What is still open after the flow
 - The port-register window at SS (-33.6 to +39.6 ps) is inside sign-off's 50 ps but outside the
   specification's 30 ps.
 - The worst clock-pin slew in the flow's report is 86.9 ps at a check macro's clock pin.
+
+Sign-off
+--------
+
+The whole sign-off run on the final database took 57 minutes at ``-j 10`` and wrote
+runs/signoff.csv with ``--record``. Its last line::
+
+  SIGNOFF FAIL ifs (not signed off): 20 passed; failed: ir, drc, lvs, clocks; open: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ir and clocks failed only on pending rows that nothing fails under any more, so the drop
+(2.19% on VDD, 2.00% on VSS) and the clock checks now pass, and those rows are removed. The
+lock was not compared in this run's checkout. Setup is met in every mode at every corner
+(+4.1 ps at SS), hold misses by 8.8 ps at FF on 14 core port 3 input registers, 780 pins are
+over the slew limit at SS and 2 over their load. DRC finds 32,464 V1.M2.EN.2, 2,781 M3.S.6,
+276 M2.S.6 and 8 V1.S.3 markers that stock blocks do not have, and 15 M2 wires of the
+database are missing from the GDS, which fails LVS as well. The routing rule check finds
+Min_Area and Corner_Spacing markers that the router reported as none. None of these was
+diagnosed in this run.
+
+The own checks on the same database: floorplan, reset simulation, scan flush, Vt mix, LEF pin
+order, the BIST results (22 macros, each plant read alone) and the readback results on the
+final netlist pass, each check with its failing case. check-clock-tree fails on the
+port-register window at SS (-33.6 to +39.6 ps against 30) and on 3 tree pins over 60 ps at
+typical.

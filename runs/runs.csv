@@ -13,3 +13,4 @@ route_trial_density62,detailed route (2 iterations),,,,0,9326,11525
 signoff_trial,sign-off on the trial layout,-116.6,-15417.6,-51.3,,9326,11450
 clone_density50,global route (8 rip-up rounds),-336.9,-38006.5,-53.7,3484,,10355
 clone_b1bb77b,final (extracted),-103.8,-9696.3,-25.2,11,4,11945
+closure_first,final (extracted) and sign-off,4.1,0,-8.8,0,35529,11708
