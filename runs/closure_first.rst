@@ -5,7 +5,7 @@ This run took the frozen RTL through every stage again after the changes that th
 clean-clone ``make signoff`` (runs/make_signoff_first.rst, commit b1bb77b) called for. It ran
 in the working build folder, so synthesis and scan insertion were reused by their content keys,
 and every stage from the floorplan on was rebuilt. The floorplan to detailed route ran at
-commit 29c7d8e and the stages after it at commit 0f3f5bb, whose stage scripts for the earlier
+commit 809bd79 and the stages after it at commit 0f3f5bb, whose stage scripts for the earlier
 stages are the same. Every tool ran at 8 threads.
 
 What changed since b1bb77b

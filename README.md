@@ -11,7 +11,7 @@ standard cells.
 
 The picture is the routed layout of the first closure run (runs/closure_first.rst), drawn from
 its DEF and GDS by `scripts/layout_picture.py --floorplan`. That run built the floorplan to the
-detailed route at commit 29c7d8e and the routed repair and final stage at commit 0f3f5bb.
+detailed route at commit 809bd79 and the routed repair and final stage at commit 0f3f5bb.
 
 ## Targets and results
 
@@ -23,16 +23,16 @@ estimate. The design is one flat level, so flat timing across a hierarchy does n
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off (flow: +4.1 ps at SS after the routed repair, -31.7 ps before it) | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Scan shift | 100 MHz | met, +716.2 ps at SS | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Hold | met at every corner | -8.8 ps at FF (14 endpoints), -7.4 ps at TT, -4.7 ps at SS on core port 3 input registers | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -33.6 to +39.6 ps at SS | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb), `make check-clock-tree` |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off (flow: +4.1 ps at SS after the routed repair, -31.7 ps before it) | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Scan shift | 100 MHz | met, +716.2 ps at SS | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Hold | met at every corner | -8.8 ps at FF (14 endpoints), -7.4 ps at TT, -4.7 ps at SS on core port 3 input registers | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -33.6 to +39.6 ps at SS | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb), `make check-clock-tree` |
 | Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes; own check: 3 of 17,614 tree pins over 60 ps, worst 145.5 ps at the root buffer behind the `clk` port's repeaters | `make check-clock-tree` on the closure run |
-| Slew and load | Liberty and SDC limits | 780 pins over the slew limit at SS and 2 over their load | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Global route | no overflow | 0 overflows after the final route | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Detailed route | no marker | router: 0 markers, 1 h 06 min at 8 threads, 28.0 GB peak; sign-off's rule check: Min_Area and Corner_Spacing markers (20,105 Min_Area on M2) | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb), runs/router_memory.rst |
-| DRC, LVS | clean | DRC: 35,529 markers in four classes that stock blocks do not have (32,464 V1.M2.EN.2); 15 M2 wires missing from the GDS, which also fails LVS | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
-| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS (passes) | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
+| Slew and load | Liberty and SDC limits | 780 pins over the slew limit at SS and 2 over their load | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Global route | no overflow | 0 overflows after the final route | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Detailed route | no marker | router: 0 markers, 1 h 06 min at 8 threads, 28.0 GB peak; sign-off's rule check: Min_Area and Corner_Spacing markers (20,105 Min_Area on M2) | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb), runs/router_memory.rst |
+| DRC, LVS | clean | DRC: 35,529 markers in four classes that stock blocks do not have (32,464 V1.M2.EN.2); 15 M2 wires missing from the GDS, which also fails LVS | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
+| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS (passes) | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and the final netlist | bench run test=bist, runs/bist_results.rst |
@@ -43,7 +43,7 @@ estimate. The design is one flat level, so flat timing across a hierarchy does n
 | Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` on the closure run |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
 | Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | `signoff run --only mutants` |
-| Coverage | 90% of lines and of branches | passes | runs/closure_first.rst (flow at 29c7d8e and 0f3f5bb) |
+| Coverage | 90% of lines and of branches | passes | runs/closure_first.rst (flow at 809bd79 and 0f3f5bb) |
 
 ## What is closed and what is open
 
