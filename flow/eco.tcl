@@ -5,8 +5,10 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
 
-# Annotate both corners from the extracted wires
-annotate_extracted $build_dir/5_3_fill.spef
+# Annotate both corners from the SPEF that the extraction stage wrote
+# The extraction runs in a session of its own, since it drops the router's patches from the
+# database that this stage writes.
+read_extracted $build_dir/5_3_fill.spef
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode

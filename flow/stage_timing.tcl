@@ -86,14 +86,28 @@ proc report_clock_tree {stage} {
   close $out
 }
 
-# Extract the routed wires into a SPEF and annotate both corners from it
-# Extraction alone left every driver unannotated in a session with two corners.
-proc annotate_extracted {spef} {
+# Extract the routed wires into a SPEF
+# Extraction takes the router's patches (the small metal pieces that meet minimum area and via
+# enclosure) out of the database in memory, so a session that extracts must not write the
+# database afterwards: 157,661 patches went missing from the closure run's GDS that way, and
+# sign-off read 32,464 V1 enclosure and 20,105 M2 minimum-area markers.
+proc extract_spef {spef} {
   global platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+}
+
+# Annotate both corners from a SPEF
+# Extraction alone left every driver unannotated in a session with two corners.
+proc read_extracted {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Extract and annotate, in a session that has written its database already
+proc annotate_extracted {spef} {
+  extract_spef $spef
+  read_extracted $spef
 }

@@ -32,10 +32,16 @@ $(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
 
+# Extraction writes only the SPEF, in a session of its own, since it drops the router's patches
+$(FLOW_BUILD)/5_3_fill.spef.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
+	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
+$(FLOW_BUILD)/5_3_fill.spef: $(FLOW_BUILD)/5_3_fill.spef.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_3_extract.log flow/extract.tcl
+
 # Repair timing on the routed database by threshold swaps, which leave every wire in place
 eco-repair: $(FLOW_BUILD)/5_4_repaired.odb
-$(FLOW_BUILD)/5_4_repaired.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
-	$(call key,$< flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
+$(FLOW_BUILD)/5_4_repaired.key: $(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fill.spef FORCE
+	$(call key,$< flow/extract.tcl flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
 $(FLOW_BUILD)/5_4_repaired.odb: $(FLOW_BUILD)/5_4_repaired.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_4_repaired.log flow/eco.tcl
 
