@@ -4,6 +4,7 @@ read_db $build_dir/3_place.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
+source [file dirname [info script]]/balance.tcl
 
 read_constraints func
 set_dont_use $place_dont_use
@@ -139,20 +140,14 @@ foreach gate $gates {
 }
 
 # Build the trees of clk and reg_clk
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load
+
+# Repeat the wire from the clock port to the root buffer
+# The port sits on the west edge, 235 um from the root. With the default repeater distance the
+# last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
+repair_clock_nets -max_wire_length $root_wire_length_um
 detailed_placement
 estimate_parasitics -placement
-
-# The instance driving a net, or an empty string
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 # Collect the nets of a tree below its root, stopping at clock gates
 proc tree_nets {root} {

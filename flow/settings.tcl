@@ -70,6 +70,7 @@ set gate_tap_fanout 4
 set gate_balance_tolerance_ps 8.0
 set gate_balance_rounds 2
 set tree_split_fanout 10
+set root_wire_length_um 45.0  ;# longest wire between the clock port's repeaters
 
 # Global route
 set window_target_ps 22.0
@@ -87,6 +88,8 @@ set grt_hold_margin_ps 15
 set grt_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set grt_congestion_rounds 8
 set grt_final_congestion_rounds 30
+set grt_slew_margin_pct 20  ;# the estimate read the worst port net's slew 13% below extraction
+set grt_cap_margin_pct 10
 
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
