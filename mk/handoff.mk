@@ -66,11 +66,15 @@ check-liberty-boundary: $(HANDOFF)/manifest.txt
 	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary \
 	  --table $(CHECKS_DIR)/liberty_boundary.rst
 
-# Show the check failing on a model with one setup arc moved
+# Show the check failing on a model with one setup arc moved, and on one with a late output arc
 check-liberty-boundary-fails: $(HANDOFF)/manifest.txt
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary_case --corners slow \
 	  --case tests/cases/liberty_shifted_setup.txt > $(CHECKS_DIR)/liberty_boundary_case.out; test $$? -ne 0
 	grep "^FAIL setup fab_rsp_valid slow: model" $(CHECKS_DIR)/liberty_boundary_case.out
 	tail -1 $(CHECKS_DIR)/liberty_boundary_case.out
-	@echo "check-liberty-boundary-fails: the check failed on the moved setup arc, as it must"
+	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary_late --corners slow \
+	  --case tests/cases/liberty_late_output.txt > $(CHECKS_DIR)/liberty_boundary_late.out; test $$? -ne 0
+	grep "^FAIL max c3_fill_data\[255\] slow" $(CHECKS_DIR)/liberty_boundary_late.out
+	tail -1 $(CHECKS_DIR)/liberty_boundary_late.out
+	@echo "check-liberty-boundary-fails: the check failed on the moved setup arc and the late output arc, as it must"

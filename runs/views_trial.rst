@@ -27,15 +27,20 @@ and its SPEF, with the func constraints of the hand-off SDC less their drivers a
 delays, and a zero delay against the ideal clock edge on each measured port, as
 ``write_timing_model`` times the ports. Each port's setup and hold are the data delay from the
 port less the capture clock's latency plus the register's check, and its clock-to-output is the
-arrival at the port with 4 fF. The block is timed twice, with the constraints' on-chip
-variation and with ``unset_timing_derate``. The check compares the model with the nominal
-figures, at 2 ps.
+arrival at the port with 4 fF. The model's clock-to-output is read at 4 fF plus the output
+pin's own capacitance, because a parent adds that capacitance to the net before it looks up
+the table. The block is timed twice, with the constraints' on-chip variation and with
+``unset_timing_derate``. The check compares the model with the nominal figures, at 2 ps.
 
-The first comparison showed the arcs of the trial's own models (written by the final stage of
-that run) 2 to 50 ps off the block's nominal timing. ``flow/views.tcl`` ran ``set_drive 0`` on the clock ports to take
-their BUFx2 driver off, but ``set_drive`` does not remove a driving cell, so the driver's delay
-stood in the clock insertion, every clock-to-output arc and, with the data ports' own drivers,
-in every setup and hold arc. The script now skips the command that ``set_driving_cell`` calls
+Port drivers
+~~~~~~~~~~~~
+
+On the trial database, the first comparison showed the arcs of the trial's own models
+(written by the final stage of that run) 2 to 50 ps off the block's nominal timing.
+``flow/views.tcl`` ran ``set_drive 0`` on the clock ports to take their BUFx2 driver off, but
+``set_drive`` does not remove a driving cell, so the driver's delay stood in the clock
+insertion, every clock-to-output arc and, with the data ports' own drivers, in every setup and
+hold arc. The script now skips the command that ``set_driving_cell`` calls
 while it reads the constraints. Figures in ps at SS:
 
 .. list-table::
@@ -74,24 +79,130 @@ while it reads the constraints. Figures in ps at SS:
      - 314.7
      - 304.6
 
-Three differences remain, and none of them was removed in the model:
+Clock-to-output arcs
+~~~~~~~~~~~~~~~~~~~~
 
-- ``write_timing_model`` leaves out the constraints' on-chip variation. Every setup, hold and
-  insertion figure of the models equals the block's nominal timing to 0.1 ps. With the
-  variation, setup and hold of the measured ports are 26 to 33 ps larger at SS on ``clk``
-  and 10 to 12 ps on ``reg_clk``.
-- Each output has one clock-to-output arc, the late one. The block's earliest clock-to-output
-  with variation lies up to 72 ps before it at SS and 37 ps at FF, which a top reading the model
-  for hold does not see.
-- The models' clock-to-output arcs are 8 to 10 ps later than the block's nominal arrival at SS
-  and 4 to 5 ps at FF. At SS the offset was the same at 0, 4 and 20 fF on
-  ``c3_fill_data[255]`` (9.0, 10.2 and 10.0 ps) and ``reg_rdata[0]`` (10.3, 10.1 and
-  9.4 ps), so no load is counted twice, and taking the constraints' 4 fF off before the model
-  was written gave the same models byte for byte. The cause was not found, and the check fails
-  on these arcs.
+The models were then checked on the closure run's routed database at commit 0f3f5bb. Its
+``6_final.odb`` and ``6_final.spef`` and the func SDC of its hand-off were copied into a build
+folder of their own, each corner's model was written there by ``flow/views.tcl`` in a session
+of its own, and the check was run on them:
 
-Comparison on the trial database, in ps, as model / block nominal / block with variation. No
-measured path passes a macro, so no figure rests on the typical-only SRAM views.
+.. code-block:: text
+
+    CORNER=slow FLOW_BUILD=<folder>/flow openroad -threads 2 -exit flow/views.tcl
+    FLOW_BUILD=<folder>/flow python3 scripts/check_liberty_boundary.py \
+      --build <folder>/checks/liberty_boundary --table <folder>/checks/liberty_boundary.rst
+
+A model session took 1.5 minutes at 2.4 GB and the check 2.1 minutes. The closure run's own
+models failed on every clock-to-output arc:
+
+.. code-block:: text
+
+    FAIL max c3_fill_data[255] slow: model 648.7 ps against block 638.1 ps nominal (+10.6, related clk, far end g_core[3].u_core.pin_fill_data[255]$_DFF_P_)
+    FAIL max reg_rdata[0] slow: model 322.3 ps against block 312.5 ps nominal (+9.8, related reg_clk, far end u_bridge.reg_rdata[0]$_DFFE_PP_)
+    42 passed, 15 failed
+
+The constraints time the block while they are read, since the port budgets refer to the mean
+clock arrival. At that time every output carries the constraints' 4 fF, and OpenSTA keeps the
+reduced parasitics of each output net, 4 fF included, for the rest of the session.
+``write_timing_model`` takes the port loads off before it times the block, and writes each
+output's table as the arrival at the port, plus the driver's delay at the table's load, less
+the driver's delay at the net's own capacitance (0.37 fF on ``c3_fill_data[255]``). The arrival
+still held the 4 fF through the kept parasitics, so the parent's load was counted twice. In a
+session that read the database and constraints as ``flow/views.tcl`` does, ``set_load 0`` on
+``c3_fill_data[255]`` left its arrival at 638.08 ps and the output buffer's pi model at
+C1 = 4.284 fF. The derates are not the cause, because a slow model written after
+``unset_timing_derate`` was the same byte for byte as one written with them.
+
+``flow/views.tcl`` now skips the command that ``set_load`` calls while it reads the
+constraints, as it already did for ``set_driving_cell``, so that no output net is reduced with
+a load on it. Only the ``cell_rise`` and ``cell_fall`` tables of the 1,306 output arcs changed.
+The check itself read the model at 4.0 fF. OpenSTA, reading the slow and fast models in a
+parent with 4 fF on the outputs, adds each pin's own capacitance (0.37 fF on
+``c3_fill_data[255]``) and gives the same five clock-to-output figures as the check now does.
+That correction moves the figures by 0.4 to 1.0 ps, and the new models pass with either
+lookup. Model less block nominal, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Corner
+     - Closure run's models
+     - Models now, read at 4.0 fF
+     - Models now, read as a parent
+   * - Setup and hold, 12 arcs
+     - each corner
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Clock insertion, 2 clocks
+     - each corner
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Clock-to-output, 5 arcs
+     - slow
+     - +9.8 to +11.3
+     - -1.4 to -0.9
+     - -0.4 to -0.2
+   * - Clock-to-output, 5 arcs
+     - typical
+     - +6.6 to +7.3
+     - -1.1 to -0.7
+     - -0.4 to -0.2
+   * - Clock-to-output, 5 arcs
+     - fast
+     - +4.8 to +5.1
+     - -0.8 to -0.6
+     - -0.4 to -0.2
+
+The check now ends with 57 passed and 0 failed.
+
+Early output arcs
+~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` writes one clock-to-output arc per output from the late arrivals only,
+and it has no option for the early ones (it takes ``-library_name``, ``-cell_name`` and
+``-scene``). This is a limit of the tool. Each of the 1,306 outputs of the models holds one
+``rising_edge`` group, and a parent that reads the models times hold on the late table. With
+4 fF on the outputs, OpenSTA reading the slow model in a parent gives 637.7 ps late and
+633.9 ps early on ``c3_fill_data[255]``, the fall and the rise of that table, while the block's
+earliest arrival is 615.9 ps nominal and 585.1 ps with variation. A hold check against the
+models is therefore optimistic by up to the figures below, in ps over the five measured
+outputs. The check prints these rows and does not fail on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model less block's earliest, nominal
+     - Model less block's earliest, with variation
+   * - slow
+     - 11.4 to 23.5
+     - 26.4 to 55.6
+   * - typical
+     - 8.3 to 14.8
+     - 19.1 to 40.0
+   * - fast
+     - 6.3 to 11.6
+     - 14.5 to 31.6
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` also leaves out the constraints' on-chip variation. Every setup, hold and
+insertion figure of the models equals the block's nominal timing to 0.1 ps. With the variation,
+setup and hold of the measured ports are 24.6 to 31.9 ps larger at SS on ``clk`` and 8.5 to
+9.6 ps on ``reg_clk``, and 16.6 to 20.1 ps and 4.8 to 5.8 ps at FF.
+
+Comparison
+~~~~~~~~~~
+
+Comparison on the closure run's routed database at commit 0f3f5bb, with the models now, in ps,
+as model / block nominal / block with variation. No measured port path passes a macro. The
+latest clock pin of ``clk`` is a macro's, whose views are typical only, so those figures are
+marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -105,135 +216,135 @@ measured path passes a macro, so no figure rests on the typical-only SRAM views.
    * - core channels
      - ``c0_spill_data[0]``
      - setup
-     - -327.2 / -327.2 / -301.5
-     - -244.5 / -244.5 / -224.4
-     - -200.1 / -200.1 / -183.2
+     - -364.5 / -364.5 / -339.9
+     - -288.4 / -288.4 / -268.8
+     - -243.4 / -243.4 / -226.8
    * - core channels
      - ``c0_spill_data[0]``
      - hold
-     - 382.3 / 382.3 / 408.7
-     - 282.6 / 282.6 / 303.2
-     - 230.7 / 230.7 / 248.0
+     - 405.8 / 405.8 / 431.2
+     - 313.6 / 313.6 / 333.7
+     - 266.0 / 266.0 / 283.0
    * - core channels
      - ``c3_fill_data[255]``
      - max
-     - 676.6 / 666.4 / 699.8
-     - 501.7 / 494.9 / 519.7
-     - 401.7 / 396.7 / 416.5
+     - 637.7 / 638.1 / 670.0
+     - 484.4 / 484.8 / 509.0
+     - 396.4 / 396.8 / 416.6
    * - core channels
      - ``c3_fill_data[255]``
      - min
-     - 676.6 / 645.5 / 613.2
-     - 501.7 / 479.4 / 455.4
-     - 401.7 / 384.6 / 365.4
+     - 637.7 / 615.9 / 585.1
+     - 484.4 / 471.4 / 447.8
+     - 396.4 / 386.2 / 366.9
    * - clamp and drain
      - ``c3_hold_ack``
      - setup
-     - -288.4 / -288.4 / -261.7
-     - -238.0 / -238.0 / -217.7
-     - -207.0 / -207.0 / -190.4
+     - -280.8 / -280.8 / -252.6
+     - -245.4 / -245.4 / -224.0
+     - -219.4 / -219.4 / -201.6
    * - clamp and drain
      - ``c3_hold_ack``
      - hold
-     - 326.0 / 326.0 / 353.4
-     - 265.5 / 265.5 / 286.1
-     - 232.5 / 232.5 / 249.3
+     - 320.1 / 320.1 / 348.7
+     - 272.7 / 272.7 / 294.6
+     - 245.7 / 245.7 / 263.7
    * - clamp and drain
      - ``c0_clamp[0]``
      - max
-     - 690.8 / 682.6 / 716.7
-     - 518.0 / 512.2 / 537.9
-     - 418.1 / 413.8 / 434.5
+     - 665.5 / 665.7 / 699.0
+     - 504.6 / 504.9 / 530.2
+     - 412.6 / 412.9 / 433.5
    * - clamp and drain
      - ``c0_clamp[0]``
      - min
-     - 690.8 / 660.5 / 627.5
-     - 518.0 / 497.6 / 472.7
-     - 418.1 / 403.7 / 383.5
+     - 665.5 / 642.0 / 609.9
+     - 504.6 / 490.4 / 465.9
+     - 412.6 / 401.0 / 381.0
    * - fabric read port
      - ``fab_rsp_valid``
      - setup
-     - -257.3 / -257.3 / -229.2
-     - -219.1 / -219.1 / -197.9
-     - -194.8 / -194.8 / -177.5
+     - -280.2 / -280.2 / -253.4
+     - -240.4 / -240.4 / -219.7
+     - -214.1 / -214.1 / -197.0
    * - fabric read port
      - ``fab_rsp_valid``
      - hold
-     - 311.4 / 311.4 / 339.9
-     - 251.9 / 251.9 / 273.4
-     - 221.9 / 221.9 / 239.5
+     - 332.5 / 332.5 / 359.5
+     - 270.9 / 270.9 / 291.9
+     - 240.1 / 240.1 / 257.5
    * - fabric read port
      - ``fab_req_addr[39]``
      - max
-     - 737.2 / 728.2 / 764.6
-     - 543.8 / 537.5 / 564.3
-     - 433.0 / 428.3 / 449.7
+     - 686.7 / 687.0 / 721.3
+     - 517.5 / 517.7 / 543.6
+     - 418.1 / 418.3 / 439.2
    * - fabric read port
      - ``fab_req_addr[39]``
      - min
-     - 737.2 / 699.8 / 664.8
-     - 543.8 / 521.2 / 495.1
-     - 433.0 / 417.2 / 396.4
+     - 686.7 / 667.8 / 634.4
+     - 517.5 / 502.7 / 477.5
+     - 418.1 / 406.8 / 386.5
    * - register port
      - ``reg_wdata[31]``
      - setup
-     - 30.1 / 30.1 / 41.5
-     - 14.1 / 14.1 / 22.5
-     - 8.1 / 8.1 / 14.8
+     - 59.8 / 59.8 / 69.4
+     - 36.5 / 36.5 / 43.7
+     - 25.7 / 25.7 / 31.5
    * - register port
      - ``reg_wdata[31]``
      - hold
-     - 9.4 / 9.4 / 19.6
-     - 13.1 / 13.1 / 20.6
-     - 15.1 / 15.1 / 21.1
+     - -20.3 / -20.3 / -11.8
+     - -8.7 / -8.7 / -2.3
+     - -2.0 / -2.0 / 3.1
    * - register port
      - ``reg_rdata[0]``
      - max
-     - 314.7 / 304.6 / 319.8
-     - 223.0 / 216.4 / 227.2
-     - 171.5 / 166.9 / 175.3
+     - 312.2 / 312.5 / 328.1
+     - 222.8 / 223.1 / 234.3
+     - 170.3 / 170.6 / 179.1
    * - register port
      - ``reg_rdata[0]``
      - min
-     - 314.7 / 288.4 / 273.9
-     - 223.0 / 209.2 / 198.7
-     - 171.5 / 161.3 / 153.2
+     - 312.2 / 300.8 / 285.8
+     - 222.8 / 214.5 / 203.7
+     - 170.3 / 164.0 / 155.8
    * - scan
      - ``scan_in[0]``
      - setup
-     - -234.0 / -234.0 / -200.7
-     - -211.1 / -211.1 / -186.3
-     - -195.4 / -195.4 / -175.3
+     - -277.1 / -277.1 / -245.2
+     - -243.0 / -243.0 / -218.8
+     - -221.4 / -221.4 / -201.6
    * - scan
      - ``scan_in[0]``
      - hold
-     - 280.8 / 280.8 / 313.7
-     - 243.9 / 243.9 / 269.1
-     - 223.1 / 223.1 / 243.6
+     - 323.3 / 323.3 / 355.1
+     - 277.0 / 277.0 / 301.6
+     - 248.9 / 248.9 / 269.0
    * - scan
      - ``scan_in[31]``
      - setup
-     - 16.4 / 16.4 / 28.0
-     - 0.2 / 0.2 / 8.3
-     - -6.7 / -6.7 / -0.2
+     - 48.4 / 48.4 / 57.2
+     - 25.5 / 25.5 / 31.7
+     - 13.2 / 13.2 / 18.0
    * - scan
      - ``scan_in[31]``
      - hold
-     - 12.0 / 12.0 / 23.7
-     - 22.2 / 22.2 / 30.6
-     - 26.9 / 26.9 / 33.4
+     - -18.1 / -18.1 / -9.3
+     - -1.2 / -1.2 / 5.1
+     - 5.9 / 5.9 / 10.7
    * - scan
      - ``scan_out[0]``
      - max
-     - 673.4 / 663.6 / 696.8
-     - 507.3 / 500.9 / 525.9
-     - 414.7 / 410.3 / 430.8
+     - 649.6 / 649.9 / 682.4
+     - 495.4 / 495.6 / 520.4
+     - 407.4 / 407.6 / 428.0
    * - scan
      - ``scan_out[0]``
      - min
-     - 673.4 / 640.1 / 608.1
-     - 507.3 / 486.3 / 462.0
-     - 414.7 / 397.9 / 378.0
+     - 649.6 / 627.5 / 596.1
+     - 495.4 / 482.3 / 458.2
+     - 407.4 / 396.3 / 376.5
 
 For an output, the min row sets the model's only clock-to-output arc beside the block's
 earliest. Clock insertion in ps, earliest / mean / latest over the register clock pins:
@@ -248,44 +359,49 @@ earliest. Clock insertion in ps, earliest / mean / latest over the register cloc
      - Block with variation earliest / mean / latest
    * - ``clk``
      - slow
-     - 393.3 / 515.6
-     - 393.3 / 443.0 / 515.6
-     - 373.6 / 443.4 / 541.4
+     - 407.3 / 514.1
+     - 407.3 / 458.2 / 514.1 (estimate)
+     - 386.9 / 458.5 / 539.8 (estimate)
    * - ``reg_clk``
      - slow
-     - 101.6 / 117.9
-     - 101.6 / 109.7 / 117.9
-     - 96.5 / 109.8 / 123.8
+     - 67.4 / 80.5
+     - 67.4 / 72.9 / 80.5
+     - 64.1 / 73.0 / 84.5
    * - ``clk``
      - typical
-     - 307.4 / 408.4
-     - 307.4 / 344.7 / 408.4
-     - 292.0 / 345.0 / 428.8
+     - 325.0 / 413.0
+     - 325.0 / 362.4 / 413.0 (estimate)
+     - 308.8 / 362.7 / 433.7 (estimate)
    * - ``reg_clk``
      - typical
-     - 76.8 / 91.5
-     - 76.8 / 84.2 / 91.5
-     - 73.0 / 84.2 / 96.1
+     - 52.3 / 63.1
+     - 52.3 / 56.9 / 63.1
+     - 49.7 / 56.9 / 66.3
    * - ``clk``
      - fast
-     - 252.5 / 347.2
-     - 252.5 / 289.1 / 347.2
-     - 239.9 / 289.3 / 364.6
+     - 277.4 / 355.1
+     - 277.4 / 307.2 / 355.1 (estimate)
+     - 263.5 / 307.4 / 372.8 (estimate)
    * - ``reg_clk``
      - fast
-     - 62.4 / 76.8
-     - 62.4 / 69.3 / 76.8
-     - 59.3 / 69.4 / 80.6
+     - 43.3 / 53.0
+     - 43.3 / 47.5 / 53.0
+     - 41.1 / 47.5 / 55.7
 
-The check ends with 42 passed and 15 failed: the 15 clock-to-output arcs. Its failing case
-(``make check-liberty-boundary-fails``) moves the setup arc of ``fab_rsp_valid`` 20 ps early in
-a copy of the slow model:
+The failing case (``make check-liberty-boundary-fails``) moves the setup arc of
+``fab_rsp_valid`` 20 ps early in a copy of the slow model. A second case,
+``tests/cases/liberty_late_output.txt``, moves the clock-to-output arc of
+``c3_fill_data[255]`` 8 ps late. Both fail on the closure database:
 
 .. code-block:: text
 
     liberty-boundary: moved setup_rising of fab_rsp_valid by -20.0 ps
-    FAIL setup fab_rsp_valid slow: model -277.3 ps against block -257.3 ps nominal (-20.0, related clk, far end u_pattern.rsp_valid_q$_SDFF_PP0_/D)
-    13 passed, 6 failed
+    FAIL setup fab_rsp_valid slow: model -300.2 ps against block -280.2 ps nominal (-20.0, related clk, far end u_pattern.rsp_valid_q$_SDFF_PP0_/D)
+    18 passed, 1 failed
+
+    liberty-boundary: moved rising_edge of c3_fill_data[255] by +8.0 ps
+    FAIL max c3_fill_data[255] slow: model 645.7 ps against block 638.1 ps nominal (+7.6, related clk, far end g_core[3].u_core.pin_fill_data[255]$_DFF_P_)
+    18 passed, 1 failed
 
 Abstract pin order
 ------------------
@@ -386,5 +502,6 @@ and the func and mbist SDCs hold the same lines in another order. The GDS and th
 its files. ``write_sdc`` orders the derate lines differently from one session to the next, so
 the SDCs' checksums changed between the first and second runs with the same lines.
 
-Not run: sign-off on the views, timing of a top from the models, the timing models of the
-mbist and shift modes, and a new extraction or stream.
+Not run: sign-off on the views, timing of a top from the models beyond the five outputs above,
+the timing models of the mbist and shift modes, and a new extraction or stream. On the closure
+database only the timing models were written again. Its abstract, netlists and SDCs were not.

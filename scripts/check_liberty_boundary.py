@@ -148,17 +148,29 @@ def model_figures(text):
     """{(port, arc): (figure, related)} and {clock: (low, high)} from a timing model."""
     arcs, clocks = {}, {}
     for pin, body in liberty_pins(text).items():
+        # Read outputs at the load plus the pin's own capacitance, which a parent adds to the net
+        own = re.search(r"^\s*capacitance\s*:\s*([\d.]+)\s*;", body, re.M)
+        load = LOAD_FF + (float(own.group(1)) if own else 0.0)
         for kind, related, tables in timing_groups(body):
             if kind in ("setup_rising", "hold_rising"):
                 figure = max(values[0] for _, values in (tables[name] for name in ("rise_constraint", "fall_constraint")
                                                          if name in tables))
                 arcs[(pin, kind.split("_")[0])] = (figure, related)
             elif kind == "rising_edge":
-                figure = max(at_load(*tables[name], LOAD_FF) for name in ("cell_rise", "cell_fall") if name in tables)
+                figure = max(at_load(*tables[name], load) for name in ("cell_rise", "cell_fall") if name in tables)
                 arcs[(pin, "max")] = (figure, related)
             elif kind in ("min_clock_tree_path", "max_clock_tree_path") and "cell_rise" in tables:
                 clocks.setdefault(pin, {})[kind.split("_")[0]] = tables["cell_rise"][1][0]
     return arcs, clocks
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group opened before start."""
+    depth, index = 1, start
+    while depth and index < len(text):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    return index
 
 
 def shift_arcs(text, case):
@@ -173,13 +185,20 @@ def shift_arcs(text, case):
         body_match = re.search(rf'\bpin\("{re.escape(pin)}"\)\s*\{{', text)
         if not body_match:
             raise SystemExit(f"FAIL case: the model has no pin {pin}")
-        arc = re.compile(rf"(timing_type\s*:\s*{kind};.*?values\(\")([^\"]+)(\".*?values\(\")([^\"]+)(\")", re.S)
-        match = arc.search(text, body_match.end())
-        if not match:
+        body_end = group_end(text, body_match.end())
+        kind_match = re.compile(rf"timing_type\s*:\s*{kind};").search(text, body_match.end(), body_end)
+        if not kind_match:
             raise SystemExit(f"FAIL case: pin {pin} has no {kind} arc")
-        moved = [f"{float(value) + shift:.5f}" for value in (match.group(2), match.group(4))]
-        text = (text[:match.start()] + match.group(1) + moved[0] + match.group(3) + moved[1] + match.group(5)
-                + text[match.end():])
+        group_start = text.rindex("timing()", body_match.end(), kind_match.start())
+        group_stop = group_end(text, text.index("{", group_start) + 1)
+
+        # Move the delay or constraint tables, and leave the transitions
+        def moved(table):
+            values = ",".join(f"{float(value) + shift:.5f}" for value in table.group(2).split(","))
+            return f'{table.group(1)}{values}"'
+        group = re.sub(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\)\s*\{[^}]*?values\(")([^"]+)"',
+                       moved, text[group_start:group_stop])
+        text = text[:group_start] + group + text[group_stop:]
         print(f"liberty-boundary: moved {kind} of {pin} by {shift:+.1f} ps", flush=True)
     return text
 
