@@ -4,6 +4,7 @@ read_db $build_dir/5_3_fill.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
+source [file dirname [info script]]/balance.tcl
 
 # Annotate both corners from the SPEF that the extraction stage wrote
 # The extraction runs in a session of its own, since it drops the router's patches from the
@@ -143,6 +144,123 @@ proc repair_by_flavour {side margin_ps reserve_ps rounds} {
   }
   return $swaps
 }
+
+# Clock cells above a register's clock pin, nearest the register first
+proc clock_ancestors {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set input [$driver findITerm A]
+    } else {
+      break
+    }
+    lappend found $driver
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# Balance the port-register window by the flavour of clock cells
+# The window is measured on the extracted wires at SS, where the closure run read -33.6 to +39.6 ps
+# against the specification's 30, while the balance at global route had read 22. A late port
+# register's nearest clock cell that drives no early port register takes the faster flavour, and an
+# early one's the slower; no wire changes. Cells above more than a few hundred registers are left
+# alone, since they move the internal paths of whole units.
+proc balance_window_by_flavour {clock target_ps rounds max_sinks} {
+  set port_registers [port_register_names]
+  set changed {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    read_constraints func
+    set setup_before [worst_slack_by_search slack_max]
+    set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set all {}
+    dict for {pin corners} $pins {
+      lappend all [dict get $corners slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+    # Collect each clock cell's sinks and port-register offsets
+    set sinks {}
+    set below {}
+    set registers {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set ancestors [clock_ancestors $iterm]
+      foreach cell $ancestors {
+        dict incr sinks $cell
+      }
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+      set offset [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+      lappend registers [list $offset $ancestors]
+      foreach cell $ancestors {
+        dict lappend below $cell $offset
+      }
+    }
+    set offsets [lmap entry $registers {lindex $entry 0}]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts [format "eco: window round %d, %+.1f to %+.1f ps at SS" [expr {$round + 1}] $low $high]
+    if {$round > 0 && max($high, -$low) > $worst_before} {
+      foreach {cell master} $undo {
+        $cell swapMaster $master
+        dict unset changed $cell
+      }
+      puts "eco: window round $round undone, the window widened"
+      break
+    }
+    if {$round > 0 && $setup_before < min($setup_floor, $::eco_setup_reserve_ps)} {
+      foreach {cell master} $undo {
+        $cell swapMaster $master
+        dict unset changed $cell
+      }
+      puts [format "eco: window round %d undone, setup fell to %+.1f ps" $round $setup_before]
+      break
+    }
+    if {$round == 0} {
+      set setup_floor $setup_before
+    }
+    set worst_before [expr {max($high, -$low)}]
+    if {$high <= $target_ps && $low >= -$target_ps} break
+
+    # Swap the nearest eligible cell above each register outside the target
+    set undo {}
+    set swapped {}
+    foreach entry [lsort -real -decreasing -index 0 [lmap entry $registers {
+        list [expr {abs([lindex $entry 0])}] {*}$entry}]] {
+      lassign $entry size offset ancestors
+      if {$size <= $target_ps} break
+      set step [expr {$offset > 0 ? -1 : 1}]
+      foreach cell $ancestors {
+        if {[dict exists $swapped $cell]} break
+        if {[dict get $sinks $cell] > $max_sinks} break
+        set cell_offsets [dict get $below $cell]
+        if {$step < 0 && [tcl::mathfunc::min {*}$cell_offsets] < 0} break
+        if {$step > 0 && [tcl::mathfunc::max {*}$cell_offsets] > 0} break
+        set master [$cell getMaster]
+        set twin [flavour_twin $master $step]
+        if {$twin eq ""} continue
+        $cell swapMaster $twin
+        dict set swapped $cell 1
+        dict set changed $cell 1
+        lappend undo $cell $master
+        break
+      }
+    }
+    puts "eco: window round [expr {$round + 1}], [expr {[llength $undo] / 2}] clock cells swapped"
+    if {[llength $undo] == 0} break
+  }
+  read_constraints func
+  return [dict size $changed]
+}
+
+puts "eco: window, [balance_window_by_flavour clk $eco_window_target_ps $eco_window_rounds $eco_window_max_sinks] clock cells in all"
+report_corners func eco_window
 
 # Repair setup, then hold, in every mode
 # The constraints are read again before each report, since the timer's worst slack read up to

@@ -98,3 +98,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 # Routed repair
 set eco_hold_margin_ps 5
 set eco_setup_reserve_ps 15
+set eco_window_target_ps 24.0
+set eco_window_rounds 6
+set eco_window_max_sinks 400
