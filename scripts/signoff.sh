@@ -36,6 +36,8 @@ step bist-results make bist-results NETLIST="$flow_build/6_final.v"
 step readback-results make readback-results NETLIST="$flow_build/6_final.v"
 step check-lef-pins make check-lef-pins FLOW_BUILD="$flow_build"
 step check-lef-pins-fails make check-lef-pins-fails FLOW_BUILD="$flow_build"
+step check-liberty-boundary make check-liberty-boundary FLOW_BUILD="$flow_build"
+step check-liberty-boundary-fails make check-liberty-boundary-fails FLOW_BUILD="$flow_build"
 step check-vt-mix make check-vt-mix FLOW_BUILD="$flow_build"
 step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 
