@@ -72,7 +72,7 @@ pending row.
      - 15
      - 0
    * - Routing rule violations
-     - 49,000 or so, in 17 classes
+     - 42,141 in 17 classes (rule and layer)
      - 0
    * - LVS opens and shorts
      - 0 and 0
