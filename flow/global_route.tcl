@@ -69,6 +69,16 @@ repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_pas
 read_constraints mbist
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
 
+# Repair hold in every mode on placement estimates
+# On the global routes each hold buffer started an incremental route of the whole grid, and
+# 6,870 endpoints had not passed their first round in 30 minutes. The placement estimates are not
+# correlated with extraction for hold, so the margin and the routed repair cover the difference.
+estimate_parasitics -placement
+foreach mode {func mbist shift} {
+  read_constraints $mode
+  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+}
+read_constraints func
 detailed_placement
 check_placement -verbose
 route_all final $grt_final_congestion_rounds
@@ -89,34 +99,26 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$edits == 0} break
 }
 
-# Repair hold in every mode on placement estimates, after the balance
-# On the global routes each hold buffer started an incremental route of the whole grid, and
-# 6,870 endpoints had not passed their first round in 30 minutes. The placement estimates are not
-# correlated with extraction for hold, so the margin and the routed repair cover the difference.
-# Before the balance, the delay buffers that it put in front of early leaves took up to 26 ps of
-# hold from paths that the repair had just closed: c3_spill_data[174] missed by 8.8 ps at FF.
+# Repair the hold that the balance took, then slew and load, on placement estimates
+# On the global routes every repair buffer starts a route of the whole grid: after the final
+# route a slew repair had not left its first net after 25 minutes. The slew repair uses wires
+# 20% more resistive and with the capacitance fitted to extraction, since the estimate with the
+# platform's wire values missed 250 um port nets that extraction put at 0.63 ns of slew.
+global_route -start_incremental
 estimate_parasitics -placement
 foreach mode {func mbist shift} {
   read_constraints $mode
   repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
 }
 read_constraints func
-detailed_placement
-check_placement -verbose
-route_all hold $grt_final_congestion_rounds
-report_corners func hold_rerouted
-
-# Repair slew and load on the final routes
-# The hold buffers, the placement that they moved and the final route came after the first repair:
-# the closure run left 661 pins over the slew limit at global route and 780 in sign-off, the
-# worst a 250 um port net behind a BUFx2 (0.63 ns against 0.32).
-# The repair routes its own new nets; the nets of cells that the legalizer then moves are
-# routed again incrementally.
+lassign $grt_repair_wire_rc resistance capacitance
+set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+estimate_parasitics -placement
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+read_constraints func
 check_placement -verbose
 
 foreach mode {mbist shift func} {

@@ -90,6 +90,7 @@ set grt_congestion_rounds 8
 set grt_final_congestion_rounds 30
 set grt_slew_margin_pct 20  ;# the estimate read the worst port net's slew 13% below extraction
 set grt_cap_margin_pct 10
+set grt_repair_wire_rc {3.88e-2 0.205}  ;# kohm/um and fF/um, for the last slew repair
 
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
