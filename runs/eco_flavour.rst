@@ -79,3 +79,45 @@ Not checked here
 The trial's figures come from the flow's own timing in one session. The sign-off command did
 not run on the repaired trial database. The closure run (runs/closure_first.rst) gives the
 stage on a layout of the current flow.
+
+Port-register window by the flavour of clock cells
+--------------------------------------------------
+
+The closure run's sign-off database put the port registers at -33.6 to +39.6 ps of the mean at
+SS (``make check-clock-tree``), against the specification's 30 ps, although the balance at
+global route had read them within 22 ps on its estimate. The routed repair now balances the
+window on the extracted wires before it repairs setup and hold. It measures every register's
+clock arrival at SS against the mean of all registers, then for each port register outside
+24 ps (``eco_window_target_ps``) takes the nearest clock cell above it that drives no port
+register on the other side of the mean and at most 400 registers (``eco_window_max_sinks``), and
+swaps it one flavour faster for a late register or one slower for an early one. Rounds repeat
+while the window narrows and setup holds its floor; a round that widens the window or costs
+setup is undone.
+
+On the closure run's routed database (copied, stages run at commit 2f646e8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Port registers at SS
+     - Clock cells swapped
+   * - 1
+     - -33.6 to +39.6 ps
+     - 47
+   * - 2
+     - -25.4 to +33.8 ps
+     - 2
+   * - 3
+     - -23.9 to +28.5 ps
+     - 1
+   * - 4
+     - -23.8 to +23.9 ps
+     - none needed
+
+``make check-clock-tree`` on the final database of that trial then passed the window in every
+mode at every corner (-16.5 to +19.6 ps at FF, -18.6 to +20.0 ps at TT). Setup and hold after
+the data swaps were unchanged at their worst (+4.1 ps at SS, -8.7 ps at FF), and hold TNS at FF
+went from -43.6 to -39.4 ps. The worst hold paths, from ``c3_spill_data`` into core port 3's
+spill registers, stayed: their capture registers sit 32 to 38 ps after the input's reference
+register at FF, inside the window at SS, so the balance did not move them.
