@@ -1,6 +1,6 @@
 # Detailed route, antennas and fill
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_1_grt_repair.odb
 set_thread_count $threads
 
 if {![grt::have_routes]} {

@@ -92,6 +92,9 @@ set grt_slew_margin_pct 20  ;# the estimate read the worst port net's slew 13% b
 set grt_cap_margin_pct 10
 set grt_repair_wire_rc {3.88e-2 0.205}  ;# kohm/um and fF/um, for the last slew repair
 
+# Global-route repair
+set grt_route_slew_margin_pct 10  ;# on the routes' own parasitics
+
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -26,8 +26,14 @@ $(FLOW_BUILD)/5_1_grt.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
 
+# Repair slew, load, setup and hold on the global routes
+$(FLOW_BUILD)/5_1_grt_repair.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call key,$< flow/global_repair.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route|Global-route repair)
+$(FLOW_BUILD)/5_1_grt_repair.odb: $(FLOW_BUILD)/5_1_grt_repair.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt_repair.log flow/global_repair.tcl
+
 # Detailed route writes 5_2_route.odb on the way to the filled database, and the final stage the views and GDS
-$(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt.odb FORCE
+$(FLOW_BUILD)/5_3_fill.key: $(FLOW_BUILD)/5_1_grt_repair.odb FORCE
 	$(call key,$< flow/route.tcl,Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_3_fill.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_fill.log flow/route.tcl
