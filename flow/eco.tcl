@@ -278,6 +278,45 @@ foreach mode {func mbist shift} {
   report_corners $mode eco_hold
 }
 
+# Pins over the slew limit, from the timer's report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Give the drivers of pins over the slew limit the faster flavour
+# A faster flavour drives harder, so its output slew falls. The driver keeps the swap only where
+# its hold slack stays above twice the reserve.
+read_constraints func
+set violators [slew_violators]
+set slew_swaps 0
+set slew_drivers {}
+foreach pin_name $violators {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} continue
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [dict exists $slew_drivers [get_full_name $driver]]} continue
+  dict set slew_drivers [get_full_name $driver] 1
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} continue
+  set twin [flavour_twin $master -1]
+  if {$twin eq "" || [get_property $driver slack_min] < 2 * $eco_setup_reserve_ps} continue
+  $inst swapMaster $twin
+  incr slew_swaps
+}
+read_constraints func
+puts "eco: slew, [llength $violators] pins over the limit, $slew_swaps drivers moved to a faster flavour, [llength [slew_violators]] pins over after"
+
 # Prove that no cell moved and no net changed
 set places_after [cell_places]
 set pins_after [net_pins]
@@ -294,4 +333,5 @@ foreach mode {mbist shift func} {
   read_constraints $mode
   report_corners $mode eco_repaired
 }
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
 write_db $build_dir/5_4_repaired.odb
