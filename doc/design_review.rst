@@ -6,8 +6,9 @@ The plan was reviewed against the requirements by readers who had no part in it,
 working concrete cases through it to break it. R1 to R14 are the faults of that review. S1 to
 S6 come from a second review of the plan, which worked the restore, reset and abort paths
 through cycle by cycle. Every fault was fixed in the plan before the RTL. L1 to L6 come from
-the first full layout of the frozen RTL (runs/make_signoff_first.rst). They changed the
-constraints and the flow, not the RTL or the architecture.
+the first full layout of the frozen RTL (runs/make_signoff_first.rst), and L7 to L10 from the
+first closure run (runs/closure_first.rst). They changed the constraints and the flow, not the
+RTL or the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,32 @@ constraints and the flow, not the RTL or the architecture.
      - Hold is repaired in shift at global route with a 15 ps margin, and the routed repair
        slows the failing paths' cells by one threshold flavour.
      - runs/closure_first.rst
+   * - L7
+     - The routed repair extracted its database and then wrote it, and extraction had taken
+       out the router's 157,661 patches: 35,529 DRC markers, 42,141 routing rule violations
+       and 15 shapes missing from the GDS.
+     - high
+     - Extraction for the routed repair runs in a session of its own that writes only the
+       SPEF.
+     - runs/drc_patches.rst (sign-off drc, lvs and routing)
+   * - L8
+     - Hold buffers, legalization and the final route came after the last slew repair, and
+       nets beside the south pin edge detoured on their routes: 780 pins over the slew limit
+       and hold -8.8 ps at FF on core port 3's inputs in sign-off.
+     - high
+     - A stage after the global route repairs slew, load, setup and hold on the routes' own
+       parasitics inside one incremental route.
+     - runs/closure_second.rst (sign-off slack and electrical)
+   * - L9
+     - The port registers lay at -33.6 to +39.6 ps of the mean at SS on the extracted wires,
+       and the clock port's last 91 um of wire reached the root buffer at 150 ps of slew.
+     - medium
+     - The routed repair balances the window by the flavour of the clock cells, and the
+       port's wire to the root is repeated every 45 um.
+     - runs/eco_flavour.rst, runs/closure_second.rst, ``make check-clock-tree``
+   * - L10
+     - Every clock-to-output arc of the timing models was up to 11.3 ps late at SS, because
+       the output load of the constraints stayed in the reduced parasitics.
+     - medium
+     - The models are written from the constraints without the port drivers and loads.
+     - runs/views_trial.rst, ``make check-liberty-boundary``

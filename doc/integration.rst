@@ -534,11 +534,12 @@ stand in the sign-off pending list and are summarized here.
        parasitics, or add the differences that the run record of the hand-off views gives to
        your margins.
    * - One clock-to-output value
-     - Each output has the late arc only. The block's earliest clock-to-output lies up to
-       72 ps before it at SS and 37 ps at FF, which a hold check on the model does not see.
-   * - Clock-to-output arcs late
-     - The models' clock-to-output arcs are 8 to 10 ps later than the block's nominal timing at
-       SS and 4 to 5 ps at FF. The cause is not known.
+     - Each output has the late arc only, because write_timing_model writes no early arcs.
+       On the closure database the block's earliest clock-to-output lay 11.4 to 23.5 ps before
+       the model's value at SS without variation, and 26.4 to 55.6 ps with it (6.3 to 31.6 ps
+       at FF). A hold check on the model does not see that difference, so time the hold of
+       paths from the block's outputs flat, or take it into your margins
+       (runs/views_trial.rst).
    * - Macros have typical views only
      - Every figure on a path through a macro is an estimate. The block's constraints derate
        the macros by ±10% at every corner.

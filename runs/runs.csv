@@ -14,3 +14,6 @@ signoff_trial,sign-off on the trial layout,-116.6,-15417.6,-51.3,,9326,11450
 clone_density50,global route (8 rip-up rounds),-336.9,-38006.5,-53.7,3484,,10355
 clone_b1bb77b,final (extracted),-103.8,-9696.3,-25.2,11,4,11945
 closure_first,final (extracted) and sign-off,4.1,0,-8.8,0,35529,11708
+closure2_grt_attempt_a,global route (hold after balance; stopped in slew repair),-33.3,-118.7,-35.0,,,
+closure2_grt_attempt_b,global route (second hold pass and slew repair on placement estimates),-77.2,-1189.0,-5.5,0,,
+closure2_grt_repair,repair on the global routes (attempt C),28.3,0,4.0,,,
