@@ -16,14 +16,15 @@ $(SIM_DIR)/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
 
 # Write a behavioral clock gate for the kit cell, whose model uses a UDP
-$(SIM_DIR)/icg_model.v:
+# Every threshold flavour is written, since the routed repair moves clock gates between them.
+$(SIM_DIR)/icg_model.v: mk/sim.mk
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' \
-	  'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	for flavour in L R SL; do printf '%s\n' \
+	  "module ICGx1_ASAP7_75t_$$flavour (output GCLK, input ENA, input SE, input CLK);" \
 	  '  reg enable_latch;' \
 	  '  always @(*) if (!CLK) enable_latch = ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
-	  'endmodule' > $@
+	  'endmodule'; done > $@
 
 $(SIM_DIR)/ifs_tb: $(SIM_MODELS) $(SIM_RTL) $(SIM_TB)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal \

@@ -121,3 +121,13 @@ the data swaps were unchanged at their worst (+4.1 ps at SS, -8.7 ps at FF), and
 went from -43.6 to -39.4 ps. The worst hold paths, from ``c3_spill_data`` into core port 3's
 spill registers, stayed: their capture registers sit 32 to 38 ps after the input's reference
 register at FF, inside the window at SS, so the balance did not move them.
+
+Slew by the flavour of drivers
+------------------------------
+
+After setup and hold, the routed repair gives the driver of each pin over the slew limit the
+next faster flavour, when the driver's hold slack is at least 30 ps (twice the reserve). On
+the first closure run's database this took the pins over the limit at SS from 780 to 543 with
+243 drivers, worst hold unchanged. On the second closure run it took them from 39 to 3 with
+14 drivers (runs/closure_second.rst). The 3 left are port inputs of core port 3 whose hold
+is too tight for a faster driver.

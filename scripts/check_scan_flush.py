@@ -23,12 +23,13 @@ CHAINS = 32
 THREADS = 4
 PREAMBLE = 64
 
-ICG_MODEL = """module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+ICG_MODEL = """module ICGx1_ASAP7_75t_{flavour} (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;
   always @(*) if (!CLK) enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
 endmodule
 """
+ICG_FLAVOURS = ["L", "R", "SL"]  # the routed repair moves clock gates between flavours
 
 
 
@@ -65,7 +66,7 @@ def write_models(build, platform):
         target.write_text(corrected)
         models.append(target)
     icg = build / "icg_model.v"
-    icg.write_text(ICG_MODEL)
+    icg.write_text("".join(ICG_MODEL.format(flavour=flavour) for flavour in ICG_FLAVOURS))
     models.append(icg)
 
     # Build the cell models from the Liberty functions
