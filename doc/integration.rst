@@ -171,44 +171,40 @@ driven by a BUFx2 of the base Vt and each output carries 4 fF.
 Clock insertion and port registers
 ==================================
 
-The figures below were measured on the routed database of the trial run of commit b1bb77b,
-with its extracted parasitics and the func constraints, one corner at a time. The mean is
-the reference of the port budgets. The window is the spread of the registers on south-edge
-ports around the mean.
+The figures below were measured on the routed database of the second closure run (commit
+e7e8074), with its extracted parasitics and the func constraints, one corner at a time, by
+``make check-clock-tree`` and the final stage's clock report. The mean is the reference of the
+port budgets. The window is the spread of the registers on south-edge ports around the mean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 14 14 26 20
+   :widths: 14 20 22 30 14
 
    * - Corner
-     - ``clk`` earliest (ps)
      - ``clk`` mean (ps)
-     - ``clk`` latest (ps)
+     - ``clk`` span (ps)
      - Port registers from the mean (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 373.6
-     - 443.4
-     - 541.4
-     - -31.9 to +64.4
-     - 109.8
+     - 527.0
+     - 95.1
+     - -23.8 to +24.8
+     - 110.9
    * - TT
-     - 292.0
-     - 345.0
-     - 428.8
-     - -28.8 to +57.6
-     - 84.2
+     - 398.9
+     - not reported
+     - -17.3 to +22.4
+     - not reported
    * - FF
-     - 239.9
-     - 289.3
-     - 364.6
-     - -29.0 to +53.0
-     - 69.4
+     - 326.9
+     - 53.7
+     - -16.3 to +22.7
+     - 65.8
 
 The insertion delays count from an ideal edge at the clock pin to the register clock pins,
-with the early and late derates of the constraints. The BUFx2 that the constraints
-put on the pin adds 42, 25 and 17 ps at SS, TT and FF. The specification holds the port
-registers to 30 ps of the mean, which the trial misses on core 3 (see `Known limits`_).
+with the early and late derates of the constraints. The BUFx2 that the constraints put on the
+pin adds to them (42, 25 and 17 ps at SS, TT and FF in the first trial). The specification
+holds the port registers to 30 ps of the mean, which this database meets at every corner.
 
 Clamp bits
 ==========
@@ -388,11 +384,11 @@ computed with sources at three points 6 um apart on each such strap (150 points 
      - Value
      - Source
    * - Block power, func at TT
-     - 190.7 mW
-     - Estimate, from the sign-off power check of commit b1bb77b on the testbench's sustained
-       workload
+     - 190.6 mW
+     - Estimate, from the sign-off power check of the second closure run (commit e7e8074) on
+       the testbench's sustained workload
    * - of which the 22 macros
-     - 151.6 mW
+     - 151.5 mW
      - Estimate, from the macros' views and the specification's SRAM figures
    * - Leakage at TT
      - 3.0 mW
@@ -403,9 +399,9 @@ computed with sources at three points 6 um apart on each such strap (150 points 
 
 The block's drop is computed from ideal sources at the pads. The drop in the bumps and the
 package adds to it, so the specification's 3% must be shared between the block and the chip.
-The grid in the current scripts reads 2.15% (VDD) and 2.09% (VSS) on the placed database of
-the frozen outline, an estimate that rests on the macros' estimated power, which leaves about
-0.85 points (6 mV) for the chip.
+The routed database of the second closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
+an estimate that rests on the macros' estimated power, which leaves about 0.8 points (5.6 mV)
+for the chip.
 
 Scan
 ====
@@ -510,8 +506,9 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views of the trial run come from a routed database that is not signed off. Its misses
-stand in the sign-off pending list and are summarized here.
+The views come from the routed database of the second closure run (commit e7e8074), which
+is not signed off. Its two open items stand in the sign-off pending list and are summarized
+here.
 
 .. list-table::
    :header-rows: 1
@@ -519,13 +516,10 @@ stand in the sign-off pending list and are summarized here.
 
    * - Limit
      - What it means for you
-   * - Timing of the trial database
-     - Setup -103.8 ps at SS (reset synchronizer to 489 registers) and hold -25.2 ps at FF,
-       with no repair on the extracted wires. The port registers of core 3 lie up to 64.4 ps
-       after the mean at SS, against the specification's 30 ps window.
-   * - Supply grid of the trial database
-     - It predates the M8 straps across the macro band, and its drop read 11.5% on VDD and
-       25.3% on VSS. The supply pins of a database built with the current grid may differ.
+   * - Timing of the database
+     - Setup is met in every mode at every corner (+28.3 ps at SS). Hold misses by 0.3 ps at
+       SS on one core port 3 input (``c3_spill_data[103]``), and 3 pins of core port 3's
+       spill data inputs are up to 9 ps over the 0.32 ns slew limit at SS.
    * - Timing models carry nominal delays
      - write_timing_model leaves out the on-chip variation of the block's constraints
        (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup
@@ -535,7 +529,7 @@ stand in the sign-off pending list and are summarized here.
        your margins.
    * - One clock-to-output value
      - Each output has the late arc only, because write_timing_model writes no early arcs.
-       On the closure database the block's earliest clock-to-output lay 11.4 to 23.5 ps before
+       On the first closure run's database the earliest clock-to-output lay 11.4 to 23.5 ps before
        the model's value at SS without variation, and 26.4 to 55.6 ps with it (6.3 to 31.6 ps
        at FF). A hold check on the model does not see that difference, so time the hold of
        paths from the block's outputs flat, or take it into your margins

@@ -17,3 +17,4 @@ closure_first,final (extracted) and sign-off,4.1,0,-8.8,0,35529,11708
 closure2_grt_attempt_a,global route (hold after balance; stopped in slew repair),-33.3,-118.7,-35.0,,,
 closure2_grt_attempt_b,global route (second hold pass and slew repair on placement estimates),-77.2,-1189.0,-5.5,0,,
 closure2_grt_repair,repair on the global routes (attempt C),28.3,0,4.0,,,
+closure_second,final (extracted) and sign-off,28.3,0,-0.3,0,0,12176
