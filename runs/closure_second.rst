@@ -221,5 +221,6 @@ and the Vt mix (SLVT 9.8% of 83,764 cells) pass, each with its failing case.
   flavours, and the checks' behavioural clock gate existed only in LVT. The models now cover
   every flavour (commit 2e0103f), and the four were run again on the same final database
   and netlist: the scan flush passes (65 of 65, all 32 chains) and its failing case fails as
-  it must; the BIST and readback results on the final netlist were still running when this
-  record was written.
+  it must; the BIST results on the final netlist pass (23 runs, every macro's plant read
+  FAIL for that macro alone) and so do the readback results (5 runs, every core), and
+  runs/bist_results.csv and runs/readback_results.csv now hold the rows of that netlist.
