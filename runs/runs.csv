@@ -18,3 +18,4 @@ closure2_grt_attempt_a,global route (hold after balance; stopped in slew repair)
 closure2_grt_attempt_b,global route (second hold pass and slew repair on placement estimates),-77.2,-1189.0,-5.5,0,,
 closure2_grt_repair,repair on the global routes (attempt C),28.3,0,4.0,,,
 closure_second,final (extracted) and sign-off,28.3,0,-0.3,0,0,12176
+release_1.0,make signoff and signoff --release at d2440ba (layout reused from closure_second),28.3,0,-0.3,0,0,12176
