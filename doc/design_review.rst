@@ -6,9 +6,9 @@ The plan was reviewed against the requirements by readers who had no part in it,
 working concrete cases through it to break it. R1 to R14 are the faults of that review. S1 to
 S6 come from a second review of the plan, which worked the restore, reset and abort paths
 through cycle by cycle. Every fault was fixed in the plan before the RTL. L1 to L6 come from
-the first full layout of the frozen RTL (runs/make_signoff_first.rst), and L7 to L10 from the
-first closure run (runs/closure_first.rst). They changed the constraints and the flow, not the
-RTL or the architecture.
+the first full layout of the frozen RTL (runs/make_signoff_first.rst), L7 to L10 from the
+first closure run (runs/closure_first.rst), and L11 from release 1.0 (runs/release_1.0.rst).
+They changed the constraints and the flow, not the RTL or the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,13 @@ RTL or the architecture.
      - medium
      - The models are written from the constraints without the port drivers and loads.
      - runs/views_trial.rst, ``make check-liberty-boundary``
+   * - L11
+     - Release 1.0 kept a hold miss of 0.3 ps at SS behind a buffer of the slowest flavour,
+       3 pins over the slew limit behind drivers of the fastest, and 9 clock pins over 60 ps
+       at TT behind long wires (40 um of M3 to each of two upper macros, 163 um on the root
+       net), none of which a threshold swap reaches.
+     - medium
+     - A stage on the routed database buffers the hold misses under 1 ps and the pins near
+       the slew limit, moves the slow clock nets to M6 and M7 by their guides, and routes the
+       changed nets in detail in sessions of their own, before the extraction and the swaps.
+     - runs/routed_buffers.rst, ``make check-clock-tree``

@@ -1,6 +1,6 @@
 # Timing repair on the routed database
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_3_fill.odb
+read_db $build_dir/5_4_rerouted.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
@@ -9,7 +9,7 @@ source [file dirname [info script]]/balance.tcl
 # Annotate both corners from the SPEF that the extraction stage wrote
 # The extraction runs in a session of its own, since it drops the router's patches from the
 # database that this stage writes.
-read_extracted $build_dir/5_3_fill.spef
+read_extracted $build_dir/5_4_rerouted.spef
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode
@@ -334,4 +334,4 @@ foreach mode {mbist shift func} {
   report_corners $mode eco_repaired
 }
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
-write_db $build_dir/5_4_repaired.odb
+write_db $build_dir/5_5_repaired.odb

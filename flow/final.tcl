@@ -1,6 +1,6 @@
 # Final database, views and GDS
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_4_repaired.odb
+read_db $build_dir/5_5_repaired.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl

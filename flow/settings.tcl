@@ -105,3 +105,12 @@ set eco_setup_reserve_ps 15
 set eco_window_target_ps 24.0
 set eco_window_rounds 6
 set eco_window_max_sinks 400
+
+# Routed buffers
+set eco_buffer_hold_margin_ps 1.0  ;# the threshold swaps that follow keep 5 ps where a cell can be slowed
+set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a buffer needs at its endpoint or driver
+set eco_buffer_slew_bound_ps 304.0  ;# 95% of the library's 320 ps limit at the slow corner
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_slew_buffer BUFx4f_ASAP7_75t_L
+set eco_clock_slew_ps 50.0  ;# at the slow corner, for sign-off's 60 ps at the typical one
+set eco_clock_layers {M6 M7}

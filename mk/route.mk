@@ -6,7 +6,7 @@ TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
 
 cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
   $(FLOW_BUILD)/reports/cts_shift.rpt
-route: $(FLOW_BUILD)/5_4_repaired.odb
+route: $(FLOW_BUILD)/5_5_repaired.odb
 views: $(FLOW_BUILD)/views/ifs_slow.lib $(FLOW_BUILD)/views/ifs_typical.lib $(FLOW_BUILD)/views/ifs_fast.lib
 gds: $(FLOW_BUILD)/6_final.odb
 
@@ -44,14 +44,39 @@ $(FLOW_BUILD)/5_3_fill.spef.key: $(FLOW_BUILD)/5_3_fill.odb FORCE
 $(FLOW_BUILD)/5_3_fill.spef: $(FLOW_BUILD)/5_3_fill.spef.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_extract.log flow/extract.tcl
 
-# Repair timing on the routed database by threshold swaps, which leave every wire in place
-eco-repair: $(FLOW_BUILD)/5_4_repaired.odb
-$(FLOW_BUILD)/5_4_repaired.key: $(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fill.spef FORCE
-	$(call key,$< flow/extract.tcl flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
-$(FLOW_BUILD)/5_4_repaired.odb: $(FLOW_BUILD)/5_4_repaired.key
-	$(OPENROAD) -log $(FLOW_BUILD)/5_4_repaired.log flow/eco.tcl
+# Buffers and clock-net layers on the routed database, up to the global route of the changed nets
+$(FLOW_BUILD)/5_4_buffered.key: $(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fill.spef FORCE
+	$(call key,$< $(FLOW_BUILD)/5_3_fill.spef flow/eco_route.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route|Routed buffers)
+$(FLOW_BUILD)/5_4_buffered.odb: $(FLOW_BUILD)/5_4_buffered.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_4_buffered.log flow/eco_route.tcl
 
-$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_4_repaired.odb FORCE
+# Detailed route of the changed nets, in sessions of its own
+# A session that stops on a pin without an access point lists the pin and exits with 3; the next
+# session takes the wires off the listed pins' nets before it routes.
+ECO_ROUTE_ATTEMPTS := 4
+$(FLOW_BUILD)/5_4_rerouted.key: $(FLOW_BUILD)/5_4_buffered.odb FORCE
+	$(call key,$< flow/eco_detail.tcl,Floorplan|Detailed route)
+$(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
+	@rm -f $(FLOW_BUILD)/5_4_no_access.txt
+	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  ECO_NO_ACCESS=$(FLOW_BUILD)/5_4_no_access.txt $(OPENROAD) -log $(FLOW_BUILD)/5_4_rerouted_$$attempt.log \
+	    flow/eco_detail.tcl; code=$$?; \
+	  if [ $$code -ne 3 ]; then exit $$code; fi; \
+	done; echo "flow: the detailed route stopped on pins without access in $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
+
+$(FLOW_BUILD)/5_4_rerouted.spef.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
+	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
+$(FLOW_BUILD)/5_4_rerouted.spef: $(FLOW_BUILD)/5_4_rerouted.spef.key
+	EXTRACT_STAGE=5_4_rerouted $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
+
+# Repair timing on the rerouted database by threshold swaps, which leave every wire in place
+eco-repair: $(FLOW_BUILD)/5_5_repaired.odb
+$(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_rerouted.odb $(FLOW_BUILD)/5_4_rerouted.spef FORCE
+	$(call key,$< $(FLOW_BUILD)/5_4_rerouted.spef flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
+$(FLOW_BUILD)/5_5_repaired.odb: $(FLOW_BUILD)/5_5_repaired.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_5_repaired.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_5_repaired.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl

@@ -1,0 +1,290 @@
+# Routed repair by buffers and clock-net layers, up to the global route of the changed nets
+# The threshold swaps of the next stage move no wire, so they cannot mend what only a wire or a
+# new cell mends: a hold miss on a path whose cells are all of the slowest flavour, a slew miss
+# behind a driver that is of the fastest flavour already, and a clock net whose resistance sets
+# its slew. This stage mends those on the extracted wires of the routed database and routes the
+# changed nets again; the extraction and the swaps follow on its result.
+source [file dirname [info script]]/settings.tcl
+read_db $build_dir/5_3_fill.odb
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/stage_timing.tcl
+set_thread_count $threads
+
+read_extracted $build_dir/5_3_fill.spef
+set ::clock_tree_built 1
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  report_corners $mode reroute_before
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Database pin of a timer pin's name
+# The database keeps the brackets of instance names escaped, so the instance comes from the timer.
+proc db_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [$pin is_top_level_port]} {
+    error "no instance pin $name"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [lindex [split $name /] end]]
+  if {$iterm eq "NULL"} {
+    error "no database pin $name"
+  }
+  return $iterm
+}
+
+# Location of a pin or port in um, from its name
+proc pin_xy {name} {
+  global block dbu
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && ![$pin is_top_level_port]} {
+    lassign [[db_iterm $name] getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Endpoints under the hold margin in any mode, with setup room for a buffer
+# The search gives each endpoint's worst path over both corners.
+set hold_endpoints {}
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_buffer_hold_margin_ps -sort_by_slack] {
+    lappend found [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+  }
+  foreach {name hold} $found {
+    if {[dict exists $hold_endpoints $name]} continue
+    if {[[sta::find_pin $name] is_top_level_port]} {
+      puts "reroute: hold at output port $name left alone"
+      continue
+    }
+    set setup [get_property [sta::find_pin $name] slack_max]
+    if {$setup < $eco_buffer_setup_reserve_ps} {
+      puts [format "reroute: hold %s %.1f ps in %s left alone, setup slack %.1f ps" $name $hold $mode $setup]
+      continue
+    }
+    dict set hold_endpoints $name [format "%.1f ps in %s, setup slack %.1f ps" $hold $mode $setup]
+  }
+}
+puts "reroute: [dict size $hold_endpoints] hold endpoints found"
+read_constraints func
+
+# Load pins near their slew limit, by net
+# The design's limit is the library's, so a design-wide limit below it selects the pins near it.
+set_max_transition $eco_buffer_slew_bound_ps [current_design]
+puts "reroute: slew bound set"
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+read_constraints func
+set slew_loads {}
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit slew]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [sta::is_clock $pin]} continue
+  if {[get_property $pin direction] ne "input"} {
+    puts "reroute: slew $name $slew ps is a driver's, left alone"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver ne "" && [get_property $driver slack_max] < $eco_buffer_setup_reserve_ps} {
+    puts [format "reroute: slew %s %s ps left alone, setup slack %.1f ps at its driver" $name $slew \
+      [get_property $driver slack_max]]
+    continue
+  }
+  dict lappend slew_loads [get_full_name $net] $name
+}
+
+puts "reroute: [dict size $slew_loads] nets with slew loads found"
+
+# Clock nets with a load over the clock slew bound at the slow corner
+set clock_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco_clock_slew_ps} continue
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $clock_nets $net_name] || $slew > [lindex [dict get $clock_nets $net_name] 0]} {
+    dict set clock_nets $net_name [list $slew [get_full_name $pin]]
+  }
+}
+puts "reroute: [dict size $hold_endpoints] hold endpoints, [dict size $slew_loads] nets with slew loads, [dict size $clock_nets] clock nets"
+dict for {name reason} $hold_endpoints { puts "reroute: hold $name $reason" }
+dict for {name pins} $slew_loads { puts "reroute: slew $name [join $pins]" }
+dict for {name worst} $clock_nets { puts [format "reroute: clock %s %.1f ps at %s" $name {*}$worst] }
+
+# Open an incremental global route on the database's guides
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Put a buffer on a net before the given load pins, at a point in um
+set eco_index 0
+proc insert_before {loads master_name x y prefix} {
+  global block dbu eco_index
+  set first [db_iterm [lindex $loads 0]]
+  set net [$first getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  incr eco_index
+  set buffer [odb::dbInst_create $block $master ${prefix}_$eco_index]
+  set new_net [odb::dbNet_create $block ${prefix}_net_$eco_index]
+  foreach name $loads {
+    set iterm [db_iterm $name]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return [list $net $new_net]
+}
+
+# Hold: a slow buffer right before the endpoint adds delay and keeps the wire as it was
+set changed_nets {}
+dict for {name reason} $hold_endpoints {
+  lassign [pin_xy $name] x y
+  lappend changed_nets {*}[insert_before [list $name] $eco_hold_buffer $x $y eco_hold]
+}
+
+# Slew: a buffer halfway between the driver and the loads' centroid splits the long wire
+dict for {net_name loads} $slew_loads {
+  set net [[db_iterm [lindex $loads 0]] getNet]
+  set driver_xy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set driver_xy [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$driver_xy eq {}} {
+      set box [$bterm getBBox]
+      set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  if {$driver_xy eq {}} {
+    error "net $net_name has no driver"
+  }
+  lassign $driver_xy dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach name $loads {
+    lassign [pin_xy $name] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $loads]
+  set x [expr {($dx + $sx / $count) / 2}]
+  set y [expr {($dy + $sy / $count) / 2}]
+  lappend changed_nets {*}[insert_before $loads $eco_slew_buffer $x $y eco_slew]
+}
+
+# Legalize the new buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Take the wires off the changed nets and route them globally
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "reroute: [llength [lsort -unique $changed_nets]] nets changed by $eco_index buffers"
+
+# Give each slow clock net guides on the upper layers alone
+# The vertical runs then lie on M7 and the horizontal on M6, which have about a third of M3's and
+# two thirds of M4's and M5's resistance per um. A guide box of the global route becomes an M7 box
+# if it runs upright, an M6 box if it runs across, and both where it is one gcell. The boxes that
+# hold a pin get every layer from the pin's up, each with its via to the next.
+proc layer_range {low high} {
+  global tech
+  set names {}
+  for {set level [[$tech findLayer $low] getRoutingLevel]} {$level <= [[$tech findLayer $high] getRoutingLevel]} {incr level} {
+    lappend names [[$tech findRoutingLayer $level] getName]
+  }
+  return $names
+}
+lassign $eco_clock_layers across upright
+dict for {name worst} $clock_nets {
+  set net [[db_iterm [lindex $worst 1]] getNet]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  if {![dict size $boxes]} {
+    error "clock net $name has no guides"
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set low [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lappend pins [list $x $y [$low getName]]
+  }
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set count 0
+  dict for {key unused} $boxes {
+    lassign $key x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    set height [expr {$y2 - $y1}]
+    set layers {}
+    if {$width >= $height} {
+      lappend layers $across
+    }
+    if {$height >= $width} {
+      lappend layers $upright
+    }
+    foreach pin $pins {
+      lassign $pin x y low
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        lappend layers {*}[layer_range $low $upright]
+      }
+    }
+    set layers [lsort -unique $layers]
+    foreach layer_name $layers {
+      set layer [$tech findLayer $layer_name]
+      set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+      set via_layer [expr {$layer_name ne $upright && [lsearch $layers [$above getName]] >= 0 ? $above : $layer}]
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      incr count
+    }
+  }
+  puts "reroute: clock $name, $count guides on $across and $upright and down to its pins"
+}
+
+# Keep the changed nets' guides for the detailed route, which runs in a session of its own
+# In this session a second detailed route after a stop on DRT-1231 inherited the first one's 982
+# markers and left them through 25 rounds.
+write_db $build_dir/5_4_buffered.odb

@@ -116,7 +116,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make model-test` | Runs the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
 | `make cts`, `make route`, `make gds` | Clock tree, global route with its repair stage, detailed route, routed repair, final database with GDS, abstract, SPEF and SDC by mode |
-| `make eco-repair` | Repair on the extracted routed database by threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire; part of `make route` |
+| `make eco-repair` | The two repair stages on the routed database, part of `make route`: buffers for hold misses under 1 ps and for the pins near the slew limit, and the slow clock nets moved to M6 and M7, with a detailed route of the changed nets in sessions of their own; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
 | `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
 | `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
