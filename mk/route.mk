@@ -45,8 +45,10 @@ $(FLOW_BUILD)/5_3_fill.spef: $(FLOW_BUILD)/5_3_fill.spef.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_3_extract.log flow/extract.tcl
 
 # Buffers and clock-net layers on the routed database, up to the global route of the changed nets
+# A SPEF stays out of the hashes, since its header holds the time of its extraction: an extraction
+# run again changed this key and so routed the stage again.
 $(FLOW_BUILD)/5_4_buffered.key: $(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fill.spef FORCE
-	$(call key,$< $(FLOW_BUILD)/5_3_fill.spef flow/eco_route.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route|Routed buffers)
+	$(call key,$< flow/extract.tcl flow/eco_route.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Global route|Routed buffers)
 $(FLOW_BUILD)/5_4_buffered.odb: $(FLOW_BUILD)/5_4_buffered.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_4_buffered.log flow/eco_route.tcl
 
@@ -72,7 +74,7 @@ $(FLOW_BUILD)/5_4_rerouted.spef: $(FLOW_BUILD)/5_4_rerouted.spef.key
 # Repair timing on the rerouted database by threshold swaps, which leave every wire in place
 eco-repair: $(FLOW_BUILD)/5_5_repaired.odb
 $(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_rerouted.odb $(FLOW_BUILD)/5_4_rerouted.spef FORCE
-	$(call key,$< $(FLOW_BUILD)/5_4_rerouted.spef flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
+	$(call key,$< flow/extract.tcl flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
 $(FLOW_BUILD)/5_5_repaired.odb: $(FLOW_BUILD)/5_5_repaired.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_5_repaired.log flow/eco.tcl
 

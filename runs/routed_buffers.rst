@@ -101,3 +101,15 @@ wires off ``net25340`` and routed to 0 markers in 28 min 26 s at 8 threads, peak
 
 Antenna check: 0 violations. Unlike attempt A, whose second route ran in the session of the
 first, no marker stayed: those 982 markers were the first route's, which the second inherited.
+
+Keys
+----
+
+The stages after this route were first run through make, which hashed the SPEF files into the
+keys of the two repair stages. An earlier run in the same build folder had extracted the routed
+database again, and a SPEF's header holds the time of its extraction, so the key of the buffer
+stage changed although its inputs had not: the stage ran again (5 minutes) and wrote a database
+that differed in its bytes from the first, and the detailed route began anew. That run was
+stopped, and the extraction, the threshold swaps and the final stage were run by hand on the
+routed database of attempt B, with the stage scripts of commit c643443. The keys now hash the
+extraction script in place of the SPEF, as the routed repair's key did before.
