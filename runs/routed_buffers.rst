@@ -113,3 +113,94 @@ that differed in its bytes from the first, and the detailed route began anew. Th
 stopped, and the extraction, the threshold swaps and the final stage were run by hand on the
 routed database of attempt B, with the stage scripts of commit c643443. The keys now hash the
 extraction script in place of the SPEF, as the routed repair's key did before.
+
+Trial result (hand-run chain on attempt B's database)
+-----------------------------------------------------
+
+Extraction 56 s, threshold swaps 15 min 22 s, final stage 4 min 44 s, at 8 threads. Flow
+extraction, in ps; the port registers at SS; "second closure run" is the same point in
+runs/closure_second.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS at SS, func / shift
+     - Hold WNS at SS / FF, func
+     - Hold WNS at FF, shift
+     - Port registers at SS
+     - Pins over slew at SS
+   * - Second closure run, before the swaps
+     - +28.3 / +724.1
+     - -6.9 / -2.0
+     - +2.2
+     - -34.4 to +42.0
+     - 39
+   * - After the buffers and the route, before the swaps
+     - +28.0 / +724.1
+     - +6.4 / +2.6
+     - +2.6
+     - -33.8 to +40.3
+     - (not counted)
+   * - After the swaps (final stage)
+     - +28.0 / +724.1
+     - +6.9 / +4.2
+     - +4.2
+     - -23.7 to +23.6
+     - 0
+   * - Second closure run, final stage
+     - +28.3 / +724.1
+     - -0.6 / +2.7
+     - +4.4
+     - -23.8 to +24.8
+     - 3
+
+The swaps moved 58 clock cells for the window and 13 cells to a slower flavour for hold in
+func; no slew pin was left for them.
+
+``make check-clock-tree`` on the trial's final database: every register clocked and the
+port-register window within 30 ps at every corner and mode (-17.1 to +20.7 ps at TT), but the
+clock slew at TT still fails with 6 pins over 60 ps against 9 before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin at TT
+     - Second closure run
+     - Trial
+   * - ``u_store.u_tag0.u_macro/clk``
+     - 87.3 ps
+     - 55.8 ps
+   * - ``u_store.g_bank[2].u_bank.u_check.u_macro/clk``
+     - 84.4 ps
+     - 55.1 ps
+   * - ``clkbuf_1_1_0_clk/A`` (root net)
+     - 80.2 ps
+     - 76.1 ps
+   * - ``u_store.g_bank[3].u_bank.u_read_gate.u_icg_4/CLK``
+     - 72.0 ps
+     - 67.7 ps
+   * - ``clkbuf_split_19/A``
+     - 70.0 ps
+     - 64.7 ps
+   * - ``u_store.g_bank[4].u_bank.u_read_gate.u_icg_2/CLK``
+     - 69.9 ps
+     - 64.1 ps
+   * - ``g_core[2].u_core.u_data_gate.u_icg/CLK``
+     - 66.8 ps
+     - 62.1 ps
+   * - ``g_core[3].u_core.u_data_gate.u_icg_1/CLK``
+     - 66.8 ps
+     - 61.6 ps
+   * - ``clkbuf_1_0_0_clk/A`` (root net)
+     - 61.1 ps
+     - 56.9 ps
+
+The two macro pins, whose 40 um of M3 became about 40 um of M7, fell by 30 ps. The tree nets
+gained only 4 to 6 ps: they ran on M4 to M6 before, so M6 and M7 took off little resistance,
+and the boxes that hold their pins kept the lower layers over their whole length
+(``clknet_5_13_0_clk`` still has 36 um of its 93 um on M4 and M5). The root net is 171 um of
+wire behind one BUFx12 to its two loads. What limits these pins is the length of wire
+behind one driver, so the next step is structural: a repeater on each of the root's two
+branches, at the same distance so that the halves stay balanced, and on the level-5 nets that
+feed the clock gates, placed by the tree builder rather than after routing.

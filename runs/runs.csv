@@ -19,3 +19,5 @@ closure2_grt_attempt_b,global route (second hold pass and slew repair on placeme
 closure2_grt_repair,repair on the global routes (attempt C),28.3,0,4.0,,,
 closure_second,final (extracted) and sign-off,28.3,0,-0.3,0,0,12176
 release_1.0,make signoff and signoff --release at d2440ba (layout reused from closure_second),28.3,0,-0.3,0,0,12176
+routed_buffers_a,routed buffers; detailed route retried in the same session (982 markers left; not used),,,,,982,
+routed_buffers_b,routed buffers; detailed route in sessions of its own; hand-run swaps and final stage,28.0,0,4.2,0,0,
