@@ -7,18 +7,24 @@ patterns, restores and reads back the state, and returns the core to service whi
 three cores keep running. The block `ifs` is one flat ASAP7 level at 1.0 GHz with about 55,000
 standard cells.
 
-![Floorplan of release 1.0: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
+![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**Release 1.0 is commit d2440ba (tag `v1.0`), and it is not signed off.** At that commit a
-`make signoff` in a clean checkout and a `signoff run --release` of its own (runs/release_1.0.rst)
-end SIGNOFF OPEN and SIGNOFF FAIL on the same two items, slack and electrical, and one own
-check, check-clock-tree, fails; the three are listed in signoff/pending. Both runs reused the
-layout of the second closure run (runs/closure_second.rst) by its content keys: its clock tree
-ran at commit 53a795b, the global route at 3e1045c, its repair stage and the detailed route at
-951834f, the routed repair, final stage and views at 5d5e221, and those stage scripts are the
-same at d2440ba. The picture is that layout, drawn from its DEF and GDS by
-`scripts/layout_picture.py --floorplan`. The figures below come from the release 1.0 runs
-("release 1.0" in the Source column) unless the column names another source.
+**Sign-off passes at commit 05b0774, and one own check fails.** A `make signoff` in a clean
+checkout of 05b0774 (the third closure run, runs/closure_third.rst) ends SIGNOFF PASS and wrote
+runs/signoff.csv with `--record`. Its build folder held the stages through the routed, filled
+database of the second closure run (runs/closure_second.rst) under their content keys; every
+stage from the routed buffers on (runs/routed_buffers.rst) was built at commit be3e723, whose
+stage scripts are those of 05b0774. The own check of the clock slew at typical
+(check-clock-tree) still fails, with 6 of 17,600 clock-network pins over 60 ps, and stays in
+signoff/pending. The figures below come from that run ("third closure run" in the Source
+column) unless the column names another source. The picture is that run's layout, drawn
+from its DEF and GDS by `scripts/layout_picture.py --floorplan`.
+
+**Release 1.0 is commit d2440ba (tag `v1.0`), and it is not signed off.** Its `make signoff`
+and its `signoff run --release` (runs/release_1.0.rst) end SIGNOFF OPEN and SIGNOFF FAIL on
+slack and electrical, with hold -0.3 ps at SS on one endpoint and 3 pins over the slew limit,
+and check-clock-tree fails with 9 pins over 60 ps. Its views and their checksums are listed
+there. The fixes after it are not yet in a release.
 
 ## Targets and results
 
@@ -30,16 +36,16 @@ timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +28.3 ps at SS | release 1.0 |
-| Scan shift | 100 MHz | met in sign-off; +724.1 ps at SS in the flow's final timing | release 1.0, runs/closure_second.rst |
-| Hold | met at every corner | met at TT and FF; -0.3 ps at SS on one endpoint (`c3_spill_data[103]` into core port 3's spill register), in every mode | release 1.0 |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.8 to +24.8 ps at SS | release 1.0, `make check-clock-tree` |
-| Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes; own check fails: 9 of 17,600 clock-network pins over 60 ps, worst 87.3 ps at the tag memory u_tag0's clock pin | release 1.0, `make check-clock-tree` |
-| Slew and load | Liberty and SDC limits | 3 pins over the slew limit at SS, worst 0.329 ns against 0.32 ns; no pin over its load | release 1.0 |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +28.0 ps at SS | third closure run |
+| Scan shift | 100 MHz | met in sign-off; +724.1 ps at SS in the flow's final timing | third closure run |
+| Hold | met at every corner | met at every corner in sign-off, worst +4.2 ps; flow +6.9 ps at SS, +4.2 ps at FF | third closure run |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.7 to +23.6 ps at SS | third closure run, `make check-clock-tree` |
+| Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes (register clock pins at most 33.7 ps); own check fails: 6 of 17,600 clock-network pins over 60 ps, worst 76.1 ps at `clkbuf_1_1_0_clk/A` on the root net | third closure run, `make check-clock-tree` |
+| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner | third closure run |
 | Global route | no overflow | 0 overflows after the final route | runs/closure_second.rst |
-| Detailed route | no marker | router: 0 markers after 20 rounds, 1 h 39 min at 8 threads, 28.9 GB peak; sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/closure_second.rst (router), release 1.0 (rule check) |
-| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | release 1.0 |
-| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 190.6 mW (passes) | release 1.0 |
+| Detailed route | no marker | router: 0 markers after 20 rounds of the full route (1 h 39 min at 8 threads, 28.9 GB peak) and after 7 rounds of the routed buffers' route (29 min, 28.6 GB); sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/closure_second.rst, third closure run |
+| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | third closure run |
+| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 190.6 mW (passes) | third closure run |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and the final netlist | bench run test=bist, runs/bist_results.rst |
@@ -49,57 +55,53 @@ timing across a hierarchy does not apply.
 | Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,764 cells | `make check-vt-mix` |
 | Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
-| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | release 1.0 |
-| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | release 1.0 |
+| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | third closure run |
+| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | third closure run |
 | Timing models | boundary arcs within 2 ps of the block | 57 of 57 comparisons pass at SS, TT and FF; the models carry late output arcs only | `make check-liberty-boundary` |
 
 ## What is closed and what is open
 
-The design is not signed off. Release 1.0's `make signoff` (runs/release_1.0.rst) ends SIGNOFF
-OPEN: 27 checks pass, among them DRC, LVS, routing, IR drop, the clock checks, every constraint
-check, equivalence, gate-level simulation, the mutants and the record (its 18 figures equal
-runs/signoff.csv, written by the second closure run with `--record`), and slack and electrical
-are open. Its release run ends SIGNOFF FAIL on the same two, since a release run counts an open
-item as failed. The open items, each listed in signoff/pending with its figure and cause:
+Sign-off passes at commit 05b0774 (runs/closure_third.rst): the sign-off command's 28 checks
+pass, among them slack and electrical, DRC, LVS, routing, IR drop, the clock checks, every
+constraint check, equivalence, gate-level simulation and the mutants, and runs/signoff.csv is
+that run's record. What closed slack and electrical after release 1.0 is a stage on the routed
+database that buffers the last hold misses and the pins near the slew limit and routes the
+changed nets again (runs/routed_buffers.rst, review row L11).
 
-- Hold misses by 0.3 ps at SS on one core port 3 input register (`c3_spill_data[103]`), in
-  every mode. It is met at TT and FF.
-- 3 pins are over the slew limit at SS, the worst 0.329 ns against 0.32 ns, on core port 3's
-  spill data inputs and on one 22-load datapath net.
-- check-clock-tree (own check): 9 of 17,600 clock-network pins are over 60 ps at typical, the
-  worst 87.3 ps at the tag memory `u_tag0`'s clock pin; the port-register window passes at
-  every corner (-23.8 to +24.8 ps at SS).
-
-The routed repair of release 1.0 swaps threshold flavours only, and none of the three can be
-mended without a wire: the hold miss sits behind a buffer of the slowest flavour, the slew
-misses behind drivers of the fastest, and the clock pins behind long wires (40 um of M3 up a
-channel to each of two upper macros, 163 um of M4 to M6 on the root net). A repair stage
-with buffers, those clock nets moved to M6 and M7 and a detailed route of the changed nets is
-being tried after the release; it is not part of release 1.0.
+Open:
+- check-clock-tree (own check): 6 of 17,600 clock-network pins are over 60 ps at typical, the
+  worst 76.1 ps at `clkbuf_1_1_0_clk/A` on the root net, whose 171 um of wire hang behind one
+  BUFx12; the others are the inputs of four clock gates and one split buffer on level-5 tree
+  nets. The port-register window passes at every corner. Three attempts fell short (signoff/pending);
+  what is left is structural: repeaters on the root's two branches and on those tree nets, placed
+  by the tree builder.
+- No release carries the fixes yet: release 1.0 (d2440ba) is the layout of the second closure
+  run, with hold -0.3 ps at SS, 3 slew pins and 9 clock pins open, and its views and
+  doc/integration.rst describe that layout.
+- The routed buffers' detailed route needs two sessions: the first stops on a scan enable pin of
+  an untouched net with no access point (DRT-1231), and the second, with that net's wires taken
+  off, routes clean.
+- Each detailed route peaks near 29 GB, above half of the machine, so two routes do not fit
+  side by side.
+- The timing models carry late clock-to-output arcs only, because write_timing_model writes
+  no early arcs (runs/views_trial.rst, doc/integration.rst).
+- `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
+  was not run. Only 4 lanes meet the 1,350-cycle spill.
+- The three SRAM wrappers repeat about 90 lines each, and the RTL is frozen. The two repair
+  stages on the routed database read their parasitics and report every mode with the same
+  seven lines.
+- CI takes about 30 minutes against the 20-minute aim; global placement is two thirds of the
+  place step (runs/ci_time.rst).
 
 Closed: the specification with the floorplan as built, the review table, the protocol and
 reference models, the full-size RTL (frozen), the self-checking testbench with the BIST and
 readback-compare results and a fault plant for each macro, the constraints for func, mbist and
 shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh with bump
 sources for the IR check, the whole flow to GDS with a repair stage on the global routes and
-the routed repair in the chain, the hand-off views with their manifest, `make signoff`, and
-the own checks (reset simulation, scan flush, floorplan, port-register window and clock slew,
-Vt mix, LEF pin order, Liberty boundary), each shown failing on a bad input, and release 1.0
-with its record (runs/release_1.0.rst). In release 1.0, DRC, LVS and the routing rule check
-pass (runs/drc_patches.rst), setup is met with 28.3 ps at SS, and the port registers lie
-within 24.8 ps of the mean.
-
-Open:
-- The hold and slew misses above, and the clock slew at the tag memory's clock pin.
-- The detailed route peaks at 28.9 GB, above half of the machine, so two routes do not fit side
-  by side, and it took 1 h 39 min.
-- The timing models carry late clock-to-output arcs only, because write_timing_model writes
-  no early arcs (runs/views_trial.rst, doc/integration.rst).
-- `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
-  was not run. Only 4 lanes meet the 1,350-cycle spill.
-- The three SRAM wrappers repeat about 90 lines each, and the RTL is frozen.
-- CI takes about 30 minutes against the 20-minute aim; global placement is two thirds of the
-  place step (runs/ci_time.rst).
+two repair stages on the routed database in the chain, the hand-off views with their manifest,
+`make signoff`, release 1.0 with its record (runs/release_1.0.rst), and the own checks (reset
+simulation, scan flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order,
+Liberty boundary), each shown failing on a bad input.
 
 ## Using the repository
 
