@@ -9,7 +9,8 @@ standard cells.
 
 ![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**Sign-off passes at commit 05b0774, and one own check fails.** A `make signoff` in a clean
+**The sign-off command passes at commit 05b0774, but the design is not signed off against the
+specification: one own check, the clock slew at typical, fails.** A `make signoff` in a clean
 checkout of 05b0774 (the third closure run, runs/closure_third.rst) ends SIGNOFF PASS and wrote
 runs/signoff.csv with `--record`. Its build folder held the stages through the routed, filled
 database of the second closure run (runs/closure_second.rst) under their content keys; every
