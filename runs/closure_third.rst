@@ -105,7 +105,9 @@ The lock was compared and passes; the figures are those of the run at be3e723.
 Own checks
 ----------
 
-In the make at be3e723, on the final database of this run: the floorplan, the four-state reset
+The make at 05b0774 ended ``signoff: 16 passed, 1 open, 0 failed`` in 51 min 37 s (the
+sign-off command 35 min 54 s). Its own checks, like those of the make at be3e723 on the same
+final database: the floorplan, the four-state reset
 simulation, the scan flush (all 32 chains), the BIST and readback results on the final netlist,
 the LEF pin order, the Liberty boundary and the Vt mix pass, each failing case fails as it must,
 and check-clock-tree fails on the clock slew at TT alone:

@@ -53,7 +53,7 @@ timing across a hierarchy does not apply.
 | Readback compare | clean service admitted, faults fence the core | met on every core, on the RTL and the final netlist | runs/readback_results.rst |
 | Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), die 66,801.3 um2 | `make check-floorplan` |
 | Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order, in the floorplan and in the LEF abstract | `make check-floorplan`, `make check-lef-pins` |
-| Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,764 cells | `make check-vt-mix` |
+| Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,818 cells | third closure run, `make check-vt-mix` |
 | Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
 | Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | third closure run |
