@@ -171,10 +171,10 @@ driven by a BUFx2 of the base Vt and each output carries 4 fF.
 Clock insertion and port registers
 ==================================
 
-The figures below were measured on the routed database of the second closure run (commit
-e7e8074), with its extracted parasitics and the func constraints, one corner at a time, by
-``make check-clock-tree`` and the final stage's clock report. The mean is the reference of the
-port budgets. The window is the spread of the registers on south-edge ports around the mean.
+The figures below were measured on the routed database of the third closure run (commit
+05b0774), with its extracted parasitics and the func constraints, one corner at a time, by
+``make check-clock-tree`` and the final stage's clock report (``reg_clk`` at TT: the sign-off
+command's mean clock arrival of that run). The mean is the reference of the port budgets. The window is the spread of the registers on south-edge ports around the mean.
 
 .. list-table::
    :header-rows: 1
@@ -186,19 +186,19 @@ port budgets. The window is the spread of the registers on south-edge ports arou
      - Port registers from the mean (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 527.0
-     - 95.1
-     - -23.8 to +24.8
+     - 524.8
+     - 93.6
+     - -23.7 to +23.6
      - 110.9
    * - TT
-     - 398.9
+     - 396.9
      - not reported
-     - -17.3 to +22.4
-     - not reported
+     - -17.1 to +20.7
+     - 82.2
    * - FF
-     - 326.9
-     - 53.7
-     - -16.3 to +22.7
+     - 325.1
+     - 53.0
+     - -16.1 to +20.8
      - 65.8
 
 The insertion delays count from an ideal edge at the clock pin to the register clock pins,
@@ -385,7 +385,7 @@ computed with sources at three points 6 um apart on each such strap (150 points 
      - Source
    * - Block power, func at TT
      - 190.6 mW
-     - Estimate, from the sign-off power check of the second closure run (commit e7e8074) on
+     - Estimate, from the sign-off power check of the third closure run (commit 05b0774) on
        the testbench's sustained workload
    * - of which the 22 macros
      - 151.5 mW
@@ -399,7 +399,7 @@ computed with sources at three points 6 um apart on each such strap (150 points 
 
 The block's drop is computed from ideal sources at the pads. The drop in the bumps and the
 package adds to it, so the specification's 3% must be shared between the block and the chip.
-The routed database of the second closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
+The routed database of the third closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
 an estimate that rests on the macros' estimated power, which leaves about 0.8 points (5.6 mV)
 for the chip.
 
@@ -506,9 +506,9 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views come from the routed database of the second closure run (commit e7e8074), which
-is not signed off. Its two open items stand in the sign-off pending list and are summarized
-here.
+The views come from the routed database of the third closure run (commit 05b0774). The
+sign-off command passes on it, but the block is not signed off against the specification: the
+clock slew at TT, an own check, is open and stands in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +517,14 @@ here.
    * - Limit
      - What it means for you
    * - Timing of the database
-     - Setup is met in every mode at every corner (+28.3 ps at SS). Hold misses by 0.3 ps at
-       SS on one core port 3 input (``c3_spill_data[103]``), and 3 pins of core port 3's
-       spill data inputs are up to 9 ps over the 0.32 ns slew limit at SS.
+     - Setup is met in every mode at every corner (+28.0 ps at SS), and hold by +4.2 ps (FF).
+       No pin is over its slew or load limit at SS.
+   * - Clock slew at TT
+     - 6 of 17,600 clock-network pins are over the specification's 60 ps at TT, the worst
+       76.1 ps at ``clkbuf_1_1_0_clk/A`` on the root net (171 um of wire behind one BUFx12),
+       the others 61.6 to 67.7 ps at clock-gate and split-buffer inputs. The timing above
+       includes these slews; the excess costs the tree margin against ageing and noise, which
+       the block does not quantify.
    * - Timing models carry nominal delays
      - write_timing_model leaves out the on-chip variation of the block's constraints
        (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup

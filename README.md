@@ -77,8 +77,8 @@ Open:
   what is left is structural: repeaters on the root's two branches and on those tree nets, placed
   by the tree builder.
 - No release carries the fixes yet: release 1.0 (d2440ba) is the layout of the second closure
-  run, with hold -0.3 ps at SS, 3 slew pins and 9 clock pins open, and its views and
-  doc/integration.rst describe that layout.
+  run, with hold -0.3 ps at SS, 3 slew pins and 9 clock pins open, and its views describe
+  that layout. doc/integration.rst describes the third closure run's layout.
 - The routed buffers' detailed route needs two sessions: the first stops on a scan enable pin of
   an untouched net with no access point (DRT-1231), and the second, with that net's wires taken
   off, routes clean.
