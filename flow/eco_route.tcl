@@ -197,6 +197,62 @@ dict for {net_name loads} $slew_loads {
   lappend changed_nets {*}[insert_before $loads $eco_slew_buffer $x $y eco_slew]
 }
 
+# Clock cells of a slower flavour, which shares the footprint and the pins
+foreach {name master_name} $eco_clock_masters {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "no clock cell $name or master $master_name"
+  }
+  puts "reroute: clock cell $name [[$inst getMaster] getName] -> $master_name"
+  $inst swapMaster $master
+}
+
+# Split a clock net: a twin of its driver, placed beside it, takes the eastern half of the loads
+set clock_index 0
+set split_nets {}
+foreach name $eco_clock_split_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no clock net $name"
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list $x $iterm]
+    }
+  }
+  if {$driver eq {} || [llength $loads] < 2} {
+    error "clock net $name has no driver or fewer than two loads"
+  }
+  set source_inst [$driver getInst]
+  set input_net [[$source_inst findITerm A] getNet]
+  incr clock_index
+  set twin [odb::dbInst_create $block [$source_inst getMaster] eco_clock_twin_$clock_index]
+  set twin_net [odb::dbNet_create $block eco_clock_net_$clock_index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  set loads [lsort -real -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [$source_inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  lappend changed_nets $net $twin_net $input_net
+  dict set split_nets $name $net
+  dict set split_nets [$twin_net getName] $twin_net
+  puts "reroute: clock net $name split, [llength $moved] of [llength $loads] loads to [$twin getName]"
+}
+
 # Legalize the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -234,38 +290,29 @@ proc layer_range {low high} {
   return $names
 }
 lassign $eco_clock_layers across upright
-dict for {name worst} $clock_nets {
-  set net [[db_iterm [lindex $worst 1]] getNet]
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-  }
-  if {![dict size $boxes]} {
-    error "clock net $name has no guides"
-  }
+
+# A net's pins as {x y lowest layer}, in database units
+proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     set low [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     lappend pins [list $x $y [$low getName]]
   }
+  return $pins
+}
+
+# Replace a net's guides and wires by boxes, each {x1 y1 x2 y2} with its layers
+# A box that holds a pin also gets every layer from the pin's up to the upright layer.
+proc write_guides {net boxes pins} {
+  global tech upright
   $net clearGuides
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   set count 0
-  dict for {key unused} $boxes {
+  foreach {key layers} $boxes {
     lassign $key x1 y1 x2 y2
-    set width [expr {$x2 - $x1}]
-    set height [expr {$y2 - $y1}]
-    set layers {}
-    if {$width >= $height} {
-      lappend layers $across
-    }
-    if {$height >= $width} {
-      lappend layers $upright
-    }
     foreach pin $pins {
       lassign $pin x y low
       if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
@@ -281,7 +328,80 @@ dict for {name worst} $clock_nets {
       incr count
     }
   }
+  return $count
+}
+
+# Slow clock nets and both halves of each split net: the global route's boxes, on the upper layers
+set layer_nets {}
+dict for {name worst} $clock_nets {
+  if {$name ni $eco_clock_straight_nets} {
+    dict set layer_nets $name [[db_iterm [lindex $worst 1]] getNet]
+  }
+}
+foreach {name net} $split_nets {
+  dict set layer_nets $name $net
+}
+dict for {name net} $layer_nets {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set layers {}
+    if {$width >= $height} {
+      lappend layers $across
+    }
+    if {$height >= $width} {
+      lappend layers $upright
+    }
+    dict set boxes $key $layers
+  }
+  if {![dict size $boxes]} {
+    error "clock net $name has no guides"
+  }
+  set count [write_guides $net $boxes [net_pins $net]]
   puts "reroute: clock $name, $count guides on $across and $upright and down to its pins"
+}
+
+# Straight clock nets: one band of gcell rows around the row of their pins, on both upper layers,
+# and every layer from each pin's up in the three by three gcells around it
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+foreach name $eco_clock_straight_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no clock net $name"
+  }
+  set pins [net_pins $net]
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set rows {}
+  foreach y $ys {
+    set row [expr {[lsearch -bisect -integer $grid_y $y]}]
+    dict set rows $row 1
+  }
+  if {[dict size $rows] != 1} {
+    error "clock net $name has pins on [dict size $rows] gcell rows, not one"
+  }
+  set row [lindex [dict keys $rows] 0]
+  set low [expr {max(0, $row - $eco_clock_band_gcells)}]
+  set high [expr {min([llength $grid_y] - 1, $row + $eco_clock_band_gcells + 1)}]
+  set band [list [lindex $xs 0] [lindex $grid_y $low] [lindex $xs end] [lindex $grid_y $high]]
+  set boxes [list $band [list $across $upright]]
+  foreach pin $pins {
+    lassign $pin x y layer
+    set column [lsearch -bisect -integer $grid_x $x]
+    set row [lsearch -bisect -integer $grid_y $y]
+    set box [list [lindex $grid_x [expr {max(0, $column - 1)}]] [lindex $grid_y [expr {max(0, $row - 1)}]] \
+      [lindex $grid_x [expr {min([llength $grid_x] - 1, $column + 2)}]] \
+      [lindex $grid_y [expr {min([llength $grid_y] - 1, $row + 2)}]]]
+    lappend boxes $box [layer_range $layer $upright]
+  }
+  # The pins' boxes carry their layers already, so the band does not take them on its whole length.
+  set count [write_guides $net $boxes {}]
+  puts [format "reroute: clock %s straight, %d guides in a band of %.2f x %.2f um" $name $count \
+    [expr {([lindex $band 2] - [lindex $band 0]) / double($dbu)}] [expr {([lindex $band 3] - [lindex $band 1]) / double($dbu)}]]
 }
 
 # Keep the changed nets' guides for the detailed route, which runs in a session of its own

@@ -114,3 +114,20 @@ set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
 set eco_clock_slew_ps 50.0  ;# at the slow corner, for sign-off's 60 ps at the typical one
 set eco_clock_layers {M6 M7}
+# A clock net routed straight along the row of its pins, on M6 and M7 in a band of gcells around
+# it: the root net ran 171 um through a global route that detoured to y = 76 um for pins that lie
+# 70 um apart on one row, and its far load read 76.1 ps at TT.
+set eco_clock_straight_nets {clknet_0_clk}
+set eco_clock_band_gcells 5
+# A clock net whose loads spread too far for one driver gets a twin of its driver for the half of
+# its loads that lie east of the others: clknet_5_13_0_clk's 10 loads read up to 67.7 ps at TT
+# behind one BUFx12, and no larger driver brought them under 60 ps.
+set eco_clock_split_nets {clknet_5_13_0_clk}
+# Clock cells given a slower flavour, so that the shorter or split wires above them move their
+# branches no earlier than the rest of the tree: with the root net straight, the east half of the
+# tree arrives 10.6, 10.0 and 9.1 ps earlier against the west half at SS, TT and FF, and the R
+# flavour of its level-1 buffer takes back 8.1, 5.1 and 3.1 ps of that.
+set eco_clock_masters {
+  clkbuf_1_1_0_clk BUFx12_ASAP7_75t_R
+  clkbuf_5_13_0_clk BUFx12_ASAP7_75t_R
+}
