@@ -5,6 +5,8 @@
 # to the extracted net (171 um, 30.3 fF and 3.51 kohm in its SPEF; it gives the loads' slews and
 # arrivals within 4 ps), then a straight route of 75 um along the pins' row, scaled from the same
 # net (13.3 fF, 1.54 kohm, 5 ps to each load), with the east level-1 buffer in two flavours.
+# Last, on the extracted wires, the driver of clknet_5_13_0_clk in larger cells, with the worst
+# slew of its 10 loads.
 source [file dirname [info script]]/../flow/settings.tcl
 set corner $::env(CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
@@ -43,4 +45,20 @@ foreach {name master c2 rpi c1 east west} {
   sta::set_elmore clkbuf_0_clk/Y clkbuf_1_1_0_clk/A $east
   sta::set_elmore clkbuf_0_clk/Y clkbuf_1_0_0_clk/A $west
   show $name
+}
+
+# The level-5 net's driver in larger cells, on its extracted wires
+replace_cell [get_cells clkbuf_1_1_0_clk] [get_lib_cells BUFx12_ASAP7_75t_L]
+foreach master {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+  replace_cell [get_cells clkbuf_5_13_0_clk] [get_lib_cells $master]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -of_objects [get_nets clknet_5_13_0_clk] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "whatif %s level-5 %-20s worst load slew %6.1f ps at %s" $::corner $master $worst $worst_pin]
 }
