@@ -227,4 +227,6 @@ They changed the constraints and the flow, not the RTL or the architecture.
      - A stage on the routed database buffers the hold misses under 1 ps and the pins near
        the slew limit, moves the slow clock nets to M6 and M7 by their guides, and routes the
        changed nets in detail in sessions of their own, before the extraction and the swaps.
-     - runs/routed_buffers.rst, ``make check-clock-tree``
+       Hold and slew closed; the clock slew at TT did not: release 1.1 keeps 6 pins over
+       60 ps, the worst 76.1 ps on the root net, and check-clock-tree stays pending.
+     - runs/routed_buffers.rst, runs/release_1.1.rst, ``make check-clock-tree``

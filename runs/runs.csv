@@ -22,3 +22,4 @@ release_1.0,make signoff and signoff --release at d2440ba (layout reused from cl
 routed_buffers_a,routed buffers; detailed route retried in the same session (982 markers left; not used),,,,,982,
 routed_buffers_b,routed buffers; detailed route in sessions of its own; hand-run swaps and final stage,28.0,0,4.2,0,0,
 closure_third,final (extracted) and sign-off at 05b0774 (stages from the routed buffers on built at be3e723),28.0,0,4.2,0,0,12182
+release_1.1,make signoff and signoff --release at dc5fa57 (layout reused from closure_third),28.0,0,4.2,0,0,12182

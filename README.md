@@ -21,11 +21,13 @@ signoff/pending. The figures below come from that run ("third closure run" in th
 column) unless the column names another source. The picture is that run's layout, drawn
 from its DEF and GDS by `scripts/layout_picture.py --floorplan`.
 
-**Release 1.0 is commit d2440ba (tag `v1.0`), and it is not signed off.** Its `make signoff`
-and its `signoff run --release` (runs/release_1.0.rst) end SIGNOFF OPEN and SIGNOFF FAIL on
-slack and electrical, with hold -0.3 ps at SS on one endpoint and 3 pins over the slew limit,
-and check-clock-tree fails with 9 pins over 60 ps. Its views and their checksums are listed
-there. The fixes after it are not yet in a release.
+**Release 1.1 is commit dc5fa57 (tag `v1.1`), the layout of the third closure run.** Its
+`make signoff` in a clean checkout and its `signoff run --release` both end SIGNOFF PASS, with
+the lock compared and all 18 recorded figures equal (runs/release_1.1.rst, which lists the
+views and their checksums). It is not signed off against the specification, since
+check-clock-tree fails as above. Release 1.0 (d2440ba, tag `v1.0`, runs/release_1.0.rst) came
+before the routed buffers and is superseded: it ended SIGNOFF OPEN and, at release, SIGNOFF FAIL
+on slack and electrical.
 
 ## Targets and results
 
@@ -76,9 +78,6 @@ Open:
   nets. The port-register window passes at every corner. Three attempts fell short (signoff/pending);
   what is left is structural: repeaters on the root's two branches and on those tree nets, placed
   by the tree builder.
-- No release carries the fixes yet: release 1.0 (d2440ba) is the layout of the second closure
-  run, with hold -0.3 ps at SS, 3 slew pins and 9 clock pins open, and its views describe
-  that layout. doc/integration.rst describes the third closure run's layout.
 - The routed buffers' detailed route needs two sessions: the first stops on a scan enable pin of
   an untouched net with no access point (DRT-1231), and the second, with that net's wires taken
   off, routes clean.
@@ -100,7 +99,8 @@ readback-compare results and a fault plant for each macro, the constraints for f
 shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh with bump
 sources for the IR check, the whole flow to GDS with a repair stage on the global routes and
 two repair stages on the routed database in the chain, the hand-off views with their manifest,
-`make signoff`, release 1.0 with its record (runs/release_1.0.rst), and the own checks (reset
+`make signoff`, releases 1.0 and 1.1 with their records (runs/release_1.0.rst,
+runs/release_1.1.rst), and the own checks (reset
 simulation, scan flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order,
 Liberty boundary), each shown failing on a bad input.
 
