@@ -107,7 +107,10 @@ set eco_window_rounds 6
 set eco_window_max_sinks 400
 
 # Routed buffers
-set eco_buffer_hold_margin_ps 1.0  ;# the threshold swaps that follow keep 5 ps where a cell can be slowed
+# Hold endpoints get a buffer under this margin, chosen before the clock nets below change. In the
+# first trial of the straight root net the east half of the tree came up to 11 ps earlier at FF,
+# and 16 endpoints that had 6.0 to 9.4 ps here missed hold by up to 4.8 ps after the swaps.
+set eco_buffer_hold_margin_ps 10.0
 set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a buffer needs at its endpoint or driver
 set eco_buffer_slew_bound_ps 304.0  ;# 95% of the library's 320 ps limit at the slow corner
 set eco_hold_buffer BUFx2_ASAP7_75t_R
@@ -121,8 +124,10 @@ set eco_clock_straight_nets {clknet_0_clk}
 set eco_clock_band_gcells 5
 # A clock net whose loads spread too far for one driver gets a twin of its driver for the half of
 # its loads that lie east of the others: clknet_5_13_0_clk's 10 loads read up to 67.7 ps at TT
-# behind one BUFx12, and no larger driver brought them under 60 ps.
-set eco_clock_split_nets {clknet_5_13_0_clk}
+# behind one BUFx12, and no larger driver brought them under 60 ps. In the first trial the split
+# brought them under 60 ps, and clknet_5_15_0_clk, whose parent net took the twin's input, read
+# 60.6 ps at TT.
+set eco_clock_split_nets {clknet_5_13_0_clk clknet_5_15_0_clk}
 # Clock cells given a slower flavour, so that the shorter or split wires above them move their
 # branches no earlier than the rest of the tree: with the root net straight, the east half of the
 # tree arrives 10.6, 10.0 and 9.1 ps earlier against the west half at SS, TT and FF, and the R
@@ -130,4 +135,5 @@ set eco_clock_split_nets {clknet_5_13_0_clk}
 set eco_clock_masters {
   clkbuf_1_1_0_clk BUFx12_ASAP7_75t_R
   clkbuf_5_13_0_clk BUFx12_ASAP7_75t_R
+  clkbuf_5_15_0_clk BUFx12_ASAP7_75t_R
 }
