@@ -331,17 +331,34 @@ proc write_guides {net boxes pins} {
   return $count
 }
 
-# Slow clock nets and both halves of each split net: the global route's boxes, on the upper layers
+# Slow clock nets, both halves of each split net and long changed nets: the global route's boxes,
+# on the upper layers
 set layer_nets {}
 dict for {name worst} $clock_nets {
   if {$name ni $eco_clock_straight_nets} {
-    dict set layer_nets $name [[db_iterm [lindex $worst 1]] getNet]
+    dict set layer_nets $name [list [[db_iterm [lindex $worst 1]] getNet] clock]
   }
 }
 foreach {name net} $split_nets {
-  dict set layer_nets $name $net
+  dict set layer_nets $name [list $net clock]
 }
-dict for {name net} $layer_nets {
+foreach net [lsort -unique $changed_nets] {
+  # A net with a port keeps its guides, which hold the port's layer.
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $layer_nets [$net getName]] || [llength [$net getBTerms]]} continue
+  set xs {}
+  set ys {}
+  foreach pin [net_pins $net] {
+    lappend xs [lindex $pin 0]
+    lappend ys [lindex $pin 1]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $eco_long_net_um} {
+    dict set layer_nets [$net getName] [list $net [format "net of %.0f um" $span]]
+  }
+}
+dict for {name entry} $layer_nets {
+  lassign $entry net kind
   set boxes {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -358,10 +375,10 @@ dict for {name net} $layer_nets {
     dict set boxes $key $layers
   }
   if {![dict size $boxes]} {
-    error "clock net $name has no guides"
+    error "$kind $name has no guides"
   }
   set count [write_guides $net $boxes [net_pins $net]]
-  puts "reroute: clock $name, $count guides on $across and $upright and down to its pins"
+  puts "reroute: $kind $name, $count guides on $across and $upright and down to its pins"
 }
 
 # Straight clock nets: one band of gcell rows around the row of their pins, on both upper layers,

@@ -137,3 +137,8 @@ set eco_clock_masters {
   clkbuf_5_13_0_clk BUFx12_ASAP7_75t_R
   clkbuf_5_15_0_clk BUFx12_ASAP7_75t_R
 }
+# A changed signal net whose pins span more than this, without a port, gets the upper layers too:
+# in the run that buffered 128 hold endpoints, a 146-um net to a hold buffer came back from the
+# route with 183 um of its 236 um on M2 to M5 (half of it had run on M6 before) and read 547 ps of
+# slew at SS, and a 108-um one 353 ps, against 320.
+set eco_long_net_um 80.0
