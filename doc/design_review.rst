@@ -7,7 +7,8 @@ working concrete cases through it to break it. R1 to R14 are the faults of that 
 S6 come from a second review of the plan, which worked the restore, reset and abort paths
 through cycle by cycle. Every fault was fixed in the plan before the RTL. L1 to L6 come from
 the first full layout of the frozen RTL (runs/make_signoff_first.rst), L7 to L10 from the
-first closure run (runs/closure_first.rst), and L11 from release 1.0 (runs/release_1.0.rst).
+first closure run (runs/closure_first.rst), L11 from release 1.0 (runs/release_1.0.rst), and
+L12 from release 1.1 (runs/release_1.1.rst).
 They changed the constraints and the flow, not the RTL or the architecture.
 
 .. list-table::
@@ -230,3 +231,15 @@ They changed the constraints and the flow, not the RTL or the architecture.
        Hold and slew closed; the clock slew at TT did not: release 1.1 keeps 6 pins over
        60 ps, the worst 76.1 ps on the root net, and check-clock-tree stays pending.
      - runs/routed_buffers.rst, runs/release_1.1.rst, ``make check-clock-tree``
+   * - L12
+     - Release 1.1 kept 6 clock pins over 60 ps at TT on two nets: the root net's global route
+       detoured 171 um for pins 70 um apart on one row (76.1 ps), and one level-5 net drove 10
+       clock gates and buffers over 35 x 25 um behind one BUFx12 (up to 67.7 ps).
+     - medium
+     - The routed-buffer stage routes the root net straight along its pins' row on M6 and M7,
+       splits the level-5 nets between their driver and a twin, gives the east level-1 buffer
+       and the split drivers the R flavour, buffers hold endpoints under 10 ps, since the east
+       half arrives up to 11 ps earlier at FF afterwards, and puts changed nets over 80 um on
+       the upper layers. Release 1.2 keeps 1 pin over 60 ps, a macro clock pin at 62.7 ps, and
+       check-clock-tree stays pending.
+     - runs/closure_fourth.rst, runs/release_1.2.rst, ``make check-clock-tree``

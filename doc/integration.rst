@@ -171,8 +171,8 @@ driven by a BUFx2 of the base Vt and each output carries 4 fF.
 Clock insertion and port registers
 ==================================
 
-The figures below were measured on the routed database of the third closure run (commit
-05b0774), with its extracted parasitics and the func constraints, one corner at a time, by
+The figures below were measured on the routed database of the fourth closure run (commit
+33037d2, release 1.2), with its extracted parasitics and the func constraints, one corner at a time, by
 ``make check-clock-tree`` and the final stage's clock report (``reg_clk`` at TT: the sign-off
 command's mean clock arrival of that run). The mean is the reference of the port budgets. The window is the spread of the registers on south-edge ports around the mean.
 
@@ -186,20 +186,20 @@ command's mean clock arrival of that run). The mean is the reference of the port
      - Port registers from the mean (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 524.8
-     - 93.6
-     - -23.7 to +23.6
-     - 110.9
+     - 509.6
+     - 96.6
+     - -23.5 to +24.0
+     - 111.0
    * - TT
-     - 396.9
+     - 382.5
      - not reported
-     - -17.1 to +20.7
+     - -20.1 to +21.1
      - 82.2
    * - FF
-     - 325.1
-     - 53.0
-     - -16.1 to +20.8
-     - 65.8
+     - 311.0
+     - 60.1
+     - -20.6 to +22.5
+     - 65.9
 
 The insertion delays count from an ideal edge at the clock pin to the register clock pins,
 with the early and late derates of the constraints. The BUFx2 that the constraints put on the
@@ -385,7 +385,7 @@ computed with sources at three points 6 um apart on each such strap (150 points 
      - Source
    * - Block power, func at TT
      - 190.6 mW
-     - Estimate, from the sign-off power check of the third closure run (commit 05b0774) on
+     - Estimate, from the sign-off power check of the fourth closure run (commit 33037d2) on
        the testbench's sustained workload
    * - of which the 22 macros
      - 151.5 mW
@@ -399,7 +399,7 @@ computed with sources at three points 6 um apart on each such strap (150 points 
 
 The block's drop is computed from ideal sources at the pads. The drop in the bumps and the
 package adds to it, so the specification's 3% must be shared between the block and the chip.
-The routed database of the third closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
+The routed database of the fourth closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
 an estimate that rests on the macros' estimated power, which leaves about 0.8 points (5.6 mV)
 for the chip.
 
@@ -506,7 +506,8 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views come from the routed database of the third closure run (commit 05b0774). The
+The views come from the routed database of the fourth closure run (commit 33037d2, release
+1.2). The
 sign-off command passes on it, but the block is not signed off against the specification: the
 clock slew at TT, an own check, is open and stands in the sign-off pending list.
 
@@ -517,14 +518,13 @@ clock slew at TT, an own check, is open and stands in the sign-off pending list.
    * - Limit
      - What it means for you
    * - Timing of the database
-     - Setup is met in every mode at every corner (+28.0 ps at SS), and hold by +4.2 ps (FF).
+     - Setup is met in every mode at every corner (+33.3 ps at SS), and hold by +4.9 ps (FF).
        No pin is over its slew or load limit at SS.
    * - Clock slew at TT
-     - 6 of 17,600 clock-network pins are over the specification's 60 ps at TT, the worst
-       76.1 ps at ``clkbuf_1_1_0_clk/A`` on the root net (171 um of wire behind one BUFx12),
-       the others 61.6 to 67.7 ps at clock-gate and split-buffer inputs. The timing above
-       includes these slews; the excess costs the tree margin against ageing and noise, which
-       the block does not quantify.
+     - 1 of 17,604 clock-network pins is over the specification's 60 ps at TT: the clock pin
+       of the tag SRAM ``u_store.u_tag0.u_macro`` at 62.7 ps, then another SRAM's at 59.8 ps;
+       no tree pin is over 51.8 ps. The timing above includes these slews; what the excess
+       costs against ageing and noise is not quantified here.
    * - Timing models carry nominal delays
      - write_timing_model leaves out the on-chip variation of the block's constraints
        (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup

@@ -23,3 +23,6 @@ routed_buffers_a,routed buffers; detailed route retried in the same session (982
 routed_buffers_b,routed buffers; detailed route in sessions of its own; hand-run swaps and final stage,28.0,0,4.2,0,0,
 closure_third,final (extracted) and sign-off at 05b0774 (stages from the routed buffers on built at be3e723),28.0,0,4.2,0,0,12182
 release_1.1,make signoff and signoff --release at dc5fa57 (layout reused from closure_third),28.0,0,4.2,0,0,12182
+closure_fourth_trial_1,routed buffers with the straight root net at 4004248; hold selection under 1 ps (stopped in sign-off),32.8,0,-4.8,0,0,
+closure_fourth_trial_2,hold selection under 10 ps and a second split at 473a8d0 (stopped in the views; 2 slew pins),33.2,0,5.1,0,0,
+closure_fourth,final (extracted) and sign-off at 33037d2 (stages from the routed buffers on),33.3,0,4.9,0,0,12191

@@ -9,25 +9,24 @@ standard cells.
 
 ![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**The sign-off command passes at commit 05b0774, but the design is not signed off against the
-specification: one own check, the clock slew at typical, fails.** A `make signoff` in a clean
-checkout of 05b0774 (the third closure run, runs/closure_third.rst) ends SIGNOFF PASS and wrote
-runs/signoff.csv with `--record`. Its build folder held the stages through the routed, filled
-database of the second closure run (runs/closure_second.rst) under their content keys; every
-stage from the routed buffers on (runs/routed_buffers.rst) was built at commit be3e723, whose
-stage scripts are those of 05b0774. The own check of the clock slew at typical
-(check-clock-tree) still fails, with 6 of 17,600 clock-network pins over 60 ps, and stays in
-signoff/pending. The figures below come from that run ("third closure run" in the Source
-column) unless the column names another source. The picture is that run's layout, drawn
-from its DEF and GDS by `scripts/layout_picture.py --floorplan`.
+**Release 1.2 is commit 33037d2 (tag `v1.2`). The sign-off command passes on it, but the
+design is not signed off against the specification: one own check, the clock slew at typical,
+fails on 1 pin.** A `make signoff` in a clean checkout of 33037d2 (the fourth closure run,
+runs/closure_fourth.rst) built every stage from the routed buffers on, ended SIGNOFF PASS and
+wrote runs/signoff.csv with `--record`; a `signoff run --release` in a second clean checkout of
+33037d2 ended SIGNOFF PASS too, with the lock compared (runs/release_1.2.rst, which lists the
+views and their checksums). Its build folder held the stages through the routed, filled
+database of the second closure run (runs/closure_second.rst) under their content keys. The own
+check of the clock slew at typical (check-clock-tree) fails with 1 of 17,604 clock-network pins
+over 60 ps, an SRAM clock pin at 62.7 ps, and stays in signoff/pending. The figures below come
+from that run ("fourth closure run" in the Source column) unless the column names another
+source. The picture is that run's layout, drawn from its DEF and GDS by
+`scripts/layout_picture.py --floorplan`.
 
-**Release 1.1 is commit dc5fa57 (tag `v1.1`), the layout of the third closure run.** Its
-`make signoff` in a clean checkout and its `signoff run --release` both end SIGNOFF PASS, with
-the lock compared and all 18 recorded figures equal (runs/release_1.1.rst, which lists the
-views and their checksums). It is not signed off against the specification, since
-check-clock-tree fails as above. Release 1.0 (d2440ba, tag `v1.0`, runs/release_1.0.rst) came
-before the routed buffers and is superseded: it ended SIGNOFF OPEN and, at release, SIGNOFF FAIL
-on slack and electrical.
+Release 1.1 (dc5fa57, tag `v1.1`, runs/release_1.1.rst) is the third closure run's layout: the
+sign-off command passed on it in both runs, with 6 clock pins over 60 ps (worst 76.1 ps).
+Release 1.0 (d2440ba, tag `v1.0`, runs/release_1.0.rst) came before the routed buffers: it
+ended SIGNOFF OPEN and, at release, SIGNOFF FAIL on slack and electrical. Both are superseded.
 
 ## Targets and results
 
@@ -39,45 +38,47 @@ timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +28.0 ps at SS | third closure run |
-| Scan shift | 100 MHz | met in sign-off; +724.1 ps at SS in the flow's final timing | third closure run |
-| Hold | met at every corner | met at every corner in sign-off, worst +4.2 ps; flow +6.9 ps at SS, +4.2 ps at FF | third closure run |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.7 to +23.6 ps at SS | third closure run, `make check-clock-tree` |
-| Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes (register clock pins at most 33.7 ps); own check fails: 6 of 17,600 clock-network pins over 60 ps, worst 76.1 ps at `clkbuf_1_1_0_clk/A` on the root net | third closure run, `make check-clock-tree` |
-| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner | third closure run |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +33.3 ps at SS | fourth closure run |
+| Scan shift | 100 MHz | met in sign-off; +724.2 ps at SS in the flow's final timing | fourth closure run |
+| Hold | met at every corner | met at every corner in sign-off, worst +4.9 ps (FF); flow +12.0 ps at SS, +4.9 ps at FF | fourth closure run |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.5 to +24.0 ps at SS, -20.1 to +21.1 ps at TT, -20.6 to +22.5 ps at FF | fourth closure run, `make check-clock-tree` |
+| Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes (register clock pins at most 33.7 ps); own check fails: 1 of 17,604 clock-network pins over 60 ps, 62.7 ps at the clock pin of `u_store.u_tag0.u_macro`; no tree pin over 51.8 ps | fourth closure run, `make check-clock-tree` |
+| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner | fourth closure run |
 | Global route | no overflow | 0 overflows after the final route | runs/closure_second.rst |
-| Detailed route | no marker | router: 0 markers after 20 rounds of the full route (1 h 39 min at 8 threads, 28.9 GB peak) and after 7 rounds of the routed buffers' route (29 min, 28.6 GB); sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/closure_second.rst, third closure run |
-| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | third closure run |
-| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 190.6 mW (passes) | third closure run |
+| Detailed route | no marker | router: 0 markers after 20 rounds of the full route (1 h 39 min at 8 threads, 28.9 GB peak) and after 10 rounds of the routed buffers' route (32 min, 28.7 GB); sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/closure_second.rst, fourth closure run |
+| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | fourth closure run |
+| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 190.6 mW (passes) | fourth closure run |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and the final netlist | bench run test=bist, runs/bist_results.rst |
 | Readback compare | clean service admitted, faults fence the core | met on every core, on the RTL and the final netlist | runs/readback_results.rst |
 | Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), die 66,801.3 um2 | `make check-floorplan` |
 | Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order, in the floorplan and in the LEF abstract | `make check-floorplan`, `make check-lef-pins` |
-| Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,818 cells | third closure run, `make check-vt-mix` |
+| Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,944 cells | fourth closure run, `make check-vt-mix` |
 | Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
-| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | third closure run |
-| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | third closure run |
+| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | fourth closure run |
+| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | fourth closure run |
 | Timing models | boundary arcs within 2 ps of the block | 57 of 57 comparisons pass at SS, TT and FF; the models carry late output arcs only | `make check-liberty-boundary` |
 
 ## What is closed and what is open
 
-Sign-off passes at commit 05b0774 (runs/closure_third.rst): the sign-off command's 28 checks
-pass, among them slack and electrical, DRC, LVS, routing, IR drop, the clock checks, every
-constraint check, equivalence, gate-level simulation and the mutants, and runs/signoff.csv is
-that run's record. What closed slack and electrical after release 1.0 is a stage on the routed
-database that buffers the last hold misses and the pins near the slew limit and routes the
-changed nets again (runs/routed_buffers.rst, review row L11).
+The sign-off command passes at commit 33037d2 (runs/closure_fourth.rst, release 1.2): its 28
+checks pass, among them slack and electrical, DRC, LVS, routing, IR drop, the clock checks,
+every constraint check, equivalence, gate-level simulation and the mutants, and
+runs/signoff.csv is that run's record. What closed slack and electrical after release 1.0 is a
+stage on the routed database that buffers the last hold misses and the pins near the slew
+limit and routes the changed nets again (runs/routed_buffers.rst, review row L11). The same
+stage took the clock pins over 60 ps at typical from 6 to 1 in release 1.2: it routes the root
+clock net straight, splits two level-5 clock nets, buffers hold endpoints under 10 ps and puts
+long changed nets on the upper layers (review row L12).
 
 Open:
-- check-clock-tree (own check): 6 of 17,600 clock-network pins are over 60 ps at typical, the
-  worst 76.1 ps at `clkbuf_1_1_0_clk/A` on the root net, whose 171 um of wire hang behind one
-  BUFx12; the others are the inputs of four clock gates and one split buffer on level-5 tree
-  nets. The port-register window passes at every corner. Three attempts fell short (signoff/pending);
-  what is left is structural: repeaters on the root's two branches and on those tree nets, placed
-  by the tree builder.
+- check-clock-tree (own check): 1 of 17,604 clock-network pins is over 60 ps at typical, the
+  clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps. Its net is 49.7 um, mostly on
+  M7, but dips to M2 and M3 at the pin in this route; it read 55.8 ps in release 1.1. Four
+  attempts are recorded in signoff/pending. The SRAM clock nets' last micrometres are not
+  steered by the stage.
 - The routed buffers' detailed route needs two sessions: the first stops on a scan enable pin of
   an untouched net with no access point (DRT-1231), and the second, with that net's wires taken
   off, routes clean.
@@ -99,8 +100,8 @@ readback-compare results and a fault plant for each macro, the constraints for f
 shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh with bump
 sources for the IR check, the whole flow to GDS with a repair stage on the global routes and
 two repair stages on the routed database in the chain, the hand-off views with their manifest,
-`make signoff`, releases 1.0 and 1.1 with their records (runs/release_1.0.rst,
-runs/release_1.1.rst), and the own checks (reset
+`make signoff`, releases 1.0, 1.1 and 1.2 with their records (runs/release_1.0.rst,
+runs/release_1.1.rst, runs/release_1.2.rst), and the own checks (reset
 simulation, scan flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order,
 Liberty boundary), each shown failing on a bad input.
 
