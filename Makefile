@@ -4,6 +4,11 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
+# Threads of every flow stage
+# A stage repeats exactly only at one thread count, so the count is pinned and is part of each
+# stage's key.
+FLOW_THREADS ?= 8
+
 .PHONY: all help
 all: place
 

@@ -9,7 +9,9 @@ through cycle by cycle. Every fault was fixed in the plan before the RTL. L1 to 
 the first full layout of the frozen RTL (runs/make_signoff_first.rst), L7 to L10 from the
 first closure run (runs/closure_first.rst), L11 from release 1.0 (runs/release_1.0.rst), and
 L12 from release 1.1 (runs/release_1.1.rst).
-They changed the constraints and the flow, not the RTL or the architecture.
+They changed the constraints and the flow, not the RTL or the architecture. C1 to C8 come
+from a review of the rebuilt clock structure (design specification, Clock tree slew and Macro
+row), worked by a reader who had no part in it and got only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,63 @@ They changed the constraints and the flow, not the RTL or the architecture.
        the upper layers. Release 1.2 keeps 1 pin over 60 ps, a macro clock pin at 62.7 ps, and
        check-clock-tree stays pending.
      - runs/closure_fourth.rst, runs/release_1.2.rst, ``make check-clock-tree``
+   * - C1
+     - The plan bounded only the spread of the port registers' arrivals. At SS the tree's
+       insertion is about 740 ps, which against an ideal port clock would leave output setup
+       near -280 ps and input hold near -390 ps.
+     - high
+     - None needed in the design: the constraints count every port delay from the mean
+       arrival at the port registers, so the insertion is not charged to the budgets. The plan
+       now says so, and the integration notes give the latency that the cluster must match.
+     - sign-off setup and hold in every mode, ``make check-clock-tree`` (window)
+   * - C2
+     - A gate trunk net of 79.5 um with 4 leaf buffers reaches 59.1 ps at SS on the wide rule's
+       capacitance bound, and 60.8 ps with a fifth.
+     - medium
+     - Open: the gate trunks are built by the clock tree stage's clusters (at most 4 clusters
+       within 80 um) and are not split by load. The run record gives the built figure.
+     - runs/closure_fifth.rst, ``make check-clock-tree``
+   * - C3
+     - The split limit counted tree buffers only: a level-5 net with 4 gates, or with the
+       climb buffer of a north macro and 5 um to reach it, reaches 61 to 67 ps at SS.
+     - medium
+     - A tree net is also split when its load, with the gates and macro drivers hung on it and
+       its wire at the wide rule's bound of 0.52 fF/um, exceeds 44 fF, and the net above is
+       checked again after each split.
+     - runs/closure_fifth.rst, ``make check-clock-tree``
+   * - C4
+     - The north macros' two buffers from one level higher put them about 12 ps ahead of their
+       registers at FF, and the plan states no bound for a macro's arrival against its
+       registers.
+     - medium
+     - None in the structure. The SRAM inputs' 50 ps of hold and the read path are timed by
+       sign-off in every mode, and hold is repaired before the detailed route with the
+       macros' arrival as built.
+     - sign-off hold at FF
+   * - C5
+     - Shift hold at FF across the two halves of the tree: a direct Q to SI link can miss by
+       6 ps at zero skew, and by 19 ps if gated branches stay deeper.
+     - medium
+     - None needed: hold is repaired in func, mbist and shift on the global routes, and the
+       routed stage buffers what extraction still shows in every mode.
+     - sign-off hold in shift at FF
+   * - C6
+     - The port window allows 60 ps between two port registers, which a direct path between
+       them at FF cannot absorb (-49 ps).
+     - low
+     - None needed: such a path is timed and repaired like any other; the window bounds the
+       port budgets only.
+     - sign-off hold at FF
+   * - C7
+     - The placement blockage as written covered the reserved rows, so a legalization would
+       take the drivers 43 um down to the band.
+     - low
+     - The blockage is cut at the clock rows, the drivers are placed fixed, and logic that the
+       global placer puts on a clock row is moved down to the band before the drivers go in.
+     - ``flow/floorplan.tcl``, ``flow/cts.tcl`` logs in runs/closure_fifth.rst
+   * - C8
+     - The plan named no threshold for the port's driving cell, and an RVT BUFx2 gives 66.7 ps on
+       the port net.
+     - low
+     - None needed: the constraints name BUFx2_ASAP7_75t_L (LVT), and the plan's table uses it.
+     - sign-off slew, ``make check-clock-tree``

@@ -497,11 +497,12 @@ in um from the die's lower left corner.
    * - Core
      - 2.16 to 403.434 in x, 2.16 to 162.54 in y (401.274 x 160.38 um, 2.502:1)
    * - Macro band
-     - y = 78.312 to 162.504 (84.192 um), routing only over the whole core width
+     - y = 78.312 to 162.504 (84.192 um), routing only apart from four clock rows in channels
+       (Macro row)
    * - Cell band
      - 278 rows of 0.27 um from y = 2.16 to 77.22, over the whole core width
    * - Placement blockage
-     - y = 77.232 to 162.54 over the whole core width
+     - y = 77.232 to 162.54 over the whole core width, except the clock rows
 
 Macro row
 ---------
@@ -607,6 +608,42 @@ the east end. The 8.36 x 42 um space beside check 4 in column 14 is routing only
 channels and the row ends, because the band has no rows. Signals leave the macro pins on M4
 and run over the macros on M5 to M7, since the macros block only M1 to M4.
 
+The clock pin of the north macro in each stacked pair is at y = 120.8 to 121.1 um, 44 um above
+the cell band, while every other macro clock pin is within 2 um of the band's top row. Each of
+these four pins gets a row of its own in the channel beside it, 100 sites (5.4 um) long and
+0.54 um from the macro's pin edge, which holds the macro's clock driver and nothing else. The
+row is long enough for its rails to cross an M9 strap of each supply, and it is placed in the
+1-um gap between two of the band's M8 straps (y = 119.88 to 120.15 um), because under a strap
+the rail of the other supply would reach M9 through it. The clock driver is a BUFx12, about
+1 um from the pin, and a second BUFx12 on the band's top row drives the 44-um climb up the
+channel. The floorplan stage makes a row for any macro clock pin more than 5 um above the cell
+band (``macro_clock_reach_um`` in the Floorplan section of the flow settings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro (north of its pair)
+     - Clock pin (x, y)
+     - Clock row (x)
+     - Row y
+   * - ``g_bank[0].u_bank.u_check``
+     - 71.042, 121.068
+     - 71.604 to 77.004
+     - 119.880
+   * - ``g_bank[2].u_bank.u_check``
+     - 165.090, 121.068
+     - 159.138 to 164.538
+     - 119.880
+   * - ``u_tag0``
+     - 190.156, 120.828
+     - 190.728 to 196.128
+     - 119.880
+   * - ``u_pattern.u_sig``
+     - 284.214, 120.828
+     - 278.262 to 283.662
+     - 119.880
+
 South band and pins
 -------------------
 
@@ -666,6 +703,152 @@ Clock
 ``clk`` enters at the south end of the west edge. Its tree holds every register on a
 south-edge port within 30 ps of the mean arrival, and the macro clock pins, which face south,
 join the register tree after it is built. LVT is the base Vt and SLVT is held to 35% of cells.
+The port delays of the constraints count from the mean arrival at the port registers (a
+reference pin), so the tree's insertion delay, about 500 ps at SS, is not charged to the 400-ps
+and 450-ps budgets. The cluster must clock its side of each port at that latency, which the
+timing model carries and the integration notes give.
+
+Clock tree slew
+~~~~~~~~~~~~~~~
+
+Every pin of the clock network (buffer and gate inputs, register and macro clock pins) must see
+at most 60 ps of slew at SS, so that typical meets its own 60 ps with room to spare. The tree is
+the one that the clock tree stage builds with the values of the Clock tree section of the flow
+settings. Every clock net is routed on M6 and M7, and the builder's wire model uses the same
+layers. A net whose loads are clock buffers or gates is routed with a non-default rule of
+0.160 um width and 0.072 um spacing, which the widths table of M6 and M7 in the kit's technology
+LEF allows. The port net (``clk`` to its first repeater) is the exception and keeps the default
+width, because the BUFx2 driving cell that the constraints put on every input gives 115 ps over
+its 34.9 um when the net is wide. Register leaf nets and macro clock nets keep the default
+width. Each macro clock pin has a BUFx12 of its own within 2 um of the pin. For the north macro
+of each stacked pair (clock pin at about y = 121 um) that driver stands on a short row in the
+channel (Macro row), and a second BUFx12 on the band's top row drives its 44-um input net up the
+channel. The port's repeaters are BUFx12 too, at most 35 um apart.
+
+The figures below are computed, not measured. The run record of the first layout built with
+these rules compares them with the extracted tree, whose nets will differ from the ones used
+here. The longest net of each level is taken from release 1.2's routed tree and measured by the
+half-perimeter of its pins, with every load lumped at the far end. You get the driver's output
+slew from the rise and fall transition tables (the larger of the two) of the kit's INVBUF LVT SS
+Liberty (0.63 V, 100 C) at the level's input slew and the net's total load. The port repeater is
+read from the INVBUF SLVT SS Liberty and the BUFx2 port driver at 0 ps input slew. A BUFx12
+input loads 1.16 fF, and the register and gate clock pins load what the SEQ LVT SS Liberty gives
+(SDFHx1 0.46 fF, SDFHx4 0.60 fF, ICGx1 2.14 fF). The macro clock pin load is 25 fF from the
+fakeram views, which are typical only, so the macro figures are estimates. A default-width wire is taken at 12.53 ohm/um
+and 0.214 fF/um, the worse of M6 and M7 in the fitted values of the Global route section of the
+flow settings. A wide wire has 12.53 x 0.032 / 0.160 = 2.51 ohm/um. The kit's extraction rules
+give M6 and M7 at their default width only, so its capacitance is bounded from above by treating
+the whole ground capacitance of a default wire between the layers below and above (0.0758 fF/um
+for M7 in those rules) as plate capacitance that grows with the width. That gives
+0.214 + 0.128 x 2.37 = 0.52 fF/um, and the smaller coupling at the wider spacing is left out.
+Each end of a net has a single-cut via stack from M1 to M7 of 83 ohm (V1 to V6 in the kit's RC
+settings). The slew at the far pin is the root sum of squares of the driver's slew and
+2.2 times the Elmore delay of the net, and each level's input slew is the worst slew of the
+level above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 15 22 10 12 14
+
+   * - Level (release 1.2 net)
+     - Driver
+     - Longest net, loads
+     - Load (fF)
+     - Slew at SS (ps)
+     - Margin to 60 ps
+   * - Port net, default width (``clk``)
+     - BUFx2 (driving cell)
+     - 34.9 um, 1
+     - 8.7
+     - 54.6
+     - 5.4
+   * - Port repeaters, every 35 um
+     - BUFx12
+     - 35 um, 1
+     - 19.4
+     - 30.4
+     - 29.6
+   * - Root (``clknet_0_clk``)
+     - BUFx12
+     - 70.2 um, 2
+     - 38.6
+     - 51.1
+     - 8.9
+   * - Level 1 (``clknet_1_0_1_clk``)
+     - BUFx12
+     - 32.7 um, 2
+     - 19.2
+     - 30.2
+     - 29.8
+   * - Level 2 (``clknet_2_0_0_clk``)
+     - BUFx12
+     - 71.4 um, 2
+     - 39.2
+     - 51.5
+     - 8.5
+   * - Level 3 (``clknet_3_7_0_clk``)
+     - BUFx12
+     - 61.9 um, 5
+     - 38.8
+     - 51.5
+     - 8.5
+   * - Level 5, gate taps (``clknet_5_14_0_clk``)
+     - BUFx12
+     - 57.6 um, 4 buffers and 4 gates
+     - 43.0
+     - 56.1
+     - 3.9
+   * - Level 6 and split nets (``clknet_6_39__leaf_clk``)
+     - BUFx12
+     - 61.8 um, 8
+     - 41.4
+     - 54.5
+     - 5.5
+   * - Register leaf, default width (``clknet_leaf_442_clk``)
+     - BUFx12
+     - 53.8 um, 11
+     - 16.6
+     - 33.4
+     - 26.6
+   * - Gate copy output
+     - ICGx1
+     - 2.6 um, 1
+     - 2.5
+     - 34.2
+     - 25.8
+   * - Gate trunk (``clknet_gated_34``)
+     - BUFx12
+     - 79.5 um, 4
+     - 45.7
+     - 59.1
+     - 0.9
+   * - Gate leaf, default width (cluster limit)
+     - BUFx12
+     - 40 um, 24
+     - 19.6
+     - 36.9
+     - 23.1
+
+The wide nets are limited by their drivers. A BUFx12 driving 39 to 46 fF gives 49 to 56 ps by
+itself, and the wire adds at most 3.4 ps. With this bound the root, levels 2 to 6 and the gate
+trunk keep only 1 to 9 ps, and a level-6 net at its split limit (10 BUFx12 over 62 um) reaches
+57.0 ps. If the wide wire had no more capacitance than a default one (0.214 fF/um), the worst of
+these levels would be 36.9 ps (level 5). A repeater smaller than a BUFx6f would miss, since a
+BUFx4f (one of the five in release 1.2) gives 63.8 ps over 43 um, and so would a first repeater
+more than 35 um from the port, since 45 um of default-width wire from the BUFx2 gives 67 ps.
+The clock tree stage therefore gives every repeater the tree's BUFx12 and places them at most
+35 um apart (``root_wire_length_um``).
+
+The macro drivers are as follows:
+
+- A macro clock net (BUFx12, 2 um at default width, 25 fF) gives 38.3 ps at SS from a 71 ps
+  input, a margin of 21.7 ps.
+- The climbing net of a north macro's driver gets a BUFx12 of its own on the band's top row,
+  which drives only the 49-um climb and the macro's driver: 38.1 ps on the wide rule and
+  25.1 ps at default width. Hung directly on a level-6 net instead, the climb would give 66.7 to
+  71.4 ps on release 1.2's parent nets of the four north macros (bank 0 check on
+  ``clknet_split_33``, 38.8 + 44 um, 11 loads, 55.5 fF). The climb's buffer hangs one level
+  higher than a leaf buffer, so that the macro's two buffers keep it level with its registers.
 
 Power grid
 ==========
@@ -674,7 +857,8 @@ Signals use M1 to M7. The power mesh is on M8 (horizontal) and M9 (vertical) and
 M1 and M2 rails and the macros' M4 supply pins by via stacks. M9 straps cover the whole core.
 M8 straps run only across the macro band, from one edge of the die to the other, because the
 band has no rows: over a row, a rail's stack to M9 would short to an M8 strap of the other
-supply. The band's M8 straps join every M9 strap to its neighbours, so that a strap with no
+supply. The four clock rows in the band's channels (Macro row) lie in gaps between the M8
+straps for the same reason, and the grid stage fails if a strap crosses one. The band's M8 straps join every M9 strap to its neighbours, so that a strap with no
 bump pad of its own still reaches one. The macros draw 89 mW in the 401.3 x 84.2 um macro
 band, 2.6 W/mm2. The standard cells are estimated at 25 mW until the workload run measures
 them, so each rail carries about 160 mA at 0.7 V.

@@ -8,13 +8,13 @@ source [file dirname [info script]]/balance.tcl
 
 read_constraints func
 set_dont_use $place_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Estimate clock wires on M5
-# The platform's clock estimate of 51 ohm/um is nearly three times M5's, and leaves the tree too deep.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the clock layers
+# The platform's clock estimate of 51 ohm/um is four times M6's and M7's, and leaves the tree too deep.
+set_wire_rc -clock -layers [list $min_clock_layer $max_signal_layer]
 estimate_parasitics -placement
 
 # Detach the macro clock pins
@@ -140,12 +140,35 @@ foreach gate $gates {
 }
 
 # Build the trees of clk and reg_clk
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load \
+  -apply_ndr none
 
 # Repeat the wire from the clock port to the root buffer
 # The port sits on the west edge, 235 um from the root. With the default repeater distance the
 # last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
 repair_clock_nets -max_wire_length $root_wire_length_um
+
+# Give the port's repeaters the tree buffer
+# The repeater tool picks the smallest buffer that meets its own bound, and a BUFx4f of the
+# closure run drove its 43 um at about 64 ps at SS. The chain ends at the tree's root, the first
+# net with more than one load.
+set net [$block findNet clk]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set repeater [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$repeater getMaster] getName]]} break
+  if {[[$repeater getMaster] getName] ne $tree_buffer} {
+    puts "cts: repeater [$repeater getName] [[$repeater getMaster] getName] -> $tree_buffer"
+    $repeater swapMaster $buffer_master
+  }
+  set net [[$repeater findITerm Y] getNet]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -234,29 +257,6 @@ proc split_tree_net {net} {
   return $output
 }
 
-# Split the builder's heavy inner nets
-# On the global routes its level-6 nets, with up to 28 leaf buffers each, reached 99 ps of slew at
-# the slow corner. A net that drives more tree buffers than the limit is halved until none does.
-# The leaf nets are left as built.
-set pending [tree_nets [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [net_driver $net]
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      incr buffers
-    }
-  }
-  if {$buffers > $tree_split_fanout} {
-    set output [split_tree_net $net]
-    puts "cts: [$net getName] with $buffers tree buffers split"
-    lappend pending $net $output
-  }
-}
-
 # Hang each clock gate on the register tree, two levels above the nearest leaf
 set leaves_by_root {}
 foreach entry $gate_clocks {
@@ -274,12 +274,70 @@ foreach entry $gate_clocks {
 }
 
 # Hang each macro on the tree through a buffer of its own
-# A macro clock pin loads 25 fF, and the stacked macros' pins lie 50 um into the band, so a leaf
-# net that took one directly reached 130 ps of slew, and a BUFx12 placed level with the leaf
-# still gave the signature memory 94 ps. A BUFx24 is placed under the pin, and the legalizer
-# takes it to the nearest row beside the band. It is driven from the net above the nearest leaf,
-# so that the macro is clocked about when the leaf's registers are.
-set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A macro clock pin loads 25 fF, so each gets a driver within a few um, hung on the net above the
+# nearest leaf so that the macro is clocked about when the leaf's registers are. A driver placed
+# under a pin at the band's edge is legalized to the band's top row. A raised pin of a stacked
+# pair has a row of its own in the channel, and the driver is fixed on its free site nearest the
+# pin, where the legalizer would not find it.
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set band_bottom Inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set clock_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] > $band_bottom} {
+    lappend clock_rows $row
+  }
+}
+
+# Clear the clock rows
+# The band's blockage leaves the clock rows open, and the global placer can put logic there next to
+# the macro pins that it serves. Such cells go down to the band, where the legalizer finds them a
+# site.
+foreach row $clock_rows {
+  set box [$row getBBox]
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin] ||
+        [$inst_box xMin] >= [$box xMax] || [$inst_box xMax] <= [$box xMin]} continue
+    place_at $inst [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}] [expr {double($band_bottom) / $dbu}]
+    puts "cts: [$inst getName] moved off [$row getName]"
+  }
+}
+
+# Find the free site of a clock row nearest x for a master, in database units
+proc free_site {row master x} {
+  global block
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set width [$master getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin] &&
+        [$inst_box xMin] < [$box xMax] && [$inst_box xMax] > [$box xMin]} {
+      lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+  set best ""
+  for {set left [$box xMin]} {$left + $width <= [$box xMax]} {incr left $step} {
+    set free 1
+    foreach span $taken {
+      if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($left + $width / 2 - $x) < abs($best + $width / 2 - $x))} {
+      set best $left
+    }
+  }
+  return $best
+}
+
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   if {![dict exists $leaves_by_root $root_name]} {
@@ -295,12 +353,91 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  place_at $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-  puts [format "cts: %s on %s from %s, %.1f um from the leaf" [[$iterm getInst] getName] [$buffer getName] \
-    [$parent getName] [expr {$distance / double($dbu)}]]
+  set row ""
+  foreach candidate $clock_rows {
+    set box [$candidate getBBox]
+    set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$gap <= $macro_clock_reach_um * $dbu && ($row eq "" || $gap < $row_gap)} {
+      set row $candidate
+      set row_gap $gap
+    }
+  }
+  if {$row eq ""} {
+    [$buffer findITerm A] connect $parent
+    place_at $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  } else {
+    # The climb up the channel gets a buffer of its own on the band's top row, hung one level
+    # higher, since on the leaf's parent net it would add 44 um and a load to a net that already
+    # reaches 55 fF.
+    set above [net_driver $parent]
+    if {$above ne "" && [regexp {^BUF} [[$above getMaster] getName]]} {
+      set parent [[$above findITerm A] getNet]
+    }
+    set climb [odb::dbInst_create $block $macro_buffer clkbuf_climb_$index]
+    set climb_net [odb::dbNet_create $block clknet_climb_$index]
+    $climb_net setSigType CLOCK
+    [$climb findITerm A] connect $parent
+    [$climb findITerm Y] connect $climb_net
+    [$buffer findITerm A] connect $climb_net
+    place_at $climb [expr {double($x) / $dbu}] [expr {double($band_bottom) / $dbu}]
+    set left [free_site $row $macro_buffer $x]
+    if {$left eq ""} {
+      error "no free site on [$row getName] for the clock driver of [[$iterm getInst] getName]"
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $left [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+  }
+  puts [format "cts: %s on %s from %s, %.1f um from the leaf%s" [[$iterm getInst] getName] [$buffer getName] \
+    [$parent getName] [expr {$distance / double($dbu)}] [expr {$row eq "" ? "" : ", on [$row getName]"}]]
+}
+
+# Split the heavy inner nets
+# On the global routes the builder's level-6 nets, with up to 28 leaf buffers each, reached 99 ps
+# of slew at the slow corner. A net that drives more tree buffers than the limit, or whose load on
+# the wide rule would exceed the bound, is halved until none does. The load counts the gates and
+# macro drivers hung above, and the wire at the rule's upper bound per um of half-perimeter. A
+# split adds a load to the net above, which is checked again. The leaf nets are left as built.
+proc pin_capacitance {iterm} {
+  set pins [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+  return [get_property [lindex $pins 0] capacitance]
+}
+set pending [tree_nets [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set buffers 0
+  set loads 0
+  set leaf 0
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      incr buffers
+    } elseif {![regexp {^ICG} [$master getName]]} {
+      set leaf 1
+    }
+    set load [expr {$load + [pin_capacitance $iterm]}]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set load [expr {$load + $span * $clock_trunk_cap_per_um}]
+  if {$buffers > $tree_split_fanout || (!$leaf && $loads > 1 && $load > $clock_trunk_load_ff)} {
+    set output [split_tree_net $net]
+    puts [format "cts: %s with %d tree buffers and %.1f fF split" [$net getName] $buffers $load]
+    lappend pending $net $output [[$driver findITerm A] getNet]
+  }
 }
 
 # Buffer the gate enables
@@ -357,7 +494,7 @@ set tap_arrivals {}
 set tap_loads {}
 foreach net $tree {
   set driver [net_driver $net]
-  if {$driver eq "" || [string match clknet_macro_* [$net getName]]} continue
+  if {$driver eq "" || [regexp {^clknet_(macro|climb)_} [$net getName]]} continue
   set output [$driver findITerm Y]
   lassign [$output getAvgXY] found x y
   dict set tap_arrivals [$net getName] [list $x $y [slow_arrival clk $output]]

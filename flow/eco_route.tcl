@@ -1,9 +1,9 @@
-# Routed repair by buffers and clock-net layers, up to the global route of the changed nets
-# The threshold swaps of the next stage move no wire, so they cannot mend what only a wire or a
-# new cell mends: a hold miss on a path whose cells are all of the slowest flavour, a slew miss
-# behind a driver that is of the fastest flavour already, and a clock net whose resistance sets
-# its slew. This stage mends those on the extracted wires of the routed database and routes the
-# changed nets again; the extraction and the swaps follow on its result.
+# Routed repair by buffers, up to the global route of the changed nets
+# The threshold swaps of the next stage move no wire, so they cannot mend a hold miss on a path
+# whose cells are all of the slowest flavour, or a slew miss behind a driver that is of the fastest
+# flavour already. This stage mends those on the extracted wires of the routed database and routes
+# the changed nets again; the extraction and the swaps follow on its result. The clock tree is left
+# as routed.
 source [file dirname [info script]]/settings.tcl
 read_db $build_dir/5_3_fill.odb
 source [file dirname [info script]]/libraries.tcl
@@ -111,25 +111,13 @@ foreach line [split $slew_text "\n"] {
 
 puts "reroute: [dict size $slew_loads] nets with slew loads found"
 
-# Clock nets with a load over the clock slew bound at the slow corner
-set clock_nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {$slew <= $eco_clock_slew_ps} continue
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  if {![dict exists $clock_nets $net_name] || $slew > [lindex [dict get $clock_nets $net_name] 0]} {
-    dict set clock_nets $net_name [list $slew [get_full_name $pin]]
-  }
-}
-puts "reroute: [dict size $hold_endpoints] hold endpoints, [dict size $slew_loads] nets with slew loads, [dict size $clock_nets] clock nets"
+puts "reroute: [dict size $hold_endpoints] hold endpoints, [dict size $slew_loads] nets with slew loads"
 dict for {name reason} $hold_endpoints { puts "reroute: hold $name $reason" }
 dict for {name pins} $slew_loads { puts "reroute: slew $name [join $pins]" }
-dict for {name worst} $clock_nets { puts [format "reroute: clock %s %.1f ps at %s" $name {*}$worst] }
 
 # Open an incremental global route on the database's guides
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -137,6 +125,7 @@ global_route -start_incremental
 
 # Put a buffer on a net before the given load pins, at a point in um
 set eco_index 0
+array set wanted {}
 proc insert_before {loads master_name x y prefix} {
   global block dbu eco_index
   set first [db_iterm [lindex $loads 0]]
@@ -154,6 +143,7 @@ proc insert_before {loads master_name x y prefix} {
   [$buffer findITerm Y] connect $new_net
   $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
   $buffer setPlacementStatus PLACED
+  set ::wanted([$buffer getName]) [$buffer getLocation]
   return [list $net $new_net]
 }
 
@@ -197,62 +187,6 @@ dict for {net_name loads} $slew_loads {
   lappend changed_nets {*}[insert_before $loads $eco_slew_buffer $x $y eco_slew]
 }
 
-# Clock cells of a slower flavour, which shares the footprint and the pins
-foreach {name master_name} $eco_clock_masters {
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "no clock cell $name or master $master_name"
-  }
-  puts "reroute: clock cell $name [[$inst getMaster] getName] -> $master_name"
-  $inst swapMaster $master
-}
-
-# Split a clock net: a twin of its driver, placed beside it, takes the eastern half of the loads
-set clock_index 0
-set split_nets {}
-foreach name $eco_clock_split_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no clock net $name"
-  }
-  set driver {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads [list $x $iterm]
-    }
-  }
-  if {$driver eq {} || [llength $loads] < 2} {
-    error "clock net $name has no driver or fewer than two loads"
-  }
-  set source_inst [$driver getInst]
-  set input_net [[$source_inst findITerm A] getNet]
-  incr clock_index
-  set twin [odb::dbInst_create $block [$source_inst getMaster] eco_clock_twin_$clock_index]
-  set twin_net [odb::dbNet_create $block eco_clock_net_$clock_index]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input_net
-  [$twin findITerm Y] connect $twin_net
-  set loads [lsort -real -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  foreach load $moved {
-    set iterm [lindex $load 1]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  lassign [$source_inst getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  lappend changed_nets $net $twin_net $input_net
-  dict set split_nets $name $net
-  dict set split_nets [$twin_net getName] $twin_net
-  puts "reroute: clock net $name split, [llength $moved] of [llength $loads] loads to [$twin getName]"
-}
-
 # Legalize the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -265,6 +199,20 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Report the largest legalization move
+set largest 0
+set largest_name none
+foreach name [array names wanted] {
+  lassign $wanted($name) x y
+  lassign [[$block findInst $name] getLocation] legal_x legal_y
+  set move [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double($dbu)}]
+  if {$move > $largest} {
+    set largest $move
+    set largest_name $name
+  }
+}
+puts [format "reroute: largest legalization move %.2f um, %s, of %d buffers" $largest $largest_name [array size wanted]]
 global_connect
 
 # Take the wires off the changed nets and route them globally
@@ -276,7 +224,7 @@ foreach net [lsort -unique $changed_nets] {
 global_route -end_incremental
 puts "reroute: [llength [lsort -unique $changed_nets]] nets changed by $eco_index buffers"
 
-# Give each slow clock net guides on the upper layers alone
+# Give each long changed net guides on the upper layers alone
 # The vertical runs then lie on M7 and the horizontal on M6, which have about a third of M3's and
 # two thirds of M4's and M5's resistance per um. A guide box of the global route becomes an M7 box
 # if it runs upright, an M6 box if it runs across, and both where it is one gcell. The boxes that
@@ -289,7 +237,8 @@ proc layer_range {low high} {
   }
   return $names
 }
-lassign $eco_clock_layers across upright
+set across $min_clock_layer
+set upright $max_signal_layer
 
 # A net's pins as {x y lowest layer}, in database units
 proc net_pins {net} {
@@ -331,20 +280,11 @@ proc write_guides {net boxes pins} {
   return $count
 }
 
-# Slow clock nets, both halves of each split net and long changed nets: the global route's boxes,
-# on the upper layers
+# Long changed nets: the global route's boxes, on the upper layers
 set layer_nets {}
-dict for {name worst} $clock_nets {
-  if {$name ni $eco_clock_straight_nets} {
-    dict set layer_nets $name [list [[db_iterm [lindex $worst 1]] getNet] clock]
-  }
-}
-foreach {name net} $split_nets {
-  dict set layer_nets $name [list $net clock]
-}
 foreach net [lsort -unique $changed_nets] {
   # A net with a port keeps its guides, which hold the port's layer.
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $layer_nets [$net getName]] || [llength [$net getBTerms]]} continue
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
   set xs {}
   set ys {}
   foreach pin [net_pins $net] {
@@ -379,46 +319,6 @@ dict for {name entry} $layer_nets {
   }
   set count [write_guides $net $boxes [net_pins $net]]
   puts "reroute: $kind $name, $count guides on $across and $upright and down to its pins"
-}
-
-# Straight clock nets: one band of gcell rows around the row of their pins, on both upper layers,
-# and every layer from each pin's up in the three by three gcells around it
-set grid_x [[$block getGCellGrid] getGridX]
-set grid_y [[$block getGCellGrid] getGridY]
-foreach name $eco_clock_straight_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no clock net $name"
-  }
-  set pins [net_pins $net]
-  set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
-  set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
-  set rows {}
-  foreach y $ys {
-    set row [expr {[lsearch -bisect -integer $grid_y $y]}]
-    dict set rows $row 1
-  }
-  if {[dict size $rows] != 1} {
-    error "clock net $name has pins on [dict size $rows] gcell rows, not one"
-  }
-  set row [lindex [dict keys $rows] 0]
-  set low [expr {max(0, $row - $eco_clock_band_gcells)}]
-  set high [expr {min([llength $grid_y] - 1, $row + $eco_clock_band_gcells + 1)}]
-  set band [list [lindex $xs 0] [lindex $grid_y $low] [lindex $xs end] [lindex $grid_y $high]]
-  set boxes [list $band [list $across $upright]]
-  foreach pin $pins {
-    lassign $pin x y layer
-    set column [lsearch -bisect -integer $grid_x $x]
-    set row [lsearch -bisect -integer $grid_y $y]
-    set box [list [lindex $grid_x [expr {max(0, $column - 1)}]] [lindex $grid_y [expr {max(0, $row - 1)}]] \
-      [lindex $grid_x [expr {min([llength $grid_x] - 1, $column + 2)}]] \
-      [lindex $grid_y [expr {min([llength $grid_y] - 1, $row + 2)}]]]
-    lappend boxes $box [layer_range $layer $upright]
-  }
-  # The pins' boxes carry their layers already, so the band does not take them on its whole length.
-  set count [write_guides $net $boxes {}]
-  puts [format "reroute: clock %s straight, %d guides in a band of %.2f x %.2f um" $name $count \
-    [expr {([lindex $band 2] - [lindex $band 0]) / double($dbu)}] [expr {([lindex $band 3] - [lindex $band 1]) / double($dbu)}]]
 }
 
 # Keep the changed nets' guides for the detailed route, which runs in a session of its own

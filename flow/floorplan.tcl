@@ -146,11 +146,92 @@ foreach row [$block getRows] {
   }
 }
 
-# Block placement over the band
-# The global placer ignores rows, so without a blockage it spreads cells into the channels.
+# Reserve a short row beside each raised macro clock pin
+# The upper macro of a stacked pair has its clock pin 42 um above the cell band. Its clock driver
+# stands on a row of its own in the channel next to the pin, so that the 25-fF pin is driven over
+# a few um of wire and only the driver's input climbs the channel. The row is long enough for its
+# rails to cross an M9 strap of each supply. It lies between two of the band's M8 straps, since
+# under a strap the rail of the other supply would reach M9 through it.
 set dbu [$block getDefUnits]
-odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] [expr {round($band_floor * $dbu)}] \
-  [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+set lowest_row ""
+foreach row [$block getRows] {
+  if {$lowest_row eq "" || [[$row getBBox] yMin] < [[$lowest_row getBBox] yMin]} {
+    set lowest_row $row
+  }
+}
+set even_orient [$lowest_row getOrient]
+set odd_orient [expr {$even_orient eq "R0" ? "MX" : "R0"}]
+set reserved_width [expr {$reserved_row_sites * $site_width}]
+set strap_clearance 0.08
+set reserved_count 0
+foreach inst $macros {
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set pin_x [um $pin_x]
+  set pin_y [um $pin_y]
+  if {$pin_y - $band_floor <= $macro_clock_reach_um} continue
+  set box [$inst getBBox]
+  if {abs($pin_x - [um [$box xMax]]) < abs($pin_x - [um [$box xMin]])} {
+    set sites [expr {ceil(([um [$box xMax]] + $reserved_row_gap - $core_margin) / $site_width)}]
+  } else {
+    set sites [expr {floor(([um [$box xMin]] - $reserved_row_gap - $reserved_width - $core_margin) / $site_width)}]
+  }
+  set left [expr {$core_margin + $sites * $site_width}]
+  set index ""
+  for {set candidate [expr {int(floor(($pin_y - $core_margin) / $row_height)) - 8}]} {$candidate <= $pin_y / $row_height} {incr candidate} {
+    set low [expr {$core_margin + $candidate * $row_height - $strap_clearance}]
+    set phase [expr {fmod($low - $row_bottom, $m8_pitch / 2)}]
+    if {$phase < $m8_width || $phase + $row_height + 2 * $strap_clearance > $m8_pitch / 2} continue
+    set distance [expr {abs($core_margin + ($candidate + 0.5) * $row_height - $pin_y)}]
+    if {$index eq "" || $distance < $best_distance} {
+      set index $candidate
+      set best_distance $distance
+    }
+  }
+  if {$index eq ""} {
+    error "no gap between the band's M8 straps near the clock pin of [$inst getName]"
+  }
+  set bottom [expr {$core_margin + $index * $row_height}]
+  set orient [expr {$index % 2 == 0 ? $even_orient : $odd_orient}]
+  odb::dbRow_create $block CLOCK_ROW_$reserved_count $site [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    $orient HORIZONTAL $reserved_row_sites [$site getWidth]
+  puts [format "floorplan: clock row %d at x %.3f to %.3f, y %.3f, for %s (pin at %.3f, %.3f)" $reserved_count $left \
+    [expr {$left + $reserved_width}] $bottom [$inst getName] $pin_x $pin_y]
+  incr reserved_count
+}
+
+# Block placement over the band, except on the clock rows
+# The global placer ignores rows, so without a blockage it spreads cells into the channels. The
+# detailed placer takes a row under a blockage for no row at all. The band is cut into slabs at
+# the clock rows' edges, and each slab is blocked between the rows that cross it.
+set left_edge [expr {round($core_margin * $dbu)}]
+set right_edge [expr {round(($core_margin + $core_width) * $dbu)}]
+set clock_boxes {}
+set edges [list [expr {round($band_floor * $dbu)}] [expr {round($core_top * $dbu)}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [lindex $edges 0]} continue
+  lappend clock_boxes $box
+  lappend edges [$box yMin] [$box yMax]
+}
+set edges [lsort -integer -unique $edges]
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+  set spans {}
+  foreach box $clock_boxes {
+    if {[$box yMin] < $top && [$box yMax] > $bottom} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x $left_edge
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[lindex $span 0] > $x} {
+      odb::dbBlockage_create $block $x $bottom [lindex $span 0] $top
+    }
+    set x [expr {max($x, [lindex $span 1])}]
+  }
+  if {$x < $right_edge} {
+    odb::dbBlockage_create $block $x $bottom $right_edge $top
+  }
+}
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0

@@ -7,7 +7,7 @@ source [file dirname [info script]]/timing.tcl
 # Read the functional constraints
 read_constraints func
 set_dont_use $place_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Place for timing
 # The scan enable is left to repair_design after placement: rebuffering its 12,000 loads in every

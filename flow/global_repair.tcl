@@ -11,8 +11,8 @@ foreach {layer values} $grt_layer_rc {
   lassign $values resistance capacitance
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_wire_rc -clock -layers [list $min_clock_layer $max_signal_layer]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

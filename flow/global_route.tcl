@@ -16,23 +16,49 @@ foreach {layer values} $grt_layer_rc {
   lassign $values resistance capacitance
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers [list $min_clock_layer $max_signal_layer]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 
-# Take the tree's non-default rules off its root nets
-# With them the router spent its rip-up rounds taking the rules away one net at a time
-# (GRT-0273), eight rounds each, and the first route had not ended after 35 minutes.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# Give the clock nets above the leaf level a wide rule on the clock layers
+# The width tables of M6 and M7 allow 0.160-um wires, which need 0.072 um of spacing. The leaf
+# nets keep the default width, since they reach every register, and so does the port's net,
+# whose driver outside is weak. Every net of the clock network is marked as a clock, so that the
+# router keeps it on the clock layers.
+set block [ord::get_db_block]
+set clock_rule_layers $min_clock_layer:$max_signal_layer
+create_ndr -name clock_trunk -width [list $clock_rule_layers $clock_trunk_width] \
+  -spacing [list $clock_rule_layers $clock_trunk_spacing]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_count 0
+set clock_count 0
+foreach net [sta::find_all_clk_nets] {
+  $net setSigType CLOCK
+  incr clock_count
+  if {[llength [$net getBTerms]]} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set loads -1
+      break
+    }
+    incr loads
+  }
+  if {$loads > 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_count
   }
 }
+if {$trunk_count == 0} {
+  error "no clock net above the leaf level found"
+}
+puts "global_route: $trunk_count of $clock_count clock nets on the wide rule"
 
-# Route signals on M2 to M7 and clocks on M4 to M7
+# Route signals on M2 to M7 and clocks on M6 and M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 # Reserve more of the lower layers
 # With 0.25 on every layer the router filled M2 and M3 with wires that the detailed router then
 # fought over (23,000 and 14,000 of 50,179 markers after its first round), while M7 stayed 9% used.

@@ -32,13 +32,21 @@ foreach inst [$block getInsts] {
     set band_top [expr {max($band_top, [[$inst getBBox] yMax] / double($dbu))}]
   }
 }
+set clock_rows {}
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if {[$row_box yMax] > $band_bottom * $dbu && [$row_box yMin] < $band_top * $dbu} {
-    error "row [$row getName] lies in the macro band"
+  if {[$row_box yMax] <= $band_bottom * $dbu || [$row_box yMin] >= $band_top * $dbu} continue
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax] &&
+        [$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]} {
+      error "row [$row getName] overlaps macro [$inst getName]"
+    }
   }
+  lappend clock_rows $row
 }
-puts [format "grid: macro band from %.3f to %.3f um" $band_bottom $band_top]
+puts [format "grid: macro band from %.3f to %.3f um, %d clock rows in its channels" $band_bottom $band_top \
+  [llength $clock_rows]]
 
 # Join the M9 straps across the macro band with M8 straps
 # Only the band gets M8 straps, because it has no rows: a rail's via stack to M9 would short to an
@@ -59,6 +67,24 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_connect -grid macros -layers {M4 M8} -max_columns $macro_stack_columns -cut_pitch $cut_pitch
 
 pdngen
+
+# Fail on an M8 strap over a clock row
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_bottom * $dbu} continue
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || [$shape getDY] < $m8_width * $dbu} continue
+        if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] &&
+            [$shape yMax] > [$box yMin] - 80 && [$shape yMin] < [$box yMax] + 80} {
+          error "M8 strap of $net over row [$row getName]"
+        }
+      }
+    }
+  }
+}
+
 
 # Fail on any supply pin left open
 foreach net {VDD VSS} {

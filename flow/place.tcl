@@ -7,7 +7,7 @@ source [file dirname [info script]]/timing.tcl
 read_constraints func
 check_constraints func
 set_dont_use $place_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout

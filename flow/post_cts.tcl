@@ -6,8 +6,8 @@ source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
 
 set_dont_use $place_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_wire_rc -clock -layers [list $min_clock_layer $max_signal_layer]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func

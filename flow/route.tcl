@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 }
 
 # Route on the global guides, keeping M8 and M9 for the power mesh
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set drc_report $report_dir/route_drc.rpt
 # The rounds are capped, since the first trial needed 24 minutes for the first round alone.
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 25 -verbose 1

@@ -6,7 +6,7 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set report_dir $build_dir/reports
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 file mkdir $report_dir
 
 # Libraries
@@ -37,9 +37,13 @@ set core_margin 2.16
 set channel_width 9.0
 set macro_band_halo 1.08
 set stack_gap 0.192  ;# four M4 tracks
+set macro_clock_reach_um 5.0  ;# a macro clock pin further above the cell band gets a row beside it
+set reserved_row_sites 100
+set reserved_row_gap 0.54
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set min_signal_layer M2
 set max_signal_layer M7
+set min_clock_layer M6
 set pin_layer_south {M5 M7}
 set pin_layer_west M4
 
@@ -70,9 +74,14 @@ set gate_tap_fanout 4
 set gate_balance_tolerance_ps 8.0
 set gate_balance_rounds 2
 set tree_split_fanout 10
-set root_wire_length_um 45.0  ;# longest wire between the clock port's repeaters
+set clock_trunk_cap_per_um 0.52  ;# upper bound of the wide rule's capacitance
+set clock_trunk_load_ff 44.0  ;# 56 ps at SS behind a BUFx12
+set root_wire_length_um 35.0  ;# longest wire between the clock port's repeaters, 60 ps at SS behind a BUFx2
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Global route
+set clock_trunk_width 0.160
+set clock_trunk_spacing 0.072
 set window_target_ps 22.0
 set window_step_ps 15.0
 set grt_layer_rc {
@@ -84,7 +93,7 @@ set grt_layer_rc {
   M7 {1.25311e-2 0.1520}
 }  ;# kohm/um and fF/um
 set grt_setup_margin_ps 30  ;# the fitted estimate still read the worst 50 paths 41 ps early on average
-set grt_hold_margin_ps 15
+set grt_hold_margin_ps 20  ;# extraction read hold up to 12.9 ps worse than the routes, and the routed stage keeps 5
 set grt_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set grt_congestion_rounds 8
 set grt_final_congestion_rounds 30
@@ -107,36 +116,11 @@ set eco_window_rounds 6
 set eco_window_max_sinks 400
 
 # Routed buffers
-# Hold endpoints get a buffer under this margin, chosen before the clock nets below change. In the
-# first trial of the straight root net the east half of the tree came up to 11 ps earlier at FF,
-# and 16 endpoints that had 6.0 to 9.4 ps here missed hold by up to 4.8 ps after the swaps.
-set eco_buffer_hold_margin_ps 10.0
+set eco_buffer_hold_margin_ps 5.0  ;# the clock tree no longer changes after the detailed route
 set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a buffer needs at its endpoint or driver
 set eco_buffer_slew_bound_ps 304.0  ;# 95% of the library's 320 ps limit at the slow corner
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
-set eco_clock_slew_ps 50.0  ;# at the slow corner, for sign-off's 60 ps at the typical one
-set eco_clock_layers {M6 M7}
-# A clock net routed straight along the row of its pins, on M6 and M7 in a band of gcells around
-# it: the root net ran 171 um through a global route that detoured to y = 76 um for pins that lie
-# 70 um apart on one row, and its far load read 76.1 ps at TT.
-set eco_clock_straight_nets {clknet_0_clk}
-set eco_clock_band_gcells 5
-# A clock net whose loads spread too far for one driver gets a twin of its driver for the half of
-# its loads that lie east of the others: clknet_5_13_0_clk's 10 loads read up to 67.7 ps at TT
-# behind one BUFx12, and no larger driver brought them under 60 ps. In the first trial the split
-# brought them under 60 ps, and clknet_5_15_0_clk, whose parent net took the twin's input, read
-# 60.6 ps at TT.
-set eco_clock_split_nets {clknet_5_13_0_clk clknet_5_15_0_clk}
-# Clock cells given a slower flavour, so that the shorter or split wires above them move their
-# branches no earlier than the rest of the tree: with the root net straight, the east half of the
-# tree arrives 10.6, 10.0 and 9.1 ps earlier against the west half at SS, TT and FF, and the R
-# flavour of its level-1 buffer takes back 8.1, 5.1 and 3.1 ps of that.
-set eco_clock_masters {
-  clkbuf_1_1_0_clk BUFx12_ASAP7_75t_R
-  clkbuf_5_13_0_clk BUFx12_ASAP7_75t_R
-  clkbuf_5_15_0_clk BUFx12_ASAP7_75t_R
-}
 # A changed signal net whose pins span more than this, without a port, gets the upper layers too:
 # in the run that buffered 128 hold endpoints, a 146-um net to a hold buffer came back from the
 # route with 183 um of its 236 um on M2 to M5 (half of it had run on M6 before) and read 547 ps of

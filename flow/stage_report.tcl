@@ -9,7 +9,7 @@ source [file dirname [info script]]/stage_timing.tcl
 
 # Estimate or extract parasitics
 if {$stage eq "cts"} {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers [list $min_clock_layer $max_signal_layer]
   estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 X

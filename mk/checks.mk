@@ -42,7 +42,7 @@ CLOCK_SPEF ?= $(FLOW_BUILD)/6_final.spef
 CLOCK_PARASITICS ?= --spef $(CLOCK_SPEF)
 VT_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: check-clock-tree check-clock-tree-fails check-vt-mix check-vt-mix-fails
+.PHONY: check-clock-tree check-clock-tree-fails clock-net-lengths check-vt-mix check-vt-mix-fails
 
 # Measure the port-register window and the clock slew in every mode at each corner
 # CLOCK_PARASITICS=--estimate times a globally routed database on its routes instead of a SPEF.
@@ -70,6 +70,14 @@ check-clock-tree-fails:
 	grep "^FAIL slew func fast: .* pins of clk over the SDC's clock-path limit of 15.0 ps" $(CHECKS_DIR)/clock_tree_limit.out
 	tail -1 $(CHECKS_DIR)/clock_tree_limit.out
 	@echo "check-clock-tree-fails: the check failed on the late register, the weak leaf driver and the clock-path limit, as it must"
+
+# List the routed length of each clock net above the leaves against its pins' box
+# The database must be detailed routed, since the lengths come from its wires.
+clock-net-lengths:
+	@mkdir -p $(CHECKS_DIR)/clock_net_lengths
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_NET_REPORT=$(CHECKS_DIR)/clock_net_lengths.txt \
+	  FLOW_BUILD=$(CHECKS_DIR)/clock_net_lengths openroad -exit -no_init -no_splash -threads 1 \
+	  -log $(CHECKS_DIR)/clock_net_lengths/clock_net_lengths.log scripts/clock_net_lengths.tcl
 
 # Count the standard cells by threshold flavour
 check-vt-mix:

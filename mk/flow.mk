@@ -2,9 +2,9 @@
 
 FLOW_BUILD ?= $(BUILD)/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-export FLOW_BUILD THREADS
+export FLOW_BUILD FLOW_THREADS
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
@@ -14,11 +14,11 @@ floorplan: $(FLOW_BUILD)/2_3_grid.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/placed_mbist.rpt $(FLOW_BUILD)/reports/placed_shift.rpt
 
 # Rewrite a stage's key only when the hash of its inputs changes, so that make sees content, not dates.
-# A stage hashes the common part of the settings and its own sections only. The file names stay out
-# of the hash, so that a build folder can be moved or copied.
+# A stage hashes the thread count, the common part of the settings and its own sections only. The
+# file names stay out of the hash, so that a build folder can be moved or copied.
 define key
 	@mkdir -p $(dir $@)
-	@{ for file in $(1) flow/libraries.tcl; do sha256sum < $$file; done; awk -v keep='$(2)' '/^# /{section = substr($$0, 3)} \
+	@{ echo "threads $(FLOW_THREADS)"; for file in $(1) flow/libraries.tcl; do sha256sum < $$file; done; awk -v keep='$(2)' '/^# /{section = substr($$0, 3)} \
 	  section ~ "^(Flow settings by stage|Libraries|" keep ")$$"' flow/settings.tcl; } | sha256sum | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
@@ -34,7 +34,7 @@ $(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_1_scan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_1_scan.log flow/scan.tcl
 
 $(FLOW_BUILD)/2_2_floorplan.key: $(FLOW_BUILD)/2_1_scan.odb FORCE
-	$(call key,$< flow/floorplan.tcl,Floorplan)
+	$(call key,$< flow/floorplan.tcl,Floorplan|Power grid)
 $(FLOW_BUILD)/2_2_floorplan.odb: $(FLOW_BUILD)/2_2_floorplan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_2_floorplan.log flow/floorplan.tcl
 

@@ -15,15 +15,18 @@ HANDOFF_VIEWS := ifs.gds ifs.lef ifs.v ifs_physical.v $(HANDOFF_CORNERS:%=ifs_%.
 # Build every view and list it with its size and checksum
 handoff: $(HANDOFF)/manifest.txt
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
-	  printf '%-20s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
-	done > $(notdir $@)
+	@cd $(HANDOFF) && { echo '# Dates: GDS BGNLIB and BGNSTR dates are zero and the SPEF header reads *DATE "not recorded", so a rebuild gives equal checksums'; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    printf '%-20s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	  done; } > $(notdir $@)
 	@cat $@
 
-# Deliver the GDS that the final stage streamed and sign-off read
-$(HANDOFF)/ifs.gds: $(FLOW_BUILD)/6_final.odb
+# Deliver the GDS that the final stage streamed and sign-off read, without its dates
+# The dates are cleared in this copy only, so that sign-off and the final stage's key keep the
+# streamed file as it is.
+$(HANDOFF)/ifs.gds: $(FLOW_BUILD)/6_final.odb scripts/clear_dates.py
 	@mkdir -p $(dir $@)
-	cp $(FLOW_BUILD)/6_final.gds $@
+	python3 scripts/clear_dates.py gds $(FLOW_BUILD)/6_final.gds $@
 
 # Write the abstract and both netlists
 $(HANDOFF)/views.key: $(FLOW_BUILD)/6_final.odb FORCE
@@ -44,9 +47,9 @@ $(HANDOFF)/ifs_%.lib: $(FLOW_BUILD)/views/ifs_%.lib
 
 # Deliver the parasitics of each corner
 # The kit has one set of extraction rules, so every corner gets the final stage's extraction.
-$(HANDOFF)/ifs_%.spef: $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/ifs_%.spef: $(FLOW_BUILD)/6_final.odb scripts/clear_dates.py
 	@mkdir -p $(dir $@)
-	cp $(FLOW_BUILD)/6_final.spef $@
+	python3 scripts/clear_dates.py spef $(FLOW_BUILD)/6_final.spef $@
 
 # Hold the abstract's pins to the pin order of the integration notes
 check-lef-pins: $(HANDOFF)/ifs.lef

@@ -30,10 +30,14 @@ RESULT_FORMATS = {
     "limit": r"(\S+) ([\d.]+)",
     "slew": r"(\d+) ([\d.]+) (\S+) (\S+) (\d+)",
     "over": r"(\S+) (\d+) ([\d.]+) (\S+)",
+    "insertion": r"(\S+) (\d+) (-?[\d.]+) (\S+) (-?[\d.]+) (\S+) ([\d.]+)",
+    "pins": r"(tree|register|macro|other) (\d+) ([\d.]+|-) (\S+)",
     "done": r"",
 }
-REPEATED = {"limit", "over"}
-REQUIRED = ["unannotated", "registers", "mean", "ports", "skew", "slew", "done"]
+REPEATED = {"limit", "over", "insertion", "pins"}
+REQUIRED = ["unannotated", "registers", "mean", "ports", "skew", "slew", "insertion", "pins", "done"]
+PIN_KINDS = {"tree": "clock-tree cell inputs", "register": "register clock pins", "macro": "macro clock pins",
+             "other": "other cell inputs on the clock network"}
 
 
 
@@ -133,7 +137,20 @@ def judge(mode, corner, results, summary):
     for clock, limit in limits.items():
         if not any(entry[0] == clock for entry in results.get("over", [])):
             succeed(f"slew {label}: every pin of {clock} within the SDC's clock-path limit of {float(limit):.1f} ps")
-    summary.append((mode, corner, count, ports, low, high, worst, worst_pin))
+
+    # Slew by kind of pin and insertion delay, for the record only
+    kinds = {kind: (pins, slew, pin) for kind, pins, slew, pin in results["pins"]}
+    for kind, (pins, slew, pin) in kinds.items():
+        if kind != "other" or int(pins):
+            print(f"clock-tree: pins {label}: {pins} {PIN_KINDS[kind]}, worst {slew} ps at {pin}", flush=True)
+    insertions = {entry[0]: entry[1:] for entry in results["insertion"]}
+    for clock, (sinks, earliest, early_pin, latest, late_pin, spread) in insertions.items():
+        print(f"clock-tree: insertion {label} {clock}: {earliest} to {latest} ps over {sinks} register and macro "
+              f"clock pins, skew {spread} ps; earliest {early_pin}, latest {late_pin}", flush=True)
+    insertion = insertions.get("clk", ("-",) * 6)
+    summary.append((mode, corner, count, ports, low, high, worst, worst_pin,
+                    *(kinds.get(kind, ("-", "-", "-"))[1] for kind in ("tree", "register", "macro")),
+                    insertion[1], insertion[3], insertion[5]))
 
 
 def main():
@@ -203,8 +220,13 @@ def main():
     if summary:
         print(f"{'mode':6} {'corner':8} {'registers':>9} {'port':>5} {'low ps':>7} {'high ps':>7} "
               f"{'slew ps':>7}  worst slew pin", flush=True)
-        for mode, corner, count, ports, low, high, worst, pin in summary:
+        for mode, corner, count, ports, low, high, worst, pin, *_ in summary:
             print(f"{mode:6} {corner:8} {count:>9} {ports:>5} {low:>7} {high:>7} {worst:>7}  {pin}", flush=True)
+        print(f"{'mode':6} {'corner':8} {'tree ps':>7} {'reg ps':>7} {'macro ps':>8} "
+              f"{'clk min':>7} {'clk max':>7} {'skew ps':>7}", flush=True)
+        for mode, corner, *_, tree, register, macro, earliest, latest, spread in summary:
+            print(f"{mode:6} {corner:8} {tree:>7} {register:>7} {macro:>8} {earliest:>7} {latest:>7} {spread:>7}",
+                  flush=True)
     finish()
 
 

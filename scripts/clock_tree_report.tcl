@@ -95,8 +95,16 @@ proc clock_driver {pin} {
 }
 
 # Find the registers that carry no clock
+# The arrivals are read once with the macros' clock pins, which only the insertion figures use.
 set macros [::clock_arrival::macros]
-set latencies [::clock_arrival::latencies $macros]
+set arrivals [::clock_arrival::latencies]
+set latencies {}
+dict for {clock pins} $arrivals {
+  dict for {pin corners} $pins {
+    if {[get_property [$pin instance] ref_name] in $macros} continue
+    dict set latencies $clock $pin $corners
+  }
+}
 set clocked {}
 dict for {clock pins} $latencies {
   dict for {pin corners} $pins {
@@ -167,6 +175,25 @@ if {[dict size $measured]} {
     $high_offset [get_full_name $high_pin] [clock_driver $high_pin]]
 }
 
+# Measure the insertion delay to the register and macro clock pins
+# A pin's latency is midway between its early and late arrival under the derates, as in the window.
+foreach clock {clk reg_clk} {
+  if {![dict exists $arrivals $clock]} continue
+  set early {}
+  set late {}
+  dict for {pin corners} [dict get $arrivals $clock] {
+    set time [sta::time_sta_ui [dict get $corners $corner]]
+    if {$early eq "" || $time < [lindex $early 0]} {
+      set early [list $time [get_full_name $pin]]
+    }
+    if {$late eq "" || $time > [lindex $late 0]} {
+      set late [list $time [get_full_name $pin]]
+    }
+  }
+  puts [format "RESULT insertion %s %d %.1f %s %.1f %s %.1f" $clock [dict size [dict get $arrivals $clock]] \
+    {*}$early {*}$late [expr {[lindex $late 0] - [lindex $early 0]}]]
+}
+
 # Read the SDC's clock-path slew limits as the timer holds them
 set written [file join $::env(CLOCK_OUT) ${mode}_${corner}.sdc]
 write_sdc $written
@@ -189,16 +216,40 @@ dict for {name value} $limits {
 }
 
 # Read the slew at every pin of the clock network
+# Each input pin is also sorted into the tree's cells, the register clock pins and the macro clock
+# pins. An input of any other cell on the clock network goes under other.
 set pin_count 0
 set over_count 0
 set worst {0 -}
 set clock_path_over {}
+set kinds {tree register macro other}
+foreach kind $kinds {
+  dict set kind_count $kind 0
+  dict set kind_worst $kind {-1 -}
+}
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} continue
   incr pin_count
   set slew [get_property $pin slew_max]
   if {$slew > [lindex $worst 0]} {
     set worst [list $slew $pin]
+  }
+  if {[get_property $pin direction] eq "input"} {
+    set instance [$pin instance]
+    if {[get_property $instance ref_name] in $macros} {
+      set kind macro
+    } elseif {[dict exists $registers [get_full_name $instance]]} {
+      set kind register
+    } elseif {[get_property $instance is_buffer] || [get_property $instance is_inverter]
+              || [get_property $instance is_clock_gate]} {
+      set kind tree
+    } else {
+      set kind other
+    }
+    dict incr kind_count $kind
+    if {$slew > [lindex [dict get $kind_worst $kind] 0]} {
+      dict set kind_worst $kind [list $slew [get_full_name $pin]]
+    }
   }
   if {$slew > $slew_limit_ps} {
     incr over_count
@@ -217,6 +268,14 @@ if {$worst_pin eq "-"} {
 }
 puts [format "RESULT slew %d %.1f %s %s %d" $pin_count $worst_slew [get_full_name $worst_pin] \
   [clock_driver $worst_pin] $over_count]
+foreach kind $kinds {
+  lassign [dict get $kind_worst $kind] kind_slew kind_pin
+  if {$kind_pin eq "-"} {
+    puts "RESULT pins $kind 0 - -"
+  } else {
+    puts [format "RESULT pins %s %d %.1f %s" $kind [dict get $kind_count $kind] $kind_slew $kind_pin]
+  }
+}
 dict for {name pins} $clock_path_over {
   lassign [lindex [lsort -real -decreasing -index 0 $pins] 0] slew pin
   puts [format "RESULT over %s %d %.1f %s" $name [llength $pins] $slew $pin]

@@ -21,7 +21,7 @@ LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 
 def run_session(source, out_dir, run_build, count, rc=None):
     env = dict(os.environ)
-    env.update(FLOW_BUILD=os.path.join(run_build, "flow"), THREADS="1", CORRELATION_SOURCE=source,
+    env.update(FLOW_BUILD=os.path.join(run_build, "flow"), FLOW_THREADS="1", CORRELATION_SOURCE=source,
                CORRELATION_DIR=out_dir, CORRELATION_COUNT=str(count),
                CORRELATION_SPEF_DIR=os.path.join(run_build, "signoff", "ifs", "parasitics"),
                CORRELATION_RC=rc or "")

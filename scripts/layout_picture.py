@@ -60,6 +60,7 @@ DENSITY_LEVELS = [
 ]
 CONGESTION_COLOUR = 0x0000ff
 TEXT_SIZE = 4.0
+SANS_SERIF_FONT = "2"
 BIN_SIZE = 4.32
 
 
@@ -182,7 +183,7 @@ class Picture:
             "cell-box-flag": "false",
             "ghost-cells-visible": "false",
             "text-visible": "true",
-            "text-font": "1",
+            "text-font": SANS_SERIF_FONT,
             "text-color": "#000000",
             "text-lazy-rendering": "false",
             "default-text-size": str(TEXT_SIZE),
