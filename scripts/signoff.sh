@@ -31,6 +31,7 @@ step check-reset-x-fails make check-reset-x-fails
 step check-scan-flush make check-scan-flush FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
 step check-scan-flush-fails make check-scan-flush-fails FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
 step check-clock-tree make check-clock-tree FLOW_BUILD="$flow_build"
+step clock-net-lengths make clock-net-lengths FLOW_BUILD="$flow_build"
 step check-clock-tree-fails make check-clock-tree-fails FLOW_BUILD="$flow_build"
 step bist-results make bist-results NETLIST="$flow_build/6_final.v"
 step readback-results make readback-results NETLIST="$flow_build/6_final.v"

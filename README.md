@@ -120,7 +120,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make model-test` | Runs the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
 | `make cts`, `make route`, `make gds` | Clock tree, global route with its repair stage, detailed route, routed repair, final database with GDS, abstract, SPEF and SDC by mode |
-| `make eco-repair` | The two repair stages on the routed database, part of `make route`: buffers for hold misses under 1 ps and for the pins near the slew limit, and the slow clock nets moved to M6 and M7, with a detailed route of the changed nets in sessions of their own; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
+| `make eco-repair` | The two repair stages on the routed database, part of `make route`: buffers for hold misses under 5 ps and for the pins near the slew limit, with a detailed route of the changed nets in a session of its own; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
 | `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
 | `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
@@ -128,6 +128,9 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix`, `check-lef-pins`, `check-liberty-boundary` | The own checks one at a time; each has a `-fails` target |
 | `make power-sources` | Writes the bump source points of the IR check from the grid database |
 
-Every stage of the flow is keyed on a hash of the content of its inputs, so a stage is rebuilt
-when that content changes, wherever the build folder lies. `THREADS` (default 8) sets the
-thread count of every tool, and runs repeat exactly only at the same count.
+Every stage of the flow is keyed on a hash of the content of its inputs and of its thread
+count, so a stage is rebuilt when either changes, wherever the build folder lies. The flow's
+stages run at `FLOW_THREADS` (8, set in the Makefile), since a stage repeats exactly only at
+one count. `THREADS` (default 8) sets the thread count of the sign-off command and the
+simulations. `make clock-net-lengths` lists the routed length of every clock net above the
+leaves against its pins' half-perimeter.
