@@ -11,7 +11,8 @@ first closure run (runs/closure_first.rst), L11 from release 1.0 (runs/release_1
 L12 from release 1.1 (runs/release_1.1.rst).
 They changed the constraints and the flow, not the RTL or the architecture. C1 to C8 come
 from a review of the rebuilt clock structure (design specification, Clock tree slew and Macro
-row), worked by a reader who had no part in it and got only the requirements and the plan.
+row), worked by a reader who had no part in it and got only the requirements and the plan, and
+C9 from the first run of that structure (runs/closure_fifth.rst).
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,13 @@ row), worked by a reader who had no part in it and got only the requirements and
      - low
      - None needed: the constraints name BUFx2_ASAP7_75t_L (LVT), and the plan's table uses it.
      - sign-off slew, ``make check-clock-tree``
+   * - C9
+     - With the wide rule on all 361 clock nets above the leaves, the global router took it off
+       18 of them one at a time (GRT-0273), starting its rip-up rounds again each time, and
+       its first route had not ended after 40 minutes.
+     - medium
+     - The rule goes only on the nets whose pins span more than 40 um (54 nets), where the
+       wire's resistance counts. Open: the clock nets are not routed ahead of the signals,
+       because a first route of the clock nets alone (``set_nets_to_route``) ended its
+       session without a message.
+     - runs/closure_fifth.rst

@@ -715,9 +715,11 @@ Every pin of the clock network (buffer and gate inputs, register and macro clock
 at most 60 ps of slew at SS, so that typical meets its own 60 ps with room to spare. The tree is
 the one that the clock tree stage builds with the values of the Clock tree section of the flow
 settings. Every clock net is routed on M6 and M7, and the builder's wire model uses the same
-layers. A net whose loads are clock buffers or gates is routed with a non-default rule of
-0.160 um width and 0.072 um spacing, which the widths table of M6 and M7 in the kit's technology
-LEF allows. The port net (``clk`` to its first repeater) is the exception and keeps the default
+layers. A net whose loads are clock buffers or gates and whose pins span more than 40 um is
+routed with a non-default rule of 0.160 um width and 0.072 um spacing, which the widths table of
+M6 and M7 in the kit's technology LEF allows. A shorter net gains nothing from the width, since
+its wire adds a few ps to its driver's slew, and the global router could not fit the rule on
+all of the 361 nets above the leaves (C9 in the design review). The port net (``clk`` to its first repeater) is the exception and keeps the default
 width, because the BUFx2 driving cell that the constraints put on every input gives 115 ps over
 its 34.9 um when the net is wide. Register leaf nets and macro clock nets keep the default
 width. Each macro clock pin has a BUFx12 of its own within 2 um of the pin. For the north macro

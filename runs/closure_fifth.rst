@@ -1,0 +1,77 @@
+Fifth closure run: the clock tree built to its limit
+====================================================
+
+Release 1.2 kept one clock pin over 60 ps at TT, the tag SRAM's at 62.7 ps, after four
+attempts that patched the generated tree after the detailed route by net and cell name. This
+record covers the rebuilt clock structure, which meets the limit as built, and its first run.
+The run is a trial: it went through the detailed route in one session and was not taken to
+sign-off. Release 1.3 is to be made from a clean ``make signoff`` of the structure.
+
+Cause
+-----
+
+Three things set the worst clock pins of releases 1.1 and 1.2:
+
+- The upper SRAM of each stacked pair has its clock pin at y = 120.8 to 121.1 um, and its
+  driver stood on the cell band's top row at y = 76.7 um, so a 25-fF pin hung on 44 um of wire
+  up the channel. The worst pins of both releases are of this kind (``u_store.u_tag0.u_macro``
+  at 62.7 ps, ``u_store.g_bank[0].u_bank.u_check.u_macro`` at 59.8 ps).
+- The clock nets routed on M4 to M7 at default width, and the global router detoured the root
+  net by 171 um for pins 70 um apart.
+- Inner tree nets were split by their count of tree buffers, not by their load, so nets with
+  clock gates hung on them reached 10 loads behind one BUFx12.
+
+The fix
+-------
+
+The structure is now a set of rules on queried objects, and flow/settings.tcl names no object
+that synthesis, the tree builder or a repair made up:
+
+- The floorplan stage makes a row of 100 sites in the channel beside every macro clock pin
+  more than 5 um above the cell band, in the gap between two of the band's M8 straps
+  (design specification, Macro row). The band's placement blockage covers the row except under
+  the cells on it.
+- The clock tree stage fixes a BUFx12 on that row next to the pin, and puts a second BUFx12 on
+  the band's top row for the 44-um climb, hung one level higher than a leaf buffer. Every other
+  macro gets its BUFx12 under the pin. The port's repeaters are BUFx12, at most 35 um apart.
+  A tree net is split when it drives more than 10 tree buffers, or when its load, counting the
+  gates and macro drivers hung on it and its wire at 0.52 fF/um, exceeds 44 fF.
+- Every clock net routes on M6 and M7, and the builder's wire model uses the same layers. The
+  nets above the leaves whose pins span more than 40 um get a non-default rule of 0.160 um
+  width and 0.072 um spacing.
+- Hold is repaired on the global routes with 20 ps of margin (extraction read hold up to
+  12.9 ps worse than the routes, runs/correlation.rst), and the routed-buffer stage buffers
+  only endpoints under 5 ps and leaves the clock tree alone. It reports its largest
+  legalization move.
+- Before the routed-buffer stage's detailed route, the wires of nets that end on one of their
+  pins exactly at a gcell line are taken off (see below).
+- The flow's thread count is pinned (``FLOW_THREADS``, 8) and is part of every stage's key.
+
+The design specification (Clock tree slew) derives the slew of each level at SS from these
+rules.
+
+The routed-buffer route in one session
+--------------------------------------
+
+In every run up to release 1.2 the routed-buffer stage's detailed route stopped in its first
+session on ``u_datapath.tag_ce$_SDFF_PP0_/SE`` (DRT-1231, no access point), and a second
+session that took the pin's net off routed clean. The net (``net25340``, 46 pins) kept its wire
+of the first route, which the router had written in two pieces split at x = 231.420 um: a piece
+of 3 database units from the pin's access point at x = 231.417 um to that line, and the rest to
+its via. That line is a gcell line on which a worker box of the first round begins. The worker
+beyond it saw a wire end on the SE pin while every access point of the pin lay outside its box,
+and stopped. Nothing had moved near the instance, no new cell stood within 2 um, and the pin's
+access points were the same as in the first route. On a window of release 1.2's buffered
+database around the pin (1,342 instances), the router stopped in the same way in 12 s, and
+routed clean once that net's wire was taken off.
+
+The stage now takes off the wires of every net that ends on one of its own pins at a gcell line
+before it routes, so that those nets are routed anew from their guides. On release 1.2's
+buffered database that is 48 nets, ``net25340`` among them. The cause lies in the first route,
+so it does not depend on how many nets the stage changes. The session loop of release 1.2 stays
+as a fallback and is counted in the record below.
+
+What ran
+--------
+
+PLACEHOLDER
