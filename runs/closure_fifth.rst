@@ -74,4 +74,57 @@ as a fallback and is counted in the record below.
 What ran
 --------
 
-PLACEHOLDER
+The run built every stage from synthesis in an empty build folder at 8 threads, on the scripts
+of commits 066411b to 762b46c, up to the filled, routed database, whose detailed route ran at 12
+threads to finish within the session. Three attempts stopped on the way, and their fixes are
+in those commits:
+
+- With the wide rule on all 361 clock nets above the leaves, the global router took it off 18
+  nets one at a time (GRT-0273) and started its rip-up rounds again after each, and its first
+  route had not ended after 40 minutes. The rule now goes only on nets whose pins span more
+  than 40 um (54 nets). The router then took it off 2 of them, and its first route took
+  11 min 11 s.
+- A hold margin of 20 ps on the placement estimates of the global-route stage found 13,178
+  endpoints and stopped on the buffer limit after 7,863 buffers (RSZ-0060). The stage keeps
+  15 ps there, and the 18-ps margin that the correlation asks for is applied on the routes'
+  own parasitics in the next stage.
+- A first route of the clock nets alone (``set_nets_to_route``), tried on release 1.2's
+  post-tree database before this run, ended its session without a message, so the clock nets
+  are routed together with the signals.
+
+The run's placement came from commit 066411b, in which the band's blockage left the whole clock
+rows open. The global placer put 10 cells of the signature logic on the signature SRAM's clock
+row, and the clock tree stage of that commit moved them down to the band. Commit 2865a33 keeps
+the blockage over the clock rows except under the tap cells and drivers (``flow/band.tcl``),
+and its placement, run separately at 6 threads, left the rows empty (``make check-floorplan``
+passes, and the new failing case with a cell on a clock row fails as it must). The same
+separate build showed that ``repair_clock_nets`` at the 35-um bound put 30 repeaters of BUFx2
+to BUFx6f on long nets inside the tree besides the 7 on the port's net, and this run's tree has
+them too; a later commit gives all 37 the tree's BUFx12. Neither change is in this run's
+layout. Two script errors in the new clock tree code (a placement status name and a Liberty pin
+lookup) stopped the clock tree stage twice before its tree was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Global placement, placement
+     - 9 min 40 s, 2 min 41 s
+     - func WNS +5.2 ps at SS after repair
+   * - Clock tree, post-tree
+     - 3 min 50 s, 4 min 14 s
+     - 54 tree nets split by load or count; func WNS -0.7 ps at SS, hold +7.4 ps at FF
+   * - Global route
+     - 47 min 26 s
+     - first route 11 min 11 s, 2 nets lost the wide rule, 0 overflows after the final route
+       (M6 31.7% used, M7 9.4%); 5,530 hold buffers at 15 ps on placement estimates
+   * - Repair on the global routes
+     - 14 min 49 s
+     - 3,608 hold buffers at 18 ps; func WNS +29.3 ps at SS, hold +11.2 ps at FF
+   * - Detailed route and fill (12 threads)
+     - DRTIME
+     - DRFIGURES
+
+RESULTS
