@@ -5,6 +5,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
 source [file dirname [info script]]/balance.tcl
+source [file dirname [info script]]/band.tcl
 
 read_constraints func
 set_dont_use $place_dont_use
@@ -293,21 +294,6 @@ foreach row [$block getRows] {
   }
 }
 
-# Clear the clock rows
-# The band's blockage leaves the clock rows open, and the global placer can put logic there next to
-# the macro pins that it serves. Such cells go down to the band, where the legalizer finds them a
-# site.
-foreach row $clock_rows {
-  set box [$row getBBox]
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin] ||
-        [$inst_box xMin] >= [$box xMax] || [$inst_box xMax] <= [$box xMin]} continue
-    place_at $inst [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}] [expr {double($band_bottom) / $dbu}]
-    puts "cts: [$inst getName] moved off [$row getName]"
-  }
-}
-
 # Find the free site of a clock row nearest x for a master, in database units
 proc free_site {row master x} {
   global block
@@ -393,6 +379,22 @@ foreach entry $macro_clocks {
   puts [format "cts: %s on %s from %s, %.1f um from the leaf%s" [[$iterm getInst] getName] [$buffer getName] \
     [$parent getName] [expr {$distance / double($dbu)}] [expr {$row eq "" ? "" : ", on [$row getName]"}]]
 }
+
+# Open the band's blockage under the fixed drivers
+set band_box {}
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {![llength $band_box]} {
+    set band_box [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  }
+  lassign $band_box left bottom right top
+  set band_box [list [expr {min($left, [$area xMin])}] [expr {min($bottom, [$area yMin])}] \
+    [expr {max($right, [$area xMax])}] [expr {max($top, [$area yMax])}]]
+}
+if {![llength $band_box]} {
+  error "no placement blockage over the macro band"
+}
+block_band $block $band_box
 
 # Split the heavy inner nets
 # On the global routes the builder's level-6 nets, with up to 28 leaf buffers each, reached 99 ps

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 read_db $build_dir/2_1_scan.odb
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/band.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -199,42 +200,13 @@ foreach inst $macros {
   incr reserved_count
 }
 
-# Block placement over the band, except on the clock rows
-# The global placer ignores rows, so without a blockage it spreads cells into the channels. The
-# detailed placer takes a row under a blockage for no row at all. The band is cut into slabs at
-# the clock rows' edges, and each slab is blocked between the rows that cross it.
-set left_edge [expr {round($core_margin * $dbu)}]
-set right_edge [expr {round(($core_margin + $core_width) * $dbu)}]
-set clock_boxes {}
-set edges [list [expr {round($band_floor * $dbu)}] [expr {round($core_top * $dbu)}]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [lindex $edges 0]} continue
-  lappend clock_boxes $box
-  lappend edges [$box yMin] [$box yMax]
-}
-set edges [lsort -integer -unique $edges]
-foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
-  set spans {}
-  foreach box $clock_boxes {
-    if {[$box yMin] < $top && [$box yMax] > $bottom} {
-      lappend spans [list [$box xMin] [$box xMax]]
-    }
-  }
-  set x $left_edge
-  foreach span [lsort -integer -index 0 $spans] {
-    if {[lindex $span 0] > $x} {
-      odb::dbBlockage_create $block $x $bottom [lindex $span 0] $top
-    }
-    set x [expr {max($x, [lindex $span 1])}]
-  }
-  if {$x < $right_edge} {
-    odb::dbBlockage_create $block $x $bottom $right_edge $top
-  }
-}
-
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
+
+# Block placement over the band
+# The global placer ignores rows, so without a blockage it spreads cells into the channels.
+block_band $block [list [expr {round($core_margin * $dbu)}] [expr {round($band_floor * $dbu)}] \
+  [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]]
 
 # South edge order: cores 0 to 3, then the fabric port
 set controls {clamp lost reset hold_ack txn_issue txn_issue_id txn_done txn_done_id spill_start spill_valid spill_ready fill_start fill_req fill_valid}

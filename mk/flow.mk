@@ -34,7 +34,7 @@ $(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_1_scan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_1_scan.log flow/scan.tcl
 
 $(FLOW_BUILD)/2_2_floorplan.key: $(FLOW_BUILD)/2_1_scan.odb FORCE
-	$(call key,$< flow/floorplan.tcl,Floorplan|Power grid)
+	$(call key,$< flow/floorplan.tcl flow/band.tcl,Floorplan|Power grid)
 $(FLOW_BUILD)/2_2_floorplan.odb: $(FLOW_BUILD)/2_2_floorplan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_2_floorplan.log flow/floorplan.tcl
 
@@ -63,9 +63,12 @@ $(FLOW_BUILD)/reports/placed_%.rpt: $(FLOW_BUILD)/reports/placed_%.key
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $<
 
-# Show the check failing on a database with one south pin moved
+# Show the check failing on a database with one south pin moved, and on one with a cell on a clock row
 check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/cases/moved_pin.log tests/cases/moved_pin.tcl
 	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/moved_pin.odb > $(FLOW_BUILD)/cases/moved_pin.out
 	grep -q "FAIL pin order" $(FLOW_BUILD)/cases/moved_pin.out
-	@echo "check-floorplan-fails: the check failed on the moved pin, as it must"
+	$(OPENROAD) -log $(FLOW_BUILD)/cases/clock_row_cell.log tests/cases/clock_row_cell.tcl
+	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/clock_row_cell.odb > $(FLOW_BUILD)/cases/clock_row_cell.out
+	grep -q "FAIL keep-out: 1 cells" $(FLOW_BUILD)/cases/clock_row_cell.out
+	@echo "check-floorplan-fails: the check failed on the moved pin and on the cell on a clock row, as it must"

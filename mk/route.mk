@@ -11,7 +11,7 @@ views: $(FLOW_BUILD)/views/ifs_slow.lib $(FLOW_BUILD)/views/ifs_typical.lib $(FL
 gds: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call key,$< flow/cts.tcl flow/balance.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Clock tree)
+	$(call key,$< flow/cts.tcl flow/balance.tcl flow/band.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Clock tree)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
 	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 

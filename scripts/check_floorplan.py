@@ -21,6 +21,7 @@ CHAIN_LIMIT = 600
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}  # straps and rails; via stacks and their pads may lie between
 M4_TRACK = (0.012, 0.048)
+CLOCK_ROW_REACH = 3.0  # um from a macro clock pin to its clock row
 
 DUMP = r"""
 set block [ord::get_db_block]
@@ -346,12 +347,19 @@ def main():
     upside = [n for n, p in south_pins.items() if "clk" in p and p["clk"] > p.get("rd_out[0]", 0)]
     check("macro clock pins", not upside, f"{len(upside)} macros with clk at the north end")
 
-    # Keep-out: no cell in the macro band except beside the row
+    # Keep-out: no cell in the macro band except the taps of the clock rows beside raised clock pins
     band = [min(m[5][0] for m in macros), bottom, max(m[5][2] for m in macros), core[3]]
-    inside = [c[0] for c in cells if c[5][2] > band[0] and c[5][0] < band[2] and c[5][3] > band[1] and c[5][1] < band[3]]
-    band_rows = [r for r in rows if r[2] > band[0] and r[0] < band[2] and r[3] > band[1]]
-    check("keep-out", not inside and not band_rows,
-          f"{len(inside)} cells and {len(band_rows)} rows in the macro row's band")
+    overlap = lambda a, b: a[2] > b[0] and a[0] < b[2] and a[3] > b[1] and a[1] < b[3]
+    gap = lambda a, b: max(b[0] - a[2], a[0] - b[2], 0) + max(b[1] - a[3], a[1] - b[3], 0)
+    clock_pins = [box for name, pin, box in macro_pins if pin == "clk"]
+    band_rows = [r for r in rows if overlap(r, band)]
+    clock_rows = [r for r in band_rows if not any(overlap(r, m[5]) for m in macros)
+                  and any(gap(r, pin) <= CLOCK_ROW_REACH for pin in clock_pins)]
+    inside = [c for c in cells if overlap(c[5], band)]
+    stray = [c[0] for c in inside if c[1] != flow.get("tap_cell") or not any(overlap(c[5], r) for r in clock_rows)]
+    check("keep-out", not stray and len(clock_rows) == len(band_rows),
+          f"{len(stray)} cells and {len(band_rows) - len(clock_rows)} rows in the macro row's band besides "
+          f"{len(clock_rows)} clock rows with {len(inside) - len(stray)} taps")
 
     # Pin edges and the south order
     names = list(ports)
