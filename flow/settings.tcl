@@ -82,6 +82,7 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 # Global route
 set clock_trunk_width 0.160
 set clock_trunk_spacing 0.072
+set clock_trunk_rule_span_um 40.0  ;# half-perimeter of a net's pins above which it gets the wide rule
 set window_target_ps 22.0
 set window_step_ps 15.0
 set grt_layer_rc {
