@@ -37,7 +37,7 @@ read_constraints mbist
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_passes 10000
 foreach mode {func mbist shift} {
   read_constraints $mode
-  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+  repair_timing -hold -hold_margin $grt_route_hold_margin_ps -max_buffer_percent 10
 }
 read_constraints func
 repair_design -slew_margin $grt_route_slew_margin_pct -cap_margin $grt_cap_margin_pct

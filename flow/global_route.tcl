@@ -115,7 +115,7 @@ repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_pas
 estimate_parasitics -placement
 foreach mode {func mbist shift} {
   read_constraints $mode
-  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 15
 }
 read_constraints func
 detailed_placement
@@ -147,7 +147,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 foreach mode {func mbist shift} {
   read_constraints $mode
-  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 10
+  repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent 15
 }
 read_constraints func
 lassign $grt_repair_wire_rc resistance capacitance

@@ -94,7 +94,7 @@ set grt_layer_rc {
   M7 {1.25311e-2 0.1520}
 }  ;# kohm/um and fF/um
 set grt_setup_margin_ps 30  ;# the fitted estimate still read the worst 50 paths 41 ps early on average
-set grt_hold_margin_ps 20  ;# extraction read hold up to 12.9 ps worse than the routes, and the routed stage keeps 5
+set grt_hold_margin_ps 15  ;# on placement estimates: 20 ps asked 8,000 buffers for 13,000 endpoints
 set grt_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set grt_congestion_rounds 8
 set grt_final_congestion_rounds 30
@@ -104,6 +104,7 @@ set grt_repair_wire_rc {3.88e-2 0.205}  ;# kohm/um and fF/um, for the last slew 
 
 # Global-route repair
 set grt_route_slew_margin_pct 10  ;# on the routes' own parasitics
+set grt_route_hold_margin_ps 18  ;# extraction read hold up to 12.9 ps worse than the routes, and the routed stage keeps 5
 
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
