@@ -144,32 +144,31 @@ foreach gate $gates {
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load \
   -apply_ndr none
 
-# Repeat the wire from the clock port to the root buffer
-# The port sits on the west edge, 235 um from the root. With the default repeater distance the
-# last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
+# Repeat the long clock nets
+# The clock port sits on the west edge, 235 um from the root. With the default repeater distance
+# the last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
+set before_repeaters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repeaters [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $root_wire_length_um
 
-# Give the port's repeaters the tree buffer
-# The repeater tool picks the smallest buffer that meets its own bound, and a BUFx4f of the
-# closure run drove its 43 um at about 64 ps at SS. The chain ends at the tree's root, the first
-# net with more than one load.
-set net [$block findNet clk]
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+# Give every repeater the tree buffer
+# The repeater tool picks the smallest buffer that meets its own bound: a BUFx4f of the closure run
+# drove its 43 um at about 64 ps at SS, and at the 35-um bound it put 30 repeaters of BUFx2 to
+# BUFx6f on long nets inside the tree too.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repeaters [$inst getName]]} continue
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "repair_clock_nets added [$inst getName], a [[$inst getMaster] getName]"
   }
-  if {[llength $loads] != 1} break
-  set repeater [[lindex $loads 0] getInst]
-  if {![regexp {^BUF} [[$repeater getMaster] getName]]} break
-  if {[[$repeater getMaster] getName] ne $tree_buffer} {
-    puts "cts: repeater [$repeater getName] [[$repeater getMaster] getName] -> $tree_buffer"
-    $repeater swapMaster $buffer_master
+  if {[[$inst getMaster] getName] ne $tree_buffer} {
+    $inst swapMaster $buffer_master
+    incr repeaters
   }
-  set net [[$repeater findITerm Y] getNet]
 }
+puts "cts: $repeaters repeaters given $tree_buffer"
 detailed_placement
 estimate_parasitics -placement
 
