@@ -5,6 +5,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
 source [file dirname [info script]]/balance.tcl
+source [file dirname [info script]]/band.tcl
 
 read_constraints func
 set_dont_use $place_dont_use
@@ -143,32 +144,31 @@ foreach gate $gates {
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load \
   -apply_ndr none
 
-# Repeat the wire from the clock port to the root buffer
-# The port sits on the west edge, 235 um from the root. With the default repeater distance the
-# last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
+# Repeat the long clock nets
+# The clock port sits on the west edge, 235 um from the root. With the default repeater distance
+# the last 91 um reached the root buffer at 150 ps of slew at SS in the closure run, against 60 ps.
+set before_repeaters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repeaters [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $root_wire_length_um
 
-# Give the port's repeaters the tree buffer
-# The repeater tool picks the smallest buffer that meets its own bound, and a BUFx4f of the
-# closure run drove its 43 um at about 64 ps at SS. The chain ends at the tree's root, the first
-# net with more than one load.
-set net [$block findNet clk]
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+# Give every repeater the tree buffer
+# The repeater tool picks the smallest buffer that meets its own bound: a BUFx4f of the closure run
+# drove its 43 um at about 64 ps at SS, and at the 35-um bound it put 30 repeaters of BUFx2 to
+# BUFx6f on long nets inside the tree too.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repeaters [$inst getName]]} continue
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "repair_clock_nets added [$inst getName], a [[$inst getMaster] getName]"
   }
-  if {[llength $loads] != 1} break
-  set repeater [[lindex $loads 0] getInst]
-  if {![regexp {^BUF} [[$repeater getMaster] getName]]} break
-  if {[[$repeater getMaster] getName] ne $tree_buffer} {
-    puts "cts: repeater [$repeater getName] [[$repeater getMaster] getName] -> $tree_buffer"
-    $repeater swapMaster $buffer_master
+  if {[[$inst getMaster] getName] ne $tree_buffer} {
+    $inst swapMaster $buffer_master
+    incr repeaters
   }
-  set net [[$repeater findITerm Y] getNet]
 }
+puts "cts: $repeaters repeaters given $tree_buffer"
 detailed_placement
 estimate_parasitics -placement
 
@@ -293,21 +293,6 @@ foreach row [$block getRows] {
   }
 }
 
-# Clear the clock rows
-# The band's blockage leaves the clock rows open, and the global placer can put logic there next to
-# the macro pins that it serves. Such cells go down to the band, where the legalizer finds them a
-# site.
-foreach row $clock_rows {
-  set box [$row getBBox]
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin] ||
-        [$inst_box xMin] >= [$box xMax] || [$inst_box xMax] <= [$box xMin]} continue
-    place_at $inst [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}] [expr {double($band_bottom) / $dbu}]
-    puts "cts: [$inst getName] moved off [$row getName]"
-  }
-}
-
 # Find the free site of a clock row nearest x for a master, in database units
 proc free_site {row master x} {
   global block
@@ -393,6 +378,22 @@ foreach entry $macro_clocks {
   puts [format "cts: %s on %s from %s, %.1f um from the leaf%s" [[$iterm getInst] getName] [$buffer getName] \
     [$parent getName] [expr {$distance / double($dbu)}] [expr {$row eq "" ? "" : ", on [$row getName]"}]]
 }
+
+# Open the band's blockage under the fixed drivers
+set band_box {}
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {![llength $band_box]} {
+    set band_box [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  }
+  lassign $band_box left bottom right top
+  set band_box [list [expr {min($left, [$area xMin])}] [expr {min($bottom, [$area yMin])}] \
+    [expr {max($right, [$area xMax])}] [expr {max($top, [$area yMax])}]]
+}
+if {![llength $band_box]} {
+  error "no placement blockage over the macro band"
+}
+block_band $block $band_box
 
 # Split the heavy inner nets
 # On the global routes the builder's level-6 nets, with up to 28 leaf buffers each, reached 99 ps
