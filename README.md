@@ -23,6 +23,14 @@ from that run ("fourth closure run" in the Source column) unless the column name
 source. The picture is that run's layout, drawn from its DEF and GDS by
 `scripts/layout_picture.py --floorplan`.
 
+The flow at the head of main builds the clock tree anew by rules on queried objects
+(runs/closure_fifth.rst, design specification, Clock tree slew and Macro row): every clock net
+on M6 and M7, a 0.160-um rule on the long nets above the leaves, a clock row in the channel
+beside each raised SRAM clock pin with its driver fixed on it, tree nets split by load, hold
+repaired before the detailed route, and no named net or cell in the settings. Its first run
+went through the detailed route and was not taken to sign-off; release 1.3 is to be made from a
+clean `make signoff` of it. Until then the figures below are release 1.2's.
+
 Release 1.1 (dc5fa57, tag `v1.1`, runs/release_1.1.rst) is the third closure run's layout: the
 sign-off command passed on it in both runs, with 6 clock pins over 60 ps (worst 76.1 ps).
 Release 1.0 (d2440ba, tag `v1.0`, runs/release_1.0.rst) came before the routed buffers: it
@@ -68,20 +76,26 @@ checks pass, among them slack and electrical, DRC, LVS, routing, IR drop, the cl
 every constraint check, equivalence, gate-level simulation and the mutants, and
 runs/signoff.csv is that run's record. What closed slack and electrical after release 1.0 is a
 stage on the routed database that buffers the last hold misses and the pins near the slew
-limit and routes the changed nets again (runs/routed_buffers.rst, review row L11). The same
-stage took the clock pins over 60 ps at typical from 6 to 1 in release 1.2: it routes the root
-clock net straight, splits two level-5 clock nets, buffers hold endpoints under 10 ps and puts
-long changed nets on the upper layers (review row L12).
+limit and routes the changed nets again (runs/routed_buffers.rst, review row L11). In release 1.2
+the same stage also took the clock pins over 60 ps at typical from 6 to 1 by routing the root
+clock net straight and splitting two level-5 clock nets by name (review row L12); the flow at
+the head of main leaves the tree alone after the detailed route.
 
 Open:
-- check-clock-tree (own check): 1 of 17,604 clock-network pins is over 60 ps at typical, the
-  clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps. Its net is 49.7 um, mostly on
-  M7, but dips to M2 and M3 at the pin in this route; it read 55.8 ps in release 1.1. Four
-  attempts are recorded in signoff/pending. The SRAM clock nets' last micrometres are not
-  steered by the stage.
-- The routed buffers' detailed route needs two sessions: the first stops on a scan enable pin of
-  an untouched net with no access point (DRT-1231), and the second, with that net's wires taken
-  off, routes clean.
+- check-clock-tree (own check): in release 1.2, 1 of 17,604 clock-network pins is over 60 ps at
+  typical, the clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps, whose driver
+  stood 44 um below the pin. The flow at the head of main puts that driver on a clock row next
+  to the pin and builds the whole tree to 60 ps at SS (runs/closure_fifth.rst); the item stays
+  in signoff/pending until a `make signoff` of it passes.
+- The clock nets are routed together with the signal nets, not ahead of them: a first route of
+  the clock nets alone ended its session without a message. The global router took the wide
+  rule off 2 of its 54 nets in the fifth closure run (review row C9).
+- The gate trunk nets (a clock gate's copy to its cluster buffers) are not split by load
+  (review row C2).
+- The routed buffers' detailed route needed two sessions up to release 1.2 (DRT-1231 on a pin
+  of an untouched net). The stage now reroutes the nets that end on a pin at a gcell line,
+  which removed the stop on release 1.2's database in a session that was stopped by hand after
+  4 rounds without a stop; a full stage in one session is still to be shown.
 - Each detailed route peaks near 29 GB, above half of the machine, so two routes do not fit
   side by side.
 - The timing models carry late clock-to-output arcs only, because write_timing_model writes
