@@ -39,6 +39,19 @@ proc port_leaf_offsets {clock corner port_registers} {
   return $leaves
 }
 
+# Half-perimeter of a net's pins in um
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]) / double([[$net getBlock] getDefUnits])}]
+}
+
 # The instance driving a net, or an empty string
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -415,12 +415,7 @@ while {[llength $pending]} {
   set loads 0
   set leaf 0
   set load 0.0
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
     if {![$iterm isInputSignal]} continue
     incr loads
     set master [[$iterm getInst] getMaster]
@@ -431,9 +426,7 @@ while {[llength $pending]} {
     }
     set load [expr {$load + [pin_capacitance $iterm]}]
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
-    [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set load [expr {$load + $span * $clock_trunk_cap_per_um}]
+  set load [expr {$load + [pin_span $net] * $clock_trunk_cap_per_um}]
   if {$buffers > $tree_split_fanout || (!$leaf && $loads > 1 && $load > $clock_trunk_load_ff)} {
     set output [split_tree_net $net]
     puts [format "cts: %s with %d tree buffers and %.1f fF split" [$net getName] $buffers $load]

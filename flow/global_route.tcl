@@ -42,12 +42,7 @@ foreach net [sta::find_all_clk_nets] {
   incr clock_count
   if {[llength [$net getBTerms]]} continue
   set loads 0
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
     if {![$iterm isInputSignal]} continue
     if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       set loads -1
@@ -57,9 +52,7 @@ foreach net [sta::find_all_clk_nets] {
   }
   if {$loads <= 0} continue
   incr above_leaves
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
-    [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
-  if {$span > $clock_trunk_rule_span_um} {
+  if {[pin_span $net] > $clock_trunk_rule_span_um} {
     $net setNonDefaultRule $trunk_rule
     incr trunk_count
   }
