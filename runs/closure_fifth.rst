@@ -75,9 +75,9 @@ What ran
 --------
 
 The run built every stage from synthesis in an empty build folder at 8 threads, on the scripts
-of commits 066411b to 762b46c, up to the filled, routed database, whose detailed route ran at 12
-threads to finish within the session. Three attempts stopped on the way, and their fixes are
-in those commits:
+of commit 066411b through the clock tree and of 31a5dd3 from the global route on, up to the
+filled, routed database, whose detailed route ran at 12 threads to finish within the session.
+Three attempts stopped on the way, and their fixes are in those commits:
 
 - With the wide rule on all 361 clock nets above the leaves, the global router took it off 18
   nets one at a time (GRT-0273) and started its rip-up rounds again after each, and its first
@@ -127,4 +127,17 @@ lookup) stopped the clock tree stage twice before its tree was written.
      - DRTIME
      - DRFIGURES
 
-RESULTS
+Clock tree
+----------
+
+``make check-clock-tree`` and ``make clock-net-lengths`` read release 1.2's final database with
+its SPEF (before) and this run's filled, routed database with the flow's extraction of it
+(after). The three modes gave equal figures in both, so one row stands for func, mbist and
+shift. Slew is the worst at each class of pin, insertion and skew are over the register and
+SRAM clock pins of ``clk``, and the window is that of the port registers (ps).
+
+AFTERTABLE
+
+Lengths of the routed clock nets against the half-perimeter of their pins (um):
+
+LENGTHTABLE

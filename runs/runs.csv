@@ -26,3 +26,6 @@ release_1.1,make signoff and signoff --release at dc5fa57 (layout reused from cl
 closure_fourth_trial_1,routed buffers with the straight root net at 4004248; hold selection under 1 ps (stopped in sign-off),32.8,0,-4.8,0,0,
 closure_fourth_trial_2,hold selection under 10 ps and a second split at 473a8d0 (stopped in the views; 2 slew pins),33.2,0,5.1,0,0,
 closure_fourth,final (extracted) and sign-off at 33037d2 (stages from the routed buffers on),33.3,0,4.9,0,0,12191
+closure_fifth_wide_rule_all,global route with the wide clock rule on all 361 nets above the leaves (stopped by hand; first route not ended after 40 min),,,,,,
+closure_fifth_hold_20,global route at 89c60f0 with 20 ps of hold margin on placement estimates (stopped on RSZ-0060 after 7863 buffers),-146.1,-22762.0,-40.3,,,
+closure_fifth_grt,global-route repair at 31a5dd3 (clock rows and wide rule on 54 nets; 18 ps hold on the routes),29.3,0.0,11.2,0,,
