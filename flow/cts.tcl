@@ -401,38 +401,45 @@ block_band $block $band_box
 # the wide rule would exceed the bound, is halved until none does. The load counts the gates and
 # macro drivers hung above, and the wire at the rule's upper bound per um of half-perimeter. A
 # split adds a load to the net above, which is checked again. The leaf nets are left as built.
+# The split runs again once the gates are balanced, since the balance hangs gates on any tree
+# net: in the fifth closure run a level-3 net that the balance had loaded with gates read 66.9 ps
+# at SS.
 proc pin_capacitance {iterm} {
   set pins [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
   return [get_property [lindex $pins 0] capacitance]
 }
-set pending [tree_nets [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [net_driver $net]
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  set buffers 0
-  set loads 0
-  set leaf 0
-  set load 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^BUF} [$master getName]]} {
-      incr buffers
-    } elseif {![regexp {^ICG} [$master getName]]} {
-      set leaf 1
+proc split_heavy_nets {root} {
+  global clock_trunk_cap_per_um clock_trunk_load_ff tree_split_fanout
+  set pending [tree_nets $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set buffers 0
+    set loads 0
+    set leaf 0
+    set load 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        incr buffers
+      } elseif {![regexp {^ICG} [$master getName]]} {
+        set leaf 1
+      }
+      set load [expr {$load + [pin_capacitance $iterm]}]
     }
-    set load [expr {$load + [pin_capacitance $iterm]}]
-  }
-  set load [expr {$load + [pin_span $net] * $clock_trunk_cap_per_um}]
-  if {$buffers > $tree_split_fanout || (!$leaf && $loads > 1 && $load > $clock_trunk_load_ff)} {
-    set output [split_tree_net $net]
-    puts [format "cts: %s with %d tree buffers and %.1f fF split" [$net getName] $buffers $load]
-    lappend pending $net $output [[$driver findITerm A] getNet]
+    set load [expr {$load + [pin_span $net] * $clock_trunk_cap_per_um}]
+    if {$buffers > $tree_split_fanout || (!$leaf && $loads > 1 && $load > $clock_trunk_load_ff)} {
+      set output [split_tree_net $net]
+      puts [format "cts: %s with %d tree buffers and %.1f fF split" [$net getName] $buffers $load]
+      lappend pending $net $output [[$driver findITerm A] getNet]
+    }
   }
 }
+split_heavy_nets [$block findNet clk]
 
 # Buffer the gate enables
 # Each enable now reaches up to 16 gate copies across the die.
@@ -537,6 +544,9 @@ lassign [gate_offsets clk $gate_leaves] mean offsets
 dict for {name offset} $offsets {
   puts [format "cts: %s %+.1f ps from the mean" $name $offset]
 }
+split_heavy_nets [$block findNet clk]
+detailed_placement
+estimate_parasitics -placement
 write_db $build_dir/4_2_balanced.odb
 report_clock_tree tree
 report_corners func tree
