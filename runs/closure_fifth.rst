@@ -124,20 +124,116 @@ lookup) stopped the clock tree stage twice before its tree was written.
      - 14 min 49 s
      - 3,608 hold buffers at 18 ps; func WNS +29.3 ps at SS, hold +11.2 ps at FF
    * - Detailed route and fill (12 threads)
-     - DRTIME
-     - DRFIGURES
+     - 35 min
+     - detailed route 33 min 44 s in one session, 0 markers after 8 rounds, peak 16.9 GB
+       (release 1.2's: 1 h 39 min at 8 threads, 20 rounds, 28.9 GB)
 
 Clock tree
 ----------
 
 ``make check-clock-tree`` and ``make clock-net-lengths`` read release 1.2's final database with
 its SPEF (before) and this run's filled, routed database with the flow's extraction of it
-(after). The three modes gave equal figures in both, so one row stands for func, mbist and
-shift. Slew is the worst at each class of pin, insertion and skew are over the register and
+(after). The after figures therefore come before the routed repair stages, whose threshold swaps
+on clock cells balance the port-register window. The three modes gave equal figures in both, so
+one row stands for func, mbist and shift. Slew is the worst at each class of pin, insertion and skew are over the register and
 SRAM clock pins of ``clk``, and the window is that of the port registers (ps).
 
-AFTERTABLE
+.. list-table::
+   :header-rows: 1
 
-Lengths of the routed clock nets against the half-perimeter of their pins (um):
+   * - Corner
+     - Tree pins
+     - Register pins
+     - SRAM pins
+     - Insertion
+     - Skew
+     - Port window
+   * - SS, before
+     - 56.8
+     - 41.7
+     - 66.7
+     - 462.7 to 559.4
+     - 96.6
+     - -23.5 to +24.0
+   * - SS, after
+     - 66.9
+     - 37.1
+     - 29.1
+     - 558.5 to 657.4
+     - 98.9
+     - -32.5 to +31.6
+   * - TT, before
+     - 51.8
+     - 33.7
+     - 62.7
+     - 347.3 to 420.2
+     - 72.9
+     - -20.1 to +21.1
+   * - TT, after
+     - 57.4
+     - 31.2
+     - 21.2
+     - 417.4 to 493.0
+     - 75.6
+     - -25.0 to +24.9
+   * - FF, before
+     - 51.2
+     - 30.3
+     - 60.6
+     - 281.8 to 346.8
+     - 65.0
+     - -20.6 to +22.5
+   * - FF, after
+     - 54.3
+     - 28.9
+     - 17.2
+     - 336.3 to 398.8
+     - 62.5
+     - -20.4 to +21.5
 
-LENGTHTABLE
+The SRAM clock pins fell from 66.7 to 29.1 ps at SS, and every clock-network pin of this run is
+within 60 ps at TT, the check's bar: the check passes the slew at TT in all three modes. At SS,
+however, one tree pin is over the 60 ps that the structure is built to:
+``clkbuf_5_13_0_clk/A`` at 66.9 ps, on a level-3 net (``clknet_3_3_1_clk``) with 5 tree
+buffers and 4 clock gates over 78 um of pin box and 124 um of wire. The gates came onto that net
+in the clock tree stage's gate balance, which runs after the split by load and hangs gates on any
+tree net within reach. The split now runs again after the balance (next commit), which this run
+does not include. The port window at SS (-32.5 to +31.6 ps) is over 30 ps before the routed
+repair's clock swaps, as in earlier runs. The insertion is about 95 ps longer than in
+release 1.2 at SS, because the 35-um repeater bound added repeaters on the port's net and on 30
+nets inside the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Before: count, wire / box
+     - After: count, wire / box
+   * - Port net (``clk``)
+     - 1, 34.6 / 34.9
+     - 1, 19.7 / 19.6
+   * - Port repeater nets
+     - 6, worst 68.6 / 42.4
+     - 7, 6 within 1.15, one of 91.6 / 32.0
+   * - Root net (``clknet_0_clk``)
+     - 1, 89.8 / 70.2
+     - 1, 21.6 / 18.7
+   * - Nets above the leaves with a box over 40 um (the wide rule's)
+     - no rule
+     - 54, mean wire / box 1.20, 37 over 1.10
+   * - Nets above the leaves with one load
+     - not counted
+     - 116, 8 over 1.10, worst 91.6 / 32.0 and 48.7 / 25.0
+   * - Leaf nets
+     - 1,059, worst ratio 2.29
+     - 1,057, worst ratio 2.31
+   * - SRAM clock nets
+     - 22, 3.0 / 2.2 at most
+     - 22, 3.0 / 2.3 at most
+
+The root net now runs within 16% of its box, and the two-pin nets mostly within 10%, but two
+nets detoured: the last port repeater's net (91.6 um for 32.0) and a level-1 net (48.7 um for
+25.0). The nets with many loads run 1.2 times their box on average, which is about what a
+Steiner tree of 4 to 10 pins needs over a half-perimeter, so the bound of about 10% is met only
+by the two-pin nets. The clock nets were routed together with the signal nets, which use M6 at
+31.7% (``runs/runs.csv`` row closure_fifth_grt).
