@@ -268,7 +268,8 @@ C9 from the first run of that structure (runs/closure_fifth.rst).
      - medium
      - A tree net is also split when its load, with the gates and macro drivers hung on it and
        its wire at the wide rule's bound of 0.52 fF/um, exceeds 44 fF, and the net above is
-       checked again after each split.
+       checked again after each split. The split runs again after the gate balance, which in
+       the fifth closure run hung 4 gates on a level-3 net that then read 66.9 ps at SS.
      - runs/closure_fifth.rst, ``make check-clock-tree``
    * - C4
      - The north macros' two buffers from one level higher put them about 12 ps ahead of their

@@ -839,7 +839,10 @@ these levels would be 36.9 ps (level 5). A repeater smaller than a BUFx6f would 
 BUFx4f (one of the five in release 1.2) gives 63.8 ps over 43 um, and so would a first repeater
 more than 35 um from the port, since 45 um of default-width wire from the BUFx2 gives 67 ps.
 The clock tree stage therefore gives every repeater the tree's BUFx12 and places them at most
-35 um apart (``root_wire_length_um``).
+35 um apart (``root_wire_length_um``). Because a level's margin depends on its load, the stage
+also splits any net above the leaves whose load at the wide rule's bound exceeds 44 fF, which a
+BUFx12 drives at about 56 ps. The load counts the clock gates and macro drivers hung on the net,
+and the split runs before and after the gates are balanced.
 
 The macro drivers are as follows:
 

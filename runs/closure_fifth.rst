@@ -35,7 +35,8 @@ that synthesis, the tree builder or a repair made up:
   the band's top row for the 44-um climb, hung one level higher than a leaf buffer. Every other
   macro gets its BUFx12 under the pin. The port's repeaters are BUFx12, at most 35 um apart.
   A tree net is split when it drives more than 10 tree buffers, or when its load, counting the
-  gates and macro drivers hung on it and its wire at 0.52 fF/um, exceeds 44 fF.
+  gates and macro drivers hung on it and its wire at 0.52 fF/um, exceeds 44 fF, once before the
+  gates are balanced and once after.
 - Every clock net routes on M6 and M7, and the builder's wire model uses the same layers. The
   nets above the leaves whose pins span more than 40 um get a non-default rule of 0.160 um
   width and 0.072 um spacing.
