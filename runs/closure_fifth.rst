@@ -238,3 +238,26 @@ nets detoured: the last port repeater's net (91.6 um for 32.0) and a level-1 net
 Steiner tree of 4 to 10 pins needs over a half-perimeter, so the bound of about 10% is met only
 by the two-pin nets. The clock nets were routed together with the signal nets, which use M6 at
 31.7% (``runs/runs.csv`` row closure_fifth_grt).
+
+Routed repair
+-------------
+
+On the extraction of the routed database, func read +6.1 ps of setup at SS and -4.9 ps of hold
+at FF, and shift -0.9 ps of hold at FF. The routed-buffer stage found 17 hold endpoints under
+5 ps (release 1.2: 128 under 10 ps) and 34 nets with a load near the slew limit, and put in 51
+buffers. Its largest legalization move was 47.3 um (``eco_hold_14``).
+
+ECOROUTE
+
+Not run or not checked
+----------------------
+
+- The run stopped after the routed buffers' detailed route, so the threshold swaps, the final
+  stage, the views, the sign-off command and the own checks other than check-clock-tree and
+  the floorplan check did not run on it. Its setup, hold, slew, DRC and IR figures are
+  therefore not known beyond the lines above.
+- The detailed route ran at 12 threads, not the pinned 8, to end within the session; its key
+  differs from the flow's.
+- The placement of the run is that of commit 066411b (see What ran), and the split after the
+  gate balance and the BUFx12 repeaters inside the tree came after it.
+- The wide rule's capacitance was not compared with the plan's bound of 0.52 fF/um.
