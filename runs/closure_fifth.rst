@@ -260,4 +260,8 @@ Not run or not checked
   differs from the flow's.
 - The placement of the run is that of commit 066411b (see What ran), and the split after the
   gate balance and the BUFx12 repeaters inside the tree came after it.
-- The wide rule's capacitance was not compared with the plan's bound of 0.52 fF/um.
+- The flow's SPEF gives 0.15 to 0.17 fF per um of routed wire on two nets with the wide rule
+  (``clknet_3_3_1_clk``, ``clknet_5_1_0_clk``), below the 0.21 fF/um fitted to default-width
+  wires and far below the plan's bound of 0.52. The kit's extraction rules hold the default
+  width only, and whether they model the wider wire was not checked. The level-3 net above
+  read 66.9 ps at SS on these figures.
