@@ -247,7 +247,23 @@ at FF, and shift -0.9 ps of hold at FF. The routed-buffer stage found 17 hold en
 5 ps (release 1.2: 128 under 10 ps) and 34 nets with a load near the slew limit, and put in 51
 buffers. Its largest legalization move was 47.3 um (``eco_hold_14``).
 
-ECOROUTE
+Before its detailed route the stage took the wires off 67 nets that end on a pin at a gcell
+line. The route then ran in one session, with no stop on a pin without an access point: 19 min
+26 s at 8 threads, peak 16.6 GB (release 1.2: 8 min to the stop, then 34 min 32 s in a second
+session, 28.7 GB). It ended at its cap of 25 rounds with 7 markers, which release 1.2's second
+session did not leave:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 7.
+    6 x Rect Only, net clknet_5_30_0_clk, M6, at (212.5, 65.6) and (215.5, 65.6) um
+    1 x Metal Spacing, macro u_store.g_bank[4].u_bank.u_data0.u_macro and net eco_hold_net_13, M2
+
+``clknet_5_30_0_clk`` carries the wide rule and kept its wire from the first route, which had no
+marker; the route of the changed nets around it left notched corners on its 0.160-um M6 wire,
+which the kit's M6 allows only as rectangles. The spacing marker is a hold buffer's net at an
+SRAM's pin edge. Neither is mended yet, so the routed-buffer stage of this structure is not
+clean.
 
 Not run or not checked
 ----------------------

@@ -30,3 +30,4 @@ closure_fifth_wide_rule_all,global route with the wide clock rule on all 361 net
 closure_fifth_hold_20,global route at 89c60f0 with 20 ps of hold margin on placement estimates (stopped on RSZ-0060 after 7863 buffers),-146.1,-22762.0,-40.3,,,
 closure_fifth_grt,global-route repair at 31a5dd3 (clock rows and wide rule on 54 nets; 18 ps hold on the routes),29.3,0.0,11.2,0,,
 closure_fifth_route,detailed route in one session (12 threads) at 31a5dd3; extracted before the routed repair,6.1,0.0,-4.9,0,0,
+closure_fifth_rerouted,routed buffers and their detailed route in one session at 31a5dd3 (17 hold endpoints; 7 markers left),,,,,7,

@@ -93,9 +93,10 @@ Open:
 - The gate trunk nets (a clock gate's copy to its cluster buffers) are not split by load
   (review row C2).
 - The routed buffers' detailed route needed two sessions up to release 1.2 (DRT-1231 on a pin
-  of an untouched net). The stage now reroutes the nets that end on a pin at a gcell line,
-  which removed the stop on release 1.2's database in a session that was stopped by hand after
-  4 rounds without a stop; a full stage in one session is still to be shown.
+  of an untouched net). The stage now reroutes the nets that end on a pin at a gcell line, and
+  in the fifth closure run it routed in one session, but it ended its 25 rounds with 7 markers:
+  6 notched corners on the M6 wire of a wide-rule clock net that kept its first route, and one
+  M2 spacing between a hold buffer's net and an SRAM (runs/closure_fifth.rst).
 - Each detailed route peaks near 29 GB, above half of the machine, so two routes do not fit
   side by side.
 - The timing models carry late clock-to-output arcs only, because write_timing_model writes
