@@ -102,54 +102,6 @@ if {$failed} {
   close $handle
   exit 3
 }
-
-# Route the nets with markers anew
-# In the fifth closure run the route ended its rounds with 7 markers: notched corners on a kept
-# wide-rule clock wire and one M2 spacing at an SRAM's pin edge. Each round here takes the wires
-# off every net that a marker names and routes again in this session, from the nets' guides.
-proc marker_nets {report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set count [regexp -all {violation type:} $text]
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {[lsearch -exact $names $name] < 0} {
-      lappend names $name
-    }
-  }
-  if {$count > 0 && ![llength $names]} {
-    error "$report: $count markers name no net"
-  }
-  return [list $count $names]
-}
-set marker_round 0
-lassign [marker_nets $report_dir/reroute_drc.rpt] markers names
-puts "reroute: $markers markers after the route"
-while {$markers > 0 && $marker_round < $reroute_marker_rounds} {
-  incr marker_round
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "no net $name in the database, named by a marker"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "reroute: round $marker_round takes the wires off [$net getName]"
-  }
-  set round_report $report_dir/reroute_drc_$marker_round.rpt
-  detailed_route -output_drc $round_report -drc_report_iter_step 10 -droute_end_iter 25 -verbose 1
-  lassign [marker_nets $round_report] markers names
-  puts "reroute: $markers markers after round $marker_round"
-}
-if {$markers > 0} {
-  puts "reroute: $markers markers remain after $marker_round rounds (the sign-off DRC judges them)"
-}
-
 set antenna_violations [check_antennas -report_file $report_dir/reroute_antennas.rpt]
 if {$antenna_violations > 0} {
   error "$antenna_violations nets break antenna rules and the kit has no diode cell"

@@ -109,7 +109,6 @@ set grt_route_hold_margin_ps 18  ;# extraction read hold up to 12.9 ps worse tha
 # Detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set reroute_marker_rounds 2  ;# routes of the nets that markers name, after the changed nets' route
 
 # Routed repair
 set eco_hold_margin_ps 5
