@@ -21,14 +21,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 
-# Give the long clock nets above the leaf level a wide rule on the clock layers
-# The width tables of M6 and M7 allow 0.160-um wires, which need 0.072 um of spacing. With the rule
-# on all 361 nets above the leaves, the router took it off 18 of them one at a time (GRT-0273),
-# each time starting its rip-up rounds again, and its first route had not ended after 40 minutes.
-# A net that spans less than the bound gains nothing from the width, since its wire's delay is a
-# few ps against its driver's slew. The leaf nets keep the default width, since they reach every
-# register, and so does the port's net, whose driver outside is weak. Every net of the clock
-# network is marked as a clock, so that the router keeps it on the clock layers.
+# Give the long clock nets above the leaf level a spaced rule on the clock layers
+# The rule's spacing is that of the spacing table's wider wires (0.072 um), which lowers the
+# coupling of the trunk. With a rule on all 361 nets above the leaves, the router took it off 18
+# of them one at a time (GRT-0273), each time starting its rip-up rounds again, and its first
+# route had not ended after 40 minutes. A net that spans less than the bound gains little, since
+# its wire's delay is a few ps against its driver's slew. The leaf nets keep the default rule,
+# since they reach every register, and so does the port's net. Every net of the clock network is
+# marked as a clock, so that the router keeps it on the clock layers.
 set block [ord::get_db_block]
 set clock_rule_layers $min_clock_layer:$max_signal_layer
 create_ndr -name clock_trunk -width [list $clock_rule_layers $clock_trunk_width] \
@@ -58,9 +58,9 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 if {$trunk_count == 0} {
-  error "no clock net above the leaves long enough for the wide rule"
+  error "no clock net above the leaves long enough for the spaced rule"
 }
-puts "global_route: $trunk_count of $above_leaves clock nets above the leaves ($clock_count in all) on the wide rule"
+puts "global_route: $trunk_count of $above_leaves clock nets above the leaves ($clock_count in all) on the spaced rule"
 
 # Route signals on M2 to M7 and clocks on M6 and M7
 # M1 carries only pins and rails, and M8 and M9 are left to the power mesh.

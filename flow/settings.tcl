@@ -80,9 +80,12 @@ set root_wire_length_um 35.0  ;# longest wire between the clock port's repeaters
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Global route
-set clock_trunk_width 0.160
+# The rule keeps the default width and doubles the spacing. With 0.160-um wires the main route was
+# clean, but the routed-buffer route, which keeps them, laid new wires 0.032 um beside them, and the
+# sign-off rule check of that database found 51 M6 spacing violations and an open.
+set clock_trunk_width 0.032
 set clock_trunk_spacing 0.072
-set clock_trunk_rule_span_um 40.0  ;# half-perimeter of a net's pins above which it gets the wide rule
+set clock_trunk_rule_span_um 40.0  ;# half-perimeter of a net's pins above which it gets the rule
 set window_target_ps 22.0
 set window_step_ps 15.0
 set grt_layer_rc {
