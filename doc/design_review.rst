@@ -12,7 +12,7 @@ L12 from release 1.1 (runs/release_1.1.rst).
 They changed the constraints and the flow, not the RTL or the architecture. C1 to C8 come
 from a review of the rebuilt clock structure (design specification, Clock tree slew and Macro
 row), worked by a reader who had no part in it and got only the requirements and the plan, and
-C9 from the first run of that structure (runs/closure_fifth.rst).
+C9 and C10 from the first run of that structure (runs/closure_fifth.rst).
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +312,18 @@ C9 from the first run of that structure (runs/closure_fifth.rst).
        18 of them one at a time (GRT-0273), starting its rip-up rounds again each time, and
        its first route had not ended after 40 minutes.
      - medium
-     - The rule goes only on the nets whose pins span more than 40 um (54 nets), where the
-       wire's resistance counts. Open: the clock nets are not routed ahead of the signals,
-       because a first route of the clock nets alone (``set_nets_to_route``) ended its
-       session without a message.
+     - The rule goes only on the nets whose pins span more than 40 um (54 nets in the fifth
+       closure run). Open: the clock nets are not routed ahead of the signals, because a
+       first route of the clock nets alone (``set_nets_to_route``) ended its session without
+       a message.
      - runs/closure_fifth.rst
+   * - C10
+     - The routed-buffer route keeps the 0.160-um wires of the main route but lays the changed
+       nets 0.032 um beside them. The sign-off routing check of that database found 51 M6
+       spacing violations, 2 M6 minimum-area violations and an open on a wide-rule net, while
+       the router reported 7 markers.
+     - high
+     - The rule keeps the default width and spaces the wires 0.072 um apart, so that a later
+       route cannot break the spacing table. The kit's extraction gave the wide wire the
+       default width's resistance anyway.
+     - sign-off routing in runs/release_1.3.rst, runs/closure_fifth.rst

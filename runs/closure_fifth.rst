@@ -265,6 +265,36 @@ which the kit's M6 allows only as rectangles. The spacing marker is a hold buffe
 SRAM's pin edge. Neither is mended yet, so the routed-buffer stage of this structure is not
 clean.
 
+Sign-off rule check of the two routed databases
+-----------------------------------------------
+
+The sign-off command's routing check (``signoff run --only routing``, with ``6_final.odb``
+linked to each database in a scratch build folder) was run on both routed databases of the run:
+
+.. code-block:: text
+
+    filled, routed database (main route):
+    PASS  routing      6 of 6 items passed, 430 s
+
+    routed-buffer database:
+    FAIL  routing      4 of 8 items passed, 599 s
+      fail opens: 1 of 90752 signal nets open: clknet_5_30_0_clk
+      fail rules/Metal_Spacing/M2: 1 ... eco_hold_net_13 and inst:u_store.g_bank[4].u_bank.u_data0.u_macro
+      fail rules/Metal_Spacing/M6: 51 ... _09147_ and clknet_5_7_0_clk at 194.422 32.432 um, ...
+      fail rules/Min_Area/M6: 2 ... clknet_5_30_0_clk at 218.124 65.808 um, ...
+
+The main route laid its 0.160-um wires with the spacing that the M6 and M7 spacing tables ask
+of a wire over 0.032 um (0.072 um). The routed-buffer route keeps those wires, but routed the
+changed nets 0.032 um from them, for example ``fill_data[214]`` in the one track between two
+0.160-um M6 wires of ``clknet_6_52__leaf_clk``, and its own checks did not count these: it
+reported 7 markers. The router therefore does not hold a kept wire of the rule to its width's
+spacing. A trial that took the wires off the two nets named by the 7 markers and routed again in
+the same session (at 6 threads, from the same routed-buffer database) came down from 114 to 8
+markers in four rounds, the same 7 and one more, and held 8 until it was stopped after its 18th
+round, so the rounds were taken out again. The flow now gives the rule the default width and only the 0.072-um spacing
+(commit 2f107b9), which no later route can break, since any spacing of 0.032 um or more is
+legal between default-width wires. The M2 spacing at the SRAM's pin edge is not explained.
+
 Not run or not checked
 ----------------------
 
@@ -276,8 +306,12 @@ Not run or not checked
   differs from the flow's.
 - The placement of the run is that of commit 066411b (see What ran), and the split after the
   gate balance and the BUFx12 repeaters inside the tree came after it.
-- The flow's SPEF gives 0.15 to 0.17 fF per um of routed wire on two nets with the wide rule
-  (``clknet_3_3_1_clk``, ``clknet_5_1_0_clk``), below the 0.21 fF/um fitted to default-width
-  wires and far below the plan's bound of 0.52. The kit's extraction rules hold the default
-  width only, and whether they model the wider wire was not checked. The level-3 net above
-  read 66.9 ps at SS on these figures.
+- The flow's extraction does not model the wider wire. The kit's extraction rules hold one
+  width for each layer (0.032 um on M6 and M7), and a fit of routed length and via count
+  against the SPEF over all 1,407 routed clock nets gives the wide M6 and M7 wire 12.7 ohm/um,
+  the default width's resistance rather than a fifth of it. Its capacitance came out at
+  0.154 fF/um on M6 and 0.131 on M7, against 0.176 and 0.131 for default-width clock nets, so
+  the wider spacing is counted but the wider plate is not. From the rules' ground capacitance of
+  an isolated wire between full planes, the plate term of a 0.160-um wire is estimated at
+  0.05 to 0.14 fF/um more. The level-3 net above read 66.9 ps at SS on these figures. A
+  re-extraction of the database gave the same SPEF.

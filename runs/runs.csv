@@ -31,3 +31,5 @@ closure_fifth_hold_20,global route at 89c60f0 with 20 ps of hold margin on place
 closure_fifth_grt,global-route repair at 31a5dd3 (clock rows and wide rule on 54 nets; 18 ps hold on the routes),29.3,0.0,11.2,0,,
 closure_fifth_route,detailed route in one session (12 threads) at 31a5dd3; extracted before the routed repair,6.1,0.0,-4.9,0,0,
 closure_fifth_rerouted,routed buffers and their detailed route in one session at 31a5dd3 (17 hold endpoints; 7 markers left),,,,,7,
+closure_fifth_rerouted_check,sign-off routing check of the routed-buffer database at 31a5dd3 (51 M6 spacing and 1 M2 spacing; 2 M6 minimum area; 1 open),,,,,54,
+closure_fifth_marker_rounds,routed-buffer route at b9258c7 with the marker nets routed again in the session (6 threads; 7 markers, then 8 held from the 4th to the 18th round of the second route; stopped by hand),,,,,8,
