@@ -260,14 +260,15 @@ C9 and C10 from the first run of that structure (runs/closure_fifth.rst).
        capacitance bound, and 60.8 ps with a fifth.
      - medium
      - Open: the gate trunks are built by the clock tree stage's clusters (at most 4 clusters
-       within 80 um) and are not split by load. The run record gives the built figure.
+       within 80 um) and are not split by load. With the spaced rule that replaced the wide
+       one (C10) the plan gives the net 45.4 ps. The run record gives the built figure.
      - runs/closure_fifth.rst, ``make check-clock-tree``
    * - C3
      - The split limit counted tree buffers only: a level-5 net with 4 gates, or with the
        climb buffer of a north macro and 5 um to reach it, reaches 61 to 67 ps at SS.
      - medium
      - A tree net is also split when its load, with the gates and macro drivers hung on it and
-       its wire at the wide rule's bound of 0.52 fF/um, exceeds 44 fF, and the net above is
+       its wire at 0.52 fF/um (a bound set for the wide rule, about 2.4 times the default wire), exceeds 44 fF, and the net above is
        checked again after each split. The split runs again after the gate balance, which in
        the fifth closure run hung 4 gates on a level-3 net that then read 66.9 ps at SS.
      - runs/closure_fifth.rst, ``make check-clock-tree``

@@ -716,144 +716,169 @@ at most 60 ps of slew at SS, so that typical meets its own 60 ps with room to sp
 the one that the clock tree stage builds with the values of the Clock tree section of the flow
 settings. Every clock net is routed on M6 and M7, and the builder's wire model uses the same
 layers. A net whose loads are clock buffers or gates and whose pins span more than 40 um is
-routed with a non-default rule of 0.160 um width and 0.072 um spacing, which the widths table of
-M6 and M7 in the kit's technology LEF allows. A shorter net gains nothing from the width, since
-its wire adds a few ps to its driver's slew, and the global router could not fit the rule on
-all of the 361 nets above the leaves (C9 in the design review). The port net (``clk`` to its first repeater) is the exception and keeps the default
-width, because the BUFx2 driving cell that the constraints put on every input gives 115 ps over
-its 34.9 um when the net is wide. Register leaf nets and macro clock nets keep the default
-width. Each macro clock pin has a BUFx12 of its own within 2 um of the pin. For the north macro
-of each stacked pair (clock pin at about y = 121 um) that driver stands on a short row in the
-channel (Macro row), and a second BUFx12 on the band's top row drives its 44-um input net up the
-channel. The port's repeaters are BUFx12 too, at most 35 um apart.
+routed with a spaced rule, a non-default rule that keeps the default width of 0.032 um and sets
+0.072 um of spacing to lower the net's coupling. A shorter net gains little, since its wire adds
+a few ps to its driver's slew, and the global router could not fit a rule on all of the 361 nets
+above the leaves (C9 in the design review). The rule does not widen the wire. With 0.160-um
+wires the main route was clean, but the routed-buffer stage's detailed route, which keeps them,
+laid new wires 0.032 um beside them, and in the fifth closure run (runs/closure_fifth.rst) the
+sign-off routing check of that database found 51 M6 spacing violations, 2 M6 minimum-area
+violations and an open on a wide net, while the main route's database passed (C10 in the design
+review). The port net (``clk`` to its first repeater), register leaf nets and macro clock nets
+keep the default rule. Each macro clock pin has a BUFx12 of its own within 2 um of the pin. For
+the north macro of each stacked pair (clock pin at about y = 121 um) that driver stands on a
+short row in the channel (Macro row), and a second BUFx12 on the band's top row drives its 44-um
+input net up the channel. The port's repeaters are BUFx12 too, at most 35 um apart.
 
 The figures below are computed, not measured. The run record of the first layout built with
-these rules compares them with the extracted tree, whose nets will differ from the ones used
-here. The longest net of each level is taken from release 1.2's routed tree and measured by the
-half-perimeter of its pins, with every load lumped at the far end. You get the driver's output
-slew from the rise and fall transition tables (the larger of the two) of the kit's INVBUF LVT SS
-Liberty (0.63 V, 100 C) at the level's input slew and the net's total load. The port repeater is
-read from the INVBUF SLVT SS Liberty and the BUFx2 port driver at 0 ps input slew. A BUFx12
-input loads 1.16 fF, and the register and gate clock pins load what the SEQ LVT SS Liberty gives
-(SDFHx1 0.46 fF, SDFHx4 0.60 fF, ICGx1 2.14 fF). The macro clock pin load is 25 fF from the
-fakeram views, which are typical only, so the macro figures are estimates. A default-width wire is taken at 12.53 ohm/um
-and 0.214 fF/um, the worse of M6 and M7 in the fitted values of the Global route section of the
-flow settings. A wide wire has 12.53 x 0.032 / 0.160 = 2.51 ohm/um. The kit's extraction rules
-give M6 and M7 at their default width only, so its capacitance is bounded from above by treating
-the whole ground capacitance of a default wire between the layers below and above (0.0758 fF/um
-for M7 in those rules) as plate capacitance that grows with the width. That gives
-0.214 + 0.128 x 2.37 = 0.52 fF/um, and the smaller coupling at the wider spacing is left out.
-Each end of a net has a single-cut via stack from M1 to M7 of 83 ohm (V1 to V6 in the kit's RC
-settings). The slew at the far pin is the root sum of squares of the driver's slew and
-2.2 times the Elmore delay of the net, and each level's input slew is the worst slew of the
-level above.
+the spaced rule will compare them with the extracted tree, whose nets will differ from the ones
+used here. The longest net of each level is taken from release 1.2's routed tree and measured by
+the half-perimeter of its pins, with every load lumped at the far end. You get the driver's
+output slew from the rise and fall transition tables (the larger of the two) of the kit's INVBUF
+LVT SS Liberty (0.63 V, 100 C) at the level's input slew and the net's total load, and that of
+the BUFx2 port driver at 0 ps input slew. A BUFx12 input loads 1.16 fF, and the register and gate
+clock pins load what the SEQ LVT SS Liberty gives (SDFHx1 0.46 fF, SDFHx4 0.60 fF, ICGx1
+2.14 fF). The macro clock pin load is 25 fF from the fakeram views, which are typical only, so
+the macro figures are estimates. Every clock net, spaced or not, is taken at 12.53 ohm/um and
+0.214 fF/um, the worse of M6 and M7 in the fitted values of the Global route section of the flow
+settings. For a spaced net the capacitance is an upper bound, since the wider spacing lowers the
+coupling. The extraction of the fifth closure run read about 0.154 fF/um on M6 and 0.131 fF/um
+on M7 for nets at 0.072 um spacing, against 0.176 and 0.131 for clock nets at the default
+spacing. The kit's extraction rules hold one width per layer, and they gave that run's 0.160-um
+wires the default width's resistance (12.7 ohm/um on M6 and M7) and no extra plate capacitance,
+so no figure here depends on the wire's width. Each end of a net has a single-cut via stack from
+M1 to M7 of 83 ohm (V1 to V6 in the kit's RC settings). The Elmore delay charges the driver's
+stack with the whole load and the far stack with one pin, because every load has a stack of its
+own. The slew at the far pin is the root sum of squares of the driver's slew and 2.2 times the
+Elmore delay of the net, and each level's input slew is the worst slew of the level above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 27 15 22 10 12 14
+   :widths: 25 13 9 18 10 12 13
 
    * - Level (release 1.2 net)
      - Driver
+     - Rule
      - Longest net, loads
      - Load (fF)
      - Slew at SS (ps)
      - Margin to 60 ps
-   * - Port net, default width (``clk``)
+   * - Port net (``clk``)
      - BUFx2 (driving cell)
+     - default
      - 34.9 um, 1
      - 8.7
      - 54.6
      - 5.4
    * - Port repeaters, every 35 um
      - BUFx12
+     - default
      - 35 um, 1
-     - 19.4
-     - 30.4
-     - 29.6
+     - 8.7
+     - 20.7
+     - 39.3
    * - Root (``clknet_0_clk``)
      - BUFx12
+     - spaced
      - 70.2 um, 2
-     - 38.6
-     - 51.1
-     - 8.9
+     - 17.3
+     - 34.9
+     - 25.1
    * - Level 1 (``clknet_1_0_1_clk``)
      - BUFx12
+     - default
      - 32.7 um, 2
-     - 19.2
-     - 30.2
-     - 29.8
+     - 9.3
+     - 20.6
+     - 39.4
    * - Level 2 (``clknet_2_0_0_clk``)
      - BUFx12
+     - spaced
      - 71.4 um, 2
-     - 39.2
-     - 51.5
-     - 8.5
+     - 17.6
+     - 35.5
+     - 24.5
    * - Level 3 (``clknet_3_7_0_clk``)
      - BUFx12
-     - 61.9 um, 5
-     - 38.8
-     - 51.5
-     - 8.5
+     - spaced
+     - 61.9 um, 4 buffers and 1 gate
+     - 20.0
+     - 40.2
+     - 19.8
    * - Level 5, gate taps (``clknet_5_14_0_clk``)
      - BUFx12
+     - spaced
      - 57.6 um, 4 buffers and 4 gates
-     - 43.0
-     - 56.1
-     - 3.9
+     - 25.5
+     - 50.4
+     - 9.6
    * - Level 6 and split nets (``clknet_6_39__leaf_clk``)
      - BUFx12
+     - spaced
      - 61.8 um, 8
-     - 41.4
-     - 54.5
-     - 5.5
-   * - Register leaf, default width (``clknet_leaf_442_clk``)
+     - 22.5
+     - 45.5
+     - 14.5
+   * - Register leaf (``clknet_leaf_442_clk``)
      - BUFx12
+     - default
      - 53.8 um, 11
      - 16.6
-     - 33.4
-     - 26.6
+     - 33.0
+     - 27.0
    * - Gate copy output
      - ICGx1
+     - default
      - 2.6 um, 1
-     - 2.5
-     - 34.2
-     - 25.8
+     - 1.7
+     - 25.2
+     - 34.8
    * - Gate trunk (``clknet_gated_34``)
      - BUFx12
+     - spaced
      - 79.5 um, 4
-     - 45.7
-     - 59.1
-     - 0.9
-   * - Gate leaf, default width (cluster limit)
+     - 21.7
+     - 45.4
+     - 14.6
+   * - Gate leaf (cluster limit)
      - BUFx12
+     - default
      - 40 um, 24
      - 19.6
-     - 36.9
-     - 23.1
+     - 36.2
+     - 23.8
 
-The wide nets are limited by their drivers. A BUFx12 driving 39 to 46 fF gives 49 to 56 ps by
-itself, and the wire adds at most 3.4 ps. With this bound the root, levels 2 to 6 and the gate
-trunk keep only 1 to 9 ps, and a level-6 net at its split limit (10 BUFx12 over 62 um) reaches
-57.0 ps. If the wide wire had no more capacitance than a default one (0.214 fF/um), the worst of
-these levels would be 36.9 ps (level 5). A repeater smaller than a BUFx6f would miss, since a
-BUFx4f (one of the five in release 1.2) gives 63.8 ps over 43 um, and so would a first repeater
-more than 35 um from the port, since 45 um of default-width wire from the BUFx2 gives 67 ps.
-The clock tree stage therefore gives every repeater the tree's BUFx12 and places them at most
-35 um apart (``root_wire_length_um``). Because a level's margin depends on its load, the stage
-also splits any net above the leaves whose load at the wide rule's bound exceeds 44 fF, which a
-BUFx12 drives at about 56 ps. The load counts the clock gates and macro drivers hung on the net,
-and the split runs before and after the gates are balanced.
+On the spaced nets the wire counts about as much as the driver. On the root, levels 2 to 6 and
+the gate trunk a BUFx12 gives 27 to 35 ps by itself into 17 to 26 fF, and 2.2 times the net's
+Elmore delay adds 22 to 36 ps to that as a root sum of squares. Level 5, whose 57.6 um carry
+four gates, keeps the smallest margin above the leaves (9.6 ps), and the other nets above the
+leaves keep 14.5 ps or more. The port net keeps 5.4 ps, the smallest margin of the tree, and
+every leaf and gate copy keeps more than 23 ps. A repeater smaller than a BUFx6f would miss,
+because the repeaters that the stage puts inside the tree take over the loads beyond their cut.
+A BUFx4f driving 35 um and 10 tree buffers gives 63.3 ps there, against 46.7 ps for a BUFx6f and
+34.9 ps for a BUFx12. A first repeater more than 35 um from the port would miss too, since 45 um
+of default-width wire from the BUFx2 gives 67 ps. The clock tree stage therefore gives every
+repeater the tree's BUFx12 and places them at most 35 um apart (``root_wire_length_um``).
+
+Because a level's margin depends on its load, the stage also splits any net above the leaves
+whose load exceeds 44 fF (``clock_trunk_load_ff``). The load counts the clock gates and macro
+drivers hung on the net, and its wire at ``clock_trunk_cap_per_um``, 0.52 fF/um. That value was
+the bound of the 0.160-um rule and is now a conservative one, about 2.4 times the default wire's
+0.214 fF/um. A net that the split leaves gives at most 56.0 ps from level 5's 50.4 ps, whatever
+its mix of pins and wire, and a level-6 net at its split limit (10 BUFx12 over 62 um, 43.9 fF as
+counted and 24.9 fF at 0.214 fF/um) gives 50.3 ps. The split runs before and after the gates are
+balanced.
 
 The macro drivers are as follows:
 
 - A macro clock net (BUFx12, 2 um at default width, 25 fF) gives 38.3 ps at SS from a 71 ps
   input, a margin of 21.7 ps.
 - The climbing net of a north macro's driver gets a BUFx12 of its own on the band's top row,
-  which drives only the 49-um climb and the macro's driver: 38.1 ps on the wide rule and
-  25.1 ps at default width. Hung directly on a level-6 net instead, the climb would give 66.7 to
-  71.4 ps on release 1.2's parent nets of the four north macros (bank 0 check on
-  ``clknet_split_33``, 38.8 + 44 um, 11 loads, 55.5 fF). The climb's buffer hangs one level
-  higher than a leaf buffer, so that the macro's two buffers keep it level with its registers.
+  which drives only the 49-um climb and the macro's driver and gives 24.9 ps on the spaced rule.
+  Hung directly on a level-6 net instead, the climb would give 61.8 to 68.7 ps on release 1.2's
+  parent nets of the four north macros (bank 0 check on ``clknet_split_33``, 38.8 + 44 um,
+  11 loads, 30.5 fF). The climb's buffer hangs one level higher than a leaf buffer, so that the
+  macro's two buffers keep it level with its registers.
 
 Power grid
 ==========
