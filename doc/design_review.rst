@@ -268,8 +268,8 @@ C9 and C10 from the first run of that structure (runs/closure_fifth.rst).
        climb buffer of a north macro and 5 um to reach it, reaches 61 to 67 ps at SS.
      - medium
      - A tree net is also split when its load, with the gates and macro drivers hung on it and
-       its wire at 0.52 fF/um (a bound set for the wide rule, about 2.4 times the default wire), exceeds 44 fF, and the net above is
-       checked again after each split. The split runs again after the gate balance, which in
+       its wire at 0.52 fF/um (a bound set for the wide rule, about 2.4 times the default
+       wire), exceeds 44 fF, and the net above is checked again after each split. The split runs again after the gate balance, which in
        the fifth closure run hung 4 gates on a level-3 net that then read 66.9 ps at SS.
      - runs/closure_fifth.rst, ``make check-clock-tree``
    * - C4
