@@ -1,6 +1,6 @@
 # Timing repair on the routed database
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_4_rerouted.odb
+read_db $build_dir/5_4_cleared.odb
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/stage_timing.tcl
@@ -9,7 +9,7 @@ source [file dirname [info script]]/balance.tcl
 # Annotate both corners from the SPEF that the extraction stage wrote
 # The extraction runs in a session of its own, since it drops the router's patches from the
 # database that this stage writes.
-read_extracted $build_dir/5_4_rerouted.spef
+read_extracted $build_dir/5_4_cleared.spef
 set ::clock_tree_built 1
 foreach mode {mbist shift func} {
   read_constraints $mode

@@ -66,14 +66,20 @@ $(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
 	  if [ $$code -ne 3 ]; then exit $$code; fi; \
 	done; echo "flow: the detailed route stopped on pins without access in $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
 
-$(FLOW_BUILD)/5_4_rerouted.spef.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
+# Route again the nets of markers at a macro edge, with a strip along the edge kept free
+$(FLOW_BUILD)/5_4_cleared.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
+	$(call key,$< flow/eco_clear.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
+$(FLOW_BUILD)/5_4_cleared.odb: $(FLOW_BUILD)/5_4_cleared.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_4_cleared.log flow/eco_clear.tcl
+
+$(FLOW_BUILD)/5_4_cleared.spef.key: $(FLOW_BUILD)/5_4_cleared.odb FORCE
 	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
-$(FLOW_BUILD)/5_4_rerouted.spef: $(FLOW_BUILD)/5_4_rerouted.spef.key
-	EXTRACT_STAGE=5_4_rerouted $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
+$(FLOW_BUILD)/5_4_cleared.spef: $(FLOW_BUILD)/5_4_cleared.spef.key
+	EXTRACT_STAGE=5_4_cleared $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
 
 # Repair timing on the rerouted database by threshold swaps, which leave every wire in place
 eco-repair: $(FLOW_BUILD)/5_5_repaired.odb
-$(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_rerouted.odb $(FLOW_BUILD)/5_4_rerouted.spef FORCE
+$(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_cleared.odb $(FLOW_BUILD)/5_4_cleared.spef FORCE
 	$(call key,$< flow/extract.tcl flow/eco.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Routed repair)
 $(FLOW_BUILD)/5_5_repaired.odb: $(FLOW_BUILD)/5_5_repaired.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_5_repaired.log flow/eco.tcl
