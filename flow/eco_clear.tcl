@@ -29,10 +29,12 @@ set markers [read_markers $report_dir/reroute_drc.rpt]
 puts "clear: [llength $markers] markers after the routed-buffer route"
 
 # Keep wires off a strip along each macro edge with a marker
-# Up to the fifth closure run the router twice left a via's M2 landing 13 nm from the west edge of
-# u_store.g_bank[4].u_bank.u_data0.u_macro on the last M3 track before it, and kept it there
-# through every round. A strip one spacing wide on the marker's layer outside that edge makes the
-# route land elsewhere. The strips are taken out again before the database is written.
+# The router has left a via's M2 landing 13 nm from the west edge of
+# u_store.g_bank[4].u_bank.u_data0.u_macro in three routes, where an SRAM output runs down the
+# last M3 track before the edge, and kept it there through every round. A strip one spacing wide
+# outside that edge, on the marker's layer and on the layer above, keeps that track and its vias
+# free. With the M2 strip alone the route shorted the strip instead. The strips are taken out
+# again before the database is written.
 set strips {}
 set nets {}
 set units [$block getDbUnitsPerMicron]
@@ -55,8 +57,6 @@ foreach marker $markers {
       error "no instance $name, named by a marker"
     }
     if {![[$inst getMaster] isBlock]} continue
-    set layer [$tech findLayer $layer_name]
-    set width [$layer getSpacing]
     set outline [$inst getBBox]
     lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
@@ -67,16 +67,21 @@ foreach marker $markers {
       south [expr {abs($y - [$outline yMin])}] \
       north [expr {abs($y - [$outline yMax])}]]
     set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
-    set key "$name $layer_name $side"
-    if {[dict exists $strips $key]} continue
-    switch $side {
-      west {set strip [list [expr {[$outline xMin] - $width}] [$outline yMin] [$outline xMin] [$outline yMax]]}
-      east {set strip [list [$outline xMax] [$outline yMin] [expr {[$outline xMax] + $width}] [$outline yMax]]}
-      south {set strip [list [$outline xMin] [expr {[$outline yMin] - $width}] [$outline xMax] [$outline yMin]]}
-      north {set strip [list [$outline xMin] [$outline yMax] [$outline xMax] [expr {[$outline yMax] + $width}]]}
+    set marked [$tech findLayer $layer_name]
+    set above [[$marked getUpperLayer] getUpperLayer]
+    foreach layer [list $marked $above] {
+      set key "$name [$layer getName] $side"
+      if {[dict exists $strips $key]} continue
+      set width [$layer getSpacing]
+      switch $side {
+        west {set strip [list [expr {[$outline xMin] - $width}] [$outline yMin] [$outline xMin] [$outline yMax]]}
+        east {set strip [list [$outline xMax] [$outline yMin] [expr {[$outline xMax] + $width}] [$outline yMax]]}
+        south {set strip [list [$outline xMin] [expr {[$outline yMin] - $width}] [$outline xMax] [$outline yMin]]}
+        north {set strip [list [$outline xMin] [$outline yMax] [$outline xMax] [expr {[$outline yMax] + $width}]]}
+      }
+      dict set strips $key [odb::dbObstruction_create $block $layer {*}$strip]
+      puts "clear: [$layer getName] strip of [expr {$width / double($units)}] um along the $side edge of $name"
     }
-    dict set strips $key [odb::dbObstruction_create $block $layer {*}$strip]
-    puts "clear: $layer_name strip of [expr {$width / double($units)}] um along the $side edge of $name"
   }
 }
 
