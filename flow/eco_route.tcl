@@ -101,7 +101,7 @@ foreach line [split $slew_text "\n"] {
   }
   set net [get_nets -of_objects $pin]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver ne "" && [get_property $driver slack_max] < $eco_buffer_setup_reserve_ps} {
+  if {$driver ne "" && [get_property $driver slack_max] < $eco_buffer_slew_reserve_ps} {
     puts [format "reroute: slew %s %s ps left alone, setup slack %.1f ps at its driver" $name $slew \
       [get_property $driver slack_max]]
     continue

@@ -122,7 +122,11 @@ set eco_window_max_sinks 400
 
 # Routed buffers
 set eco_buffer_hold_margin_ps 5.0  ;# the clock tree no longer changes after the detailed route
-set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a buffer needs at its endpoint or driver
+set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a hold buffer needs at its endpoint
+# A slew buffer needs less, since it takes load off the driver. In the sixth closure run two loads
+# at 328.9 ps were left alone at 57.8 ps of setup slack at their driver, and read 323 ps against
+# the library's 320 ps in sign-off.
+set eco_buffer_slew_reserve_ps 30.0
 set eco_buffer_slew_bound_ps 304.0  ;# 95% of the library's 320 ps limit at the slow corner
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
