@@ -12,7 +12,8 @@ L12 from release 1.1 (runs/release_1.1.rst).
 They changed the constraints and the flow, not the RTL or the architecture. C1 to C8 come
 from a review of the rebuilt clock structure (design specification, Clock tree slew and Macro
 row), worked by a reader who had no part in it and got only the requirements and the plan, and
-C9 and C10 from the first run of that structure (runs/closure_fifth.rst).
+C9 and C10 from the first run of that structure (runs/closure_fifth.rst), and C11 from its
+first full build (runs/closure_sixth.rst).
 
 .. list-table::
    :header-rows: 1
@@ -327,4 +328,14 @@ C9 and C10 from the first run of that structure (runs/closure_fifth.rst).
      - The rule keeps the default width and spaces the wires 0.072 um apart, so that a later
        route cannot break the spacing table. The kit's extraction gave the wide wire the
        default width's resistance anyway.
-     - sign-off routing in runs/release_1.3.rst, runs/closure_fifth.rst
+     - sign-off routing in runs/closure_sixth.rst, runs/closure_fifth.rst
+   * - C11
+     - The repeater tool's 35-um bound, meant for the chain from the clock port, also put
+       repeaters inside the balanced tree. A branch with two of them clocked its port registers
+       56.7 ps after the mean at SS, 45.5 ps at TT and 39.3 ps at FF, and the routed stage's
+       threshold swaps could not bring it back.
+     - high
+     - The clock tree stage keeps the repeaters on the port chains only (8 of 37), and the load
+       split bounds the tree's long nets. On the same placement the clock tree stage's window
+       went from -21.8 to +72.1 ps to -16.9 to +22.1 ps at SS. Open until a routed run shows it.
+     - runs/closure_sixth.rst, ``make check-clock-tree``

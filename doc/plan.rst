@@ -853,12 +853,14 @@ the gate trunk a BUFx12 gives 27 to 35 ps by itself into 17 to 26 fF, and 2.2 ti
 Elmore delay adds 22 to 36 ps to that as a root sum of squares. Level 5, whose 57.6 um carry
 four gates, keeps the smallest margin above the leaves (9.6 ps), and the other nets above the
 leaves keep 14.5 ps or more. The port net keeps 5.4 ps, the smallest margin of the tree, and
-every leaf and gate copy keeps more than 23 ps. A repeater smaller than a BUFx6f would miss,
-because the repeaters that the stage puts inside the tree take over the loads beyond their cut.
-A BUFx4f driving 35 um and 10 tree buffers gives 63.3 ps there, against 46.7 ps for a BUFx6f and
-34.9 ps for a BUFx12. A first repeater more than 35 um from the port would miss too, since 45 um
-of default-width wire from the BUFx2 gives 67 ps. The clock tree stage therefore gives every
-repeater the tree's BUFx12 and places them at most 35 um apart (``root_wire_length_um``).
+every leaf and gate copy keeps more than 23 ps. A first repeater more than 35 um from the port
+would miss, since 45 um of default-width wire from the BUFx2 gives 67 ps. The clock tree stage
+therefore places the port's repeaters at most 35 um apart (``root_wire_length_um``) and gives
+them the tree's BUFx12. The repeater tool applies the same bound inside the tree, but there a
+repeater adds a level after the tree has been balanced: in the sixth closure run two of them on
+one branch clocked its port registers 56.7 ps after the mean at SS (runs/closure_sixth.rst). The
+stage therefore keeps the repeaters only on the chains from the clock ports to their roots, and
+the load split below bounds the long nets inside the tree.
 
 Because a level's margin depends on its load, the stage also splits any net above the leaves
 whose load exceeds 44 fF (``clock_trunk_load_ff``). The load counts the clock gates and macro

@@ -33,3 +33,9 @@ closure_fifth_route,detailed route in one session (12 threads) at 31a5dd3; extra
 closure_fifth_rerouted,routed buffers and their detailed route in one session at 31a5dd3 (17 hold endpoints; 7 markers left),,,,,7,
 closure_fifth_rerouted_check,sign-off routing check of the routed-buffer database at 31a5dd3 (51 M6 spacing and 1 M2 spacing; 2 M6 minimum area; 1 open),,,,,54,
 closure_fifth_marker_rounds,routed-buffer route at b9258c7 with the marker nets routed again in the session (6 threads; 7 markers, then 8 held from the 4th to the 18th round of the second route; stopped by hand),,,,,8,
+closure_sixth_grt,global-route repair at 2f107b9 (spaced rule on 53 nets; 18 ps hold on the routes),27.5,0.0,-3.3,0,,
+closure_sixth_route,detailed route in one session (8 threads) at 2f107b9; extracted before the routed repair,26.3,0.0,-3.5,0,3,
+closure_sixth_rerouted,routed buffers and their detailed route in one session at 2f107b9 (3 hold endpoints; 35 buffers),,,,,3,
+closure_sixth_cleared_m2,marker stage at 4832294 (M2 strip along the SRAM edge),,,,,4,
+closure_sixth_cleared,marker stage at 347a0c9 (M2 and M3 strips),,,,,0,
+closure_sixth_final,threshold swaps and final stage at 347a0c9 (port registers -23.2 to +56.7 ps at SS),27.0,0.0,5.2,,0,

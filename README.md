@@ -23,13 +23,20 @@ from that run ("fourth closure run" in the Source column) unless the column name
 source. The picture is that run's layout, drawn from its DEF and GDS by
 `scripts/layout_picture.py --floorplan`.
 
-The flow at the head of main builds the clock tree anew by rules on queried objects
-(runs/closure_fifth.rst, design specification, Clock tree slew and Macro row): every clock net
-on M6 and M7, a 0.160-um rule on the long nets above the leaves, a clock row in the channel
-beside each raised SRAM clock pin with its driver fixed on it, tree nets split by load, hold
-repaired before the detailed route, and no named net or cell in the settings. Its first run
-went through the detailed route and was not taken to sign-off; release 1.3 is to be made from a
-clean `make signoff` of it. Until then the figures below are release 1.2's.
+The flow at the head of main builds the clock tree anew by rules on queried objects (design
+specification, Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um
+spacing on the long nets above the leaves, a clock row in the channel beside each raised SRAM
+clock pin with its driver fixed on it, tree nets split by load, repeaters only between the
+clock ports and their roots, hold repaired before the detailed route, a stage that routes again
+the nets of markers at a macro edge, and no named net or cell in the settings. Its first full
+build, the sixth closure run (runs/closure_sixth.rst, commit 347a0c9), met the clock slew in
+every mode (worst clock pin 47.4 ps at typical, SRAM clock pins 23.0 ps) and ran each detailed
+route in one session, but its port registers spread to +56.7 ps of the mean at SS, so it is
+not a release. The sign-off command failed it on clocks (that window) and on electrical (two
+pins 3 ps over the slew limit) and passed its other 26 checks, among them routing, DRC and LVS.
+The window's cause, repeaters inside the balanced tree, is fixed at 4fa4c6b, and the slew
+pins' at b93e7d2; neither fix has run to sign-off. Until a `make signoff` of the head passes,
+the figures below are release 1.2's.
 
 Release 1.1 (dc5fa57, tag `v1.1`, runs/release_1.1.rst) is the third closure run's layout: the
 sign-off command passed on it in both runs, with 6 clock pins over 60 ps (worst 76.1 ps).
@@ -83,22 +90,22 @@ the head of main leaves the tree alone after the detailed route.
 
 Open:
 - check-clock-tree (own check): in release 1.2, 1 of 17,604 clock-network pins is over 60 ps at
-  typical, the clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps, whose driver
-  stood 44 um below the pin. The flow at the head of main puts that driver on a clock row next
-  to the pin and builds the whole tree to 60 ps at SS (runs/closure_fifth.rst); the item stays
-  in signoff/pending until a `make signoff` of it passes.
+  typical, the clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps. The sixth closure
+  run meets the slew (47.4 ps at most) but fails the port-register window at every corner
+  (+56.7 ps at SS, +45.5 ps at TT, +39.3 ps at FF, against 30 ps). The clock tree stage at the
+  head keeps repeaters on the port chains only, and read -16.9 to +22.1 ps at SS on that run's
+  placement (review row C11). The item stays in signoff/pending until a `make signoff` passes.
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
-  the clock nets alone ended its session without a message. The global router took the wide
-  rule off 2 of its 54 nets in the fifth closure run (review row C9).
+  the clock nets alone ended its session without a message. The global router took the spaced
+  rule off 1 of its 53 nets in the sixth closure run (review row C9).
 - The gate trunk nets (a clock gate's copy to its cluster buffers) are not split by load
   (review row C2).
-- The routed buffers' detailed route needed two sessions up to release 1.2 (DRT-1231 on a pin
-  of an untouched net). The stage now reroutes the nets that end on a pin at a gcell line, and
-  in the fifth closure run it routed in one session, but it ended its 25 rounds with 7 markers:
-  6 notched corners on the M6 wire of a wide-rule clock net that kept its first route, and one
-  M2 spacing between a hold buffer's net and an SRAM (runs/closure_fifth.rst).
-- Each detailed route peaks near 29 GB, above half of the machine, so two routes do not fit
-  side by side.
+- The 0.160-um clock rule of the fifth closure run is gone: the routed buffers' detailed route
+  laid new wires 0.032 um beside its wires, which the sign-off routing check failed (review
+  row C10). The rule now keeps the default width.
+- Bank 4's data0 SRAM draws M2 spacing markers at its west edge in every detailed route of the
+  sixth closure run; the marker stage clears them with M2 and M3 strips along that edge, and
+  the cause in the router is not known.
 - The timing models carry late clock-to-output arcs only, because write_timing_model writes
   no early arcs (runs/views_trial.rst, doc/integration.rst).
 - `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
@@ -135,7 +142,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make model-test` | Runs the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
 | `make cts`, `make route`, `make gds` | Clock tree, global route with its repair stage, detailed route, routed repair, final database with GDS, abstract, SPEF and SDC by mode |
-| `make eco-repair` | The two repair stages on the routed database, part of `make route`: buffers for hold misses under 5 ps and for the pins near the slew limit, with a detailed route of the changed nets in a session of its own; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
+| `make eco-repair` | The repair stages on the routed database, part of `make route`: buffers for hold misses under 5 ps and for the pins near the slew limit, with a detailed route of the changed nets in a session of its own; a route of the nets of markers at a macro edge, with strips kept free along that edge; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
 | `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
 | `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
