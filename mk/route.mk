@@ -57,7 +57,7 @@ $(FLOW_BUILD)/5_4_buffered.odb: $(FLOW_BUILD)/5_4_buffered.key
 # session takes the wires off the listed pins' nets before it routes.
 ECO_ROUTE_ATTEMPTS := 4
 $(FLOW_BUILD)/5_4_rerouted.key: $(FLOW_BUILD)/5_4_buffered.odb FORCE
-	$(call key,$< flow/eco_detail.tcl,Floorplan|Detailed route)
+	$(call key,$< flow/eco_detail.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
 $(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
 	@rm -f $(FLOW_BUILD)/5_4_no_access.txt
 	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
