@@ -67,12 +67,12 @@ of theirs changed, so a run of 347a0c9 on an empty folder builds the same stages
    * - Marker stage
      - 16 min 22 s
      - 2 nets and 21 gcell-line nets routed again, 0 markers
-   * - Threshold swaps, final stage
-     - 14 min 43 s, 15 s
+   * - Threshold swaps, final stage with its GDS, SPEF and constraints
+     - 14 min 43 s, 4 min 1 s
      - window at SS from -29.1 to +75.2 ps down to -23.2 to +56.7 ps with 88 clock cells;
        func WNS +27.0 ps at SS, hold +5.2 ps at FF
    * - Timing models, hand-off views
-     - about 6 min, 5 min 30 s
+     - 3 min 47 s, 5 min 20 s
      - one corner a session
    * - Sign-off command (``-j 8``)
      - 37 min
