@@ -277,7 +277,52 @@ Against release 1.2 the wire is 5.2% shorter, the cell area 1.7% larger and the 
 Own checks
 ----------
 
-@OWN@
+``make signoff`` ran every own check after the sign-off command (``signoff: 16 passed, 1 open,
+1 failed``, where the failed step is the sign-off command and the open one check-clock-tree,
+listed in signoff/pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - check-floorplan, its failing case
+     - pass, fails as it must
+     - 6 s, 13 s
+   * - check-reset-x, its failing case
+     - pass, fails as it must
+     - 5 s, 5 s
+   * - check-scan-flush, its failing case
+     - pass (all 32 chains), fails as it must
+     - 122 s, 137 s
+   * - check-clock-tree
+     - fails on the port-register window at every corner in every mode (open, pending row);
+       clocks and slew pass
+     - 242 s
+   * - clock-net-lengths
+     - written (table above)
+     - 19 s
+   * - check-clock-tree-fails
+     - the three failing cases fail as they must
+     - 225 s
+   * - bist-results, readback-results
+     - pass on this run's final netlist; their rows are not committed, since the run is not a
+       release
+     - 239 s, 13 s
+   * - check-lef-pins, its failing case
+     - pass, fails as it must
+     - 6 s, 5 s
+   * - check-liberty-boundary, its failing case
+     - pass (57 of 57), fails as it must
+     - 163 s, 161 s
+   * - check-vt-mix, its failing case
+     - pass (SLVT 9.4% of 87,595 cells), fails as it must
+     - 7 s, 15 s
+
+``make signoff`` took 5 h 42 min from its first start to its end, of which the four starts ran
+for about 1 h 20 min that later stages did not use (the first global route and its repair, the
+first threshold swaps and final stage, and the first marker stage).
 
 Not run or not checked
 ----------------------
