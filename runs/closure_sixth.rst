@@ -239,7 +239,23 @@ placement it kept 8 and took out 29, and its report reads:
             2763 port registers from -16.9 to +22.1 ps
     after:  clock cts clock-pin slew: worst 42.8 ps at g_core[1].u_core.u_data_gate.u_icg_6/CLK
 
-These are placement estimates; the routed figures of that tree are not known yet.
+These are placement estimates. A trial of commit 4fa4c6b in a build folder of its own, which
+took this run's stages through placement under their keys, went on through the global route
+(50 min 32 s at 8 threads, beside the sign-off command). Its stage report reads the window on
+the global routes, after the stage's own balance rounds, and before the repair on the global
+routes:
+
+.. code-block:: text
+
+    this run: grt clk slow: mean arrival 624.3 ps over 14666 registers, span 116.9 ps;
+              2763 port registers from -19.1 to +76.0 ps
+    trial:    grt clk slow: mean arrival 550.8 ps over 14666 registers, span 61.6 ps;
+              2763 port registers from -21.7 to +31.7 ps
+    trial:    grt clock-pin slew: worst 50.6 ps at u_bridge.hold_wdata_q[26]$_DFFE_PP_/CLK
+
+The latest branches of the trial are clock gates of ``g_core[0]``'s data gate, +30 to +36 ps on
+the routes against their balance on placement estimates, which the routed stage's threshold
+swaps are left to close. Its routed figures are not known yet.
 
 Sign-off
 --------
@@ -327,8 +343,7 @@ first threshold swaps and final stage, and the first marker stage).
 Not run or not checked
 ----------------------
 
-- The tree of commit 4fa4c6b has run only through the clock tree stage of this run's placement
-  (and a trial of it further on, which had not ended when this record was written).
+- The tree of commit 4fa4c6b has run only through the global route (the trial above).
 - ``signoff run --release`` was not run, since this layout is not a release.
 - The flow's extraction gives the spaced nets' wires the default width's values, which they
   now have, so the wide-wire question of the fifth closure run no longer arises.
