@@ -34,8 +34,9 @@ every mode (worst clock pin 47.4 ps at typical, SRAM clock pins 23.0 ps) and ran
 route in one session, but its port registers spread to +56.7 ps of the mean at SS, so it is
 not a release. The sign-off command failed it on clocks (that window) and on electrical (two
 pins 3 ps over the slew limit) and passed its other 26 checks, among them routing, DRC and LVS.
-The window's cause, repeaters inside the balanced tree, is fixed at 4fa4c6b, and the slew
-pins' at b93e7d2; neither fix has run to sign-off. Until a `make signoff` of the head passes,
+The window's cause, repeaters inside the balanced tree, is fixed at 4fa4c6b, whose trial read
+-21.7 to +31.7 ps at SS on the global routes (+76.0 in the sixth closure run), and the slew pins'
+at b93e7d2; neither fix has run to sign-off. Until a `make signoff` of the head passes,
 the figures below are release 1.2's.
 
 Release 1.1 (dc5fa57, tag `v1.1`, runs/release_1.1.rst) is the third closure run's layout: the
