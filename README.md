@@ -95,7 +95,7 @@ Open:
   run meets the slew (47.4 ps at most) but fails the port-register window at every corner
   (+56.7 ps at SS, +45.5 ps at TT, +39.3 ps at FF, against 30 ps). The clock tree stage at the
   head keeps repeaters on the port chains only, and read -16.9 to +22.1 ps at SS on that run's
-  placement (review row C11). The item stays in signoff/pending until a `make signoff` passes.
+  placement and -21.7 to +31.7 ps on the global routes of a trial (review row C11). The item stays in signoff/pending until a `make signoff` passes.
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
   the clock nets alone ended its session without a message. The global router took the spaced
   rule off 1 of its 53 nets in the sixth closure run (review row C9).
