@@ -173,7 +173,7 @@ puts "cts: $repeaters repeaters given $tree_buffer"
 # Take the repeaters out of the tree below the roots
 # The bound is for the chain from each clock port to its root. Inside the tree the repeaters came
 # after the builder had balanced it, and a branch with two of them clocked its port registers
-# 56.7 ps after the mean at SS in the release 1.3 run. The load split below keeps the long tree
+# 56.7 ps after the mean at SS in the sixth closure run. The load split below keeps the long tree
 # nets within the slew limit without adding a level.
 set chain {}
 foreach port {clk reg_clk} {
