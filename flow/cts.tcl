@@ -430,10 +430,10 @@ block_band $block $band_box
 
 # Split the heavy inner nets
 # On the global routes the builder's level-6 nets, with up to 28 leaf buffers each, reached 99 ps
-# of slew at the slow corner. A net that drives more tree buffers than the limit, or whose load on
-# the wide rule would exceed the bound, is halved until none does. The load counts the gates and
-# macro drivers hung above, and the wire at the rule's upper bound per um of half-perimeter. A
-# split adds a load to the net above, which is checked again. The leaf nets are left as built.
+# of slew at the slow corner. A net that drives more tree buffers than the limit, or whose load
+# would exceed the load limit, is halved until none does. The load counts the gates and macro
+# drivers hung above, and the wire at a conservative bound per um of half-perimeter. A split
+# adds a load to the net above, which is checked again. The leaf nets are left as built.
 # The split runs again once the gates are balanced, since the balance hangs gates on any tree
 # net: in the fifth closure run a level-3 net that the balance had loaded with gates read 66.9 ps
 # at SS.

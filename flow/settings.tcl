@@ -74,7 +74,7 @@ set gate_tap_fanout 4
 set gate_balance_tolerance_ps 8.0
 set gate_balance_rounds 2
 set tree_split_fanout 10
-set clock_trunk_cap_per_um 0.52  ;# upper bound of the wide rule's capacitance
+set clock_trunk_cap_per_um 0.52  ;# set for the 0.160-um rule, now a conservative bound on the default wire
 set clock_trunk_load_ff 44.0  ;# 56 ps at SS behind a BUFx12
 set root_wire_length_um 35.0  ;# longest wire between the clock port's repeaters, 60 ps at SS behind a BUFx2
 set macro_clock_buffer BUFx12_ASAP7_75t_L
