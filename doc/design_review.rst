@@ -13,7 +13,8 @@ They changed the constraints and the flow, not the RTL or the architecture. C1 t
 from a review of the rebuilt clock structure (design specification, Clock tree slew and Macro
 row), worked by a reader who had no part in it and got only the requirements and the plan, and
 C9 and C10 from the first run of that structure (runs/closure_fifth.rst), and C11 from its
-first full build (runs/closure_sixth.rst).
+first full build (runs/closure_sixth.rst); release 1.3 (runs/release_1.3.rst) is the
+routed result of C1 to C11.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +263,10 @@ first full build (runs/closure_sixth.rst).
      - medium
      - Open: the gate trunks are built by the clock tree stage's clusters (at most 4 clusters
        within 80 um) and are not split by load. With the spaced rule that replaced the wide
-       one (C10) the plan gives the net 45.4 ps. The run record gives the built figure.
-     - runs/closure_fifth.rst, ``make check-clock-tree``
+       one (C10) the plan gives the net 45.4 ps. In release 1.3 no clock-tree pin is over
+       47.5 ps at SS, and the worst is the input of ``clkbuf_leaf_298_clk`` on the ungated tree, not a gate trunk's load; the cores'
+       data-gate branches read 12 to 26 ps late on the global routes.
+     - runs/closure_fifth.rst, runs/release_1.3.rst, ``make check-clock-tree``
    * - C3
      - The split limit counted tree buffers only: a level-5 net with 4 gates, or with the
        climb buffer of a north macro and 5 um to reach it, reaches 61 to 67 ps at SS.
@@ -317,8 +320,9 @@ first full build (runs/closure_sixth.rst).
      - The rule goes only on the nets whose pins span more than 40 um (54 nets in the fifth
        closure run). Open: the clock nets are not routed ahead of the signals, because a
        first route of the clock nets alone (``set_nets_to_route``) ended its session without
-       a message.
-     - runs/closure_fifth.rst
+       a message. In release 1.3 the router took the rule off 3 of 69 nets, and sign-off's routing
+       check passed.
+     - runs/closure_fifth.rst, runs/release_1.3.rst
    * - C10
      - The routed-buffer route keeps the 0.160-um wires of the main route but lays the changed
        nets 0.032 um beside them. The sign-off routing check of that database found 51 M6
@@ -337,5 +341,7 @@ first full build (runs/closure_sixth.rst).
      - high
      - The clock tree stage keeps the repeaters on the port chains only (8 of 37), and the load
        split bounds the tree's long nets. On the same placement the clock tree stage's window
-       went from -21.8 to +72.1 ps to -16.9 to +22.1 ps at SS. Open until a routed run shows it.
-     - runs/closure_sixth.rst, ``make check-clock-tree``
+       went from -21.8 to +72.1 ps to -16.9 to +22.1 ps at SS. In release 1.3 the routed window
+       reads -23.6 to +23.8 ps at SS after the threshold swaps of 27 clock cells (+32.5 ps
+       before them), and sign-off's port skew 28.8 ps.
+     - runs/closure_sixth.rst, runs/release_1.3.rst, ``make check-clock-tree``

@@ -171,10 +171,12 @@ driven by a BUFx2 of the base Vt and each output carries 4 fF.
 Clock insertion and port registers
 ==================================
 
-The figures below were measured on the routed database of the fourth closure run (commit
-33037d2, release 1.2), with its extracted parasitics and the func constraints, one corner at a time, by
+The figures below were measured on the routed database of release 1.3 (runs/release_1.3.rst),
+with its extracted parasitics and the func constraints, one corner at a time, by
 ``make check-clock-tree`` and the final stage's clock report (``reg_clk`` at TT: the sign-off
-command's mean clock arrival of that run). The mean is the reference of the port budgets. The window is the spread of the registers on south-edge ports around the mean.
+command's mean clock arrival of that run). The mean is the reference of the port budgets. The
+span is that of the register and SRAM clock pins of ``clk``. The window is the spread of the
+registers on south-edge ports around the mean.
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +188,20 @@ command's mean clock arrival of that run). The mean is the reference of the port
      - Port registers from the mean (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 509.6
-     - 96.6
-     - -23.5 to +24.0
-     - 111.0
+     - 516.2
+     - 61.5
+     - -23.6 to +23.8
+     - 123.3
    * - TT
-     - 382.5
-     - not reported
-     - -20.1 to +21.1
-     - 82.2
+     - 388.6
+     - 45.3
+     - -17.9 to +19.0
+     - 91.4
    * - FF
-     - 311.0
-     - 60.1
-     - -20.6 to +22.5
-     - 65.9
+     - 314.8
+     - 37.3
+     - -14.6 to +16.8
+     - 73.8
 
 The insertion delays count from an ideal edge at the clock pin to the register clock pins,
 with the early and late derates of the constraints. The BUFx2 that the constraints put on the
@@ -384,9 +386,9 @@ computed with sources at three points 6 um apart on each such strap (150 points 
      - Value
      - Source
    * - Block power, func at TT
-     - 190.6 mW
-     - Estimate, from the sign-off power check of the fourth closure run (commit 33037d2) on
-       the testbench's sustained workload
+     - 189.9 mW
+     - Estimate, from the sign-off power check of release 1.3 (commit 870a707) on the
+       testbench's sustained workload
    * - of which the 22 macros
      - 151.5 mW
      - Estimate, from the macros' views and the specification's SRAM figures
@@ -399,7 +401,7 @@ computed with sources at three points 6 um apart on each such strap (150 points 
 
 The block's drop is computed from ideal sources at the pads. The drop in the bumps and the
 package adds to it, so the specification's 3% must be shared between the block and the chip.
-The routed database of the fourth closure run reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
+The routed database of release 1.3 reads 2.19% (VDD) and 2.00% (VSS) in sign-off,
 an estimate that rests on the macros' estimated power, which leaves about 0.8 points (5.6 mV)
 for the chip.
 
@@ -506,10 +508,9 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views come from the routed database of the fourth closure run (commit 33037d2, release
-1.2). The
-sign-off command passes on it, but the block is not signed off against the specification: the
-clock slew at TT, an own check, is open and stands in the sign-off pending list.
+The views come from the routed database of release 1.3 (commit 870a707; runs/release_1.3.rst
+lists them with their checksums). The sign-off command passes on it, every own check passes,
+and the sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +519,15 @@ clock slew at TT, an own check, is open and stands in the sign-off pending list.
    * - Limit
      - What it means for you
    * - Timing of the database
-     - Setup is met in every mode at every corner (+33.3 ps at SS), and hold by +4.9 ps (FF).
-       No pin is over its slew or load limit at SS.
+     - Setup is met in every mode at every corner (+24.5 ps at SS), and hold by +6.9 ps (FF).
+       No pin is over its slew or load limit at any corner.
    * - Clock slew at TT
-     - 1 of 17,604 clock-network pins is over the specification's 60 ps at TT: the clock pin
-       of the tag SRAM ``u_store.u_tag0.u_macro`` at 62.7 ps, then another SRAM's at 59.8 ps;
-       no tree pin is over 51.8 ps. The timing above includes these slews; what the excess
-       costs against ageing and noise is not quantified here.
+     - Every clock-network pin is within the specification's 60 ps at TT, at most 40.4 ps
+       (SRAM clock pins 21.1 ps).
+   * - Port-register window
+     - The window of -23.6 to +23.8 ps at SS rests on threshold swaps of 27 clock cells after
+       the detailed route; on the extracted routes before them it read +32.5 ps. A change to
+       the layout that reroutes the clock nets has to check the window again.
    * - Timing models carry nominal delays
      - write_timing_model leaves out the on-chip variation of the block's constraints
        (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup

@@ -871,6 +871,10 @@ its mix of pins and wire, and a level-6 net at its split limit (10 BUFx12 over 6
 counted and 24.9 fF at 0.214 fF/um) gives 50.3 ps. The split runs before and after the gates are
 balanced.
 
+As built in release 1.3 (runs/release_1.3.rst, Clock tree), the worst clock-tree pin reads
+47.5 ps at SS, the worst register clock pin 45.0 ps and the worst SRAM clock pin 29.2 ps, so
+every level stays within the 60 ps that the table builds to.
+
 The macro drivers are as follows:
 
 - A macro clock net (BUFx12, 2 um at default width, 25 fF) gives 38.3 ps at SS from a 71 ps

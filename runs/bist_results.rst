@@ -8,7 +8,10 @@ result runs and SRAM plants added to the testbench (the tables mark this as
 ``ed44022+changes``). The netlist is the final netlist of the first clean-clone
 ``make signoff`` (commit b1bb77b, whose RTL equals that of ed44022), SHA-256 prefix
 56a060318d25. runs/bist_results.csv is written by ``tb/bench_results.py`` from the runs' logs
-and keeps one row per macro for the clean run and one row per plant run.
+and keeps one row per macro for the clean run and one row per plant run. The netlist rows
+were last written by the ``make signoff`` of release 1.3 (runs/release_1.3.rst), on its final
+netlist (SHA-256 prefix 49031f756807), and name commit 357583a; the text below describes the
+first netlist's runs.
 
 Each run starts BIST over the register port, polls STATE until BIST_DONE, and reads STATE and
 BIST_FAIL. The cycle figure runs from the BIST_START acknowledge to the acknowledge of the

@@ -39,3 +39,7 @@ closure_sixth_rerouted,routed buffers and their detailed route in one session at
 closure_sixth_cleared_m2,marker stage at 4832294 (M2 strip along the SRAM edge),,,,,4,
 closure_sixth_cleared,marker stage at 347a0c9 (M2 and M3 strips),,,,,0,
 closure_sixth_final,threshold swaps and final stage at 347a0c9 (port registers -23.2 to +56.7 ps at SS),27.0,0.0,5.2,,0,
+release_1_3_grt,global-route repair at 357583a (spaced rule on 69 nets; 30 hold buffers),1.2,0.0,9.7,0,,
+release_1_3_route,detailed route in one session (8 threads) at 357583a; extracted before the routed repair,25.1,0.0,1.1,0,0,
+release_1_3_rerouted,routed buffers and their detailed route in one session at 357583a (1 hold endpoint and 31 slew nets; 32 buffers),,,,,0,
+release_1_3_final,threshold swaps and final stage at 357583a (port registers -23.6 to +23.8 ps at SS),25.2,0.0,6.9,,0,

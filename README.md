@@ -9,40 +9,33 @@ standard cells.
 
 ![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**Release 1.2 is commit 33037d2 (tag `v1.2`). The sign-off command passes on it, but the
-design is not signed off against the specification: one own check, the clock slew at typical,
-fails on 1 pin.** A `make signoff` in a clean checkout of 33037d2 (the fourth closure run,
-runs/closure_fourth.rst) built every stage from the routed buffers on, ended SIGNOFF PASS and
-wrote runs/signoff.csv with `--record`; a `signoff run --release` in a second clean checkout of
-33037d2 ended SIGNOFF PASS too, with the lock compared (runs/release_1.2.rst, which lists the
-views and their checksums). Its build folder held the stages through the routed, filled
-database of the second closure run (runs/closure_second.rst) under their content keys. The own
-check of the clock slew at typical (check-clock-tree) fails with 1 of 17,604 clock-network pins
-over 60 ps, an SRAM clock pin at 62.7 ps, and stays in signoff/pending. The figures below come
-from that run ("fourth closure run" in the Source column) unless the column names another
-source. The picture is that run's layout, drawn from its DEF and GDS by
-`scripts/layout_picture.py --floorplan`.
+**Release 1.3 is commit 870a707 (tag `v1.3`), and it is signed off: the sign-off command
+passes on it, every own check passes, and signoff/pending is empty.** A `make signoff` in a
+clean clone of 357583a, started on an empty build folder, built every stage of the layout in
+one run without a restart (3 h 14 min of flow at 8 threads, each detailed route in one
+session), ended SIGNOFF PASS with the lock compared, and wrote runs/signoff.csv with
+`--record`; every own check passed after it, check-clock-tree included. 870a707 adds that
+record and empties signoff/pending, and a `signoff run --release` in a second clean checkout of
+870a707 ended SIGNOFF PASS (runs/release_1.3.rst, which lists the stage times, the views and
+their checksums, and the clock tree before and after). The figures below come from that
+`make signoff` ("release 1.3" in the Source column) unless the column names another source.
+The picture is its layout, drawn from its DEF and GDS by `scripts/layout_picture.py
+--floorplan`.
 
-The flow at the head of main builds the clock tree anew by rules on queried objects (design
-specification, Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um
-spacing on the long nets above the leaves, a clock row in the channel beside each raised SRAM
-clock pin with its driver fixed on it, tree nets split by load, repeaters only between the
-clock ports and their roots, hold repaired before the detailed route, a stage that routes again
-the nets of markers at a macro edge, and no named net or cell in the settings. Its first full
-build, the sixth closure run (runs/closure_sixth.rst, commit 347a0c9), met the clock slew in
-every mode (worst clock pin 47.4 ps at typical, SRAM clock pins 23.0 ps) and ran each detailed
-route in one session, but its port registers spread to +56.7 ps of the mean at SS, so it is
-not a release. The sign-off command failed it on clocks (that window) and on electrical (two
-pins 3 ps over the slew limit) and passed its other 26 checks, among them routing, DRC and LVS.
-The window's cause, repeaters inside the balanced tree, is fixed at 4fa4c6b, whose trial read
--21.7 to +31.7 ps at SS on the global routes (+76.0 in the sixth closure run), and the slew pins'
-at b93e7d2; neither fix has run to sign-off. Until a `make signoff` of the head passes,
-the figures below are release 1.2's.
+The clock tree of release 1.3 is built by rules on queried objects (design specification,
+Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um spacing on
+the long nets above the leaves, a clock row in the channel beside each raised SRAM clock pin
+with its driver fixed on it, tree nets split by load, repeaters only between the clock ports
+and their roots, hold repaired before the detailed route, a stage that routes again the nets
+of markers at a macro edge (it found none in this run), and no named net or cell in the
+settings. Against release 1.2 the worst clock-network pin at typical fell from 62.7 to 40.4 ps,
+the SRAM clock pins from 62.7 to 21.1 ps, and the skew of `clk` at SS from 96.6 to 61.5 ps.
 
-Release 1.1 (dc5fa57, tag `v1.1`, runs/release_1.1.rst) is the third closure run's layout: the
-sign-off command passed on it in both runs, with 6 clock pins over 60 ps (worst 76.1 ps).
-Release 1.0 (d2440ba, tag `v1.0`, runs/release_1.0.rst) came before the routed buffers: it
-ended SIGNOFF OPEN and, at release, SIGNOFF FAIL on slack and electrical. Both are superseded.
+Release 1.2 (33037d2, tag `v1.2`, runs/release_1.2.rst) passed the sign-off command with one
+own check open (1 SRAM clock pin at 62.7 ps against 60 ps at typical). Release 1.1 (dc5fa57,
+tag `v1.1`, runs/release_1.1.rst) passed it with 6 clock pins over 60 ps. Release 1.0
+(d2440ba, tag `v1.0`, runs/release_1.0.rst) ended SIGNOFF OPEN and, at release, SIGNOFF FAIL
+on slack and electrical. All three are superseded.
 
 ## Targets and results
 
@@ -54,59 +47,52 @@ timing across a hierarchy does not apply.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +33.3 ps at SS | fourth closure run |
-| Scan shift | 100 MHz | met in sign-off; +724.2 ps at SS in the flow's final timing | fourth closure run |
-| Hold | met at every corner | met at every corner in sign-off, worst +4.9 ps (FF); flow +12.0 ps at SS, +4.9 ps at FF | fourth closure run |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.5 to +24.0 ps at SS, -20.1 to +21.1 ps at TT, -20.6 to +22.5 ps at FF | fourth closure run, `make check-clock-tree` |
-| Clock-pin slew | at most 60 ps at typical | sign-off's clocks check passes (register clock pins at most 33.7 ps); own check fails: 1 of 17,604 clock-network pins over 60 ps, 62.7 ps at the clock pin of `u_store.u_tag0.u_macro`; no tree pin over 51.8 ps | fourth closure run, `make check-clock-tree` |
-| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner | fourth closure run |
-| Global route | no overflow | 0 overflows after the final route | runs/closure_second.rst |
-| Detailed route | no marker | router: 0 markers after 20 rounds of the full route (1 h 39 min at 8 threads, 28.9 GB peak) and after 10 rounds of the routed buffers' route (32 min, 28.7 GB); sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/closure_second.rst, fourth closure run |
-| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | fourth closure run |
-| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 190.6 mW (passes) | fourth closure run |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +24.5 ps at SS | release 1.3 |
+| Scan shift | 100 MHz | met in sign-off, +683.5 ps at SS | release 1.3 |
+| Hold | met at every corner | met at every corner in sign-off, worst +6.9 ps (FF); flow +16.6 ps at SS, +6.9 ps at FF | release 1.3 |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.6 to +23.8 ps at SS, -17.9 to +19.0 ps at TT, -14.6 to +16.8 ps at FF | release 1.3, `make check-clock-tree` |
+| Clock-pin slew | at most 60 ps at typical | every one of 17,620 clock-network pins within 60 ps at typical: tree pins at most 40.4 ps, register clock pins 39.3 ps, SRAM clock pins 21.1 ps (47.5, 45.0 and 29.2 ps at SS) | release 1.3, `make check-clock-tree` |
+| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner; worst slew 304 ps of 320 at SS | release 1.3 |
+| Global route | no overflow | 0 overflows | release 1.3 |
+| Detailed route | no marker | router: 0 markers after 18 rounds of the main route (54 min 40 s at 8 threads, 17.0 GB peak) and after 7 rounds of the routed buffers' route (15 min 22 s, 15.8 GB), each in one session; sign-off's rule check: 0 violations, 0 opens, 0 shorts | release 1.3 |
+| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | release 1.3 |
+| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 189.9 mW (passes) | release 1.3 |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
 | Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and the final netlist | bench run test=bist, runs/bist_results.rst |
 | Readback compare | clean service admitted, faults fence the core | met on every core, on the RTL and the final netlist | runs/readback_results.rst |
 | Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), die 66,801.3 um2 | `make check-floorplan` |
 | Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order, in the floorplan and in the LEF abstract | `make check-floorplan`, `make check-lef-pins` |
-| Vt mix | SLVT at most 35% of cells | SLVT 9.8% of 83,944 cells | fourth closure run, `make check-vt-mix` |
+| Vt mix | SLVT at most 35% of cells | SLVT 9.4% of 86,560 cells | release 1.3, `make check-vt-mix` |
 | Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
-| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | fourth closure run |
-| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | fourth closure run |
-| Timing models | boundary arcs within 2 ps of the block | 57 of 57 comparisons pass at SS, TT and FF; the models carry late output arcs only | `make check-liberty-boundary` |
+| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | release 1.3 |
+| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | release 1.3 |
+| Timing models | boundary arcs within 2 ps of the block | 57 of 57 comparisons pass at SS, TT and FF; the models carry late output arcs only | release 1.3, `make check-liberty-boundary` |
 
 ## What is closed and what is open
 
-The sign-off command passes at commit 33037d2 (runs/closure_fourth.rst, release 1.2): its 28
-checks pass, among them slack and electrical, DRC, LVS, routing, IR drop, the clock checks,
-every constraint check, equivalence, gate-level simulation and the mutants, and
-runs/signoff.csv is that run's record. What closed slack and electrical after release 1.0 is a
-stage on the routed database that buffers the last hold misses and the pins near the slew
-limit and routes the changed nets again (runs/routed_buffers.rst, review row L11). In release 1.2
-the same stage also took the clock pins over 60 ps at typical from 6 to 1 by routing the root
-clock net straight and splitting two level-5 clock nets by name (review row L12); the flow at
-the head of main leaves the tree alone after the detailed route.
+Release 1.3 (870a707) is signed off. The sign-off command passes on it in `make signoff` and in
+`signoff run --release` (runs/release_1.3.rst): its checks pass, among them slack and
+electrical, DRC, LVS, routing, IR drop, the clock checks, every constraint check, equivalence,
+gate-level simulation and the mutants, and runs/signoff.csv is that run's record. Every own
+check passes, check-clock-tree included, and signoff/pending is empty.
 
 Open:
-- check-clock-tree (own check): in release 1.2, 1 of 17,604 clock-network pins is over 60 ps at
-  typical, the clock pin of the tag SRAM `u_store.u_tag0.u_macro` at 62.7 ps. The sixth closure
-  run meets the slew (47.4 ps at most) but fails the port-register window at every corner
-  (+56.7 ps at SS, +45.5 ps at TT, +39.3 ps at FF, against 30 ps). The clock tree stage at the
-  head keeps repeaters on the port chains only, and read -16.9 to +22.1 ps at SS on that run's
-  placement and -21.7 to +31.7 ps on the global routes of a trial (review row C11). The item stays in signoff/pending until a `make signoff` passes.
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
   the clock nets alone ended its session without a message. The global router took the spaced
-  rule off 1 of its 53 nets in the sixth closure run (review row C9).
+  rule off 3 of its 69 nets in release 1.3 (review row C9); sign-off's routing check held
+  those nets to the LEF's spacing and passed.
 - The gate trunk nets (a clock gate's copy to its cluster buffers) are not split by load
-  (review row C2).
-- The 0.160-um clock rule of the fifth closure run is gone: the routed buffers' detailed route
-  laid new wires 0.032 um beside its wires, which the sign-off routing check failed (review
-  row C10). The rule now keeps the default width.
-- Bank 4's data0 SRAM draws M2 spacing markers at its west edge in every detailed route of the
-  sixth closure run; the marker stage clears them with M2 and M3 strips along that edge, and
-  the cause in the router is not known.
+  (review row C2). On the global routes of release 1.3 the cores' data-gate branches read 12 to
+  26 ps late, and the extracted window was +32.5 ps at SS before the threshold swaps brought it
+  to +23.8 ps: the 30-ps window rests on those swaps.
+- Three of the seven repeater nets between the clock port and the root detour by 1.45 to 1.81
+  times their box, and 35 of the 68 tree nets with a box over 40 um run more than 10% over it
+  (runs/release_1.3.rst, Clock tree).
+- The routed buffers' stage moved one hold buffer 44.87 um in legalization in release 1.3.
+- The marker stage found nothing to clear in release 1.3. In the sixth closure run it cleared 3
+  M2 markers at the west edge of bank 4's data0 SRAM, and the cause in the router is not known.
 - The timing models carry late clock-to-output arcs only, because write_timing_model writes
   no early arcs (runs/views_trial.rst, doc/integration.rst).
 - `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
@@ -121,12 +107,12 @@ Closed: the specification with the floorplan as built, the review table, the pro
 reference models, the full-size RTL (frozen), the self-checking testbench with the BIST and
 readback-compare results and a fault plant for each macro, the constraints for func, mbist and
 shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh with bump
-sources for the IR check, the whole flow to GDS with a repair stage on the global routes and
-two repair stages on the routed database in the chain, the hand-off views with their manifest,
-`make signoff`, releases 1.0, 1.1 and 1.2 with their records (runs/release_1.0.rst,
-runs/release_1.1.rst, runs/release_1.2.rst), and the own checks (reset
-simulation, scan flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order,
-Liberty boundary), each shown failing on a bad input.
+sources for the IR check, the clock tree built by rules, the whole flow to GDS with a repair
+stage on the global routes and three stages on the routed database in the chain, the hand-off
+views with their manifest, `make signoff`, releases 1.0 to 1.3 with their records
+(runs/release_1.0.rst to runs/release_1.3.rst), and the own checks (reset simulation, scan
+flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order, Liberty
+boundary), each shown failing on a bad input.
 
 ## Using the repository
 
