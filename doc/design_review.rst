@@ -222,8 +222,10 @@ routed result of C1 to C11.
      - Every clock-to-output arc of the timing models was up to 11.3 ps late at SS, because
        the output load of the constraints stayed in the reduced parasitics.
      - medium
-     - The models are written from the constraints without the port drivers and loads.
-     - runs/views_trial.rst, ``make check-liberty-boundary``
+     - The models are written from the constraints without the port drivers and loads, and
+       since release 1.4 from sta sessions that each time one load, since sta keeps a net's
+       reduced parasitics once it has timed it.
+     - runs/views_trial.rst, runs/views_1.4.rst, ``make check-liberty-boundary``
    * - L11
      - Release 1.0 kept a hold miss of 0.3 ps at SS behind a buffer of the slowest flavour,
        3 pins over the slew limit behind drivers of the fastest, and 9 clock pins over 60 ps

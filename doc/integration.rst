@@ -26,9 +26,10 @@ build folder. ``make check-lef-pins`` holds the abstract to the pin order below.
    * - ``ifs.lef``
      - Abstract with every signal pin and the M9 supply straps. M1 to M9 are obstructed over
        the whole block, so nothing of yours may route across it.
-   * - ``ifs_slow.lib``, ``ifs_typical.lib``, ``ifs_fast.lib``
-     - Timing models of the func mode at SS, TT and FF, each written with that corner alone
-       and with the ports undriven
+   * - ``ifs_MODE_CORNER_late.lib``, ``ifs_MODE_CORNER_early.lib``
+     - Timing models of each mode (func, mbist, shift) at each corner (slow, typical, fast):
+       late arcs for setup and early arcs for hold, with the block's on-chip variation
+       (Timing models, below)
    * - ``ifs.v``, ``ifs_physical.v``
      - Scan- and BIST-inserted netlist, without taps and fillers, and with them and the supply
        pins
@@ -207,6 +208,77 @@ The insertion delays count from an ideal edge at the clock pin to the register c
 with the early and late derates of the constraints. The BUFx2 that the constraints put on the
 pin adds to them (42, 25 and 17 ps at SS, TT and FF in the first trial). The specification
 holds the port registers to 30 ps of the mean, which this database meets at every corner.
+
+Timing models
+=============
+
+Each mode has a timing model at each corner, in two files: ``ifs_MODE_CORNER_late.lib`` with
+the late arcs, for setup, and ``ifs_MODE_CORNER_early.lib`` with the early arcs, for hold. The
+library names are the file names without ``.lib``; the cell is ``ifs`` in each. Both files hold
+the same arcs:
+
+- each input's setup and hold against its clock, for rising and falling data, in tables of the
+  clock pin's and the input's transition;
+- each output's clock-to-output, late in the one file and early in the other, with its
+  transition, in tables of the clock pin's transition and the output's load;
+- each clock port's earliest and latest insertion (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), in tables of the clock pin's transition.
+
+The arcs carry the on-chip variation of the block's constraints: the late derate on the data of
+a setup arc and on a late clock-to-output, the early one on the capture clock of a setup arc and
+on an early clock-to-output, and the reverse for hold. They carry no clock uncertainty: your own
+uncertainty on the clocks that you bring to ``clk`` and ``reg_clk`` covers the block's checks.
+Ports held by the mode's case analysis (``scan_en``, ``scan_mode``) have no arcs. The
+constraints' path-delay bounds from the reset pins to their synchronizers, and between ``clk``
+and ``reg_clk``, are paths inside the block that its sign-off meets; the models carry no arc for
+them.
+
+Read the pair of the mode and corner in OpenSTA, one corner to a session, before you link:
+
+.. code-block:: tcl
+
+    # ifs timing models: read
+    # ifs_views is the folder of the views; mode is func, mbist or shift; corner slow, typical or fast.
+    read_liberty -max $ifs_views/ifs_${mode}_${corner}_late.lib
+    read_liberty -min $ifs_views/ifs_${mode}_${corner}_early.lib
+
+After your constraints, keep your own derates off the model's arcs, which already carry the
+block's:
+
+.. code-block:: tcl
+
+    # ifs timing models: derates
+    # The model's arcs carry the block's on-chip variation: do not derate them again.
+    foreach side {-early -late} {
+      set_timing_derate $side -cell_delay 1.0 [get_lib_cells {ifs_*/ifs}]
+      set_timing_derate $side -cell_check 1.0 [get_lib_cells {ifs_*/ifs}]
+    }
+
+Setup then reads the late arcs and hold the early ones. ``report_clock_latency
+-include_internal_latency`` adds the model's insertion to the latency at the clock pins, and
+your tree balances to it.
+
+The tables run over clock and data transitions of 4, 8, 16, 32, 64, 96, 160 and 240 ps and
+output loads of 0.5, 1.5, 3, 6, 12, 24, 48 and 96 fF; outside that range the tool extrapolates.
+An input pin's capacitance is the total capacitance of its routed net in the block; an output
+pin has none, and its tables count from your load.
+
+``flow/timing_model.py`` writes the models (``make views``). It times the block in sta, from
+the hand-off netlist, the routed parasitics and the mode's hand-off SDC with its derates, with
+every port at a zero delay against the ideal edge of its clock and without clock uncertainty.
+At each grid point an input's setup is the clock period less its setup slack and its hold the
+negated hold slack, and an output's late clock-to-output is the period less its setup slack and
+its early one its hold slack. The insertion is the earliest and latest register clock arrival
+that ``report_clock_latency`` gives. Each load is timed in a session of its own, because sta
+keeps a net's reduced parasitics once it has timed the net and does not see a later load in
+full.
+
+``make check-liberty-boundary`` reads the models as above into a parent that passes every port
+of the block straight through, with the constraints' global derates of 0.95 and 1.05, and
+compares the parent's slack at each port with the block's at every port, mode and corner, at
+input transitions of 10 and 80 ps and output loads of 2 and 20 fF, none of them a point of the
+tables. In release 1.4 the largest difference is 0.68 ps (late clock-to-output at SS) against
+the check's 2 ps; runs/views_1.4.rst gives it by mode, corner and arc.
 
 Clamp bits
 ==========
@@ -528,20 +600,12 @@ and the sign-off pending list is empty.
      - The window of -23.6 to +23.8 ps at SS rests on threshold swaps of 27 clock cells after
        the detailed route; on the extracted routes before them it read +32.5 ps. A change to
        the layout that reroutes the clock nets has to check the window again.
-   * - Timing models carry nominal delays
-     - write_timing_model leaves out the on-chip variation of the block's constraints
-       (±5% on cells and nets, ±10% on the macros). On the ports compared, the block's setup
-       and hold arcs are up to 33 ps larger with it at SS on ``clk`` and 12 ps on
-       ``reg_clk``. Time the paths through the block's ports flat, from the netlist and
-       parasitics, or add the differences that the run record of the hand-off views gives to
-       your margins.
-   * - One clock-to-output value
-     - Each output has the late arc only, because write_timing_model writes no early arcs.
-       On the first closure run's database the earliest clock-to-output lay 11.4 to 23.5 ps before
-       the model's value at SS without variation, and 26.4 to 55.6 ps with it (6.3 to 31.6 ps
-       at FF). A hold check on the model does not see that difference, so time the hold of
-       paths from the block's outputs flat, or take it into your margins
-       (runs/views_trial.rst).
+   * - Timing models: boundary arcs only
+     - The models carry the arcs of the block's ports against ``clk`` and ``reg_clk``. The
+       path-delay bounds of the constraints (reset pins to their synchronizers, and between
+       the two clocks) are met inside the block and are not in the models, nor are the ports
+       that the mode's case analysis holds. The block has no path from an input to an output,
+       and the release 1.3 models written by write_timing_model had no combinational arc.
    * - Macros have typical views only
      - Every figure on a path through a macro is an estimate. The block's constraints derate
        the macros by ±10% at every corner.

@@ -3,21 +3,23 @@
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func mbist shift
-HANDOFF_VIEWS := ifs.gds ifs.lef ifs.v ifs_physical.v $(HANDOFF_CORNERS:%=ifs_%.lib) \
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,\
+  ifs_$(mode)_$(corner)_$(side).lib)))
+HANDOFF_VIEWS := ifs.gds ifs.lef ifs.v ifs_physical.v $(HANDOFF_MODELS) \
   $(HANDOFF_CORNERS:%=ifs_%.spef) $(HANDOFF_MODES:%=ifs_%.sdc)
 
 .PHONY: handoff check-lef-pins check-lef-pins-fails check-liberty-boundary check-liberty-boundary-fails
 
 # Keep the keys of pattern rules, which make would delete as intermediate files and so rebuild
 # their targets on the next run
-.PRECIOUS: $(FLOW_BUILD)/views/ifs_%.key $(HANDOFF)/sdc_%.key
+.PRECIOUS: $(HANDOFF)/sdc_%.key
 
 # Build every view and list it with its size and checksum
 handoff: $(HANDOFF)/manifest.txt
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@cd $(HANDOFF) && { echo '# Dates: GDS BGNLIB and BGNSTR dates are zero and the SPEF header reads *DATE "not recorded", so a rebuild gives equal checksums'; \
 	  for view in $(HANDOFF_VIEWS); do \
-	    printf '%-20s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	    printf '%-28s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
 	  done; } > $(notdir $@)
 	@cat $@
 
@@ -40,7 +42,7 @@ $(HANDOFF)/sdc_%.key: $(FLOW_BUILD)/6_final.odb FORCE
 $(HANDOFF)/ifs_%.sdc: $(HANDOFF)/sdc_%.key
 	MODE=$* $(OPENROAD) -log $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl
 
-# Deliver the timing model of each corner
+# Deliver the timing models of each mode and corner
 $(HANDOFF)/ifs_%.lib: $(FLOW_BUILD)/views/ifs_%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -64,20 +66,33 @@ check-lef-pins-fails: $(HANDOFF)/ifs.lef
 	tail -1 $(CHECKS_DIR)/lef_pins_case.out
 	@echo "check-lef-pins-fails: the check failed on the swapped pins, as it must"
 
-# Compare the timing models' boundary arcs with the routed block at each corner
+# Compare a parent that holds the timing models with the routed block, at every port, mode and
+# corner, at two input slews and two output loads
 check-liberty-boundary: $(HANDOFF)/manifest.txt
-	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary \
-	  --table $(CHECKS_DIR)/liberty_boundary.rst
+	python3 scripts/check_liberty_boundary.py --handoff $(HANDOFF) --models $(HANDOFF) \
+	  --build $(CHECKS_DIR)/liberty_boundary --table $(CHECKS_DIR)/liberty_boundary.rst --jobs $(THREADS)
 
-# Show the check failing on a model with one setup arc moved, and on one with a late output arc
+# Show the check failing on a model with one bus bit's setup arc 5 ps late, on a model without
+# early arcs (the late model read for hold) and on models written without the derates
 check-liberty-boundary-fails: $(HANDOFF)/manifest.txt
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary_case --corners slow \
-	  --case tests/cases/liberty_shifted_setup.txt > $(CHECKS_DIR)/liberty_boundary_case.out; test $$? -ne 0
-	grep "^FAIL setup fab_rsp_valid slow: model" $(CHECKS_DIR)/liberty_boundary_case.out
-	tail -1 $(CHECKS_DIR)/liberty_boundary_case.out
-	python3 scripts/check_liberty_boundary.py --build $(CHECKS_DIR)/liberty_boundary_late --corners slow \
-	  --case tests/cases/liberty_late_output.txt > $(CHECKS_DIR)/liberty_boundary_late.out; test $$? -ne 0
-	grep "^FAIL max c3_fill_data\[255\] slow" $(CHECKS_DIR)/liberty_boundary_late.out
-	tail -1 $(CHECKS_DIR)/liberty_boundary_late.out
-	@echo "check-liberty-boundary-fails: the check failed on the moved setup arc and the late output arc, as it must"
+	python3 scripts/check_liberty_boundary.py --handoff $(HANDOFF) --models $(HANDOFF) --modes func --corners slow \
+	  --build $(CHECKS_DIR)/liberty_boundary_moved --case tests/cases/liberty_moved_setup_bit.txt --jobs $(THREADS) \
+	  > $(CHECKS_DIR)/liberty_boundary_moved.out; test $$? -ne 0
+	grep "^FAIL setup c2_spill_data\[100\] rise s10_l2 func slow: parent .* (-5.0)" $(CHECKS_DIR)/liberty_boundary_moved.out
+	tail -1 $(CHECKS_DIR)/liberty_boundary_moved.out
+	python3 scripts/check_liberty_boundary.py --handoff $(HANDOFF) --models $(HANDOFF) --modes func --corners slow \
+	  --build $(CHECKS_DIR)/liberty_boundary_early --early-from-late --jobs $(THREADS) \
+	  > $(CHECKS_DIR)/liberty_boundary_early.out; test $$? -ne 0
+	grep "^FAIL early func slow: .* more arcs differ" $(CHECKS_DIR)/liberty_boundary_early.out
+	tail -1 $(CHECKS_DIR)/liberty_boundary_early.out
+	python3 flow/timing_model.py --handoff $(HANDOFF) --spef $(FLOW_BUILD)/6_final.spef --modes func --corners slow \
+	  --no-derate --out $(CHECKS_DIR)/liberty_nominal --build $(CHECKS_DIR)/liberty_nominal/sessions --jobs $(THREADS)
+	python3 scripts/check_liberty_boundary.py --handoff $(HANDOFF) --models $(CHECKS_DIR)/liberty_nominal \
+	  --modes func --corners slow --build $(CHECKS_DIR)/liberty_boundary_nominal --jobs $(THREADS) \
+	  > $(CHECKS_DIR)/liberty_boundary_nominal.out; test $$? -ne 0
+	grep "^FAIL setup func slow: .* more arcs differ" $(CHECKS_DIR)/liberty_boundary_nominal.out
+	grep "^FAIL insertion clk" $(CHECKS_DIR)/liberty_boundary_nominal.out
+	tail -1 $(CHECKS_DIR)/liberty_boundary_nominal.out
+	@echo "check-liberty-boundary-fails: the check failed on the moved setup arc, on the model without early arcs" \
+	  "and on the models without derates, as it must"

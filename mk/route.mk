@@ -7,7 +7,7 @@ TIMING_SCRIPTS := flow/timing.tcl flow/stage_timing.tcl $(CONSTRAINTS)
 cts: $(FLOW_BUILD)/4_3_post_cts.odb $(FLOW_BUILD)/reports/cts_func.rpt $(FLOW_BUILD)/reports/cts_mbist.rpt \
   $(FLOW_BUILD)/reports/cts_shift.rpt
 route: $(FLOW_BUILD)/5_5_repaired.odb
-views: $(FLOW_BUILD)/views/ifs_slow.lib $(FLOW_BUILD)/views/ifs_typical.lib $(FLOW_BUILD)/views/ifs_fast.lib
+views: $(HANDOFF_MODELS:%=$(FLOW_BUILD)/views/%)
 gds: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb FORCE
@@ -89,11 +89,15 @@ $(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_5_repaired.odb FORCE
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
-# Write a timing model for each corner, one session each
-$(FLOW_BUILD)/views/ifs_%.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call key,$< $(FLOW_BUILD)/6_final.spef flow/views.tcl $(CONSTRAINTS),Libraries)
-$(FLOW_BUILD)/views/ifs_%.lib: $(FLOW_BUILD)/views/ifs_%.key
-	CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views/ifs_$*.log flow/views.tcl
+# Write the timing models of every mode and corner, late and early, from the hand-off netlist and
+# SDCs and the routed parasitics; one sta session for each mode, corner and load, THREADS at once
+$(FLOW_BUILD)/views/models.key: $(HANDOFF)/ifs.v $(HANDOFF_MODES:%=$(HANDOFF)/ifs_%.sdc) FORCE
+	$(call key,$(HANDOFF)/ifs.v $(HANDOFF_MODES:%=$(HANDOFF)/ifs_%.sdc) $(FLOW_BUILD)/6_final.spef \
+	  flow/timing_model.py flow/boundary_session.tcl scripts/boundary.py,Libraries)
+$(HANDOFF_MODELS:%=$(FLOW_BUILD)/views/%) &: $(FLOW_BUILD)/views/models.key
+	python3 flow/timing_model.py --handoff $(HANDOFF) --spef $(FLOW_BUILD)/6_final.spef --out $(FLOW_BUILD)/views \
+	  --build $(FLOW_BUILD)/views/sessions --jobs $(THREADS) 2>&1 | tee $(FLOW_BUILD)/views/models.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # Time every mode after the tree and after routing
 $(FLOW_BUILD)/reports/cts_%.key: $(FLOW_BUILD)/4_3_post_cts.odb FORCE

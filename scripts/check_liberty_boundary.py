@@ -1,167 +1,76 @@
 #!/usr/bin/env python3
-"""Boundary timing of the ifs timing models against the routed block."""
+"""Boundary slack of a parent that holds the ifs timing models against the routed block.
+
+For each mode and corner, one sta session times the block (the hand-off netlist, the corner's
+hand-off SPEF and the mode's hand-off SDC with its derates) and another times a parent that
+holds the block's timing model, read with the commands of the integration notes (Timing
+models). Both sessions time every port against the ideal edge of its clock with a zero port
+delay, at two input slews and two output loads away from the constraints' own, so that a
+difference in a port's slack is the difference of the model's arc from the block:
+
+  setup and hold     inputs, rising and falling data (setup and hold slack)
+  late and early     outputs, rising and falling (setup and hold slack, so the late and early
+                     clock-to-output)
+  insertion          clock ports, the earliest and latest register clock arrival of each edge
+
+Every one must be within 2 ps of the block. The parent has the constraints' global derates,
+which the notes' commands keep off the model's arcs.
+"""
 
 import argparse
-import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from boundary import (CLOCK_PORTS, MODEL_CELL, ROOT, Constraints, liberty_reads, netlist_ports, parse,
+                      port_bits, run_session)
 from check_results import fail, failures, finish, succeed
 
-ROOT = Path(__file__).resolve().parent.parent
-SESSION_SCRIPT = ROOT / "scripts" / "liberty_boundary.tcl"
+MODES = ["func", "mbist", "shift"]
 CORNERS = ["slow", "typical", "fast"]
 TOLERANCE_PS = 2.0
-LOAD_FF = 4.0
-SESSION_SECONDS = 1800
-PORTS = [
-    ("core channels", ["c0_spill_data[0]", "c3_fill_data[255]"]),
-    ("clamp and drain", ["c3_hold_ack", "c0_clamp[0]"]),
-    ("fabric read port", ["fab_rsp_valid", "fab_req_addr[39]"]),
-    ("register port", ["reg_wdata[31]", "reg_rdata[0]"]),
-    ("scan", ["scan_in[0]", "scan_in[31]", "scan_out[0]"]),
-]
-CONDITIONS = ["nominal", "ocv"]
-RESULT = re.compile(r"RESULT (nominal|ocv) (?:(input|output) (\S+) (setup|hold|max|min) (none|-?[\d.]+) ([01]) (\S+)"
-                    r"|clock (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ([01])([01]))|RESULT done")
+# Input slews (every input, clocks too) and output loads of the comparison, in ps and fF
+SLEWS = [10, 80]
+LOADS = [2, 20]
+NOTES = ROOT / "doc" / "integration.rst"
+NOTES_BLOCKS = {"read": "# ifs timing models: read", "derates": "# ifs timing models: derates"}
+KINDS = ["setup", "hold", "late", "early", "insertion"]
+PRINTED_FAILURES = 5
 
 
-def boundary_sdc(source, target, ports, outputs):
-    """Write the hand-off SDC less drivers and port delays, with zero delays on the measured ports."""
-    text = source.read_text().replace("\\\n", " ")
-    clocks = {}
-    kept = []
-    for line in text.splitlines():
-        command = line.split(" ", 1)[0]
-        if command in ("set_input_delay", "set_output_delay"):
-            match = re.search(r"-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]", line)
-            if match:
-                clocks[match.group(2)] = match.group(1)
-            continue
-        if command != "set_driving_cell":
-            kept.append(line)
-    missing = [port for port in ports if port not in clocks]
+def conditions():
+    return [(f"s{slew}_l{load:g}", slew, slew, load) for slew in SLEWS for load in LOADS]
+
+
+def notes_blocks(path):
+    """{name: Tcl} of the integration notes' code blocks that open with the marked comments."""
+    text = path.read_text()
+    found = {}
+    for match in re.finditer(r"^\.\. code-block:: tcl\n\n((?:    .*\n|\n)+)", text, re.M):
+        block = "\n".join(line[4:] for line in match.group(1).rstrip().splitlines())
+        for name, first in NOTES_BLOCKS.items():
+            if block.splitlines()[0].strip() == first:
+                found[name] = block + "\n"
+    missing = [name for name in NOTES_BLOCKS if name not in found]
     if missing:
-        raise SystemExit(f"FAIL sdc: no port delay for {', '.join(missing)} in {source}")
-    kept.append("# Measured ports against the ideal clock edge")
-    for port in ports:
-        kind = "set_output_delay" if port in outputs else "set_input_delay"
-        kept.append(f"{kind} 0 -clock [get_clocks {{{clocks[port]}}}] [get_ports {{{port}}}]")
-    target.write_text("\n".join(kept) + "\n")
-
-
-def run_session(corner, arguments, sdc, build):
-    """Time the block at one corner; returns (seconds, exit code or a reason, output)."""
-    log = build / f"{corner}.log"
-    output_file = build / f"{corner}.out"
-    environment = dict(os.environ, BOUNDARY_CORNER=corner, BOUNDARY_DATABASE=str(arguments.database),
-                       BOUNDARY_SPEF=str(arguments.spef), BOUNDARY_SDC=str(sdc), FLOW_BUILD=str(build),
-                       BOUNDARY_PORTS=" ".join(port for _, ports in PORTS for port in ports))
-    start = time.monotonic()
-    try:
-        result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
-                                 "-log", str(log), str(SESSION_SCRIPT)],
-                                cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=SESSION_SECONDS)
-    except subprocess.TimeoutExpired:
-        return time.monotonic() - start, f"timed out after {SESSION_SECONDS} s", ""
-    output_file.write_text(result.stdout)
-    return time.monotonic() - start, result.returncode, result.stdout
-
-
-def parse_session(corner, output):
-    """{condition: ({(port, arc): (figure, macro, far end)}, {clock: (low, mean, high)})}, or None."""
-    found = {condition: ({}, {}) for condition in CONDITIONS}
-    done = False
-    for line in output.splitlines():
-        if not line.startswith("RESULT"):
-            continue
-        match = RESULT.fullmatch(line.strip())
-        if not match:
-            fail(f"session {corner}: unparsed line {line}")
-            return None
-        if match.group(1) is None:
-            done = True
-            continue
-        arcs, clocks = found[match.group(1)]
-        if match.group(2):
-            figure = None if match.group(5) == "none" else float(match.group(5))
-            arcs[(match.group(3), match.group(4))] = (figure, match.group(6) == "1", match.group(7))
-        else:
-            clocks[match.group(8)] = tuple(float(match.group(index)) for index in (9, 10, 11)) + \
-                (match.group(12) == "1", match.group(13) == "1")
-    if not done:
-        fail(f"session {corner}: the report has no closing line")
-        return None
+        raise SystemExit(f"FAIL notes: {path} has no code block that opens with "
+                         + " or ".join(NOTES_BLOCKS[name] for name in missing))
     return found
 
 
-def liberty_pins(text):
-    """{pin: body} of every pin group of a Liberty file."""
-    pins = {}
-    for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text):
-        depth, index = 1, match.end()
-        while depth and index < len(text):
-            depth += {"{": 1, "}": -1}.get(text[index], 0)
-            index += 1
-        pins[match.group(1)] = text[match.end():index - 1]
-    return pins
-
-
-def timing_groups(body):
-    """[(timing_type, related_pin, {table: (index, values)})] of a pin body."""
-    groups = []
-    for match in re.finditer(r"timing\(\)\s*\{", body):
-        depth, index = 1, match.end()
-        while depth and index < len(body):
-            depth += {"{": 1, "}": -1}.get(body[index], 0)
-            index += 1
-        group = body[match.end():index - 1]
-        kind = re.search(r"timing_type\s*:\s*(\w+)", group)
-        related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
-        tables = {}
-        for table in re.finditer(r"(\w+)\((\w+)\)\s*\{(.*?)\}", group, re.S):
-            index_1 = re.search(r'index_1\("([^"]+)"\)', table.group(3))
-            values = re.search(r'values\("([^"]+)"\)', table.group(3))
-            if values:
-                tables[table.group(1)] = ([float(v) for v in index_1.group(1).split(",")] if index_1 else None,
-                                          [float(v) for v in values.group(1).split(",")])
-        groups.append((kind.group(1) if kind else "", related.group(1) if related else "", tables))
-    return groups
-
-
-def at_load(index, values, load):
-    """Linear interpolation of a one-dimensional table, extrapolated at the ends."""
-    if index is None:
-        return values[0]
-    position = next((i for i in range(1, len(index) - 1) if load < index[i]), len(index) - 1)
-    low, high = index[position - 1], index[position]
-    return values[position - 1] + (values[position] - values[position - 1]) * (load - low) / (high - low)
-
-
-def model_figures(text):
-    """{(port, arc): (figure, related)} and {clock: (low, high)} from a timing model."""
-    arcs, clocks = {}, {}
-    for pin, body in liberty_pins(text).items():
-        # Read outputs at the load plus the pin's own capacitance, which a parent adds to the net
-        own = re.search(r"^\s*capacitance\s*:\s*([\d.]+)\s*;", body, re.M)
-        load = LOAD_FF + (float(own.group(1)) if own else 0.0)
-        for kind, related, tables in timing_groups(body):
-            if kind in ("setup_rising", "hold_rising"):
-                figure = max(values[0] for _, values in (tables[name] for name in ("rise_constraint", "fall_constraint")
-                                                         if name in tables))
-                arcs[(pin, kind.split("_")[0])] = (figure, related)
-            elif kind == "rising_edge":
-                figure = max(at_load(*tables[name], load) for name in ("cell_rise", "cell_fall") if name in tables)
-                arcs[(pin, "max")] = (figure, related)
-            elif kind in ("min_clock_tree_path", "max_clock_tree_path") and "cell_rise" in tables:
-                clocks.setdefault(pin, {})[kind.split("_")[0]] = tables["cell_rise"][1][0]
-    return arcs, clocks
+def parent_netlist(ports, path):
+    """Write a parent that holds the block and passes every port straight through."""
+    lines = [f"// Parent of the boundary check: one {MODEL_CELL} instance, every port passed through",
+             f"module {MODEL_CELL}_parent ({', '.join(name for name, _, _ in ports)});"]
+    for name, direction, span in ports:
+        lines.append(f"  {direction} {'' if span is None else f'[{span[0]}:{span[1]}] '}{name};")
+    lines.append(f"  {MODEL_CELL} u_{MODEL_CELL} (" + ",".join(f"\n    .{name}({name})" for name, _, _ in ports)
+                 + ");")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def group_end(text, start):
@@ -182,172 +91,243 @@ def shift_arcs(text, case):
         if words[0] != "shift" or len(words) != 4:
             raise SystemExit(f"FAIL case: unparsed line {line}")
         pin, kind, shift = words[1], words[2], float(words[3])
-        body_match = re.search(rf'\bpin\("{re.escape(pin)}"\)\s*\{{', text)
+        body_match = re.search(rf'\bpin \("{re.escape(pin)}"\) \{{', text)
         if not body_match:
             raise SystemExit(f"FAIL case: the model has no pin {pin}")
         body_end = group_end(text, body_match.end())
-        kind_match = re.compile(rf"timing_type\s*:\s*{kind};").search(text, body_match.end(), body_end)
+        kind_match = re.compile(rf"timing_type : {kind};").search(text, body_match.end(), body_end)
         if not kind_match:
             raise SystemExit(f"FAIL case: pin {pin} has no {kind} arc")
-        group_start = text.rindex("timing()", body_match.end(), kind_match.start())
+        group_start = text.rindex("timing ()", body_match.end(), kind_match.start())
         group_stop = group_end(text, text.index("{", group_start) + 1)
 
         # Move the delay or constraint tables, and leave the transitions
         def moved(table):
-            values = ",".join(f"{float(value) + shift:.5f}" for value in table.group(2).split(","))
-            return f'{table.group(1)}{values}"'
-        group = re.sub(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\)\s*\{[^}]*?values\(")([^"]+)"',
-                       moved, text[group_start:group_stop])
+            values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + shift:.4f}", table.group(2))
+            return f"{table.group(1)}{values});"
+        group = re.sub(r"((?:cell_rise|cell_fall|rise_constraint|fall_constraint) \(\w+\) \{[^}]*?values\()(.*?)\);",
+                       moved, text[group_start:group_stop], flags=re.S)
         text = text[:group_start] + group + text[group_stop:]
         print(f"liberty-boundary: moved {kind} of {pin} by {shift:+.1f} ps", flush=True)
     return text
 
 
+def prepare_models(arguments, build, modes, corners):
+    """The folder of models that the parent reads: the given one, or bad copies for a case."""
+    if not arguments.case and not arguments.early_from_late and not arguments.corner_models:
+        return arguments.models
+    folder = build / "models"
+    folder.mkdir(parents=True, exist_ok=True)
+    for mode in modes:
+        for corner in corners:
+            name = f"ifs_{mode}_{corner}"
+            for side in ("late", "early"):
+                if arguments.corner_models:
+                    # One model a corner, of the func mode, with late arcs only: read for every mode and side
+                    text = (arguments.models / f"ifs_{corner}.lib").read_text()
+                    text, count = re.subn(rf"^library \(ifs_{corner}\)", f"library ({name}_{side})", text, 1, re.M)
+                    if not count:
+                        raise SystemExit(f"FAIL models: ifs_{corner}.lib has no library (ifs_{corner}) group")
+                    (folder / f"{name}_{side}.lib").write_text(text)
+                    continue
+                source = arguments.models / f"{name}_{'late' if arguments.early_from_late else side}.lib"
+                text = source.read_text()
+                if arguments.early_from_late and side == "early":
+                    text = text.replace(f"library ({name}_late)", f"library ({name}_early)", 1)
+                    print(f"liberty-boundary: {name}_early.lib is the late model, renamed", flush=True)
+                if arguments.case:
+                    text = shift_arcs(text, ROOT / arguments.case)
+                (folder / f"{name}_{side}.lib").write_text(text)
+    return folder
+
+
+def compare(mode, corner, block, parent, constraints, bits, summary):
+    """Compare every arc of one mode and corner; fills summary[(mode, corner, kind)]."""
+    shown = {}
+    for kind in KINDS:
+        summary[(mode, corner, kind)] = {"largest": 0.0, "where": "-", "count": 0, "failed": 0, "untimed": 0}
+
+    def record(kind, label, block_value, parent_value):
+        entry = summary[(mode, corner, kind)]
+        if block_value is None and parent_value is None:
+            entry["untimed"] += 1
+            return
+        if block_value is None or parent_value is None:
+            entry["failed"] += 1
+            message = f"{kind} {label} {mode} {corner}: the {'block' if block_value is None else 'model'} " \
+                      "has no timed path there"
+        else:
+            difference = parent_value - block_value
+            entry["count"] += 1
+            if abs(difference) > abs(entry["largest"]) or entry["where"] == "-":
+                entry["largest"], entry["where"] = difference, label
+            if abs(difference) <= TOLERANCE_PS:
+                return
+            entry["failed"] += 1
+            message = f"{kind} {label} {mode} {corner}: parent {parent_value:.1f} ps against block " \
+                      f"{block_value:.1f} ps ({difference:+.1f})"
+        shown[kind] = shown.get(kind, 0) + 1
+        if shown[kind] <= PRINTED_FAILURES:
+            fail(message)
+
+    for tag, *_ in conditions():
+        for port, direction in bits.items():
+            if port in CLOCK_PORTS:
+                continue
+            if port in constraints.case_ports:
+                continue
+            kinds = ("setup", "setup", "hold", "hold") if direction == "input" else ("late", "late", "early", "early")
+            block_values = block[tag][direction].get(port)
+            parent_values = parent[tag][direction].get(port)
+            if block_values is None or parent_values is None:
+                summary[(mode, corner, kinds[0])]["failed"] += 1
+                fail(f"{port} {mode} {corner}: no figures in the {'block' if block_values is None else 'parent'}")
+                continue
+            for position, kind in enumerate(kinds):
+                edge = ("rise", "fall")[position % 2]
+                # An output's slack is the period less its late clock-to-output, or its early one
+                record(kind, f"{port} {edge} {tag}", block_values[position], parent_values[position])
+        for clock in CLOCK_PORTS:
+            for position, label in enumerate(("earliest rise", "latest rise", "earliest fall", "latest fall")):
+                record("insertion", f"{clock} {label} {tag}", block[tag]["clock"][clock][position],
+                       parent[tag]["clock"][clock][position])
+    for kind in KINDS:
+        entry = summary[(mode, corner, kind)]
+        if entry["failed"] > PRINTED_FAILURES:
+            fail(f"{kind} {mode} {corner}: {entry['failed'] - PRINTED_FAILURES} more arcs differ by over "
+                 f"{TOLERANCE_PS:g} ps or are missing")
+        if not entry["failed"]:
+            if not entry["count"]:
+                fail(f"{kind} {mode} {corner}: no arc compared")
+                continue
+            succeed(f"{kind} {mode} {corner}: {entry['count']} figures at {len(conditions())} conditions, "
+                    f"largest difference {entry['largest']:+.2f} ps ({entry['where']}), "
+                    f"{entry['untimed']} untimed in both")
+
+
+def write_table(path, summary, modes, corners, seconds, title):
+    """The largest difference of each arc kind, by mode and corner, as a list-table."""
+    lines = [f".. {title}", "", ".. list-table::", "   :header-rows: 1", "", "   * - Mode", "     - Corner"]
+    lines += [f"     - {kind}" for kind in KINDS]
+    for mode in modes:
+        for corner in corners:
+            lines += [f"   * - {mode}", f"     - {corner}"]
+            for kind in KINDS:
+                entry = summary.get((mode, corner, kind))
+                if entry is None or not entry["count"]:
+                    lines.append("     - --")
+                else:
+                    lines.append(f"     - {entry['largest']:+.2f}" + (f" ({entry['failed']} over)" if entry["failed"]
+                                                                      else ""))
+    lines += ["", f"Sessions took {seconds:.0f} s in all."]
+    path.write_text("\n".join(lines) + "\n")
+    print(f"liberty-boundary: wrote {path}", flush=True)
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    flow_build = os.environ.get("FLOW_BUILD", "build/flow")
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    flow_build = "build/flow"
     parser.add_argument("--build", default="build/checks/liberty_boundary")
-    parser.add_argument("--database", default=f"{flow_build}/6_final.odb")
-    parser.add_argument("--spef", default=f"{flow_build}/6_final.spef")
-    parser.add_argument("--sdc", default=f"{flow_build}/handoff/ifs_func.sdc")
-    parser.add_argument("--models", default=f"{flow_build}/handoff", help="folder of ifs_CORNER.lib")
+    parser.add_argument("--handoff", default=f"{flow_build}/handoff",
+                        help="folder of ifs.v, ifs_CORNER.spef and ifs_MODE.sdc")
+    parser.add_argument("--models", default=f"{flow_build}/handoff", help="folder of ifs_MODE_CORNER_SIDE.lib")
+    parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--case", help="case description of arcs moved in a copy of each model")
-    parser.add_argument("--table", help="write the comparison as a reStructuredText table")
-    parser.add_argument("--jobs", type=int, default=2, help="openroad sessions at once, one thread each")
+    parser.add_argument("--early-from-late", action="store_true",
+                        help="read a copy of each late model for early analysis, as a model without early arcs")
+    parser.add_argument("--corner-models", action="store_true",
+                        help="the models folder holds ifs_CORNER.lib, one func model a corner with late arcs only, "
+                             "as release 1.3 delivered them; read it for every mode, for setup and for hold")
+    parser.add_argument("--table", help="write the largest differences as a reStructuredText table")
+    parser.add_argument("--title", default="Boundary check", help="comment line of the table")
+    parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     arguments = parser.parse_args()
     build = (ROOT / arguments.build).resolve()
-    build.mkdir(parents=True, exist_ok=True)
-    for name in ("database", "spef", "sdc", "models"):
-        setattr(arguments, name, (ROOT / getattr(arguments, name)).resolve())
+    if build.exists():
+        shutil.rmtree(build)
+    build.mkdir(parents=True)
+    arguments.handoff = (ROOT / arguments.handoff).resolve()
+    arguments.models = (ROOT / arguments.models).resolve()
+    modes = arguments.modes.split(",")
     corners = arguments.corners.split(",")
 
     # Check the tool and inputs
-    if shutil.which("openroad") is None:
-        fail("openroad is not on PATH")
-    for path in [arguments.database, arguments.spef, arguments.sdc] + \
-            [arguments.models / f"ifs_{corner}.lib" for corner in corners]:
+    if shutil.which("sta") is None:
+        fail("sta is not on PATH")
+    unknown = [name for name in modes if name not in MODES] + [name for name in corners if name not in CORNERS]
+    if unknown:
+        fail(f"unknown modes or corners {unknown}")
+    paths = [arguments.handoff / "ifs.v"] + [arguments.handoff / f"ifs_{mode}.sdc" for mode in modes] \
+        + [arguments.handoff / f"ifs_{corner}.spef" for corner in corners] \
+        + ([arguments.models / f"ifs_{corner}.lib" for corner in corners] if arguments.corner_models else
+           [arguments.models / f"ifs_{mode}_{corner}_{side}.lib" for mode in modes for corner in corners
+            for side in ("late", "early")])
+    for path in paths:
         if not path.is_file():
             fail(f"{path} is missing")
-    for corner in corners:
-        if corner not in CORNERS:
-            fail(f"unknown corner {corner}")
     if failures():
         finish()
+    blocks = notes_blocks(NOTES)
+    ports = netlist_ports(arguments.handoff / "ifs.v")
+    bits = port_bits(ports)
+    outputs = {bit for bit, direction in bits.items() if direction == "output"}
+    parent = build / "parent.v"
+    parent_netlist(ports, parent)
+    models = prepare_models(arguments, build, modes, corners)
 
-    # Read the models, or copies with arcs moved
-    models = {}
-    for corner in corners:
-        text = (arguments.models / f"ifs_{corner}.lib").read_text()
-        if arguments.case:
-            text = shift_arcs(text, ROOT / arguments.case)
-            (build / f"ifs_{corner}.lib").write_text(text)
-        models[corner] = model_figures(text)
-        print(f"liberty-boundary: {corner} model has {len(models[corner][0])} port arcs", flush=True)
-
-    # Time the block at each corner
-    ports = [port for _, names in PORTS for port in names]
-    outputs = {port for port in ports if (port, "max") in models[corners[0]][0]}
-    sdc = build / "boundary_func.sdc"
-    boundary_sdc(arguments.sdc, sdc, ports, outputs)
-    blocks = {}
-    print(f"liberty-boundary: {arguments.database.name} with {arguments.spef.name}, {len(ports)} ports, "
-          f"{len(corners)} sessions, {arguments.jobs} at once", flush=True)
-    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {corner: pool.submit(run_session, corner, arguments, sdc, build) for corner in corners}
+    # One session for the block and one for the parent, at each mode, corner and condition
+    # OpenSTA keeps the reduced parasitics of a net once it has timed it, and does not see a load
+    # set later in the same session in full, so each condition gets a session of its own.
+    sessions = {}
+    constraints = {}
+    for mode in modes:
+        constraints[mode] = Constraints(arguments.handoff / f"ifs_{mode}.sdc")
         for corner in corners:
-            seconds, code, output = futures[corner].result()
-            print(f"liberty-boundary: {corner} session took {seconds:.0f} s", flush=True)
-            if code != 0:
-                print("\n".join(output.splitlines()[-15:]), flush=True)
-                fail(f"session {corner}: openroad {code if isinstance(code, str) else f'exited with {code}'} "
-                     f"(log {build / f'{corner}.log'})")
+            spef = arguments.handoff / f"ifs_{corner}.spef"
+            block_setup = liberty_reads(corner) + f"read_verilog {arguments.handoff / 'ifs.v'}\n" \
+                f"link_design {MODEL_CELL}\nread_spef {spef}\n"
+            parent_setup = f"set ifs_views {models}\nset mode {mode}\nset corner {corner}\n" + blocks["read"] \
+                + f"read_verilog {parent}\nlink_design {MODEL_CELL}_parent\n"
+            for condition in conditions():
+                sessions[(mode, corner, "block", condition[0])] = (
+                    block_setup, constraints[mode].boundary(outputs), "", [condition])
+                sessions[(mode, corner, "parent", condition[0])] = (
+                    parent_setup, constraints[mode].boundary(outputs, parent=True), blocks["derates"], [condition])
+    print(f"liberty-boundary: {len(sessions)} sessions, {arguments.jobs} at once; {len(bits)} ports; conditions "
+          + ", ".join(f"{slew} ps and {load:g} fF" for _, slew, _, load in conditions()), flush=True)
+    start = time.monotonic()
+    results = {}
+    spent = {}
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {key: pool.submit(run_session, build, "_".join(key), setup, sdc, points, after)
+                   for key, (setup, sdc, after, points) in sessions.items()}
+        for key, future in futures.items():
+            seconds, reason, lines = future.result()
+            label = " ".join(key)
+            if reason:
+                fail(f"session {label}: {reason}")
                 continue
-            blocks[corner] = parse_session(corner, output)
+            try:
+                results.setdefault(key[:3], {}).update(parse(lines))
+            except ValueError as error:
+                fail(f"session {label}: {error}")
+                continue
+            spent[key[:3]] = spent.get(key[:3], 0.0) + seconds
+    seconds = time.monotonic() - start
+    for key, total in spent.items():
+        print(f"liberty-boundary: sessions of {' '.join(key)} took {total:.0f} s", flush=True)
     if failures():
         finish()
 
-    # Compare each arc with the block's nominal timing, and show its on-chip variation
-    rows = []
-    for interface, names in PORTS:
-        for port in names:
-            arcs = ("max", "min") if port in outputs else ("setup", "hold")
-            for arc in arcs:
-                row = [interface, port, arc]
-                for corner in corners:
-                    figure, macro, far = blocks[corner]["nominal"][0].get((port, arc), (None, False, "-"))
-                    varied = blocks[corner]["ocv"][0].get((port, arc), (None, False, "-"))[0]
-                    model, related = models[corner][0].get((port, "max" if arc == "min" else arc), (None, "-"))
-                    label = f"{arc} {port} {corner}"
-                    if figure is None and model is None:
-                        print(f"liberty-boundary: {label}: no arc in the block or the model", flush=True)
-                    elif figure is None or model is None:
-                        fail(f"{label}: {'model' if figure is None else 'block'} has no such arc")
-                    elif arc == "min":
-                        print(f"liberty-boundary: {label}: block {figure:.1f} ps nominal, {varied:.1f} ps with "
-                              f"variation, from {far}; the model's only clock-to-output is {model:.1f} ps",
-                              flush=True)
-                    elif abs(model - figure) > TOLERANCE_PS:
-                        fail(f"{label}: model {model:.1f} ps against block {figure:.1f} ps nominal "
-                             f"({model - figure:+.1f}, related {related}, far end {far})")
-                    else:
-                        succeed(f"{label}: model {model:.1f} ps, block {figure:.1f} ps nominal and "
-                                f"{varied:.1f} ps with variation, related {related}"
-                                + (", through a macro (typical view)" if macro else ""))
-                    row.append((model, figure, varied, macro))
-                rows.append(row)
-
-    # Compare the clock insertion delay
-    insertion = []
-    for corner in corners:
-        model_clocks = models[corner][1]
-        for clock in ("clk", "reg_clk"):
-            block_clocks = blocks[corner]["nominal"][1]
-            if clock not in block_clocks or clock not in model_clocks:
-                fail(f"insertion {clock} {corner}: missing in the {'block' if clock not in block_clocks else 'model'}")
-                continue
-            low, mean, high, early_macro, late_macro = block_clocks[clock]
-            model = model_clocks[clock]
-            label = f"insertion {clock} {corner}"
-            if abs(model.get("min", 0) - low) > TOLERANCE_PS or abs(model.get("max", 0) - high) > TOLERANCE_PS:
-                fail(f"{label}: model {model.get('min', 0):.1f} to {model.get('max', 0):.1f} ps against block "
-                     f"{low:.1f} to {high:.1f} ps nominal")
-            else:
-                succeed(f"{label}: model {model['min']:.1f} to {model['max']:.1f} ps, block {low:.1f} to "
-                        f"{high:.1f} ps nominal, mean {mean:.1f} ps"
-                        + (", earliest at a macro" if early_macro else "") + (", latest at a macro" if late_macro else ""))
-            insertion.append((clock, corner, model.get("min"), model.get("max"), block_clocks[clock],
-                              blocks[corner]["ocv"][1].get(clock, (0.0, 0.0, 0.0, False, False))))
-
+    summary = {}
+    for mode in modes:
+        for corner in corners:
+            compare(mode, corner, results[(mode, corner, "block")], results[(mode, corner, "parent")],
+                    constraints[mode], bits, summary)
     if arguments.table:
-        write_table(Path(arguments.table), corners, rows, insertion)
+        write_table(Path(arguments.table), summary, modes, corners, seconds, arguments.title)
     finish()
-
-
-def write_table(path, corners, rows, insertion):
-    """Write the comparison as list-tables, estimates marked."""
-    def cell(model, block, varied, macro):
-        figures = " / ".join("--" if value is None else f"{value:.1f}" for value in (model, block, varied))
-        return figures + (" (estimate)" if macro else "")
-
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Interface", "     - Port", "     - Arc"]
-    lines += [f"     - {corner}" for corner in corners]
-    for interface, port, arc, *figures in rows:
-        lines += [f"   * - {interface}", f"     - ``{port}``", f"     - {arc}"]
-        lines += [f"     - {cell(*figure)}" for figure in figures]
-    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Clock", "     - Corner",
-              "     - Model earliest / latest", "     - Block nominal earliest / mean / latest",
-              "     - Block with variation earliest / mean / latest"]
-    def span(figures):
-        low, mean, high, early_macro, late_macro = figures
-        return (f"{low:.1f}" + (" (estimate)" if early_macro else "") + f" / {mean:.1f} / {high:.1f}"
-                + (" (estimate)" if late_macro else ""))
-
-    for clock, corner, model_low, model_high, nominal, varied in insertion:
-        lines += [f"   * - ``{clock}``", f"     - {corner}", f"     - {model_low:.1f} / {model_high:.1f}",
-                  f"     - {span(nominal)}", f"     - {span(varied)}"]
-    path.write_text("\n".join(lines) + "\n")
-    print(f"liberty-boundary: wrote {path}", flush=True)
 
 
 if __name__ == "__main__":

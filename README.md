@@ -130,8 +130,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, each saved under build/flow |
 | `make cts`, `make route`, `make gds` | Clock tree, global route with its repair stage, detailed route, routed repair, final database with GDS, abstract, SPEF and SDC by mode |
 | `make eco-repair` | The repair stages on the routed database, part of `make route`: buffers for hold misses under 5 ps and for the pins near the slew limit, with a detailed route of the changed nets in a session of its own; a route of the nets of markers at a macro edge, with strips kept free along that edge; then, on that database's extraction, threshold-flavour swaps (port-register window, setup, hold, slew), which move no cell and change no wire |
-| `make views` | Timing models of the final layout at the slow, typical and fast corners, one session each |
-| `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
+| `make views` | Timing models of the final layout (`flow/timing_model.py`): each mode at the slow, typical and fast corners, a late file for setup and an early file for hold, from sta sessions of one load each, `THREADS` at once |
+| `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per mode and corner, late and early, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/ifs.toml` and every own check with its failing case (`scripts/signoff.sh`) |
 | `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix`, `check-lef-pins`, `check-liberty-boundary` | The own checks one at a time; each has a `-fails` target |
@@ -141,5 +141,6 @@ Every stage of the flow is keyed on a hash of the content of its inputs and of i
 count, so a stage is rebuilt when either changes, wherever the build folder lies. The flow's
 stages run at `FLOW_THREADS` (8, set in the Makefile), since a stage repeats exactly only at
 one count. `THREADS` (default 8) sets the thread count of the sign-off command and the
-simulations. `make clock-net-lengths` lists the routed length of every clock net above the
+simulations, and the number of one-thread sta sessions of the timing models and their check.
+`make clock-net-lengths` lists the routed length of every clock net above the
 leaves against its pins' half-perimeter.
