@@ -580,9 +580,10 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views come from the routed database of release 1.3 (commit 870a707; runs/release_1.3.rst
-lists them with their checksums). The sign-off command passes on it, every own check passes,
-and the sign-off pending list is empty.
+The views come from the routed database of release 1.3 (commit 870a707), which release 1.4
+(commit 65ce8f2) keeps; release 1.4 replaces the timing models, and runs/release_1.4.rst lists
+every view with its checksum. The sign-off command passes on it, every own check passes, and
+the sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1

@@ -9,18 +9,19 @@ standard cells.
 
 ![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**Release 1.3 is commit 870a707 (tag `v1.3`), and it is signed off: the sign-off command
-passes on it, every own check passes, and signoff/pending is empty.** A `make signoff` in a
-clean clone of 357583a, started on an empty build folder, built every stage of the layout in
-one run without a restart (3 h 14 min of flow at 8 threads, each detailed route in one
-session), ended SIGNOFF PASS with the lock compared, and wrote runs/signoff.csv with
-`--record`; every own check passed after it, check-clock-tree included. 870a707 adds that
-record and empties signoff/pending, and a `signoff run --release` in a second clean checkout of
-870a707 ended SIGNOFF PASS (runs/release_1.3.rst, which lists the stage times, the views and
-their checksums, and the clock tree before and after). The figures below come from that
-`make signoff` ("release 1.3" in the Source column) unless the column names another source.
-The picture is its layout, drawn from its DEF and GDS by `scripts/layout_picture.py
---floorplan`.
+**Release 1.4 is commit 65ce8f2 (tag `v1.4`), and it is signed off: the sign-off command
+passes on it, every own check passes, and signoff/pending is empty.** It keeps the layout of
+release 1.3 and replaces the timing models: each mode (func, mbist, shift) now has a late and
+an early model at each corner, with the block's on-chip variation, and a parent that reads them
+as doc/integration.rst (Timing models) says gets the slack of the routed block at every port
+within 0.68 ps (runs/views_1.4.rst). A `make signoff` in a clean clone of 65ce8f2, on a copy of
+release 1.3's build folder, reused every layout stage by its key, built the timing models and
+the hand-off views, ended SIGNOFF PASS with the lock compared, and passed every own check; a
+`signoff run --release` in a second clean checkout of 65ce8f2 ended SIGNOFF PASS
+(runs/release_1.4.rst, with the views' checksums: the layout views equal release 1.3's).
+The figures below come from release 1.3's `make signoff`, which built the layout ("release
+1.3" in the Source column), or from release 1.4's where the column says so. The picture is the
+layout of release 1.3, drawn from its DEF and GDS by `scripts/layout_picture.py --floorplan`.
 
 The clock tree of release 1.3 is built by rules on queried objects (design specification,
 Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um spacing on
@@ -31,11 +32,14 @@ of markers at a macro edge (it found none in this run), and no named net or cell
 settings. Against release 1.2 the worst clock-network pin at typical fell from 62.7 to 40.4 ps,
 the SRAM clock pins from 62.7 to 21.1 ps, and the skew of `clk` at SS from 96.6 to 61.5 ps.
 
-Release 1.2 (33037d2, tag `v1.2`, runs/release_1.2.rst) passed the sign-off command with one
+Release 1.3 (870a707, tag `v1.3`, runs/release_1.3.rst) has the same layout, built by its own
+`make signoff` from an empty build folder, and the func models of write_timing_model, which
+left out the block's derates and had no early arcs. Release 1.2 (33037d2, tag `v1.2`,
+runs/release_1.2.rst) passed the sign-off command with one
 own check open (1 SRAM clock pin at 62.7 ps against 60 ps at typical). Release 1.1 (dc5fa57,
 tag `v1.1`, runs/release_1.1.rst) passed it with 6 clock pins over 60 ps. Release 1.0
 (d2440ba, tag `v1.0`, runs/release_1.0.rst) ended SIGNOFF OPEN and, at release, SIGNOFF FAIL
-on slack and electrical. All three are superseded.
+on slack and electrical. All four are superseded.
 
 ## Targets and results
 
@@ -68,15 +72,17 @@ timing across a hierarchy does not apply.
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
 | Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | release 1.3 |
 | Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | release 1.3 |
-| Timing models | boundary arcs within 2 ps of the block | 57 of 57 comparisons pass at SS, TT and FF; the models carry late output arcs only | release 1.3, `make check-liberty-boundary` |
+| Timing models | every port's boundary slack within 2 ps of the block, late and early, in every mode at every corner | 2,738 ports in func, mbist and shift at SS, TT and FF, at 10 and 80 ps and 2 and 20 fF: largest difference 0.68 ps (release 1.3's models: up to 73.6 ps) | release 1.4, `make check-liberty-boundary`, runs/views_1.4.rst |
 
 ## What is closed and what is open
 
-Release 1.3 (870a707) is signed off. The sign-off command passes on it in `make signoff` and in
-`signoff run --release` (runs/release_1.3.rst): its checks pass, among them slack and
+Release 1.4 (65ce8f2) is signed off. The sign-off command passes on it in `make signoff` and in
+`signoff run --release` (runs/release_1.4.rst): its checks pass, among them slack and
 electrical, DRC, LVS, routing, IR drop, the clock checks, every constraint check, equivalence,
-gate-level simulation and the mutants, and runs/signoff.csv is that run's record. Every own
-check passes, check-clock-tree included, and signoff/pending is empty.
+gate-level simulation and the mutants. runs/signoff.csv is the record of release 1.3's
+`make signoff`, which built the same layout, and both runs of release 1.4 were held to it.
+Every own check passes, check-clock-tree and the boundary check of the timing models included,
+and signoff/pending is empty.
 
 Open:
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
@@ -93,8 +99,10 @@ Open:
 - The routed buffers' stage moved one hold buffer 44.87 um in legalization in release 1.3.
 - The marker stage found nothing to clear in release 1.3. In the sixth closure run it cleared 3
   M2 markers at the west edge of bank 4's data0 SRAM, and the cause in the router is not known.
-- The timing models carry late clock-to-output arcs only, because write_timing_model writes
-  no early arcs (runs/views_trial.rst, doc/integration.rst).
+- The timing models' tables span 4 to 240 ps and 0.5 to 96 fF, and a parent's tool
+  extrapolates outside them. The models carry no arc for the constraints' path-delay bounds
+  inside the block (reset pins, clock crossings), which its sign-off meets
+  (doc/integration.rst, Timing models).
 - `LANES` is fixed at 4. Elaboration rejects any other value, so the 2-lane trial synthesis
   was not run. Only 4 lanes meet the 1,350-cycle spill.
 - The three SRAM wrappers repeat about 90 lines each, and the RTL is frozen. The two repair
@@ -109,8 +117,9 @@ readback-compare results and a fault plant for each macro, the constraints for f
 shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh with bump
 sources for the IR check, the clock tree built by rules, the whole flow to GDS with a repair
 stage on the global routes and three stages on the routed database in the chain, the hand-off
-views with their manifest, `make signoff`, releases 1.0 to 1.3 with their records
-(runs/release_1.0.rst to runs/release_1.3.rst), and the own checks (reset simulation, scan
+views with their manifest, the timing models of every mode and corner with early and late
+arcs, `make signoff`, releases 1.0 to 1.4 with their records
+(runs/release_1.0.rst to runs/release_1.4.rst), and the own checks (reset simulation, scan
 flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order, Liberty
 boundary), each shown failing on a bad input.
 
