@@ -147,9 +147,10 @@ the check at 65ce8f2 on the release 1.3 hand-off views, beside the release run's
      - -35.10 (26 over)
 
 In shift the counts include the functional ports that the func model times and the block in
-shift does not. Every arc of the release 1.3 models read better than the block: they leave out
-the derates, have scalar setup, hold and insertion that do not follow the clock's slew, and give
-hold the late clock-to-output.
+shift does not. The largest differences of setup, hold and clock-to-output are all positive, so
+the release 1.3 models read better than the block there, by up to 73.6 ps; their insertion
+reads up to 53.5 ps off. Those models leave out the derates, have scalar setup, hold and
+insertion that do not follow the clock's slew, and give hold the late clock-to-output.
 
 After: the release 1.4 models, in ``make check-liberty-boundary`` of the release run; every
 figure passes, and the figures of func and mbist are equal:
