@@ -6,6 +6,31 @@ This is what you see at the ports and registers of ``ifs``, with the outcome whe
 requests meet on one address or resource. Cycles are ``clk`` cycles at the pins unless a
 row says otherwise. A signal is sampled at the rising edge that ends its cycle.
 
+Revisions
+---------
+
+The ID register's REVISION field tells the two revisions apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - REVISION
+     - Release
+     - What it has
+   * - 0
+     - 1.4
+     - The block as frozen. ID reads 0x49465304, address 0x12 is reserved and STATUS bit 18
+       reads 0.
+   * - 1
+     - 1.5
+     - Revision 0 with a per-core service disable: CORE_DISABLE at 0x12, STATUS bit 18
+       REFUSED_DISABLED, and the outcomes of "Service of a disabled core" under "Where requests
+       meet". ID reads 0x49465314.
+
+Every other register, port and outcome is the same in both. This document specifies
+revision 1; a revision 0 block behaves as the table above says at those three places.
+
 Ports
 =====
 
@@ -234,8 +259,8 @@ ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x49465304
-     - 0x49465300 + ``LANES``
+     - 0x49465314
+     - [31:8] 0x494653, [7:4] REVISION (1), [3:0] ``LANES`` (4). Revision 0 reads 0x49465304.
    * - 0x01
      - COMMAND
      - WO
@@ -327,11 +352,24 @@ ignore writes.
      - 0
      - Cycles of the last completed spill, from the rise of ``cK_spill_start`` to the last
        beat stored
+   * - 0x12
+     - CORE_DISABLE
+     - RW
+     - 0
+     - [3:0] DISABLE: bit K set refuses every SERVICE of core K (see "Where requests meet").
+       Bits [31:4] read 0 and ignore writes. Only ``por_n`` clears it (see below).
    * - 0x3F
      - BRIDGE_STATUS
      - RW1C
      - 0
      - Bit 0 CAUGHT, an access was caught by a reset (``reg_clk`` domain)
+
+CORE_DISABLE lists the cores that platform firmware has retired. A SERVICE of a retired core
+would clamp a core that may be powered down, and its drain would end only at the watchdog;
+the register refuses it instead. ``por_n`` clears it. ``rst_n`` alone and ``reg_rst_n`` alone
+keep it, so that a reset of the cluster or of the register port never admits a retired core
+again: the list is platform state, like the service record, and firmware writes it once after
+power-on.
 
 PHASE codes are IDLE 0, BIST 1, CLAMP 2, DRAIN 3, SPILL 4, TEST 5, FILL 6, READBACK 7,
 ADMIT 8 and FENCED 9. The ECC codeword bits are the data in [63:0] and the check byte in
@@ -399,6 +437,10 @@ once in the readback read.
    * - 17
      - CANCEL_IGNORED
      - A cancel in FILL, READBACK or ADMIT
+   * - 18
+     - REFUSED_DISABLED
+     - A SERVICE was refused because its core's CORE_DISABLE bit was set when it would have
+       been accepted
    * - [27:24]
      - PROTOCOL_CORES
      - The scoreboard of core K saw a protocol error (bit 24 + K)
@@ -551,6 +593,64 @@ Commands
        SERVICE with BIST_START in IDLE starts the service and refuses BIST with
        REFUSED_BIST. RELEASE with SERVICE in FENCED releases and starts a new service.
 
+Service of a disabled core (revision 1)
+---------------------------------------
+
+CORE_DISABLE is read when a SERVICE would be accepted: in IDLE in the cycle in which the
+command is taken, or for a SERVICE held in the resume window, in the cycle in which the window
+ends. A refused SERVICE raises no clamp and changes nothing of the service record: PHASE, CORE,
+IMAGE_VALID, IMAGE_CRC, FENCED, LOST and ECC_CORRECTED keep their values, and no ``cK_``
+output moves. REFUSED_DISABLED is set in STATUS within three cycles of the command's access, so
+a read that follows the command's acknowledge sees it. Where the phase refuses a SERVICE
+anyway, CORE_DISABLE is not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request and state
+     - Outcome
+   * - SERVICE of a disabled core in IDLE
+     - Refused, REFUSED_DISABLED. IDLE.
+   * - SERVICE of a disabled core in IDLE inside the resume window
+     - Held as any SERVICE. When the window ends it is refused, REFUSED_DISABLED, if the bit
+       of its core is set then, and accepted if it is clear then. A later SERVICE in the window
+       replaces it, and its own core is the one judged. A CANCEL withdraws it, and nothing is
+       set.
+   * - SERVICE of a disabled core in BIST
+     - Refused, REFUSED_BIST, as for any core
+   * - SERVICE of a disabled core in CLAMP to ADMIT, or in FENCED
+     - Refused, REFUSED_BUSY, as for any core
+   * - RELEASE with SERVICE of a disabled core, in FENCED
+     - The RELEASE acts: clamps and ``cK_lost`` released, IDLE. Then the SERVICE is refused,
+       REFUSED_DISABLED. The unit stays IDLE.
+   * - CANCEL with SERVICE of a disabled core, in CLAMP, DRAIN or SPILL
+     - The CANCEL acts: clamps released, IDLE, CANCELLED. Then the SERVICE is refused,
+       REFUSED_DISABLED.
+   * - CANCEL with SERVICE of a disabled core, in IDLE
+     - The CANCEL has no effect (it withdraws a held SERVICE inside the resume window). Then
+       the SERVICE is refused, REFUSED_DISABLED, or held if the window is still open.
+   * - SERVICE of a disabled core with BIST_START, in IDLE
+     - The SERVICE is refused, REFUSED_DISABLED, and BIST runs. REFUSED_BIST is not set.
+   * - CORE_DISABLE written while a SERVICE is held in the resume window
+     - The held SERVICE is judged by the value that CORE_DISABLE has when the window ends:
+       a bit set before then refuses it, a bit cleared before then lets it be accepted.
+   * - CORE_DISABLE written while a SERVICE is being accepted
+     - A SERVICE that is not held is accepted or refused within three cycles of its access,
+       before its acknowledge, and accesses do not overlap. It is judged by every
+       CORE_DISABLE write acknowledged before it, and by none after it. A write never stops or
+       changes a service that was accepted: setting the bit of the core in service leaves the
+       service running to its end.
+   * - ``por_n`` alone
+     - CORE_DISABLE reads 0 after the reset
+   * - ``rst_n`` alone
+     - CORE_DISABLE keeps its value, and the first SERVICE after the reset is judged by it
+   * - ``reg_rst_n`` alone
+     - CORE_DISABLE keeps its value
+   * - A CORE_DISABLE write caught by a reset
+     - As any register write under "Resets in a register transfer": performed once or not at
+       all
+
 Cancel
 ------
 
@@ -599,7 +699,8 @@ Register writes during a service
 A write takes effect at once. A time-out value is read when its watchdog starts, so a write
 during DRAIN or TEST applies to the next service. PATTERN_BASE is sampled at TEST entry.
 ECC_INJECT applies to the next store write of a data beat, which may be a spill beat of the
-running service. SCRATCH and the read-only registers are unaffected by a service.
+running service. SCRATCH and the read-only registers are unaffected by a service. A
+CORE_DISABLE write applies to the next SERVICE that is accepted, as above.
 
 Resets in a service
 -------------------
@@ -626,8 +727,9 @@ in the record when the synchronized reset is seen.
      - Stays FENCED, LOST as it was
 
 During ``rst_n`` the clamps and ``cK_lost`` hold their record values and every other output
-is at its reset value. ``reg_rst_n`` alone leaves the service running. ``por_n`` clears
-everything, record included, and the clamps fall.
+is at its reset value, CORE_DISABLE aside, which keeps its value. ``reg_rst_n`` alone leaves
+the service running. ``por_n`` clears everything, record and CORE_DISABLE included, and the
+clamps fall.
 
 Resets in a register transfer
 -----------------------------
