@@ -135,3 +135,7 @@ set eco_slew_buffer BUFx4f_ASAP7_75t_L
 # route with 183 um of its 236 um on M2 to M5 (half of it had run on M6 before) and read 547 ps of
 # slew at SS, and a 108-um one 353 ps, against 320.
 set eco_long_net_um 80.0
+
+# ECO 1
+set eco1_flop SDFHx1_ASAP7_75t_L  ;# the scan flop of the base drive and flavour
+set eco1_repair_rounds 4

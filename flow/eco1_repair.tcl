@@ -1,0 +1,119 @@
+# ECO 1 repair on the extracted routes
+# Only cells of the change and cells that drive a net the ECO touched may be swapped, each to its
+# twin of another threshold flavour, which keeps its footprint and every wire. The clock tree is
+# left as it is.
+source [file dirname [info script]]/settings.tcl
+read_db $build_dir/5_4_cleared.odb
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/stage_timing.tcl
+read_extracted $build_dir/5_4_cleared.spef
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the cells and nets of the change from the cells stage's record
+set allowed {}
+set handle [open $report_dir/eco1_changes.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^added (\S+) } $line -> name]} {
+    dict set allowed $name 1
+  } elseif {[regexp {^touched (\S+)$} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name of the change"
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set allowed [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+close $handle
+puts "eco1: [dict size $allowed] cells may be swapped"
+
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  report_corners $mode eco1_before
+}
+
+# Swap cells of failing paths, one flavour a round
+# Setup moves a cell one flavour faster, hold one slower. A swap is kept only if its endpoint
+# improves and the other check at that endpoint stays met.
+set flavour_order {R L SL}
+proc twin {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set index [expr {[lsearch $::flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} {
+    return NULL
+  }
+  if {[regexp {^(XOR|XNOR|HA)} [$master getName]] && [lindex $::flavour_order $index] eq "R"} {
+    return NULL
+  }
+  return [$::db findMaster $stem[lindex $::flavour_order $index]]
+}
+set swaps 0
+foreach mode {func mbist shift} {
+  read_constraints $mode
+  foreach {side step other} {max 1 slack_min min -1 slack_max} {
+    for {set round 0} {$round < $eco1_repair_rounds} {incr round} {
+      set paths [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+      if {![llength $paths]} break
+      set changed 0
+      foreach path $paths {
+        set endpoint [$path pin]
+        set before [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        foreach point [$path points] {
+          set pin [$point pin]
+          if {[$pin is_top_level_port]} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {![dict exists $allowed [$inst getName]]} continue
+          set master [$inst getMaster]
+          set new [twin $master $step]
+          if {$new eq "NULL"} continue
+          $inst swapMaster $new
+          set after [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+          if {$after <= $before || [get_property $endpoint $other] < 0} {
+            $inst swapMaster $master
+            continue
+          }
+          puts [format "eco1: %s %s to %s in %s, %s slack %.1f to %.1f ps" [$inst getName] [$master getName] \
+            [$new getName] $mode $side [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+          set before $after
+          incr swaps
+          set changed 1
+        }
+      }
+      if {!$changed} break
+    }
+  }
+}
+puts "eco1: $swaps swaps"
+
+# Stop on any miss left
+set misses 0
+foreach mode {mbist shift func} {
+  read_constraints $mode
+  report_corners $mode eco1_after
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+      puts [format "eco1: %s %s miss at %s, %.1f ps" $mode $side [get_full_name [$path pin]] \
+        [sta::time_sta_ui [$path slack]]]
+      incr misses
+    }
+  }
+}
+if {$misses} {
+  error "$misses timing misses remain after the ECO repair"
+}
+write_db $build_dir/5_5_repaired.odb
