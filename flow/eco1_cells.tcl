@@ -44,9 +44,10 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# Take an input port at its buffered copy nearest a register, so that the port's own net stays
-proc port_copy {name near} {
-  set nets [list [port_net $name]]
+# Take a signal at its buffered copy nearest a register, so that the logic reads it where it
+# sits and the signal's own long wires stay as they are
+proc nearest_copy {net near} {
+  set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -59,21 +60,18 @@ proc port_copy {name near} {
     }
   }
   lassign [$near getLocation] x y
-  set best ""
+  set best $net
   set best_distance 1e18
-  foreach net [lrange $nets 1 end] {
-    foreach iterm [$net getITerms] {
+  foreach candidate $nets {
+    foreach iterm [$candidate getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] found dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $candidate
         set best_distance $distance
       }
     }
-  }
-  if {$best eq ""} {
-    return [port_net $name]
   }
   return $best
 }
@@ -83,8 +81,8 @@ set attach [dict create \
   acc_valid [list [pin_net [register u_regs.acc_done] D]] \
   acc_we_n [list [pin_net [register u_bridge.acc_we] QN]] \
   acc_wdata18_n [list [pin_net [register u_bridge.acc_wdata\[18\]] QN]] \
-  scan_mode [list [port_copy scan_mode [register u_regs.acc_done]]] \
-  por_n [list [port_copy por_n [register u_regs.acc_done]]] \
+  scan_mode [list [port_net scan_mode]] \
+  por_n [list [port_net por_n]] \
   por_stage2_n_n [list [pin_net [register u_reset_por.stage2_n] QN]] \
   window_n [list [pin_net [register u_sequencer.resume_window] QN]] \
   wait_n [list [pin_net [register u_sequencer.wait_service_q] QN]] \
@@ -113,6 +111,16 @@ dict set attach rdata_low $nets
 dict set attach cmd_n [list [pin_net [register u_sequencer.do_release] QN] \
   [pin_net [register u_sequencer.cmd_q\[1\]] QN] [pin_net [register u_sequencer.cmd_q\[2\]] QN]]
 
+# Read every input at its copy nearest the register file, the raw outputs of the two masked flops
+# aside: their loads move to the masked nets, so a copy of them would close a loop.
+set anchor [register u_regs.acc_done]
+foreach port {acc_we_n acc_wdata18_n scan_mode por_n por_stage2_n_n window_n acc_addr_n acc_wdata_n
+    state_n cmd_core_n wait_core_n} {
+  dict set attach $port [lmap net [dict get $attach $port] {nearest_copy $net $anchor}]
+}
+dict set attach cmd_n [list {*}[lmap net [lrange [dict get $attach cmd_n] 0 1] {nearest_copy $net $anchor}] \
+  [lindex [dict get $attach cmd_n] 2]]
+
 # Open an incremental global route on the database's guides
 remove_fillers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -121,6 +129,18 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 global_route -start_incremental
 set touched {}
+
+# Tap the access strobe through one buffer beside its driver
+# The strobe comes late through the reset logic and also feeds the existing register writes, so
+# the change may load it with one buffer input alone.
+set valid [lindex [dict get $attach acc_valid] 0]
+set tap [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_tap]
+set tapped [odb::dbNet_create $block eco1_acc_valid]
+[$tap findITerm A] connect $valid
+[$tap findITerm Y] connect $tapped
+dict set attach acc_valid [list $tapped]
+lappend touched $valid
+puts $changes "added eco1_tap $eco_slew_buffer, for [$valid getName] (acc_valid)"
 
 # Create the flops, with the names that synthesis of the patched RTL gives them
 set new_flops {
@@ -277,8 +297,21 @@ proc pin_points {iterm} {
   }
   return $points
 }
-set new_cells [concat $flops $logic_cells]
+set new_cells [concat $flops $logic_cells [list $tap]]
 set spot {}
+
+# Keep the flops at the register file and pull the logic toward the tapped strobe, so that the
+# early address and data bits take the long wires from the bridge instead
+set heavy [dict create $tapped 8]
+set fixed {}
+foreach iterm [$valid getITerms] {
+  if {[$iterm isOutputSignal]} {
+    dict set fixed $tap [iterm_xy $iterm]
+  }
+}
+foreach flop $flops {
+  dict set fixed $flop [iterm_xy [$anchor findITerm CLK]]
+}
 set seed {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -299,13 +332,21 @@ set center [list [expr {$sx / [llength $seed]}] [expr {$sy / [llength $seed]}]]
 foreach inst $new_cells {
   dict set spot $inst $center
 }
+dict for {inst xy} $fixed {
+  dict set spot $inst $xy
+}
+
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $fixed $inst]} continue
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      lappend points {*}[pin_points $iterm]
+      set found [pin_points $iterm]
+      for {set copy 0} {$copy < ([dict exists $heavy $net] ? [dict get $heavy $net] : 1)} {incr copy} {
+        lappend points {*}$found
+      }
     }
     if {![llength $points]} continue
     set sx 0
@@ -495,6 +536,56 @@ foreach line $lines {
   puts $out "$chain $length $first $last"
 }
 close $out
+
+# Give each long connection of the change a strong buffer beside its driver
+# The driver then loads a short stub, and the buffer the long wire to the new loads.
+set repeaters {}
+set nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set driver_xy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_xy [iterm_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign $driver_xy dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $eco_long_net_um * $dbu} {
+      lappend far $iterm
+    }
+  }
+  set far_new [lmap iterm $far {expr {[lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  if {![llength $far_new]} continue
+  set index [expr {[llength $repeaters] + 1}]
+  set repeater [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_repeater_$index]
+  set long [odb::dbNet_create $block eco1_long_$index]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $long
+  foreach iterm $far_new {
+    $iterm disconnect
+    $iterm connect $long
+  }
+  dict set spot $repeater [list $dx $dy]
+  lappend repeaters $repeater
+  lappend touched $net
+  puts $changes "added [$repeater getName] $eco_slew_buffer, for [llength $far_new] loads of [$net getName]"
+}
+set new_cells [concat $new_cells $repeaters]
 
 # Legalize the new cells alone
 foreach inst $new_cells {
