@@ -886,6 +886,42 @@ The macro drivers are as follows:
   11 loads, 30.5 fF). The climb's buffer hangs one level higher than a leaf buffer, so that the
   macro's two buffers keep it level with its registers.
 
+Floorplan check
+---------------
+
+``make check-floorplan`` holds the placed database to the floorplan and scan targets: the
+flow settings, outline and utilization, the macro row (orientation, channels, back-to-back
+gaps, grid and clock pins), the keep-out of the macro band, the pin sides, order and layers,
+the routing and supply layers, and the scan chains traced from ``scan_in`` to ``scan_out``.
+
+``make check-floorplan-final`` runs the same check on a routed and filled database
+(``FLOORPLAN_DATABASE``, by default the final database of the build). You use it on the final
+layout of a release and of every ECO, since an ECO adds cells and flops to the routed layout.
+The macros, pins, rows and supply straps are fixed from the floorplan stage on, and the chains
+are traced from the database itself, so every part holds there as it does after placement,
+except the two below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Part
+     - Placed database
+     - Final database
+   * - Utilization
+     - Cells and taps with the macros, 52% within 3 points
+     - Reported with the fillers left out, and not held to the target
+   * - Keep-out of the macro band
+     - Taps on the clock rows only
+     - Taps, fillers and the macro clock drivers on the clock rows only
+
+The outline was sized from the placed cells and taps, and the clock tree and the timing repair
+add cells after placement, so the utilization target binds only the placed database. In
+release 1.4 the final database reads 55.8% without fillers and 83.4% with them. The clock tree
+stage places the clock driver of each north macro on the clock row beside its pin, which is
+what the row is for. A cell counts as such a driver only if its output drives a macro clock
+pin, so any other cell on a clock row, a signal buffer included, still fails the check.
+
 Power grid
 ==========
 

@@ -130,17 +130,35 @@ foreach {layer adjustment} $grt_layer_adjustments {
 global_route -start_incremental
 set touched {}
 
-# Tap the access strobe through one buffer beside its driver
-# The strobe comes late through the reset logic and also feeds the existing register writes, so
-# the change may load it with one buffer input alone.
-set valid [lindex [dict get $attach acc_valid] 0]
-set tap [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_tap]
-set tapped [odb::dbNet_create $block eco1_acc_valid]
-[$tap findITerm A] connect $valid
-[$tap findITerm Y] connect $tapped
-dict set attach acc_valid [list $tapped]
-lappend touched $valid
-puts $changes "added eco1_tap $eco_slew_buffer, for [$valid getName] (acc_valid)"
+# Tap every input of the change through a buffer beside its driver
+# The inputs feed near-critical paths of the frozen block (the access strobe comes late through
+# the reset logic, the address bits through the write decode), so each existing net takes one
+# buffer input alone and keeps its route. The read data pins need no tap: their nets change
+# driver instead.
+set taps {}
+set tap_of {}
+dict for {port nets} $attach {
+  if {$port in {rdata_low rdata_id rdata_status}} continue
+  set tapped_nets {}
+  foreach net $nets {
+    if {[dict exists $tap_of $net]} {
+      lappend tapped_nets [dict get $tap_of $net]
+      continue
+    }
+    set index [expr {[llength $taps] + 1}]
+    set tap [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_tap_$index]
+    set tapped [odb::dbNet_create $block eco1_tapped_$index]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tapped
+    lappend taps $tap
+    lappend touched $net
+    dict set tap_of $net $tapped
+    lappend tapped_nets $tapped
+    puts $changes "added [$tap getName] $eco_slew_buffer, for [$net getName] ($port)"
+  }
+  dict set attach $port $tapped_nets
+}
+set valid_tapped [lindex [dict get $attach acc_valid] 0]
 
 # Create the flops, with the names that synthesis of the patched RTL gives them
 set new_flops {
@@ -297,16 +315,23 @@ proc pin_points {iterm} {
   }
   return $points
 }
-set new_cells [concat $flops $logic_cells [list $tap]]
+set new_cells [concat $flops $logic_cells $taps]
 set spot {}
 
-# Keep the flops at the register file and pull the logic toward the tapped strobe, so that the
-# early address and data bits take the long wires from the bridge instead
-set heavy [dict create $tapped 8]
+# Keep the flops at the register file, each tap beside its driver, and pull the logic toward the
+# tapped strobe, so that the address and data bits take the long wires from the bridge instead
+set heavy [dict create $valid_tapped 8]
 set fixed {}
-foreach iterm [$valid getITerms] {
-  if {[$iterm isOutputSignal]} {
-    dict set fixed $tap [iterm_xy $iterm]
+foreach tap $taps {
+  set net [[$tap findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set fixed $tap [iterm_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    dict set fixed $tap [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 foreach flop $flops {
@@ -561,6 +586,13 @@ foreach net $nets {
     set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   lassign $driver_xy dx dy
+  set driven_by_tap 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $taps [$iterm getInst]] >= 0} {
+      set driven_by_tap 1
+    }
+  }
+  if {$driven_by_tap} continue
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -1,7 +1,7 @@
 # ECO 1 repair on the extracted routes
-# Only cells of the change and cells that drive a net the ECO touched may be swapped, each to its
-# twin of another threshold flavour, which keeps its footprint and every wire. The clock tree is
-# left as it is.
+# Only cells of the change and cells of a path through a net that the ECO touched may be swapped,
+# each to its twin of another threshold flavour, which keeps its footprint and every wire. The
+# clock tree is left as it is.
 source [file dirname [info script]]/settings.tcl
 read_db $build_dir/5_4_cleared.odb
 source [file dirname [info script]]/libraries.tcl
@@ -14,6 +14,7 @@ set db [ord::get_db]
 
 # Read the cells and nets of the change from the cells stage's record
 set allowed {}
+set touched {}
 set handle [open $report_dir/eco1_changes.txt]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^added (\S+) } $line -> name]} {
@@ -29,16 +30,26 @@ foreach line [split [read $handle] "\n"] {
         set clock 1
       }
     }
-    if {$clock} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set allowed [[$iterm getInst] getName] 1
-      }
+    if {!$clock} {
+      dict set touched $name 1
     }
   }
 }
 close $handle
-puts "eco1: [dict size $allowed] cells may be swapped"
+puts "eco1: [dict size $allowed] cells of the change, [dict size $touched] touched signal nets"
+
+# Tell whether a path runs through a touched net
+proc through_touched {path} {
+  foreach point [$path points] {
+    set pin [$point pin]
+    if {[$pin is_top_level_port]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $::touched [get_full_name $net]]} {
+      return 1
+    }
+  }
+  return 0
+}"
 
 foreach mode {mbist shift func} {
   read_constraints $mode
@@ -73,11 +84,13 @@ foreach mode {func mbist shift} {
       foreach path $paths {
         set endpoint [$path pin]
         set before [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        set any_cell [through_touched $path]
         foreach point [$path points] {
           set pin [$point pin]
           if {[$pin is_top_level_port]} continue
           set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-          if {![dict exists $allowed [$inst getName]]} continue
+          if {!$any_cell && ![dict exists $allowed [$inst getName]]} continue
+          if {[$inst isBlock]} continue
           set master [$inst getMaster]
           set new [twin $master $step]
           if {$new eq "NULL"} continue

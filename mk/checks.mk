@@ -2,19 +2,21 @@
 
 CHECKS_DIR := $(BUILD)/checks
 FLOW_BUILD ?= $(BUILD)/flow
+ECO_BUILD ?= $(BUILD)/eco1
+DESIGN ?= design.json
 SCAN_DATABASE ?= $(FLOW_BUILD)/3_place.odb
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 
-.PHONY: check-reset-x check-reset-x-fails check-scan-flush check-scan-flush-fails
+.PHONY: check-reset-x check-reset-x-fails check-scan-flush check-scan-flush-fails check-scan-flush-report-fails
 
 # Simulate the RTL through each reset and fail on an unknown control output
 check-reset-x:
-	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x
+	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x --design $(DESIGN)
 
 # Show the check failing on a core port whose fill-valid register is left out of reset
 check-reset-x-fails:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x_case \
+	python3 scripts/check_reset_x.py --build $(CHECKS_DIR)/reset_x_case --design $(DESIGN) \
 	  --patch tests/cases/reset_x_unreset_fill_valid.patch > $(CHECKS_DIR)/reset_x_case.out; test $$? -ne 0
 	grep "^FAIL control c0_fill_valid after power-on" $(CHECKS_DIR)/reset_x_case.out
 	tail -1 $(CHECKS_DIR)/reset_x_case.out
@@ -36,6 +38,48 @@ check-scan-flush-fails:
 	grep "^FAIL flush chain 7:" $(CHECKS_DIR)/scan_flush_case.out
 	tail -1 $(CHECKS_DIR)/scan_flush_case.out
 	@echo "check-scan-flush-fails: the check failed on the swapped flops, as it must"
+
+SCAN_ECO_DATABASE ?= $(ECO_BUILD)/6_final.odb
+SCAN_ECO_REPORT ?= $(ECO_BUILD)/reports/scan_chains.txt
+SCAN_FROZEN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
+SCAN_REPORT_CASE = $(CHECKS_DIR)/scan_flush_report_case
+
+# Show the check failing on the ECO database held to the frozen block's chain report
+# The ECO's flops lengthen some chains, and the structure and flush of exactly those chains must fail.
+check-scan-flush-report-fails:
+	@mkdir -p $(CHECKS_DIR)
+	awk 'NR == FNR {frozen[$$1] = $$2; next} frozen[$$1] != $$2 {print $$1}' \
+	  $(SCAN_FROZEN_REPORT) $(SCAN_ECO_REPORT) | sort -n > $(SCAN_REPORT_CASE).expected
+	@test -s $(SCAN_REPORT_CASE).expected || { echo "check-scan-flush-report-fails: no chain differs in length"; exit 1; }
+	@echo "chains lengthened by the ECO: $$(tr '\n' ' ' < $(SCAN_REPORT_CASE).expected)"
+	python3 scripts/check_scan_flush.py --build $(SCAN_REPORT_CASE) \
+	  --database $(SCAN_ECO_DATABASE) --report $(SCAN_FROZEN_REPORT) > $(SCAN_REPORT_CASE).out; test $$? -ne 0
+	sed -nE 's/^FAIL structure chain ([0-9]+):.*/\1/p' $(SCAN_REPORT_CASE).out | sort -n | diff $(SCAN_REPORT_CASE).expected -
+	sed -nE 's/^FAIL flush chain ([0-9]+):.*/\1/p' $(SCAN_REPORT_CASE).out | sort -n | diff $(SCAN_REPORT_CASE).expected -
+	grep "^FAIL netlist has [0-9]* scan flops, the report's chains hold" $(SCAN_REPORT_CASE).out
+	tail -1 $(SCAN_REPORT_CASE).out
+	@echo "check-scan-flush-report-fails: the check failed on exactly the lengthened chains, as it must"
+
+FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+
+.PHONY: check-floorplan-final check-floorplan-final-fails
+
+# Hold a routed and filled database to the parts of the floorplan check that still apply
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --final $(FLOORPLAN_DATABASE)
+
+# Show the final check failing with one south pin moved, and with a signal buffer on a clock row
+check-floorplan-final-fails:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_floorplan.py --final --case tests/cases/final_moved_pin.tcl $(FLOORPLAN_DATABASE) \
+	  > $(CHECKS_DIR)/floorplan_final_pin.out; test $$? -ne 0
+	grep "^FAIL pin order: position 0 holds c0_clamp\[1\], expected c0_clamp\[0\]" $(CHECKS_DIR)/floorplan_final_pin.out
+	tail -1 $(CHECKS_DIR)/floorplan_final_pin.out | grep -x "check_floorplan: 1 failed (pin order)"
+	python3 scripts/check_floorplan.py --final --case tests/cases/final_clock_row_cell.tcl $(FLOORPLAN_DATABASE) \
+	  > $(CHECKS_DIR)/floorplan_final_row.out; test $$? -ne 0
+	grep "^FAIL keep-out: 1 cells and 0 rows in the macro row's band" $(CHECKS_DIR)/floorplan_final_row.out
+	tail -1 $(CHECKS_DIR)/floorplan_final_row.out | grep -x "check_floorplan: 1 failed (keep-out)"
+	@echo "check-floorplan-final-fails: the final check failed on the moved pin and on the buffer on a clock row, as it must"
 
 CLOCK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_BUILD)/6_final.spef

@@ -1,13 +1,27 @@
 # BIST and readback-compare results
 
+DESIGN ?= design.json
+SIM_DIR ?= $(BUILD)/sim
 RESULTS_DIR ?= $(BUILD)/results
 RESULTS_THREADS ?= 4
 NETLIST ?=
 RESULTS_PLANTS ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21
 RESULTS_CORES ?= 0 1 2 3
-RESULTS_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-RESULTS_TB := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") tb/ifs_plant.sv
-RESULTS_MODELS := $(addprefix $(BUILD)/sim/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v icg_model.v)
+RESULTS_BIST_CSV ?= runs/bist_results.csv
+RESULTS_READBACK_CSV ?= runs/readback_results.csv
+RESULTS_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RESULTS_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+RESULTS_MODELS := $(addprefix $(SIM_DIR)/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v icg_model.v)
+
+# Take the SRAM plants from the bench's own folder, so that a patched bench gets its patched plants
+RESULTS_BENCH_DIR := $(sort $(dir $(RESULTS_BENCH)))
+ifeq ($(RESULTS_BENCH),)
+$(error no bench files read from $(DESIGN))
+endif
+ifneq ($(words $(RESULTS_BENCH_DIR)),1)
+$(error the bench files of $(DESIGN) lie in $(words $(RESULTS_BENCH_DIR)) folders, not one)
+endif
+RESULTS_TB := $(RESULTS_BENCH) $(RESULTS_BENCH_DIR)ifs_plant.sv
 RESULTS_LIBERTY_GROUPS := INVBUF_%_SS_nldm_220122 SIMPLE_%_SS_nldm_211120 AO_%_SS_nldm_211120 OA_%_SS_nldm_211120 SEQ_%_SS_nldm_220123
 RESULTS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,$(RESULTS_LIBERTY_GROUPS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)).lib*)))
 
@@ -51,12 +65,12 @@ results-sim: $(RESULTS_BIN)
 
 # Run clean BIST, then one run for each planted macro
 bist-results: $(RESULTS_BIN)
-	$(RESULTS_REPORT) --csv runs/bist_results.csv \
+	$(RESULTS_REPORT) $(if $(RESULTS_BIST_CSV),--csv $(RESULTS_BIST_CSV)) \
 	  --run "+test=bist_results" $(foreach plant,$(RESULTS_PLANTS),--run "+test=bist_plant +plant=$(plant)")
 
 # Run the clean, readback-mismatch and double-error services of each core, then the syndrome sweep
 readback-results: $(RESULTS_BIN)
-	$(RESULTS_REPORT) --csv runs/readback_results.csv \
+	$(RESULTS_REPORT) $(if $(RESULTS_READBACK_CSV),--csv $(RESULTS_READBACK_CSV)) \
 	  $(foreach core,$(RESULTS_CORES),--run "+test=readback +case=services +core=$(core)") --run "+test=readback +case=syndrome"
 
 # Show each run failing on a bad input
@@ -67,6 +81,8 @@ readback-results-fails: $(RESULTS_BIN)
 	$(RESULTS_REPORT) --expect-fail "expected FENCED with state lost" --run "$$(cat tests/cases/readback_single_bit_plant.args)"
 
 # Show the plant runs failing on four RTL faults that the register-port runs leave alive
+# The patches are written from the folder of the design description.
+RESULTS_SOURCE := $(patsubst ./,,$(dir $(DESIGN)))
 RESULTS_SURVIVORS := bist_fail_read check_select bank_address syndrome_bit0
 SURVIVOR_RUN_bist_fail_read := +test=bist_plant +plant=0
 SURVIVOR_TEXT_bist_fail_read := with BIST_FAIL 00000000 after BIST
@@ -80,9 +96,10 @@ SURVIVOR_TEXT_syndrome_bit0 := STATUS after the service of core 2
 $(RESULTS_DIR)/survivors/%/ifs_tb: tests/cases/survivor_%.patch $(RESULTS_MODELS) $(RESULTS_RTL) $(RESULTS_TB)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/rtl
+	cp -r $(RESULTS_SOURCE)rtl $(@D)/rtl
 	patch -p1 -d $(@D) < $<
-	$(RESULTS_VERILATOR) -Mdir $(@D)/obj -o ../ifs_tb $(RESULTS_MODELS) $(addprefix $(@D)/,$(RESULTS_RTL)) $(RESULTS_TB) \
+	$(RESULTS_VERILATOR) -Mdir $(@D)/obj -o ../ifs_tb $(RESULTS_MODELS) \
+	  $(addprefix $(@D)/,$(patsubst $(RESULTS_SOURCE)%,%,$(RESULTS_RTL))) $(RESULTS_TB) \
 	  > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
 results-survivor-%: $(RESULTS_DIR)/survivors/%/ifs_tb

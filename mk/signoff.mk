@@ -2,8 +2,9 @@
 
 .PHONY: signoff power-sources
 
-# Build through GDS and the views, then run the sign-off command and the own checks
-signoff: gds views handoff
+# Build the frozen block and the ECO through GDS and the views, then run the sign-off command on
+# both and the own checks
+signoff: gds views handoff eco1
 	bash scripts/signoff.sh
 
 # Regenerate the power source points after a grid change

@@ -1,9 +1,11 @@
 # Testbench build and runs
 
-SIM_DIR := $(BUILD)/sim
-SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIM_TB := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+# DESIGN names another design description, such as an ECO's patched copy of the sources
+DESIGN ?= design.json
+SIM_DIR ?= $(BUILD)/sim
+SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+SIM_TB := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 SIM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SIM_MODELS := $(addprefix $(SIM_DIR)/,$(addsuffix .v,$(SIM_MACROS))) $(SIM_DIR)/icg_model.v
 SIM_THREADS ?= 4

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed ifs database."""
+"""Floorplan and scan check of a placed or final ifs database."""
 
+import argparse
 import re
 import subprocess
 import sys
@@ -43,9 +44,28 @@ puts $out "layers $range"
 foreach row [$block getRows] {
   puts $out "row [box [$row getBBox]]"
 }
+
+# Mark the drivers of the macro clock nets
+set macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock [$inst findITerm clk]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    dict set macro_clock_nets [[$clock getNet] getName] 1
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  puts $out "inst [$inst getName]\t[$master getName]\t[$master isBlock]\t[$inst getOrient]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]"
+  set macro_driver 0
+  if {![$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && [dict exists $macro_clock_nets [[$iterm getNet] getName]]} {
+        set macro_driver 1
+      }
+    }
+  }
+  puts $out "inst [$inst getName]\t[$master getName]\t[$master isBlock]\t[$inst getOrient]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]\t$macro_driver"
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
@@ -182,12 +202,24 @@ def settings():
     return values
 
 
-def dump(database):
+def setting_list(name):
+    """Read a list setting that may run over several lines."""
+    text = SETTINGS.read_text()
+    match = re.search(rf"^set {name} \{{([^}}]*)\}}", text, flags=re.M)
+    if not match:
+        raise SystemExit(f"FAIL settings: no list {name} in {SETTINGS.name}")
+    return match.group(1).split()
+
+
+def dump(database, case=None):
     """Write the database's facts to text through an OpenROAD session."""
     with tempfile.TemporaryDirectory() as folder:
         script = Path(folder) / "dump.tcl"
         facts = Path(folder) / "facts.txt"
-        script.write_text(f"read_db {database}\n" + DUMP)
+        prologue = f"read_db {database}\n"
+        if case:
+            prologue += f"set block [ord::get_db_block]\nsource {case}\n"
+        script.write_text(prologue + DUMP)
         result = subprocess.run(
             ["openroad", "-exit", "-no_init", "-no_splash", str(script)],
             env={**__import__("os").environ, "DUMP_FILE": str(facts)},
@@ -195,6 +227,9 @@ def dump(database):
         if result.returncode != 0 or not facts.exists():
             sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
             raise SystemExit("FAIL dump: OpenROAD could not read the database")
+        for line in result.stdout.splitlines():
+            if line.startswith("case: "):
+                print(line)
         return facts.read_text().splitlines()
 
 
@@ -232,11 +267,19 @@ def south_order(ports):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_floorplan.py DATABASE")
-    database = Path(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--final", action="store_true", help="routed and filled database")
+    parser.add_argument("--case", help="Tcl script applied to the database before the check (test case)")
+    arguments = parser.parse_args()
+    database = Path(arguments.database)
     if not database.exists():
         raise SystemExit(f"FAIL input: {database} does not exist")
+    case = None
+    if arguments.case:
+        case = Path(arguments.case).resolve()
+        if not case.is_file():
+            raise SystemExit(f"FAIL input: {case} does not exist")
     failures = []
 
     def check(name, passed, detail):
@@ -244,9 +287,12 @@ def main():
         if not passed:
             failures.append(name)
 
-    print(f"check_floorplan: reading {database}")
-    lines = dump(database)
+    print(f"check_floorplan: reading {database}" + (" as a final database" if arguments.final else ""))
+    if case:
+        print(f"check_floorplan: applying {case.name}")
+    lines = dump(database, case)
     flow = settings()
+    fillers = set(setting_list("filler_cells")) if arguments.final else set()
     dbu = 1000
     rows, insts, macro_pins, ports, supplies, chains = [], [], [], {}, {}, []
     links = []
@@ -266,8 +312,9 @@ def main():
         elif kind == "row":
             rows.append([int(v) / dbu for v in rest.split()])
         elif kind == "inst":
-            name, master, block, orient, status, box = fields
-            insts.append((name, master, block == "1", orient, status, [int(v) / dbu for v in box.split()]))
+            name, master, block, orient, status, box, macro_driver = fields
+            insts.append((name, master, block == "1", orient, status, [int(v) / dbu for v in box.split()],
+                          macro_driver == "1"))
         elif kind == "macropin":
             name, pin, box = fields
             macro_pins.append((name, pin, [int(v) / dbu for v in box.split()]))
@@ -297,16 +344,26 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
     macros = [i for i in insts if i[2]]
-    cells = [i for i in insts if not i[2]]
+    cells = [i for i in insts if not i[2] and i[1] not in fillers]
+    filled = [i for i in insts if not i[2] and i[1] in fillers]
     area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
     macro_area = sum(area(i[5]) for i in macros)
     cell_area = sum(area(i[5]) for i in cells)
     utilization = (cell_area + macro_area) / core_area
     check("outline", abs(core_width / core_height - ASPECT_RATIO) <= ASPECT_TOLERANCE,
           f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2 with taps, macros {macro_area:.0f} um2, "
-          f"core {core_area:.0f} um2), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    figures = (f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2 with taps, macros {macro_area:.0f} um2, "
+               f"core {core_area:.0f} um2)")
+    if not arguments.final:
+        check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"{figures}, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    else:
+        # The outline was sized from the placed cells and taps, and the clock tree and the timing
+        # repair add cells after placement, so the target binds only the placed database.
+        filler_area = sum(area(i[5]) for i in filled)
+        print(f"SKIP utilization: {figures} without {len(filled)} fillers of {filler_area:.0f} um2; "
+              f"the {100 * UTILIZATION:.0f}% target binds the placed cells and taps, and the clock tree "
+              f"and timing repair add cells after placement")
     unplaced = [i[0] for i in insts if i[4] not in ("PLACED", "FIRM", "LOCKED", "COVER")]
     check("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""))
 
@@ -356,10 +413,24 @@ def main():
     clock_rows = [r for r in band_rows if not any(overlap(r, m[5]) for m in macros)
                   and any(gap(r, pin) <= CLOCK_ROW_REACH for pin in clock_pins)]
     inside = [c for c in cells if overlap(c[5], band)]
-    stray = [c[0] for c in inside if c[1] != flow.get("tap_cell") or not any(overlap(c[5], r) for r in clock_rows)]
-    check("keep-out", not stray and len(clock_rows) == len(band_rows),
-          f"{len(stray)} cells and {len(band_rows) - len(clock_rows)} rows in the macro row's band besides "
-          f"{len(clock_rows)} clock rows with {len(inside) - len(stray)} taps")
+    if not arguments.final:
+        stray = [c[0] for c in inside if c[1] != flow.get("tap_cell") or not any(overlap(c[5], r) for r in clock_rows)]
+        check("keep-out", not stray and len(clock_rows) == len(band_rows),
+              f"{len(stray)} cells and {len(band_rows) - len(clock_rows)} rows in the macro row's band besides "
+              f"{len(clock_rows)} clock rows with {len(inside) - len(stray)} taps")
+    else:
+        # The clock tree stage fixes each north macro's clock driver on the clock row beside its pin
+        on_row = lambda c: any(overlap(c[5], r) for r in clock_rows)
+        taps = [c for c in inside if c[1] == flow.get("tap_cell") and on_row(c)]
+        drivers = [c for c in inside if c[6] and on_row(c)]
+        stray = [c[0] for c in inside if c not in taps and c not in drivers]
+        fill = [c for c in filled if overlap(c[5], band)]
+        fill_on_rows = [c for c in fill if on_row(c)]
+        stray += [c[0] for c in fill if c not in fill_on_rows]
+        check("keep-out", not stray and len(clock_rows) == len(band_rows),
+              f"{len(stray)} cells and {len(band_rows) - len(clock_rows)} rows in the macro row's band besides "
+              f"{len(clock_rows)} clock rows with {len(taps)} taps, {len(drivers)} macro clock drivers and "
+              f"{len(fill_on_rows)} fillers" + (f", first {stray[0]}" if stray else ""))
 
     # Pin edges and the south order
     names = list(ports)

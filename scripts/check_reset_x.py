@@ -111,6 +111,7 @@ def main():
     global passed
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/checks/reset_x")
+    parser.add_argument("--design", default="design.json", help="design description naming the RTL files")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL (test case)")
     arguments = parser.parse_args()
     build = (ROOT / arguments.build).resolve()
@@ -123,16 +124,32 @@ def main():
             finish()
 
     # Collect the RTL, patched in a copy for a test case
-    sources = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    # The file names are relative to the project's root, and the patch to the design's own folder.
+    design = ROOT / arguments.design
+    if not design.is_file():
+        fail(f"design description {design} is missing")
+        finish()
+    sources = [ROOT / name for name in json.loads(design.read_text())["files"]]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        fail(f"{len(missing)} RTL files of {arguments.design} are missing, first {missing[0]}")
+        finish()
+    print(f"reset-x: RTL of {arguments.design}", flush=True)
     if arguments.patch:
+        tree = design.resolve().parent
+        sources = [source.resolve() for source in sources]
+        outside = [str(source) for source in sources if not source.is_relative_to(tree)]
+        if outside:
+            fail(f"RTL file {outside[0]} lies outside the folder of {arguments.design}")
+            finish()
         copy = build / "rtl_copy"
         shutil.rmtree(copy, ignore_errors=True)
-        (copy / "rtl").mkdir(parents=True)
         for source in sources:
-            shutil.copy(source, copy / source.relative_to(ROOT))
+            (copy / source.relative_to(tree)).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(source, copy / source.relative_to(tree))
         print(f"reset-x: applying {arguments.patch}", flush=True)
         run(["patch", "-p1", "-i", str((ROOT / arguments.patch).resolve())], build / "patch.log", 60, cwd=copy)
-        sources = [copy / source.relative_to(ROOT) for source in sources]
+        sources = [copy / source.relative_to(tree) for source in sources]
 
     # Elaborate the RTL into plain Verilog
     # Icarus 13 does not accept several SystemVerilog forms that the RTL uses (packed-array

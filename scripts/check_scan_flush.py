@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan flush simulation through every chain of the placed ifs netlist."""
+"""Scan flush simulation through every chain of an ifs database's netlist."""
 
 import argparse
 import os

@@ -41,30 +41,35 @@ module eco1_logic (
   // Power-on reset of the record, as the synchronizer gives it
   wire rec_rst = scan_mode ? !por_n : por_stage2_n_n;
 
-  // Accesses
-  wire write = acc_valid && !acc_we_n;
-  wire read = acc_valid && acc_we_n;
+
+  // Early terms of each access
+  // They hold no access strobe, which comes late through the reset logic and so meets them only
+  // in the last gate before each flop and read data pin. The keep attribute holds that cut.
   wire at_disable = addr == 8'h13;
   wire at_id = addr == 8'h00;
   wire at_status = addr == 8'h03;
+  (* keep *) wire [3:0] disable_next = (!acc_we_n && at_disable) ? ~acc_wdata_n : core_disable;
+  (* keep *) wire status_clear = !acc_we_n && at_status && !acc_wdata18_n;
+  (* keep *) wire [3:0] disable_read = {4{acc_we_n && at_disable}} & core_disable;
+  (* keep *) wire id_read = acc_we_n && at_id;
+  (* keep *) wire status_read = acc_we_n && at_status && refused;
 
   // CORE_DISABLE and STATUS bit 18
-  assign disable_d = rec_rst ? 4'd0 : (write && at_disable) ? ~acc_wdata_n : core_disable;
+  assign disable_d = rec_rst ? 4'd0 : acc_valid ? disable_next : core_disable;
 
   // Refusals where a SERVICE would be accepted (S_IDLE is state 1)
   wire idle = state == 5'd1;
   wire refuse_new = idle && cmd[2] && cmd[1:0] == 2'b00 && !window && !waiting && core_disable[cmd_core];
   wire refuse_held = idle && waiting && !window && cmd[2:1] == 2'b00 && core_disable[wait_core];
 
-  wire status_write = write && at_status;
-  assign refused_d = !rec_rst && ((refused && !(status_write && !acc_wdata18_n)) || refuse_new || refuse_held);
+  assign refused_d = !rec_rst && ((refused && !(acc_valid && status_clear)) || refuse_new || refuse_held);
 
   assign cmd2_now_n = cmd_n[2] || refuse_new;
   assign wait_now_n = wait_n || refuse_held;
 
   // Read data of the new fields
-  assign rdata_low_d = rdata_low | ({4{read && at_disable}} & core_disable);
-  assign rdata_id_d = rdata_id || (read && at_id);
-  assign rdata_status_d = rdata_status || (read && at_status && refused);
+  assign rdata_low_d = rdata_low | ({4{acc_valid}} & disable_read);
+  assign rdata_id_d = rdata_id || (acc_valid && id_read);
+  assign rdata_status_d = rdata_status || (acc_valid && status_read);
 
 endmodule
