@@ -14,7 +14,9 @@ from a review of the rebuilt clock structure (design specification, Clock tree s
 row), worked by a reader who had no part in it and got only the requirements and the plan, and
 C9 and C10 from the first run of that structure (runs/closure_fifth.rst), and C11 from its
 first full build (runs/closure_sixth.rst); release 1.3 (runs/release_1.3.rst) is the
-routed result of C1 to C11.
+routed result of C1 to C11. E1 to E5 come from a review of the plan of the first functional ECO
+(design specification, Functional ECO 1), which worked cases through it against the frozen
+block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +349,70 @@ routed result of C1 to C11.
        reads -23.6 to +23.8 ps at SS after the threshold swaps of 27 clock cells (+32.5 ps
        before them), and sign-off's port skew 28.8 ps.
      - runs/closure_sixth.rst, runs/release_1.3.rst, ``make check-clock-tree``
+   * - E1
+     - ``ifs_regs`` sits beside the bridge's ``reg_clk`` flops and core 0's data flops, whose
+       leaf is gated by ``sel_q``. A CORE_DISABLE flop hung on that data leaf drops a write
+       made in IDLE, so the next SERVICE clamps the retired core. Hung on a bridge leaf, it
+       takes ``reg_clk``.
+     - high
+     - The ECO traces each leaf to its port through buffers as the scan stitcher does, and
+       hangs a new flop only on a leaf of ungated ``clk`` that carries no port register.
+     - ``equiv`` (clock source) and ``crossings`` of ``signoff/ifs_eco1.toml``, test=disable
+       (a write in IDLE refuses the next SERVICE), the clock lines of runs/eco1.rst
+   * - E2
+     - Every routed-buffer route up to release 1.2 stopped on an untouched pin whose wires end
+       at a gcell line (DRT-1231), and the frozen flow routes 53 to 67 such nets again. A
+       bound on the rerouted nets from the touched nets alone fails, and so does a route of
+       the touched nets alone.
+     - medium
+     - The ECO's detailed route is the routed-buffer stage's own script, which takes the wires
+       off those nets first. The bound on ``nets_rerouted`` comes from a trial route.
+     - the route lines of runs/eco1.rst, goal ``nets_rerouted``
+   * - E3
+     - runs/signoff.csv held rows of ``ifs`` only, so the record check of ``ifs_eco1`` could
+       not run and failed.
+     - medium
+     - The first ``make signoff`` of the ECO records its rows, they are committed, and the
+       release runs are held to them.
+     - ``record`` of ``signoff/ifs_eco1.toml``
+   * - E4
+     - The floorplan and scan-flush checks read the placed database, so on the frozen placement
+       they pass without seeing the new flops. On the final database utilization counted
+       with the fillers reads 83%, the clock-row buffers break the keep-out rule, and the
+       flush with the stitcher's report finds other chain lengths.
+     - medium
+     - The flush runs on the ECO's final netlist with the chain report that the ECO writes,
+       and fails on the five lengthened chains with the frozen report. The floorplan check
+       has a final-database mode (design specification, Floorplan check).
+     - ``make check-scan-flush-report-fails``, ``make check-floorplan-final-fails``
+   * - E5
+     - The final database is filled, so a legalizer with every start cell locked places
+       nothing.
+     - high
+     - The ECO removes the fillers first and fills the free sites again after its route.
+     - ``frozen`` (``cells_moved`` 0)
+   * - E6
+     - The refusal masks the outputs of ``cmd_q[2]`` and ``wait_service_q`` for every reader.
+       A load left on the raw output, or a copy of it, would leave a reader unmasked or close
+       a loop through the refusal logic.
+     - high
+     - The ECO moves every load of both outputs to the masked nets, scan inputs and its own
+       cells aside, and the RTL patch reads the masked values everywhere.
+     - ``equiv`` and ``rtl`` of ``signoff/ifs_eco1.toml``, test=disable
+   * - E7
+     - This ABC build, given the four LVT libraries alone, stopped on a segmentation fault with
+       its newer mapper and returned wrong logic with its gate mapper.
+     - high
+     - The logic is mapped with every flavour as synthesis maps it, placed in its LVT twins,
+       and proved against its source in the same stage.
+     - ``make eco1-logic-fails``, ``equiv``
+   * - E8
+     - The access strobe reaches the register file late through the reset logic (1,193 ps at
+       SS), and the address bits through the write decode. The first trials loaded them
+       directly, the strobe with 44 fF, and read -455.9 ps and then -318.4 ps of setup at SS,
+       the existing register writes included.
+     - high
+     - Every input of the change is tapped by one buffer beside its driver, the flops sit at
+       the register file, the strobe meets the logic only in the last gate, and long
+       connections of the change get a buffer at their driver.
+     - ``slack`` of ``signoff/ifs_eco1.toml``, runs/eco1.rst

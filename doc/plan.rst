@@ -1012,6 +1012,61 @@ the only via that the kit's rules allow there), about 16 ohm a stack. The sign-o
 check measures the drop with the source points that ``scripts/power_sources.tcl`` places
 under the pads (``signoff/ifs.power.toml``).
 
+Functional ECO 1
+================
+
+Revision 1 (interface description, Revisions) is made on the frozen block's final routed
+database, not by a new layout. The RTL and testbench change is one patch, ``eco/eco1.patch``,
+against the frozen tree; ``make eco1-source`` applies it to a copy in the ECO's build folder
+and stops if it does not apply. The patch writes the refusal so that it maps onto the frozen
+netlist: the sequencer reads a SERVICE command and a held SERVICE through masks
+(``cmd_now``, ``wait_now``) that drop them where the core is disabled, and the register file
+gets the two new registers and the read data of the new fields.
+
+The ECO (``make eco1``, flow/eco1_cells.tcl) opens ``6_final.odb`` of the frozen build and
+makes the change as gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Gates
+   * - Flops
+     - ``u_regs.core_disable[3:0]`` and ``u_regs.refused_disabled_q``, scan flops of the base
+       drive with the synchronous reset in their D logic, named as synthesis of the patched
+       RTL names them
+   * - Logic
+     - ``eco/eco1_logic.v``, mapped by flow/eco1_logic.tcl and proved against its source in
+       the same stage. The access strobe meets it only in the last gate before each flop and
+       read data pin.
+   * - Masks
+     - Every load of the outputs of ``u_sequencer.cmd_q[2]`` and ``u_sequencer.wait_service_q``
+       moves to the masked nets, scan inputs aside
+   * - Read data
+     - The D pins of ``u_regs.acc_rdata`` bits 0 to 4 and 18 take the new read data
+   * - Inputs
+     - Each input is tapped by one buffer beside its driver: the D pin of ``u_regs.acc_done``
+       (the access strobe, equal to the bridge's ``acc_valid``), ``u_bridge.acc_we``,
+       ``acc_addr``, ``acc_wdata`` bits 0 to 3 and 18, the sequencer's ``state_q``,
+       ``cmd_q``, ``resume_window``, ``wait_service_q``, ``cmd_core_q`` and ``wait_core_q``,
+       ``u_reset_por.stage2_n`` and the ports ``scan_mode`` and ``por_n``
+
+Each attach point is found by its register, port or pin name. A flop hangs on the nearest clock
+leaf of ungated ``clk`` that carries no port register, traced to the port through buffers as
+the scan stitcher traces it, and joins the ``clk`` chain of the nearest chain flop, behind it.
+The ECO writes the new chain report. The fillers are removed first, every start cell is
+locked, and the new cells are placed between their pins and legalized alone. Only the touched
+nets are routed again, by the routed-buffer stage's own scripts, which also take the wires off
+the nets that end on a pin at a gcell line. The repair swaps threshold flavours only on cells of
+the change and on paths through a touched net. Fill, extraction, the final database, GDS and
+views follow as the frozen flow writes them.
+
+The change adds 5 flops, the mapped logic's cells (68), one tap for each of the 32 distinct
+input nets, and one buffer for each net of the change whose loads lie more than 80 um from its
+driver, with a hold buffer where a new path needs one. The goal ``cells_added`` of
+``signoff/ifs_eco1.toml`` holds the count that the ECO's trial placement gave.
+
 Verification plan
 =================
 

@@ -38,27 +38,15 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco1: [dict size $allowed] cells of the change, [dict size $touched] touched signal nets"
 
-# Tell whether a path runs through a touched net
-proc through_touched {path} {
-  foreach point [$path points] {
-    set pin [$point pin]
-    if {[$pin is_top_level_port]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [dict exists $::touched [get_full_name $net]]} {
-      return 1
-    }
-  }
-  return 0
-}"
-
 foreach mode {mbist shift func} {
   read_constraints $mode
   report_corners $mode eco1_before
 }
 
-# Swap cells of failing paths, one flavour a round
+# Swap cells of paths under the margins, one flavour a round
 # Setup moves a cell one flavour faster, hold one slower. A swap is kept only if its endpoint
-# improves and the other check at that endpoint stays met.
+# improves and the other check at that endpoint stays met. The margins cover the difference
+# between the flow's timing and sign-off's (0.7 ps on the frozen block at SS).
 set flavour_order {R L SL}
 proc twin {master step} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
@@ -76,33 +64,52 @@ proc twin {master step} {
 set swaps 0
 foreach mode {func mbist shift} {
   read_constraints $mode
-  foreach {side step other} {max 1 slack_min min -1 slack_max} {
+  foreach {side step property other margin} [list max 1 slack_max slack_min $eco1_setup_margin_ps \
+      min -1 slack_min slack_max $eco1_hold_margin_ps] {
     for {set round 0} {$round < $eco1_repair_rounds} {incr round} {
-      set paths [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-      if {![llength $paths]} break
+      # Read the paths out first, since a swap invalidates the timer's path objects
+      # A path lists its pins from the endpoint back to the clock source.
+      set failing {}
+      foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 \
+          -slack_max $margin -sort_by_slack] {
+        set cells {}
+        set through 0
+        foreach pin [lrange [[$path path] pins] 1 end] {
+          if {[$pin is_top_level_port]} break
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne "" && [dict exists $touched [get_full_name $net]]} {
+            set through 1
+          }
+          set cell [get_cells -of_objects $pin]
+          set master [[sta::sta_to_db_inst $cell] getMaster]
+          if {[$master isSequential] || [$master isBlock]} break
+          if {[get_property $pin direction] eq "output"} {
+            lappend cells [get_full_name $cell]
+          }
+        }
+        lappend failing [list [get_full_name [$path pin]] $through $cells]
+      }
+      if {![llength $failing]} break
       set changed 0
-      foreach path $paths {
-        set endpoint [$path pin]
-        set before [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-        set any_cell [through_touched $path]
-        foreach point [$path points] {
-          set pin [$point pin]
-          if {[$pin is_top_level_port]} continue
-          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-          if {!$any_cell && ![dict exists $allowed [$inst getName]]} continue
-          if {[$inst isBlock]} continue
+      foreach entry $failing {
+        lassign $entry endpoint_name through cells
+        set endpoint [sta::find_pin $endpoint_name]
+        foreach name $cells {
+          set before [get_property $endpoint $property]
+          if {$before >= $margin} break
+          set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+          if {!$through && ![dict exists $allowed [$inst getName]]} continue
           set master [$inst getMaster]
           set new [twin $master $step]
           if {$new eq "NULL"} continue
           $inst swapMaster $new
-          set after [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+          set after [get_property $endpoint $property]
           if {$after <= $before || [get_property $endpoint $other] < 0} {
             $inst swapMaster $master
             continue
           }
-          puts [format "eco1: %s %s to %s in %s, %s slack %.1f to %.1f ps" [$inst getName] [$master getName] \
-            [$new getName] $mode $side [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
-          set before $after
+          puts [format "eco1: %s %s to %s in %s, %s slack at %s %.1f to %.1f ps" [$inst getName] \
+            [$master getName] [$new getName] $mode $side $endpoint_name $before $after]
           incr swaps
           set changed 1
         }
