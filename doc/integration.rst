@@ -40,6 +40,37 @@ build folder. ``make check-lef-pins`` holds the abstract to the pin order below.
      - The block's constraints of each mode, with the port delays against the register
        nearest the mean clock arrival
 
+Revisions
+---------
+
+Two revisions of the block exist, with the same ports, pins, outline and views. Software tells
+them apart by the REVISION field, bits [7:4] of ID (0x00).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Release
+     - REVISION
+     - Views from
+     - What changed at the registers
+   * - 1.4
+     - 0
+     - ``build/flow``
+     - The frozen block. ID reads 0x49465304.
+   * - 1.5
+     - 1
+     - ``build/eco1``
+     - ID reads 0x49465314. CORE_DISABLE (0x12, RW, reset by ``por_n`` alone) refuses
+       every SERVICE of a core whose bit is set, and STATUS bit 18 (REFUSED_DISABLED) records
+       the refusal. Address 0x12 was reserved and bit 18 read 0 in revision 0.
+
+Revision 1 is a functional ECO on revision 0's routed database (design specification,
+Functional ECO 1). ``make eco1`` builds its views into ``handoff/`` of ``build/eco1``, with the
+same file names. Platform firmware writes CORE_DISABLE once after power-on with the cores it has
+retired. A SERVICE of such a core then ends at once with REFUSED_DISABLED, instead of clamping
+a core that may be powered down and waiting for the drain watchdog.
+
 Pin order
 =========
 

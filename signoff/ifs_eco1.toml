@@ -16,12 +16,25 @@ gds = "$flow_build/6_final.gds"
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds five flops on clock leaves of ungated clk and their logic, and moves no start cell"
+except = ["u_regs.core_disable[0]$_SDFFE_PP0P_", "u_regs.core_disable[1]$_SDFFE_PP0P_",
+  "u_regs.core_disable[2]$_SDFFE_PP0P_", "u_regs.core_disable[3]$_SDFFE_PP0P_", "u_regs.refused_disabled_q$_SDFF_PP0_"]
+reason = "the five flops of revision 1 are new sinks of the clock tree, on leaves of ungated clk; the ECO moves no start cell and changes no clock cell"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# 5 flops, 68 cells of the mapped logic, 32 taps and 14 long-net buffers (design specification,
+# Functional ECO 1); the trial route needed no hold buffer
+[[goal]]
+figure = "cells_added"
+max = 119
+
+# The trial route rerouted 211 nets, the touched ones and those whose wires end at a gcell line;
+# the bound leaves 10% for the latter, whose count follows the route
+[[goal]]
+figure = "nets_rerouted"
+max = 232
 
 # Fault plants in the SRAM models, on the patched bench
 [[extra_bench]]
