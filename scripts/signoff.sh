@@ -22,17 +22,24 @@ step_open() {
 run_signoff() {
   local config="$1"
   local log="$2.log"
+  local jobs="$3"
   local name
   name="$(basename "$config" .toml)"
   local record=""
   grep -q "^$name," runs/signoff.csv 2>/dev/null || record="--record"
   mkdir -p "$(dirname "$2")"
-  signoff run "$config" -j "$threads" --out "$2" $record ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
+  signoff run "$config" -j "$jobs" --out "$2" $record ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
   tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
+# Run the ECO's sign-off beside the frozen block's, each with half the threads
+# Its verdict is taken as a step once the frozen block's checks are done.
+half=$(( (threads + 1) / 2 ))
+run_signoff signoff/ifs_eco1.toml "$eco_out" "$half" > /dev/null 2>&1 &
+eco_signoff=$!
+
 # Frozen block
-step signoff run_signoff signoff/ifs.toml "$out"
+step signoff run_signoff signoff/ifs.toml "$out" "$half"
 step check-floorplan make check-floorplan FLOW_BUILD="$flow_build"
 step check-floorplan-fails make check-floorplan-fails FLOW_BUILD="$flow_build"
 step check-floorplan-final make check-floorplan-final FLOW_BUILD="$flow_build"
@@ -58,7 +65,7 @@ step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 # never the frozen flow's stages in the ECO build folder.
 eco_design="$eco_build/src/design.json"
 eco_results=(RESULTS_DIR="$eco_build/results" DESIGN="$eco_design" NETLIST="$eco_build/6_final.v")
-step eco1-signoff run_signoff signoff/ifs_eco1.toml "$eco_out"
+step eco1-signoff wait "$eco_signoff"
 step eco1-check-floorplan-final make check-floorplan-final FLOORPLAN_DATABASE="$eco_build/6_final.odb" \
   CHECKS_DIR="$eco_checks"
 step eco1-check-floorplan-final-fails make check-floorplan-final-fails FLOORPLAN_DATABASE="$eco_build/6_final.odb" \

@@ -1,0 +1,91 @@
+=================
+ECO 1 (revision 1)
+=================
+
+Revision 1 adds the per-core service disable to the frozen block (interface description,
+Revisions, and design specification, Functional ECO 1). The change is made on the final routed
+database of release 1.4 by ``make eco1``, and signed off by ``signoff/ifs_eco1.toml``. The
+frozen block keeps every stage key and view of release 1.4.
+
+The change
+==========
+
+``eco/eco1.patch`` changes three RTL files and the bench:
+
+- ``ifs_regs``: CORE_DISABLE at 0x12 (cleared by the record reset, that is ``por_n``), STATUS
+  bit 18 REFUSED_DISABLED, ID 0x49465314;
+- ``ifs_sequencer``: ``refuse_new`` and ``refuse_held`` drop a SERVICE of a disabled core where
+  it would be accepted, through the masks ``cmd_now`` and ``wait_now``;
+- ``ifs``: the two new connections;
+- the bench: the revision-1 ID and reserved-address checks, and the new run ``test=disable``.
+
+The gates of the change are in ``eco/eco1_logic.v``. Its stage maps them and proves the mapped
+cells against that source:
+
+.. code-block:: text
+
+   SAT proof finished - no model found: SUCCESS!
+
+Steps
+=====
+
+Each step is a make stage in ``build/eco1``, keyed on the content of its inputs:
+
+#. ``src/``: the patch applied to a copy of ``rtl/``, ``tb/`` and ``design.json``.
+#. ``1_synth.v``: the patched RTL through the frozen synthesis script, the reference of
+   ``equiv``.
+#. ``eco1_logic.json``: the change's logic, mapped and proved.
+#. ``5_4_buffered.odb`` (flow/eco1_cells.tcl): fillers removed, inputs tapped, cells created
+   and connected, loads moved, flops hung on clock leaves and scan chains, cells placed and
+   legalized alone with every start cell locked, touched nets routed globally.
+#. ``5_4_rerouted.odb``, ``5_4_cleared.odb``, ``5_4_cleared.spef``: the routed-buffer stage's
+   detailed route, marker stage and extraction, unchanged.
+#. ``5_5_repaired.odb`` (flow/eco1_repair.tcl): threshold swaps on the change's paths.
+#. ``6_final.*`` and the hand-off: the frozen final stage and hand-off rules.
+
+Trials
+======
+
+Four trial builds in a scratch folder, each through the repair stage, set the placement. The
+setup figures are the flow's own at SS, in func, before any swap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Trial
+     - Placement
+     - Worst setup
+   * - 1
+     - Logic between its pins; the access strobe (D of ``u_regs.acc_done``) loaded directly
+     - -455.9 ps, the strobe at 44 fF and 367 ps of slew
+   * - 2
+     - Inputs at their buffered copies, long nets buffered, the strobe's pins weighted
+     - -318.4 ps; the existing register writes -99 ps
+   * - 3
+     - One tap on the strobe beside its driver, flops at the register file
+     - -347.1 ps: the mapped logic met the strobe early and spread it west
+   * - 4
+     - Every input tapped, the strobe cut to the last gate in the source
+     - -22.1 ps, 2 endpoints (``acc_rdata`` 1 and 2)
+
+The existing register writes failed in trial 2 because the ECO's gates, placed up to 80 um
+from the address flops, loaded their outputs with 18.3 fF where the frozen netlist had 2.1 fF.
+The repair of trial 4 swapped 8 cells (4 of the change, 4 on paths through touched nets), and
+setup read +10.3 ps in the final stage.
+
+The trial route (17 min 47 s at 8 threads, 15.99 GB peak):
+
+.. code-block:: text
+
+   reroute: the wires of 17 nets that end on a pin at a gcell line taken off
+   [INFO DRT-0199]   Number of violations = 1767.
+   [INFO DRT-0199]   Number of violations = 119.
+   [INFO DRT-0199]   Number of violations = 78.
+   [INFO DRT-0199]   Number of violations = 0.
+   clear: 0 markers after the routed-buffer route
+
+No session stopped on a pin without an access point (DRT-1231). Sign-off's ``frozen`` on trial 4
+read ``cells_added`` 119, ``cells_removed`` 0, ``cells_resized`` 4, ``cells_moved`` 0 and
+``nets_rerouted`` 211, and failed only on the five new clock sinks, which
+``signoff/ifs_eco1.toml`` now excepts.
