@@ -1063,9 +1063,10 @@ the change and on paths through a touched net. Fill, extraction, the final datab
 views follow as the frozen flow writes them.
 
 The change adds 5 flops, the mapped logic's cells (68), one tap for each of the 32 distinct
-input nets, and one buffer for each net of the change whose loads lie more than 80 um from its
-driver, with a hold buffer where a new path needs one. The goal ``cells_added`` of
-``signoff/ifs_eco1.toml`` holds the count that the ECO's trial placement gave.
+input nets, and for each connection of the change longer than 60 um a chain of buffers, one
+for each 60 um (58 on the ECO's placement), with a hold buffer where a new path needs one.
+A single buffer before 160 um of wire read 384 ps of slew in a trial, against the library's
+320 ps. The goal ``cells_added`` of ``signoff/ifs_eco1.toml`` holds this count, 163.
 
 Verification plan
 =================

@@ -562,8 +562,9 @@ foreach line $lines {
 }
 close $out
 
-# Give each long connection of the change a strong buffer beside its driver
-# The driver then loads a short stub, and the buffer the long wire to the new loads.
+# Give each long connection of the change a chain of strong buffers, one per span
+# The first sits beside a weak driver, and each drives at most one span of wire: a single buffer
+# before 160 um of wire read 384 ps of slew in a trial, against the library's 320 ps.
 set repeaters {}
 set nets {}
 foreach inst $new_cells {
@@ -574,11 +575,14 @@ foreach inst $new_cells {
     }
   }
 }
+set span [expr {$eco1_repeater_span_um * $dbu}]
 foreach net $nets {
   set driver_xy {}
+  set strong 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver_xy [iterm_xy $iterm]
+      set strong [expr {[lsearch -exact $taps [$iterm getInst]] >= 0}]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -586,36 +590,40 @@ foreach net $nets {
     set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   lassign $driver_xy dx dy
-  set driven_by_tap 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [lsearch -exact $taps [$iterm getInst]] >= 0} {
-      set driven_by_tap 1
-    }
-  }
-  if {$driven_by_tap} continue
   set far {}
+  set sx 0
+  set sy 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [lsearch -exact $new_cells [$iterm getInst]] < 0} continue
     lassign [iterm_xy $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) > $eco_long_net_um * $dbu} {
+    if {abs($x - $dx) + abs($y - $dy) > $span} {
       lappend far $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
     }
   }
-  set far_new [lmap iterm $far {expr {[lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
-  if {![llength $far_new]} continue
-  set index [expr {[llength $repeaters] + 1}]
-  set repeater [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_repeater_$index]
-  set long [odb::dbNet_create $block eco1_long_$index]
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $long
-  foreach iterm $far_new {
-    $iterm disconnect
-    $iterm connect $long
+  if {![llength $far]} continue
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set segments [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / $span)))}]
+  set source $net
+  for {set step [expr {$strong ? 1 : 0}]} {$step < $segments} {incr step} {
+    set index [expr {[llength $repeaters] + 1}]
+    set repeater [odb::dbInst_create $block [$db findMaster $eco_slew_buffer] eco1_repeater_$index]
+    set long [odb::dbNet_create $block eco1_long_$index]
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $long
+    dict set spot $repeater [list [expr {$dx + ($cx - $dx) * $step / $segments}] [expr {$dy + ($cy - $dy) * $step / $segments}]]
+    lappend repeaters $repeater
+    lappend touched $source
+    set source $long
   }
-  dict set spot $repeater [list $dx $dy]
-  lappend repeaters $repeater
-  lappend touched $net
-  puts $changes "added [$repeater getName] $eco_slew_buffer, for [llength $far_new] loads of [$net getName]"
+  if {$source eq $net} continue
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts $changes "added [expr {$segments - $strong}] $eco_slew_buffer before [llength $far] loads of [$net getName]"
 }
 set new_cells [concat $new_cells $repeaters]
 

@@ -141,3 +141,4 @@ set eco1_flop SDFHx1_ASAP7_75t_L  ;# the scan flop of the base drive and flavour
 set eco1_repair_rounds 4
 set eco1_setup_margin_ps 10.0
 set eco1_hold_margin_ps 5.0
+set eco1_repeater_span_um 60.0  ;# wire that one BUFx4f of the change drives at most

@@ -24,17 +24,18 @@ reason = "the five flops of revision 1 are new sinks of the clock tree, on leave
 figure = "cells_moved"
 max = 0
 
-# 5 flops, 68 cells of the mapped logic, 32 taps and 14 long-net buffers (design specification,
-# Functional ECO 1); the trial route needed no hold buffer
+# 5 flops, 68 cells of the mapped logic, 32 taps and 58 buffers of the long connections
+# (design specification, Functional ECO 1); the trial route needed no hold buffer
 [[goal]]
 figure = "cells_added"
-max = 119
+max = 163
 
-# The trial route rerouted 211 nets, the touched ones and those whose wires end at a gcell line;
-# the bound leaves 10% for the latter, whose count follows the route
+# A trial route with 160 touched nets rerouted 211, those whose wires end at a gcell line and the
+# router's own included; the chains of buffers touch 44 nets more, and the bound leaves 10% on
+# top for the nets that the router takes along
 [[goal]]
 figure = "nets_rerouted"
-max = 232
+max = 280
 
 # Fault plants in the SRAM models, on the patched bench
 [[extra_bench]]
