@@ -49,21 +49,7 @@ $(FLOW_BUILD)/5_4_buffered.odb: $(FLOW_BUILD)/5_4_buffered.key
 	  ECO_CHAIN_START=$(FROZEN_BUILD)/reports/scan_chains.txt \
 	  $(OPENROAD) -log $(FLOW_BUILD)/5_4_buffered.log flow/eco1_cells.tcl
 
-# Detailed route, marker stage and extraction as the frozen flow's routed-buffer stages run them
-$(FLOW_BUILD)/5_4_rerouted.key: $(FLOW_BUILD)/5_4_buffered.odb FORCE
-	$(call key,$< flow/eco_detail.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
-$(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
-	$(eco_detail_route)
-
-$(FLOW_BUILD)/5_4_cleared.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
-	$(call key,$< flow/eco_clear.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
-$(FLOW_BUILD)/5_4_cleared.odb: $(FLOW_BUILD)/5_4_cleared.key
-	$(OPENROAD) -log $(FLOW_BUILD)/5_4_cleared.log flow/eco_clear.tcl
-
-$(FLOW_BUILD)/5_4_cleared.spef.key: $(FLOW_BUILD)/5_4_cleared.odb FORCE
-	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
-$(FLOW_BUILD)/5_4_cleared.spef: $(FLOW_BUILD)/5_4_cleared.spef.key
-	EXTRACT_STAGE=5_4_cleared $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
+# The detailed route, marker stage and extraction are the frozen flow's rules (mk/route.mk)
 
 # Repair the ECO's own paths on the extracted routes
 $(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_cleared.odb $(FLOW_BUILD)/5_4_cleared.spef FORCE
@@ -82,7 +68,9 @@ endif
 .PHONY: eco1-logic-fails
 eco1-logic-fails: $(ECO_BUILD)/eco1_logic.json
 	@mkdir -p $(ECO_BUILD)/cases
-	! ECO_PROVE_AGAINST=tests/cases/eco1_logic_wrong_address.v FLOW_BUILD=$(ECO_BUILD) \
+	cp eco/eco1_logic.v $(ECO_BUILD)/cases/eco1_logic.v
+	patch -s -d $(ECO_BUILD)/cases < tests/cases/eco1_logic_wrong_address.patch
+	! ECO_PROVE_AGAINST=$(ECO_BUILD)/cases/eco1_logic.v FLOW_BUILD=$(ECO_BUILD) \
 	  yosys -q -l $(ECO_BUILD)/cases/eco1_logic_wrong.log -c flow/eco1_logic.tcl > /dev/null 2>&1
 	grep -q "SAT proof finished - model found: FAIL" $(ECO_BUILD)/cases/eco1_logic_wrong.log
 	@echo "eco1-logic-fails: the proof failed against the wrong decode, as it must"

@@ -43,6 +43,27 @@ Each step is a make stage in ``build/eco1``, keyed on the content of its inputs:
 #. ``5_5_repaired.odb`` (flow/eco1_repair.tcl): threshold swaps on the change's paths.
 #. ``6_final.*`` and the hand-off: the frozen final stage and hand-off rules.
 
+Patched RTL and bench
+=====================
+
+``signoff run signoff/ifs_eco1.toml --only lock,design,bench`` and ``--only coverage,mutants``
+on the patched copy (``make eco1-source``) passed: every run of the bench, ``test=disable``
+included (0.8 s, 143,000 cycles), 97.8% of lines and 96.8% of branches, and the mutants at
+86.7% (all) and 95.0% (control) by the design's own bench. The run ``test=disable`` has a
+directed check for each outcome of the interface description's "Service of a disabled core"
+and for each reset on CORE_DISABLE; tb/README.rst of the patched copy lists them. It failed on
+each of 11 mutated copies of the revision-1 RTL, among them a refusal left out, CORE_DISABLE
+cleared by ``rst_n`` and a write in IDLE that does not land. Not checked by the bench: the
+three-cycle bound of REFUSED_DISABLED (the ports only show that a read after the acknowledge
+sees it), a CORE_DISABLE write caught by a reset, and bit 18 across ``rst_n``.
+
+One mutant survives with the plant runs as well: ``if (do_cancel && wait_now)`` stuck at 0 in
+the logic of ``u_sequencer.commit_sig_we``, in a line that the patch changed. It writes
+``commit_sig`` into ``rec_sig_q`` when a CANCEL is taken in the cycle in which the resume
+window ends with a SERVICE held. ``rec_sig_q`` is read only at the end of READBACK, and every
+service writes it at its acceptance and at the end of TEST before that, so the extra write
+reaches no output and no test can catch it. It is listed here rather than answered by a test.
+
 Trials
 ======
 

@@ -66,6 +66,7 @@ step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 eco_design="$eco_build/src/design.json"
 eco_results=(RESULTS_DIR="$eco_build/results" DESIGN="$eco_design" NETLIST="$eco_build/6_final.v")
 step eco1-signoff wait "$eco_signoff"
+step eco1-logic-fails make eco1-logic-fails ECO_BUILD="$eco_build"
 step eco1-check-floorplan-final make check-floorplan-final FLOORPLAN_DATABASE="$eco_build/6_final.odb" \
   CHECKS_DIR="$eco_checks"
 step eco1-check-floorplan-final-fails make check-floorplan-final-fails FLOORPLAN_DATABASE="$eco_build/6_final.odb" \

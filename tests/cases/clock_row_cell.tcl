@@ -4,22 +4,8 @@ read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 
 # Find the first clock row in the macro band
-set band_bottom Inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set clock_row ""
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] > $band_bottom} {
-    set clock_row $row
-    break
-  }
-}
-if {$clock_row eq ""} {
-  error "no clock row in the macro band"
-}
+source [file join [file dirname [info script]] clock_row.tcl]
+set clock_row [first_clock_row $block]
 
 # Move an inverter to the middle of the row
 foreach inst [$block getInsts] {

@@ -2,22 +2,8 @@
 # Sourced by the floorplan check on the database in memory, with block set.
 
 # Find the first clock row in the macro band
-set band_bottom Inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set clock_row ""
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] > $band_bottom} {
-    set clock_row $row
-    break
-  }
-}
-if {$clock_row eq ""} {
-  error "no clock row in the macro band"
-}
+source [file join [file dirname [info script]] clock_row.tcl]
+set clock_row [first_clock_row $block]
 
 # Pick a buffer that drives no clock net
 # A buffer, rather than any logic cell, shows that the row admits the macro clock driver only.
