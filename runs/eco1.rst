@@ -110,3 +110,139 @@ No session stopped on a pin without an access point (DRT-1231). Sign-off's ``fro
 read ``cells_added`` 119, ``cells_removed`` 0, ``cells_resized`` 4, ``cells_moved`` 0 and
 ``nets_rerouted`` 211, and failed only on the five new clock sinks, which
 ``signoff/ifs_eco1.toml`` now excepts.
+
+The ECO build
+=============
+
+``make signoff THREADS=8`` in a clean clone of 5ee7d55 (its ECO stages built at 939fdc5, which
+differs only in scripts that no ECO stage reads), on a copy of the frozen build folder of
+release 1.4, reused every stage of the frozen block by its key and built the ECO. The cells
+stage, the detailed route and the marker stage printed:
+
+.. code-block:: text
+
+   eco1: 5 flops and 68 logic cells created
+   eco1: 2763 port registers
+   eco1: largest legalization move 2.31 um of 163 cells
+   eco1: 204 nets touched, 163 cells added
+   reroute: the wires of 17 nets that end on a pin at a gcell line taken off
+   [INFO DRT-0199]   Number of violations = 1830.
+   [INFO DRT-0199]   Number of violations = 184.
+   [INFO DRT-0199]   Number of violations = 106.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:59:26, elapsed time = 00:16:02, memory = 13799.62 (MB), peak = 14904.77 (MB)
+   clear: 0 markers after the routed-buffer route
+
+The route ran in one session (no DRT-1231 stop). The five flops hang on the leaf of
+``u_regs.acc_done`` (ungated ``clk``, no port register) and join scan chain 24 behind
+``u_regs.acc_done``, which so holds 479 flops. The repair swapped 10 cells, 4 of the change and
+6 on paths through touched nets, all on the read data and write paths of the register file:
+
+.. code-block:: text
+
+   timing eco1_before func   slow  setup WNS    -25.8 TNS      -38.0  hold WNS     16.8 TNS        0.0 ps
+   eco1: 10 swaps
+   timing eco1_after func   slow  setup WNS     10.7 TNS        0.0  hold WNS     16.8 TNS        0.0 ps
+
+The final stage's own figures against the frozen block's (flow timing, extracted):
+
+.. code-block:: text
+
+   timing final    func   slow  setup WNS     10.7 TNS        0.0  hold WNS     16.8 TNS        0.0 ps
+   timing final    func   fast  setup WNS    179.1 TNS        0.0  hold WNS      6.9 TNS        0.0 ps
+   clock final clk slow: mean arrival 516.8 ps over 14671 registers, span 61.7 ps; 2763 port registers from -23.8 to +23.8 ps
+   clock final clk fast: mean arrival 315.1 ps over 14671 registers, span 37.4 ps; 2763 port registers from -14.7 to +16.8 ps
+   frozen: ... 14666 registers, span 61.5 ps; 2763 port registers from -23.6 to +23.8 ps (SS)
+
+Sign-off
+========
+
+``scripts/signoff.sh`` ran the two configurations side by side, 4 threads each, from 05:03 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifs_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both compared the lock. ``ifs`` was held to release 1.3's rows of runs/signoff.csv (18 of 18).
+``ifs_eco1`` had no rows, so this first run wrote its 16 with ``--record`` (they are
+committed), and the release runs will be held to them. ``frozen`` passed with the five new
+clock sinks excepted:
+
+.. code-block:: text
+
+   cells_added 163, cells_removed 0, cells_resized 6, cells_moved 0, nets_rerouted 277
+
+The goals hold ``cells_added`` at 163 and ``nets_rerouted`` at 280. ``equiv`` proved the ECO
+netlist against the synthesis of the patched RTL, ``rtl`` against the patched RTL, and
+``crossings`` passed with the block's crossing list. The mutants' one survivor is the one
+above.
+
+Before and after
+================
+
+Frozen block from this run's ``ifs`` sign-off, ECO from ``ifs_eco1``; the window and clock slew
+from ``make check-clock-tree`` (the frozen block's are release 1.3's, whose layout it keeps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (frozen)
+     - ECO 1
+   * - Setup slack, func and mbist at SS
+     - +24.5 ps
+     - +10.7 ps
+   * - Setup slack, shift at SS
+     - +683.5 ps
+     - +683.8 ps
+   * - Hold slack, worst (FF)
+     - +6.9 ps
+     - +6.9 ps
+   * - Port-register window at SS / TT / FF
+     - -23.6 to +23.8 / -17.9 to +19.0 / -14.6 to +16.8 ps
+     - -23.8 to +23.8 / -18.0 to +19.0 / -14.7 to +16.8 ps
+   * - Sign-off port skew
+     - 28.8 ps
+     - 28.8 ps
+   * - Worst clock-network pin slew at TT
+     - 40.4 ps
+     - 40.4 ps
+   * - Skew of ``clk`` at SS
+     - 61.5 ps
+     - 61.7 ps
+   * - Power (workload)
+     - 189.88 mW
+     - 189.90 mW
+   * - Static IR drop, VDD
+     - 2.19%
+     - 2.19%
+   * - Placed cells
+     - 86,560
+     - 86,723
+   * - Registers
+     - 14,752
+     - 14,757
+   * - Cell area
+     - 12,317.4 um2
+     - 12,336.6 um2
+   * - Wire
+     - 1.408e6 um
+     - 1.414e6 um
+   * - SLVT share
+     - 9.4% of 86,560
+     - 9.4% of 86,723 (8,127)
+
+The ECO's own checks, run on its final database in the same clone beside the sign-off command,
+one ``make`` target at a time with the variables that ``scripts/signoff.sh`` passes, passed 10
+of 10: the floorplan check of a final database and its failing case, the four-state reset
+simulation of the patched RTL, the scan flush with the ECO's chain report and its failure on
+the five lengthened chains with the frozen report, the clock tree, the Vt mix, the LEF pin
+order, the timing models' boundary check, and the proof's failing case.
+
+Not yet run on the ECO block: the BIST and readback results on its netlist, the clock-net
+lengths, and ``signoff run --release`` of both configurations. ``make signoff`` was still
+running the frozen block's own checks when this record was written; its summary line is not
+part of it.

@@ -9,19 +9,29 @@ standard cells.
 
 ![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
 
-**Release 1.4 is commit 65ce8f2 (tag `v1.4`), and it is signed off: the sign-off command
-passes on it, every own check passes, and signoff/pending is empty.** It keeps the layout of
-release 1.3 and replaces the timing models: each mode (func, mbist, shift) now has a late and
-an early model at each corner, with the block's on-chip variation, and a parent that reads them
-as doc/integration.rst (Timing models) says gets the slack of the routed block at every port
-within 0.68 ps (runs/views_1.4.rst). A `make signoff` in a clean clone of 65ce8f2, on a copy of
-release 1.3's build folder, reused every layout stage by its key, built the timing models and
-the hand-off views, ended SIGNOFF PASS with the lock compared, and passed every own check; a
-`signoff run --release` in a second clean checkout of 65ce8f2 ended SIGNOFF PASS
-(runs/release_1.4.rst, with the views' checksums: the layout views equal release 1.3's).
-The figures below come from release 1.3's `make signoff`, which built the layout ("release
-1.3" in the Source column), or from release 1.4's where the column says so. The picture is the
-layout of release 1.3, drawn from its DEF and GDS by `scripts/layout_picture.py --floorplan`.
+**Release 1.4 is commit 65ce8f2 (tag `v1.4`), and it is the current signed-off release: the
+sign-off command passes on it, every own check passes, and signoff/pending is empty.** Release
+1.5 is in progress: it is the block's first functional ECO (revision 1, a per-core service
+disable, doc/interface.rst Revisions), made on release 1.4's final routed database by
+`make eco1` and signed off by `signoff/ifs_eco1.toml` (design specification, Functional ECO 1;
+runs/eco1.rst). Its first `make signoff`, which builds the frozen block and then the ECO and
+runs the sign-off command on both, ended `SIGNOFF PASS ifs: 29 passed` and `SIGNOFF PASS
+ifs_eco1: 29 passed` with the lock compared (runs/eco1.rst, from a clean clone of 5ee7d55); its
+own-check steps were still running when these notes were written. `signoff run --release` of
+the two configurations has not been run, so release 1.5 does not exist yet.
+
+Release 1.4 keeps the layout of release 1.3 and replaces the timing models: each mode (func,
+mbist, shift) now has a late and an early model at each corner, with the block's on-chip
+variation, and a parent that reads them as doc/integration.rst (Timing models) says gets the
+slack of the routed block at every port within 0.68 ps (runs/views_1.4.rst). A `make signoff`
+in a clean clone of 65ce8f2, on a copy of release 1.3's build folder, reused every layout stage
+by its key, built the timing models and the hand-off views, ended SIGNOFF PASS with the lock
+compared, and passed every own check; a `signoff run --release` in a second clean checkout of
+65ce8f2 ended SIGNOFF PASS (runs/release_1.4.rst, with the views' checksums: the layout views
+equal release 1.3's). The figures below come from release 1.3's `make signoff`, which built the
+layout ("release 1.3" in the Source column), or from release 1.4's where the column says so.
+The picture is the layout of release 1.3, drawn from its DEF and GDS by
+`scripts/layout_picture.py --floorplan`.
 
 The clock tree of release 1.3 is built by rules on queried objects (design specification,
 Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um spacing on
@@ -84,7 +94,24 @@ gate-level simulation and the mutants. runs/signoff.csv is the record of release
 Every own check passes, check-clock-tree and the boundary check of the timing models included,
 and signoff/pending is empty.
 
-Open:
+ECO 1 (release 1.5, in progress). Closed: the specification of revision 1 (doc/interface.rst),
+the patch of the RTL and bench with the run `test=disable`, the ECO's stages on the frozen
+database (`make eco1`), `signoff/ifs_eco1.toml` with its frozen-layout settings and goals,
+its first sign-off run (SIGNOFF PASS, 29 passed; `frozen`: 163 cells added, 0 moved, 0
+removed, 6 resized, 277 nets rerouted; setup +10.7 ps at SS) and its rows in runs/signoff.csv,
+the own checks adapted to a final database and to the patched sources, each seen failing on a
+bad input, and the review rows E1 to E8. Open for release 1.5:
+- `signoff run --release` of both configurations in a clean checkout, and runs/release_1.5.rst
+  with the views' checksums.
+- The BIST and readback results on the ECO netlist (runs/eco1_bist_results.csv and
+  runs/eco1_readback_results.csv are written by `make signoff`), and the clock-net lengths of the
+  ECO block; the first `make signoff` was still running its own checks at this commit.
+- One mutant of the patched RTL survives the plant runs too (runs/eco1.rst): it changes no output,
+  so no test can catch it.
+- The ECO holds 10.7 ps of setup at SS against release 1.4's 24.5 ps: the new read data and write
+  paths of the register file meet the late access strobe, and 10 threshold swaps keep them met.
+
+Open (both blocks):
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
   the clock nets alone ended its session without a message. The global router took the spaced
   rule off 3 of its 69 nets in release 1.3 (review row C9); sign-off's routing check held
@@ -132,7 +159,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Reference model self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation and the scan flush, each own check also on its failing case |
+| `make ci` | Reference model self-test, `signoff --only lock,design,bench,coverage,mutants`, the ECO's patched copy with `signoff run signoff/ifs_eco1.toml --only lock,design,bench`, the flow through placement, `signoff --early` on the placed database, the floorplan check, the four-state reset simulation and the scan flush, each own check also on its failing case |
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make model` | Runs the Murphi protocol models |
 | `make model-test` | Runs the reference model's self-test |
@@ -142,7 +169,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make views` | Timing models of the final layout (`flow/timing_model.py`): each mode at the slow, typical and fast corners, a late file for setup and an early file for hold, from sta sessions of one load each, `THREADS` at once |
 | `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per mode and corner, late and early, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
-| `make signoff` | Everything above from a clean checkout, then `signoff run signoff/ifs.toml` and every own check with its failing case (`scripts/signoff.sh`) |
+| `make eco1-source`, `make eco1` | ECO 1: the patch `eco/eco1.patch` applied to a copy of the frozen sources (build/eco1/src), then the frozen block's final database changed by the ECO's stages into build/eco1, with the same views and hand-off as the frozen flow writes; `make eco1-logic-fails` shows the proof of the ECO's mapped logic failing on a wrong decode |
+| `make signoff` | Everything above from a clean checkout, the frozen block and then the ECO, then `signoff run` on `signoff/ifs.toml` and `signoff/ifs_eco1.toml` side by side and every own check of both blocks with its failing case (`scripts/signoff.sh`) |
 | `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix`, `check-lef-pins`, `check-liberty-boundary` | The own checks one at a time; each has a `-fails` target |
 | `make power-sources` | Writes the bump source points of the IR check from the grid database |
 
