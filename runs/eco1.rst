@@ -1,6 +1,6 @@
-=================
+==================
 ECO 1 (revision 1)
-=================
+==================
 
 Revision 1 adds the per-core service disable to the frozen block (interface description,
 Revisions, and design specification, Functional ECO 1). The change is made on the final routed
