@@ -243,6 +243,6 @@ the five lengthened chains with the frozen report, the clock tree, the Vt mix, t
 order, the timing models' boundary check, and the proof's failing case.
 
 Not yet run on the ECO block: the BIST and readback results on its netlist, the clock-net
-lengths, and ``signoff run --release`` of both configurations. ``make signoff`` was still
-running the frozen block's own checks when this record was written; its summary line is not
-part of it.
+lengths, and ``signoff run --release`` of both configurations. ``make signoff`` had passed 26 of
+its steps, with none failed, when this record was written (both sign-off runs, every own check
+of the frozen block, and the ECO's first five); its summary line is not part of it.

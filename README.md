@@ -16,8 +16,11 @@ disable, doc/interface.rst Revisions), made on release 1.4's final routed databa
 `make eco1` and signed off by `signoff/ifs_eco1.toml` (design specification, Functional ECO 1;
 runs/eco1.rst). Its first `make signoff`, which builds the frozen block and then the ECO and
 runs the sign-off command on both, ended `SIGNOFF PASS ifs: 29 passed` and `SIGNOFF PASS
-ifs_eco1: 29 passed` with the lock compared (runs/eco1.rst, from a clean clone of 5ee7d55); its
-own-check steps were still running when these notes were written. `signoff run --release` of
+ifs_eco1: 29 passed` with the lock compared (runs/eco1.rst, from a clean clone of 5ee7d55). When
+these notes were written its first 26 steps had passed and none had failed: both sign-off
+runs, every own check of the frozen block, and the ECO's logic proof case, final floorplan
+check and its case, reset simulation and scan flush; the ECO's other own checks passed when run
+one by one beside it (runs/eco1.rst). `signoff run --release` of
 the two configurations has not been run, so release 1.5 does not exist yet.
 
 Release 1.4 keeps the layout of release 1.3 and replaces the timing models: each mode (func,
