@@ -382,7 +382,8 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
        flush with the stitcher's report finds other chain lengths.
      - medium
      - The flush runs on the ECO's final netlist with the chain report that the ECO writes,
-       and fails on the five lengthened chains with the frozen report. The floorplan check
+       and fails with the frozen report on the chain that the ECO lengthened (chain 24, five
+       flops longer). The floorplan check
        has a final-database mode (design specification, Floorplan check).
      - ``make check-scan-flush-report-fails``, ``make check-floorplan-final-fails``
    * - E5

@@ -611,10 +611,17 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views come from the routed database of release 1.3 (commit 870a707), which release 1.4
-(commit 65ce8f2) keeps; release 1.4 replaces the timing models, and runs/release_1.4.rst lists
-every view with its checksum. The sign-off command passes on it, every own check passes, and
-the sign-off pending list is empty.
+The views of revision 1 (release 1.5, commit 1bab6e5) come from the ECO's final database in
+``build/eco1``, and runs/release_1.5.rst lists every view with its checksum. The views of
+revision 0 come from the routed database of release 1.3 (commit 870a707), which releases 1.4
+(commit 65ce8f2) and 1.5 keep; release 1.4 replaced the timing models, and runs/release_1.4.rst
+lists those views. The sign-off command passes on both revisions, every own check passes on
+both, and the sign-off pending list is empty.
+
+Revision 1 keeps revision 0's LEF abstract byte for byte, and the constraints of shift mode.
+The func and mbist constraints differ in one name only: their port delays count from the
+register nearest the mean clock arrival, which the five new flops moved from
+``u_datapath.u_fifo.entry[1325]`` to ``u_store.bank_rdata[1378]``.
 
 .. list-table::
    :header-rows: 1
@@ -623,13 +630,16 @@ the sign-off pending list is empty.
    * - Limit
      - What it means for you
    * - Timing of the database
-     - Setup is met in every mode at every corner (+24.5 ps at SS), and hold by +6.9 ps (FF).
-       No pin is over its slew or load limit at any corner.
+     - Setup is met in every mode at every corner, and hold by +6.9 ps (FF). At SS setup holds
+       +24.5 ps in revision 0 and +10.7 ps in revision 1, whose worst path ends at a
+       CORE_DISABLE flop's synchronous reset. No pin is over its slew or load limit at any
+       corner.
    * - Clock slew at TT
      - Every clock-network pin is within the specification's 60 ps at TT, at most 40.4 ps
        (SRAM clock pins 21.1 ps).
    * - Port-register window
-     - The window of -23.6 to +23.8 ps at SS rests on threshold swaps of 27 clock cells after
+     - The window of -23.6 to +23.8 ps at SS (revision 1: -23.8 to +23.8 ps) rests on
+       threshold swaps of 27 clock cells after
        the detailed route; on the extracted routes before them it read +32.5 ps. A change to
        the layout that reroutes the clock nets has to check the window again.
    * - Timing models: boundary arcs only

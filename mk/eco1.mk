@@ -74,3 +74,18 @@ eco1-logic-fails: $(ECO_BUILD)/eco1_logic.json
 	  yosys -q -l $(ECO_BUILD)/cases/eco1_logic_wrong.log -c flow/eco1_logic.tcl > /dev/null 2>&1
 	grep -q "SAT proof finished - model found: FAIL" $(ECO_BUILD)/cases/eco1_logic_wrong.log
 	@echo "eco1-logic-fails: the proof failed against the wrong decode, as it must"
+
+# Layout picture of the ECO block with the cells that it added ringed (runs/layout_eco1.png)
+# The added cells are the components of the ECO's final DEF that the frozen one lacks, fillers
+# aside. Run with the Python that has the klayout module ($PYTHON_EXE).
+.PHONY: eco1-picture
+eco1-picture: $(ECO_BUILD)/6_final.def $(FROZEN_BUILD)/6_final.def
+	for def in $(FROZEN_BUILD)/6_final.def $(ECO_BUILD)/6_final.def; do \
+	  awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
+	    on && $$1 == "-" && $$3 !~ /^FILLER/ {print $$2}' $$def | sort > $$def.cells; \
+	done
+	comm -13 $(FROZEN_BUILD)/6_final.def.cells $(ECO_BUILD)/6_final.def.cells > $(ECO_BUILD)/added_cells.txt
+	@test -s $(ECO_BUILD)/added_cells.txt || { echo "eco1-picture: no added cells found"; exit 1; }
+	$${PYTHON_EXE:?set PYTHON_EXE to the Python with the klayout module} scripts/layout_picture.py --floorplan \
+	  $(ECO_BUILD)/6_final.def runs/layout_eco1.png 1600 --wires $(ECO_BUILD)/6_final.gds \
+	  --mark $(ECO_BUILD)/added_cells.txt --mark-label "cells added by ECO 1"

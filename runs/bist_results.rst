@@ -9,8 +9,10 @@ result runs and SRAM plants added to the testbench (the tables mark this as
 ``make signoff`` (commit b1bb77b, whose RTL equals that of ed44022), SHA-256 prefix
 56a060318d25. runs/bist_results.csv is written by ``tb/bench_results.py`` from the runs' logs
 and keeps one row per macro for the clean run and one row per plant run. The netlist rows
-were last written by the ``make signoff`` of release 1.4 (runs/release_1.4.rst), on release
-1.3's final netlist (SHA-256 prefix 49031f756807), and name commit 65ce8f2; the text below describes the
+were last written by the ``make signoff`` of release 1.5 (runs/release_1.5.rst), on release
+1.3's final netlist (SHA-256 prefix 49031f756807), and name commit 1bab6e5. The same run
+wrote runs/eco1_bist_results.csv on the final netlist of ECO 1 (SHA-256 prefix d2004f6c4481),
+whose rows equal these netlist rows in every field but the commit and the netlist; the text below describes the
 first netlist's runs.
 
 Each run starts BIST over the register port, polls STATE until BIST_DONE, and reads STATE and

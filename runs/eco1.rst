@@ -234,15 +234,39 @@ from ``make check-clock-tree`` (the frozen block's are release 1.3's, whose layo
    * - SLVT share
      - 9.4% of 86,560
      - 9.4% of 86,723 (8,127)
+   * - Worst slew at SS (limit 320 ps)
+     - 304.0 ps
+     - 316.9 ps
+
+The worst slew is at the D pin of ``g_core[1].u_core.test_out[20]`` in both. That net's
+routing is the same in the two DEFs and its driver and the driver's input slews are the same,
+but its extracted capacitance rose from 30.4 to 31.8 fF. The net runs from x = 181 to 269 um,
+into the area of the ECO's cells, and 21 of the nets that the ECO added or routed again have a
+segment on the same layer within 0.3 um of it (a comparison of the two DEFs' routes). The
+repair stage swaps for setup and hold only and does not watch slew, so this margin of 3 ps is
+left as it is.
 
 The ECO's own checks, run on its final database in the same clone beside the sign-off command,
 one ``make`` target at a time with the variables that ``scripts/signoff.sh`` passes, passed 10
 of 10: the floorplan check of a final database and its failing case, the four-state reset
 simulation of the patched RTL, the scan flush with the ECO's chain report and its failure on
-the five lengthened chains with the frozen report, the clock tree, the Vt mix, the LEF pin
+the lengthened chain 24 with the frozen report, the clock tree, the Vt mix, the LEF pin
 order, the timing models' boundary check, and the proof's failing case.
 
-Not yet run on the ECO block: the BIST and readback results on its netlist, the clock-net
-lengths, and ``signoff run --release`` of both configurations. ``make signoff`` had passed 26 of
-its steps, with none failed, when this record was written (both sign-off runs, every own check
-of the frozen block, and the ECO's first five); its summary line is not part of it.
+The ``make signoff`` of release 1.5 at 1bab6e5 (runs/release_1.5.rst) ran every step of ``make signoff`` on the
+same stages and passed all 34. It added what this record's run had not reached: the BIST and
+readback results on the ECO netlist (runs/eco1_bist_results.csv and
+runs/eco1_readback_results.csv, equal to the frozen netlist's rows but for the commit and
+netlist), the clock-net lengths, and ``signoff run --release`` of both configurations, each
+SIGNOFF PASS.
+
+Layout
+======
+
+``runs/layout_eco1.png`` is the final layout of the ECO with its 163 added cells ringed,
+drawn by ``make eco1-picture`` (``scripts/layout_picture.py --floorplan --mark``) from the
+ECO's DEF and GDS of the release run. The added cells are the components of the ECO's DEF that
+the frozen DEF lacks, fillers aside. The five flops and 25 of the change's 68 gates sit
+between x = 250 and 300 um, beside ``u_regs.acc_done``. West of them lie the taps that stand
+beside their drivers (17 of the 32 west of x = 100 um), the rest of the gates, and the
+repeater chains that join them.

@@ -8,8 +8,10 @@ core whose state was lost is fenced with ``cK_lost`` high. These results come fr
 the same commit and netlist as the BIST results (``ed44022+changes``, netlist SHA-256 prefix
 56a060318d25). runs/readback_results.csv is written by ``tb/bench_results.py`` from the runs'
 logs, one row per case. The netlist rows
-were last written by the ``make signoff`` of release 1.4 (runs/release_1.4.rst), on release
-1.3's final netlist (SHA-256 prefix 49031f756807), and name commit 65ce8f2; the text below describes the
+were last written by the ``make signoff`` of release 1.5 (runs/release_1.5.rst), on release
+1.3's final netlist (SHA-256 prefix 49031f756807), and name commit 1bab6e5. The same run
+wrote runs/eco1_readback_results.csv on the final netlist of ECO 1 (SHA-256 prefix d2004f6c4481),
+whose rows equal these netlist rows in every field but the commit and the netlist; the text below describes the
 first netlist's runs.
 
 Every service runs isolate, drain, spill, test, fill, readback and re-admit, with traffic on

@@ -6,8 +6,10 @@ Usage:
   layout_picture.py LAYOUT.gds PICTURE.png [width_pixels]
       signal metals M2 to M7 of a routed GDS
   layout_picture.py --floorplan LAYOUT.def PICTURE.png [width_pixels] [--wires LAYOUT.gds]
+                    [--mark NAMES --mark-label LABEL]
       macro row labelled by type, channels, cell band and pin edges of a DEF, with the signal
-      wires of a routed GDS drawn faintly underneath
+      wires of a routed GDS drawn faintly underneath, and each cell named in the file NAMES (one
+      instance name a line) marked by a ring, counted in the legend under LABEL
   layout_picture.py --density LAYOUT.def PICTURE.png [width_pixels] [--congestion REPORT]
       standard-cell density of a placed DEF, with the overflowed global-route cells of a
       congestion report marked
@@ -59,6 +61,8 @@ DENSITY_LEVELS = [
     (9.99, 0xa63603),
 ]
 CONGESTION_COLOUR = 0x0000ff
+MARK_COLOUR = 0xd00000
+MARK_RADIUS = 1.6
 TEXT_SIZE = 4.0
 SANS_SERIF_FONT = "2"
 BIN_SIZE = 4.32
@@ -272,15 +276,23 @@ def band_box(design):
     return db.DBox(min(x for x, _, _ in rows), levels[0], max(x for _, _, x in rows), levels[-1] + height)
 
 
-def legend(picture, entries, y, x=4.0):
-    """Draw a row of swatches with labels below the die."""
+def legend(picture, entries, y, x=4.0, right=None):
+    """Draw rows of swatches with labels below the die, and return the last row's height.
+
+    An entry that would run past right starts a new row.
+    """
+    start = x
     for colour, label, dither in entries:
+        length = text_length(label)
+        if right is not None and x > start and x + 9.0 + length > right:
+            x = start
+            y -= 7.0
         hollow = dither == 1
         swatch = picture.layer(colour, frame=colour if hollow else 0x404040, dither=dither, width=2 if hollow else 1)
         swatch.insert(db.DBox(x, y - 2.0, x + 6.0, y + 2.0))
-        length = text_length(label)
         picture.text(label, x + 9.0 + length / 2, y)
         x += 15.0 + length
+    return y
 
 
 def draw_floorplan(args):
@@ -345,6 +357,15 @@ def draw_floorplan(args):
         label = f"west: {len(pins['west'])} pins"
         picture.text(label, die.left + 4.0 + text_length(label) / 2, (low + high) / 2)
 
+    # Ring the marked cells
+    marked = mark_boxes(args, boxes)
+    if marked:
+        rings = picture.layer(MARK_COLOUR, dither=1, width=2)
+        for box in marked:
+            centre = box.center()
+            rings.insert(db.DPolygon(db.DBox(centre.x - MARK_RADIUS, centre.y - MARK_RADIUS,
+                                             centre.x + MARK_RADIUS, centre.y + MARK_RADIUS)))
+
     # Outline the die and the core
     outline = picture.layer(0x000000, dither=1)
     outline.insert(db.DPolygon(die))
@@ -354,8 +375,27 @@ def draw_floorplan(args):
     entries += [(CHANNEL_COLOUR, "routing only (channels, row ends)", 0), (BAND_COLOUR, "cell band", 0)]
     if args.wires:
         entries.append((WIRE_COLOUR, "signal wires M2 to M7", 3))
-    legend(picture, entries, die.bottom - 8.0)
-    picture.save(args.picture, db.DBox(die.left - 2.0, die.bottom - 12.0, die.right + 2.0, die.top + 2.0), args.width)
+    if marked:
+        entries.append((MARK_COLOUR, f"{args.mark_label} ({len(marked)})", 1))
+    last = legend(picture, entries, die.bottom - 8.0, right=die.right)
+    picture.save(args.picture, db.DBox(die.left - 2.0, last - 4.0, die.right + 2.0, die.top + 2.0), args.width)
+
+
+def mark_boxes(args, boxes):
+    """Return the boxes of the cells named in the --mark file; stop on a name not placed."""
+    if not args.mark:
+        return []
+    with open(args.mark) as file:
+        names = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+    if not names:
+        sys.exit(f"layout_picture: no instance names in {args.mark}")
+    placed = {name: box for name, _, box, _ in boxes}
+    missing = [name for name in names if name not in placed]
+    if missing:
+        sys.exit(f"layout_picture: {len(missing)} of {len(names)} marked cells are not placed in "
+                 f"{args.layout}: {', '.join(missing[:5])}")
+    print(f"layout_picture: read {args.mark}: {len(names)} cells marked")
+    return [placed[name] for name in names]
 
 
 def read_congestion(path):
@@ -483,9 +523,13 @@ def main():
     mode.add_argument("--density", action="store_true")
     parser.add_argument("--wires")
     parser.add_argument("--congestion")
+    parser.add_argument("--mark")
+    parser.add_argument("--mark-label", default="marked cells")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     args = parser.parse_args()
-    for path in (args.layout, args.wires, args.congestion):
+    if args.mark and not args.floorplan:
+        sys.exit("layout_picture: --mark draws on a --floorplan picture only")
+    for path in (args.layout, args.wires, args.congestion, args.mark):
         if path and not os.path.isfile(path):
             sys.exit(f"layout_picture: no file at {path}")
 

@@ -7,112 +7,109 @@ patterns, restores and reads back the state, and returns the core to service whi
 three cores keep running. The block `ifs` is one flat ASAP7 level at 1.0 GHz with about 55,000
 standard cells.
 
-![Floorplan of the closure layout: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled](runs/layout_closure.png)
+![Final layout of release 1.5: macro row labelled by type, routing-only channels, cell band, south pin groups of cores 0 to 3 and the fabric, west pins, routed wires stippled, and the 163 cells that ECO 1 added ringed in red](runs/layout_eco1.png)
 
-**Release 1.4 is commit 65ce8f2 (tag `v1.4`), and it is the current signed-off release: the
-sign-off command passes on it, every own check passes, and signoff/pending is empty.** Release
-1.5 is in progress: it is the block's first functional ECO (revision 1, a per-core service
-disable, doc/interface.rst Revisions), made on release 1.4's final routed database by
-`make eco1` and signed off by `signoff/ifs_eco1.toml` (design specification, Functional ECO 1;
-runs/eco1.rst). Its first `make signoff`, which builds the frozen block and then the ECO and
-runs the sign-off command on both, ended `SIGNOFF PASS ifs: 29 passed` and `SIGNOFF PASS
-ifs_eco1: 29 passed` with the lock compared (runs/eco1.rst, from a clean clone of 5ee7d55). When
-these notes were written its first 26 steps had passed and none had failed: both sign-off
-runs, every own check of the frozen block, and the ECO's logic proof case, final floorplan
-check and its case, reset simulation and scan flush; the ECO's other own checks passed when run
-one by one beside it (runs/eco1.rst). `signoff run --release` of
-the two configurations has not been run, so release 1.5 does not exist yet.
+**Release 1.5 is commit 1bab6e5 (tag `v1.5`), and it is the current signed-off release.** It
+is revision 1 of the block, its first functional ECO: a per-core service disable
+(CORE_DISABLE at 0x12, STATUS bit 18 REFUSED_DISABLED, ID 0x49465314; doc/interface.rst,
+Revisions), made on release 1.4's final routed database by `make eco1` and signed off by
+`signoff/ifs_eco1.toml` (design specification, Functional ECO 1; runs/eco1.rst). The ECO added
+163 cells (5 scan flops, 68 logic cells, 32 input taps and 58 repeaters), moved and removed
+none, swapped the threshold flavour of 6 and routed 277 nets again. The frozen block `ifs`
+keeps every stage key and view checksum of release 1.4 and is signed off beside it by
+`signoff/ifs.toml`.
 
-Release 1.4 keeps the layout of release 1.3 and replaces the timing models: each mode (func,
-mbist, shift) now has a late and an early model at each corner, with the block's on-chip
-variation, and a parent that reads them as doc/integration.rst (Timing models) says gets the
-slack of the routed block at every port within 0.68 ps (runs/views_1.4.rst). A `make signoff`
-in a clean clone of 65ce8f2, on a copy of release 1.3's build folder, reused every layout stage
-by its key, built the timing models and the hand-off views, ended SIGNOFF PASS with the lock
-compared, and passed every own check; a `signoff run --release` in a second clean checkout of
-65ce8f2 ended SIGNOFF PASS (runs/release_1.4.rst, with the views' checksums: the layout views
-equal release 1.3's). The figures below come from release 1.3's `make signoff`, which built the
-layout ("release 1.3" in the Source column), or from release 1.4's where the column says so.
-The picture is the layout of release 1.3, drawn from its DEF and GDS by
-`scripts/layout_picture.py --floorplan`.
+A `make signoff` in a clean clone of 1bab6e5 built nothing, since every stage of both blocks
+kept its key; it ended `SIGNOFF PASS ifs: 29 passed` and `SIGNOFF PASS ifs_eco1: 30 passed`
+with the lock compared, each held to its rows of runs/signoff.csv, and passed all 34 of its
+steps, every own check of both blocks included. `signoff run --release` of both
+configurations in a second clean clone ended SIGNOFF PASS on both, and signoff/pending is
+empty (runs/release_1.5.rst, with the ECO's views and their checksums). The picture is the
+ECO's final layout, drawn by `make eco1-picture`.
 
-The clock tree of release 1.3 is built by rules on queried objects (design specification,
-Clock tree slew and Macro row): every clock net on M6 and M7, a rule of 0.072-um spacing on
-the long nets above the leaves, a clock row in the channel beside each raised SRAM clock pin
-with its driver fixed on it, tree nets split by load, repeaters only between the clock ports
-and their roots, hold repaired before the detailed route, a stage that routes again the nets
-of markers at a macro edge (it found none in this run), and no named net or cell in the
-settings. Against release 1.2 the worst clock-network pin at typical fell from 62.7 to 40.4 ps,
-the SRAM clock pins from 62.7 to 21.1 ps, and the skew of `clk` at SS from 96.6 to 61.5 ps.
-
-Release 1.3 (870a707, tag `v1.3`, runs/release_1.3.rst) has the same layout, built by its own
-`make signoff` from an empty build folder, and the func models of write_timing_model, which
-left out the block's derates and had no early arcs. Release 1.2 (33037d2, tag `v1.2`,
-runs/release_1.2.rst) passed the sign-off command with one
-own check open (1 SRAM clock pin at 62.7 ps against 60 ps at typical). Release 1.1 (dc5fa57,
-tag `v1.1`, runs/release_1.1.rst) passed it with 6 clock pins over 60 ps. Release 1.0
-(d2440ba, tag `v1.0`, runs/release_1.0.rst) ended SIGNOFF OPEN and, at release, SIGNOFF FAIL
-on slack and electrical. All four are superseded.
+Release 1.4 (65ce8f2, tag `v1.4`, runs/release_1.4.rst) is revision 0, the frozen block: the
+layout of release 1.3 with timing models that have a late and an early file for each mode and
+corner, with the block's on-chip variation. Release 1.3 (870a707, tag `v1.3`,
+runs/release_1.3.rst) built that layout from an empty build folder. Its clock tree is built by
+rules on queried objects (design specification, Clock tree slew and Macro row): against
+release 1.2 the worst clock-network pin at typical fell from 62.7 to 40.4 ps and the skew of
+`clk` at SS from 96.6 to 61.5 ps. Release 1.2 (33037d2, tag `v1.2`, runs/release_1.2.rst)
+passed the sign-off command with one own check open, release 1.1 (dc5fa57, tag `v1.1`,
+runs/release_1.1.rst) with 6 clock pins over 60 ps, and release 1.0 (d2440ba, tag `v1.0`,
+runs/release_1.0.rst) ended SIGNOFF FAIL at release. Releases 1.0 to 1.3 are superseded;
+release 1.4 stays the block of revision 0.
 
 ## Targets and results
 
-The RTL is frozen at commit 170e898, and the outline with it (core 401.274 x 160.38 um, die
-405.594 x 164.70 um). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the
-fast corner for hold, with 5% OCV and 10% on the SRAMs, whose views are typical only, so
-every figure that touches an SRAM is an estimate. The design is one flat level, so flat
-timing across a hierarchy does not apply.
+The RTL of revision 0 is frozen at commit 170e898, and the outline with it (core 401.274 x
+160.38 um, die 405.594 x 164.70 um); revision 1 is that RTL with eco/eco1.patch applied.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold,
+with 5% OCV and 10% on the SRAMs, whose views are typical only, so every figure that touches an
+SRAM is an estimate. The design is one flat level, so flat timing across a hierarchy does not
+apply.
 
-| Target | Specification | Result | Source |
+The Result column is the ECO block of release 1.5, from its `make signoff` ("release 1.5") or
+the sign-off command's release run, which gave the same figures. Where the frozen block of
+release 1.4 differs, its figure follows in brackets; runs/eco1.rst (Before and after) has the
+two side by side.
+
+| Target | Specification | Result (ECO block; frozen block in brackets where it differs) | Source |
 | --- | --- | --- | --- |
-| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +24.5 ps at SS | release 1.3 |
-| Scan shift | 100 MHz | met in sign-off, +683.5 ps at SS | release 1.3 |
-| Hold | met at every corner | met at every corner in sign-off, worst +6.9 ps (FF); flow +16.6 ps at SS, +6.9 ps at FF | release 1.3 |
-| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.6 to +23.8 ps at SS, -17.9 to +19.0 ps at TT, -14.6 to +16.8 ps at FF | release 1.3, `make check-clock-tree` |
-| Clock-pin slew | at most 60 ps at typical | every one of 17,620 clock-network pins within 60 ps at typical: tree pins at most 40.4 ps, register clock pins 39.3 ps, SRAM clock pins 21.1 ps (47.5, 45.0 and 29.2 ps at SS) | release 1.3, `make check-clock-tree` |
-| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner; worst slew 304 ps of 320 at SS | release 1.3 |
-| Global route | no overflow | 0 overflows | release 1.3 |
-| Detailed route | no marker | router: 0 markers after 18 rounds of the main route (54 min 40 s at 8 threads, 17.0 GB peak) and after 7 rounds of the routed buffers' route (15 min 22 s, 15.8 GB), each in one session; sign-off's rule check: 0 violations, 0 opens, 0 shorts | release 1.3 |
-| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | release 1.3 |
-| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 189.9 mW (passes) | release 1.3 |
+| Core clock, func and mbist | 1.0 GHz, WNS >= 0 | met at every corner in sign-off, +10.7 ps at SS (+24.5 ps) | release 1.5 |
+| Scan shift | 100 MHz | met in sign-off, +683.8 ps at SS (+683.5 ps) | release 1.5 |
+| Hold | met at every corner | met at every corner in sign-off, worst +6.9 ps (FF) | release 1.5 |
+| Port registers | within 30 ps of the mean (sign-off's bar: 50 ps) | -23.8 to +23.8 ps at SS, -18.0 to +19.0 ps at TT, -14.7 to +16.8 ps at FF (-23.6 to +23.8, -17.9 to +19.0, -14.6 to +16.8) | release 1.5, `make check-clock-tree` |
+| Clock-pin slew | at most 60 ps at typical | every one of 17,625 clock-network pins within 60 ps at typical: tree pins at most 40.4 ps, register clock pins 39.2 ps, SRAM clock pins 21.1 ps (47.5, 45.0 and 29.2 ps at SS) | release 1.5, `make check-clock-tree` |
+| Slew and load | Liberty and SDC limits | no pin over its slew or load limit at any corner; worst slew 317 ps of 320 at SS (304 ps) | release 1.5 |
+| ECO: cells moved, added, nets rerouted | 0 moved; added and rerouted within the ECO plan's bounds (163 and 280) | 0 moved, 0 removed, 163 added, 6 resized, 277 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept (5 new clock sinks excepted) | release 1.5, sign-off's `frozen` and `goals` |
+| Detailed route | no marker | ECO route: 0 markers after 5 rounds (16 min 2 s at 8 threads, 14.9 GB peak) in one session; sign-off's rule check: 0 violations, 0 opens, 0 shorts | runs/eco1.rst, release 1.5 |
+| DRC, LVS | clean | DRC: 0 markers in the rules that stock blocks keep clean, on 140 sampled windows; LVS: no short, no open, every shape of the database in the GDS | release 1.5 |
+| Static IR drop | at most 3% per rail | 2.19% on VDD, 2.00% on VSS at the workload's 189.9 mW | release 1.5 |
 | Spill of a drained core | at most 1,350 cycles | 1,282 cycles | bench run test=workload |
 | Fill latency | at most 7 cycles | 4 cycles | bench run test=workload |
-| Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and the final netlist | bench run test=bist, runs/bist_results.rst |
-| Readback compare | clean service admitted, faults fence the core | met on every core, on the RTL and the final netlist | runs/readback_results.rst |
+| Memory BIST, all 22 macros | under 4,000 cycles, pass/fail per macro | 22 macros pass in 2,570 cycles; each planted macro fault reads FAIL for that macro alone, on the RTL and on both final netlists | bench run test=bist, runs/bist_results.rst, runs/eco1_bist_results.csv |
+| Readback compare | clean service admitted, faults fence the core | met on every core, on the RTL and on both final netlists | runs/readback_results.rst, runs/eco1_readback_results.csv |
+| Service disable (revision 1) | every outcome of the interface description's "Service of a disabled core" | 18 directed checks of bench run test=disable pass on the patched RTL and, in gate simulation, on the ECO's synthesized and final netlists | release 1.5, runs/eco1.rst |
 | Outline | about 2.5:1, 52% utilization | core 401.27 x 160.38 um (2.502), die 66,801.3 um2 | `make check-floorplan` |
-| Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order, in the floorplan and in the LEF abstract | `make check-floorplan`, `make check-lef-pins` |
-| Vt mix | SLVT at most 35% of cells | SLVT 9.4% of 86,560 cells | release 1.3, `make check-vt-mix` |
-| Scan | 32 chains of at most 600 flops | 32 chains flushed through the final netlist | `make check-scan-flush` |
+| Pin edges and order | wide interfaces south in core 0 to 3 then fabric order, the rest west | 2,592 south and 146 west pins in order, in the floorplan and in the LEF abstract (equal to release 1.4's) | `make check-floorplan`, `make check-lef-pins` |
+| Vt mix | SLVT at most 35% of cells | SLVT 9.4% of 86,723 cells (9.4% of 86,560) | release 1.5, `make check-vt-mix` |
+| Scan | 32 chains of at most 600 flops | 32 chains of 86 to 479 flops flushed through the final netlist; the five new flops in chain 24 | release 1.5, `make check-scan-flush` |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supplies M1, M2, M8, M9 | `make check-floorplan` |
-| Mutants | 85% of 30, and 70% of 20 in control | 30 of 30 and 20 of 20 with the fault-plant bench; 90% and 95% with the design's own bench | release 1.3 |
-| Coverage | 90% of lines and of branches | 97.8% of lines and 96.7% of branches by the design's own bench | release 1.3 |
-| Timing models | every port's boundary slack within 2 ps of the block, late and early, in every mode at every corner | 2,738 ports in func, mbist and shift at SS, TT and FF, at 10 and 80 ps and 2 and 20 fF: largest difference 0.68 ps (release 1.3's models: up to 73.6 ps) | release 1.4, `make check-liberty-boundary`, runs/views_1.4.rst |
+| Mutants | 85% of 30, and 70% of 20 in control | 29 of 30 and 20 of 20 with the fault-plant bench; 86.7% and 95% with the design's own bench (release 1.4: 30 of 30, 20 of 20; 90%, 95%) | release 1.5 |
+| Coverage | 90% of lines and of branches | 97.8% of lines and 96.8% of branches by the design's own bench (97.8%, 96.7%) | release 1.5 |
+| Timing models | every port's boundary slack within 2 ps of the block, late and early, in every mode at every corner | 2,738 ports in func, mbist and shift at SS, TT and FF, at 10 and 80 ps and 2 and 20 fF: largest difference 0.68 ps | release 1.5, `make check-liberty-boundary` |
 
 ## What is closed and what is open
 
-Release 1.4 (65ce8f2) is signed off. The sign-off command passes on it in `make signoff` and in
-`signoff run --release` (runs/release_1.4.rst): its checks pass, among them slack and
-electrical, DRC, LVS, routing, IR drop, the clock checks, every constraint check, equivalence,
-gate-level simulation and the mutants. runs/signoff.csv is the record of release 1.3's
-`make signoff`, which built the same layout, and both runs of release 1.4 were held to it.
-Every own check passes, check-clock-tree and the boundary check of the timing models included,
-and signoff/pending is empty.
+Release 1.5 (1bab6e5) is signed off, both blocks with it. The sign-off command passes on
+`signoff/ifs.toml` and `signoff/ifs_eco1.toml` in `make signoff` and in `signoff run --release`
+(runs/release_1.5.rst): their checks pass, among them slack and electrical, DRC, LVS, routing,
+IR drop, the clock checks, every constraint check, equivalence, gate-level simulation, the
+mutants, and for the ECO `frozen` and its goals. runs/signoff.csv holds the record of release
+1.3's `make signoff` for `ifs` and of the ECO's first `make signoff` for `ifs_eco1`, and every
+run of release 1.5 was held to them. Every own check passes on both blocks, and
+signoff/pending is empty.
 
-ECO 1 (release 1.5, in progress). Closed: the specification of revision 1 (doc/interface.rst),
-the patch of the RTL and bench with the run `test=disable`, the ECO's stages on the frozen
-database (`make eco1`), `signoff/ifs_eco1.toml` with its frozen-layout settings and goals,
-its first sign-off run (SIGNOFF PASS, 29 passed; `frozen`: 163 cells added, 0 moved, 0
-removed, 6 resized, 277 nets rerouted; setup +10.7 ps at SS) and its rows in runs/signoff.csv,
-the own checks adapted to a final database and to the patched sources, each seen failing on a
-bad input, and the review rows E1 to E8. Open for release 1.5:
-- `signoff run --release` of both configurations in a clean checkout, and runs/release_1.5.rst
-  with the views' checksums.
-- The BIST and readback results on the ECO netlist (runs/eco1_bist_results.csv and
-  runs/eco1_readback_results.csv are written by `make signoff`), and the clock-net lengths of the
-  ECO block; the first `make signoff` was still running its own checks at this commit.
+ECO 1 (revision 1). Closed: the specification of revision 1 (doc/interface.rst), the patch of
+the RTL and bench with the run `test=disable`, the ECO's stages on the frozen database
+(`make eco1`), `signoff/ifs_eco1.toml` with its frozen-layout settings and goals, its record
+rows, the own checks adapted to a final database and to the patched sources, each seen failing
+on a bad input, the BIST and readback results on its netlist, its hand-off views with their
+manifest, the review rows E1 to E8, and release 1.5. Open (ECO):
 - One mutant of the patched RTL survives the plant runs too (runs/eco1.rst): it changes no output,
   so no test can catch it.
-- The ECO holds 10.7 ps of setup at SS against release 1.4's 24.5 ps: the new read data and write
-  paths of the register file meet the late access strobe, and 10 threshold swaps keep them met.
+- The ECO holds 10.7 ps of setup at SS against release 1.4's 24.5 ps. Its worst path runs from
+  the `por_n` synchronizer to a CORE_DISABLE flop's synchronous reset; the new read data and
+  write paths of the register file meet the late access strobe, and 10 threshold swaps keep
+  them met.
+- The worst slew at SS rose from 304 to 317 ps of the 320-ps limit, at the D pin of
+  `g_core[1].u_core.test_out[20]`: that net's routing is the same in both DEFs, and its
+  extracted capacitance rose from 30.4 to 31.8 fF, with 21 of the ECO's added or rerouted nets
+  beside it on the same layer (runs/eco1.rst). The ECO's repair swaps for setup and hold and
+  does not watch slew.
+- The ten lines that lock every start cell around the legalizer stand both in flow/eco1_cells.tcl
+  and in the routed-buffer stage's flow/eco_route.tcl; a shared procedure would change the key
+  of a frozen stage, so the repeat stays.
 
 Open (both blocks):
 - The clock nets are routed together with the signal nets, not ahead of them: a first route of
@@ -148,8 +145,8 @@ shift, scan with 32 chains, the floorplan of the frozen outline, the power mesh 
 sources for the IR check, the clock tree built by rules, the whole flow to GDS with a repair
 stage on the global routes and three stages on the routed database in the chain, the hand-off
 views with their manifest, the timing models of every mode and corner with early and late
-arcs, `make signoff`, releases 1.0 to 1.4 with their records
-(runs/release_1.0.rst to runs/release_1.4.rst), and the own checks (reset simulation, scan
+arcs, `make signoff`, releases 1.0 to 1.5 with their records
+(runs/release_1.0.rst to runs/release_1.5.rst), and the own checks (reset simulation, scan
 flush, floorplan, port-register window and clock slew, Vt mix, LEF pin order, Liberty
 boundary), each shown failing on a bad input.
 
@@ -172,7 +169,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur` (De
 | `make views` | Timing models of the final layout (`flow/timing_model.py`): each mode at the slow, typical and fast corners, a late file for setup and an early file for hold, from sta sessions of one load each, `THREADS` at once |
 | `make handoff` | Hand-off views from the final database (GDS, LEF, Liberty per mode and corner, late and early, netlists with and without physical cells, SPEF, SDC per mode) and their manifest with sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
-| `make eco1-source`, `make eco1` | ECO 1: the patch `eco/eco1.patch` applied to a copy of the frozen sources (build/eco1/src), then the frozen block's final database changed by the ECO's stages into build/eco1, with the same views and hand-off as the frozen flow writes; `make eco1-logic-fails` shows the proof of the ECO's mapped logic failing on a wrong decode |
+| `make eco1-source`, `make eco1` | ECO 1: the patch `eco/eco1.patch` applied to a copy of the frozen sources (build/eco1/src), then the frozen block's final database changed by the ECO's stages into build/eco1, with the same views and hand-off as the frozen flow writes; `make eco1-logic-fails` shows the proof of the ECO's mapped logic failing on a wrong decode; `make eco1-picture` draws runs/layout_eco1.png with the added cells ringed |
 | `make signoff` | Everything above from a clean checkout, the frozen block and then the ECO, then `signoff run` on `signoff/ifs.toml` and `signoff/ifs_eco1.toml` side by side and every own check of both blocks with its failing case (`scripts/signoff.sh`) |
 | `make check-floorplan`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-vt-mix`, `check-lef-pins`, `check-liberty-boundary` | The own checks one at a time; each has a `-fails` target |
 | `make power-sources` | Writes the bump source points of the IR check from the grid database |
