@@ -75,7 +75,8 @@
       "+test=ecc",
       "+test=patterns",
       "+test=fabric",
-      "+test=cancel"
+      "+test=cancel",
+      "+test=disable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1216,7 +1216,7 @@ module ifs_tb;
     check_signatures_passed();
   endtask
 
-  localparam logic [31:0] ID_VALUE = 32'h49465304;
+  localparam logic [31:0] ID_VALUE = 32'h49465314;
 
   // Release a reset just before a reg_clk edge and access at once
   task automatic reset_then_access(int kind);
@@ -1413,7 +1413,13 @@ module ifs_tb;
     progress("read-only and reserved addresses");
     for (int address = 18; address < 64; address += 5) begin
       wr(8'(address), 32'hFFFFFFFF);
-      expect_reg(8'(address), 32'h0, 32'hFFFFFFFF, $sformatf("reserved address %02x", address));
+      if (8'(address) == REG_CORE_DISABLE) begin
+        expect_reg(REG_CORE_DISABLE, 32'hF, 32'hFFFFFFFF, "CORE_DISABLE after writing all ones");
+        wr(REG_CORE_DISABLE, 32'h0);
+        expect_reg(REG_CORE_DISABLE, 32'h0, 32'hFFFFFFFF, "CORE_DISABLE after writing 0");
+      end else begin
+        expect_reg(8'(address), 32'h0, 32'hFFFFFFFF, $sformatf("reserved address %02x", address));
+      end
     end
     for (int address = 64; address < 256; address += 23) begin
       wr(8'(address), 32'hFFFFFFFF);
@@ -2048,6 +2054,380 @@ module ifs_tb;
     end
   endtask
 
+  localparam logic [31:0] STATUS_REVISION1 = STATUS_DEFINED | ST_REFUSED_DISABLED;
+
+  // Watch the outputs of the selected cores, which a refused SERVICE must leave alone
+  bit [3:0] quiet_cores = '0;
+  logic [299:0] quiet_pins [4];
+  string quiet_what;
+
+  function automatic logic [299:0] core_pins(int k);
+    return {clamp[k], lost[k], core_reset[k], spill_start[k], spill_ready[k], fill_start[k], fill_valid[k],
+            fill_data[k], test_shift[k], test_capture[k], test_in[k]};
+  endfunction
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (quiet_cores[k] && core_pins(k) != quiet_pins[k]) begin
+        bench_fail($sformatf("%s: an output of core %0d moved (clamp %04b lost %0b)", quiet_what, k, clamp[k], lost[k]));
+      end
+    end
+  end
+
+  task automatic quiet_start(input logic [3:0] cores, input string what);
+    for (int k = 0; k < 4; k++) begin
+      quiet_pins[k] = core_pins(k);
+    end
+    quiet_what = what;
+    quiet_cores = cores;
+  endtask
+
+  task automatic quiet_stop();
+    quiet_cores = '0;
+  endtask
+
+  function automatic bit clamps_unchanged(core_status_t earlier [4]);
+    for (int k = 0; k < 4; k++) begin
+      if (core_status[k].clamp_rises != earlier[k].clamp_rises) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Send a command with a SERVICE that must be refused in IDLE, then check pins, record and STATUS
+  task automatic refused_service(input logic [31:0] command, input logic [31:0] status_value, input string what);
+    logic [31:0] state;
+    logic [31:0] crc;
+    logic [31:0] corrected;
+    core_status_t earlier [4];
+    rd(REG_STATE, state);
+    rd(REG_IMAGE_CRC, crc);
+    rd(REG_ECC_CORRECTED, corrected);
+    earlier = core_status;
+    clear_status();
+    quiet_start(4'hF, what);
+    wr(REG_COMMAND, command);
+
+    // Read at once, since the bit must be set before the acknowledge
+    expect_status(status_value, STATUS_REVISION1, $sformatf("STATUS after %s", what));
+    wait_cycles(100);
+    quiet_stop();
+    if (!clamps_unchanged(earlier)) begin
+      bench_fail($sformatf("%s raised a clamp", what));
+    end
+    expect_reg(REG_STATE, state, 32'h000003FF, $sformatf("PHASE, CORE, IMAGE_VALID, FENCED and LOST after %s", what));
+    expect_reg(REG_IMAGE_CRC, crc, 32'hFFFFFFFF, $sformatf("IMAGE_CRC after %s", what));
+    expect_reg(REG_ECC_CORRECTED, corrected, 32'hFFFFFFFF, $sformatf("ECC_CORRECTED after %s", what));
+  endtask
+
+  localparam int WINDOW_REFUSED = -1;
+  localparam int WINDOW_WITHDRAWN = -2;
+
+  // Hold SERVICE commands in the window after rst_n alone and check how they are judged at its end
+  task automatic window_case(input string what, input logic [3:0] disabled, input logic [31:0] first, input logic [31:0] second, input int late_disable, input int outcome);
+    core_status_t earlier [4];
+    progress(what);
+    wr(REG_CORE_DISABLE, 32'(disabled));
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    clear_status();
+    expect_reg(REG_CORE_DISABLE, 32'(disabled), 32'hFFFFFFFF, "CORE_DISABLE after rst_n alone");
+    earlier = core_status;
+    if (outcome < 0) begin
+      quiet_start(4'hF, what);
+    end
+    wr(REG_COMMAND, first);
+    if (second != 0) begin
+      wr(REG_COMMAND, second);
+    end
+    if (late_disable >= 0) begin
+      wr(REG_CORE_DISABLE, 32'(late_disable));
+    end
+    expect_reg(REG_STATE, 32'h00001000, 32'h0000104F, "STATE with a SERVICE held in the window");
+    expect_status(32'h0, STATUS_REVISION1, "STATUS with a SERVICE held in the window");
+    if (outcome >= 0) begin
+      wait_clamp(outcome, 4'b0001, 8000);
+      if (core_status[outcome].clamp_rise_time - release_cycle < longint'(4096)) begin
+        bench_fail($sformatf("held SERVICE of core %0d started %0d cycles after rst_n, inside the window", outcome, core_status[outcome].clamp_rise_time - release_cycle));
+      end
+      end_service(outcome, earlier[outcome], OUT_ADMIT, ST_DONE, STATUS_REVISION1, 1, 1);
+      for (int k = 0; k < 4; k++) begin
+        if (k != outcome && core_status[k].clamp_rises != earlier[k].clamp_rises) begin
+          bench_fail($sformatf("core %0d clamped by a SERVICE held in the window", k));
+        end
+      end
+    end else begin
+      wait_window_end();
+      wait_cycles(100);
+      quiet_stop();
+      if (!clamps_unchanged(earlier)) begin
+        bench_fail($sformatf("%s: a clamp rose", what));
+      end
+      expect_status(outcome == WINDOW_REFUSED ? ST_REFUSED_DISABLED : 32'h0, STATUS_REVISION1, $sformatf("STATUS after %s", what));
+      expect_reg(REG_STATE, 32'h0, 32'h0000104F, "STATE after the window");
+    end
+  endtask
+
+  // Per-core service disable
+  task automatic run_disable();
+    logic [31:0] state;
+    logic [31:0] corrected;
+    core_status_t earlier;
+    core_status_t previous [4];
+    realtime start;
+    int cycles;
+    int cancel_latency;
+    int window_delay;
+    int in_clamp;
+    power_up();
+    load_patterns(2, 1);
+
+    progress("ID and CORE_DISABLE access");
+    expect_reg(REG_ID, 32'h49465314, 32'hFFFFFFFF, "ID of revision 1");
+    expect_reg(REG_CORE_DISABLE, 32'h0, 32'hFFFFFFFF, "CORE_DISABLE after power-on");
+    wr(REG_CORE_DISABLE, 32'hA5A5A5A6);
+    expect_reg(REG_CORE_DISABLE, 32'h6, 32'hFFFFFFFF, "CORE_DISABLE after writing A5A5A5A6");
+    wr(REG_CORE_DISABLE, 32'hFFFFFFF0);
+    expect_reg(REG_CORE_DISABLE, 32'h0, 32'hFFFFFFFF, "CORE_DISABLE after writing FFFFFFF0");
+
+    // Leave a record with IMAGE_VALID, CORE 2 and a corrected count to be kept
+    progress("service of core 2 with one corrected error");
+    wr(REG_ECC_INJECT, inject_word(1, 2, 5));
+    service(2, OUT_ADMIT, ST_DONE | ST_ECC_CORRECTED, STATUS_REVISION1, 1);
+    rd(REG_STATE, state);
+    rd(REG_ECC_CORRECTED, corrected);
+    if (!state[STATE_IMAGE_VALID] || state[5:4] != 2'd2 || corrected == 0) begin
+      bench_fail($sformatf("record after the service of core 2: STATE %08x ECC_CORRECTED %0d", state, corrected));
+    end
+
+    progress("SERVICE of a disabled core in IDLE");
+    wr(REG_CORE_DISABLE, 32'h2);
+    refused_service(CMD_SERVICE | (32'h1 << 4), ST_REFUSED_DISABLED, "a SERVICE of disabled core 1 in IDLE");
+
+    progress("REFUSED_DISABLED cleared by writing 1");
+    wr(REG_STATUS, ~ST_REFUSED_DISABLED);
+    expect_status(ST_REFUSED_DISABLED, 32'hFFFFFFFF, "STATUS after writing 0 to REFUSED_DISABLED");
+    wr(REG_STATUS, ST_REFUSED_DISABLED);
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after writing 1 to REFUSED_DISABLED");
+
+    progress("SERVICE of core 3 while core 1 is disabled");
+    service(3, OUT_ADMIT, ST_DONE, STATUS_REVISION1, 1);
+    expect_reg(REG_ECC_CORRECTED, 32'h0, 32'hFFFFFFFF, "ECC_CORRECTED after an accepted SERVICE");
+
+    progress("CORE_DISABLE written in IDLE, then SERVICE of that core");
+    wait_cycles(500);
+    wr(REG_CORE_DISABLE, 32'hA);
+    refused_service(CMD_SERVICE | (32'h3 << 4), ST_REFUSED_DISABLED, "a SERVICE of core 3 after its bit was written in IDLE");
+    expect_reg(REG_CORE_DISABLE, 32'hA, 32'hFFFFFFFF, "CORE_DISABLE written in IDLE");
+    wr(REG_CORE_DISABLE, 32'h2);
+    service(3, OUT_ADMIT, ST_DONE, STATUS_REVISION1, 1);
+
+    progress("CANCEL with SERVICE of a disabled core in IDLE");
+    refused_service(CMD_CANCEL | CMD_SERVICE | (32'h1 << 4), ST_REFUSED_DISABLED, "CANCEL with SERVICE of disabled core 1 in IDLE");
+
+    progress("SERVICE of a disabled core during BIST");
+    previous = core_status;
+    clear_status();
+    wr(REG_COMMAND, CMD_BIST);
+    start = master.ack_time;
+    start_service(1);
+    expect_status(ST_REFUSED_BIST, STATUS_REVISION1, "STATUS after a SERVICE of disabled core 1 during BIST");
+    wait_bist_done(start, cycles);
+    expect_status(ST_REFUSED_BIST, STATUS_REVISION1, "STATUS after BIST with a refused SERVICE");
+    if (!clamps_unchanged(previous)) begin
+      bench_fail("a SERVICE refused during BIST raised a clamp");
+    end
+
+    progress("SERVICE of a disabled core with BIST_START in IDLE");
+    previous = core_status;
+    clear_status();
+    quiet_start(4'hF, "SERVICE of disabled core 1 with BIST_START");
+    wr(REG_COMMAND, CMD_SERVICE | CMD_BIST | (32'h1 << 4));
+    start = master.ack_time;
+    expect_status(ST_REFUSED_DISABLED, STATUS_REVISION1, "STATUS after SERVICE of disabled core 1 with BIST_START");
+    check_bist_running(start);
+    wait_bist_done(start, cycles);
+    quiet_stop();
+    report_bist();
+    expect_status(ST_REFUSED_DISABLED, STATUS_REVISION1, "STATUS after the BIST started with a refused SERVICE");
+    if (!clamps_unchanged(previous)) begin
+      bench_fail("a SERVICE refused with BIST_START raised a clamp");
+    end
+
+    // Slow the fabric so that TEST lasts over several register accesses
+    progress("SERVICE of a disabled core in DRAIN and TEST, and the bit of the serviced core set in TEST");
+    wr(REG_CORE_DISABLE, 32'h1);
+    fabric.latency_min = 200;
+    fabric.latency_max = 400;
+    core_config[2].hold_dones = 1;
+    wait_cycles(40);
+    earlier = core_status[2];
+    previous = core_status;
+    clear_status();
+    start_service(2);
+    wait_clamp(2, 4'b0001, 5000);
+    wait_cycles(30);
+    expect_reg(REG_STATE, {26'b0, 2'd2, PHASE_DRAIN}, 32'h0000003F, "STATE before the SERVICE in DRAIN");
+    wr(REG_COMMAND, CMD_SERVICE);
+    expect_status(ST_REFUSED_BUSY, STATUS_REVISION1, "STATUS after a SERVICE of disabled core 0 in DRAIN");
+    expect_reg(REG_STATE, {26'b0, 2'd2, PHASE_DRAIN}, 32'h0000003F, "STATE after the SERVICE in DRAIN");
+    core_config[2].hold_dones = 0;
+    wait_clamp(2, 4'b1111, 20000);
+    expect_reg(REG_STATE, {26'b0, 2'd2, PHASE_TEST}, 32'h0000003F, "STATE before the SERVICE in TEST");
+    clear_status();
+    wr(REG_COMMAND, CMD_SERVICE);
+    expect_status(ST_REFUSED_BUSY, STATUS_REVISION1, "STATUS after a SERVICE of disabled core 0 in TEST");
+    wr(REG_CORE_DISABLE, 32'h5);
+    expect_reg(REG_STATE, {26'b0, 2'd2, PHASE_TEST}, 32'h0000003F, "STATE after setting the bit of core 2 in TEST");
+    end_service(2, earlier, OUT_ADMIT, ST_DONE | ST_REFUSED_BUSY, STATUS_REVISION1, 1, 1);
+    check_signatures_passed();
+    if (core_status[0].clamp_rises != previous[0].clamp_rises) begin
+      bench_fail("core 0 clamped by a SERVICE refused as busy");
+    end
+    fabric.latency_min = 1;
+    fabric.latency_max = 8;
+
+    progress("SERVICE of a disabled core in FENCED");
+    wr(REG_CORE_DISABLE, 32'h2);
+    core_config[0].flip_response = 1;
+    core_config[0].flip_pattern = 0;
+    core_config[0].flip_shift = 1;
+    core_config[0].flip_channel = 0;
+    service(0, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_REVISION1, 1);
+    core_config[0].flip_response = 0;
+    wr(REG_CORE_DISABLE, 32'h3);
+    previous = core_status;
+    clear_status();
+    start_service(1);
+    expect_status(ST_REFUSED_BUSY, STATUS_REVISION1, "STATUS after a SERVICE of disabled core 1 in FENCED");
+    clear_status();
+    start_service(0);
+    expect_status(ST_REFUSED_BUSY, STATUS_REVISION1, "STATUS after a SERVICE of the fenced and disabled core 0");
+    expect_reg(REG_STATE, {22'b0, 1'b0, 1'b1, 2'b0, 2'd0, PHASE_FENCED}, 32'h0000033F, "STATE after SERVICE commands in FENCED");
+
+    progress("RELEASE with SERVICE of a disabled core in FENCED");
+    clear_status();
+    quiet_start(4'hE, "RELEASE with SERVICE of disabled core 1");
+    wr(REG_COMMAND, CMD_RELEASE | CMD_SERVICE | (32'h1 << 4));
+    expect_status(ST_REFUSED_DISABLED, STATUS_REVISION1, "STATUS after RELEASE with SERVICE of disabled core 1 in FENCED");
+    wait_cycles(100);
+    quiet_stop();
+    expect_reg(REG_STATE, 32'h0, 32'h0000034F, "STATE after RELEASE with SERVICE of a disabled core");
+    if (clamp[0] != 4'b0000 || lost[0]) begin
+      bench_fail($sformatf("core 0 clamp %04b lost %0b after RELEASE with SERVICE", clamp[0], lost[0]));
+    end
+    if (!clamps_unchanged(previous)) begin
+      bench_fail("RELEASE with SERVICE of a disabled core raised a clamp");
+    end
+
+    progress("CANCEL with SERVICE of a disabled core in DRAIN and SPILL");
+    wr(REG_CORE_DISABLE, 32'h2);
+    for (int pass = 0; pass < 2; pass++) begin
+      earlier = core_status[2];
+      previous = core_status;
+      core_config[2].hold_dones = (pass == 0);
+      wait_cycles(40);
+      clear_status();
+      start_service(2);
+      if (pass == 0) begin
+        wait_clamp(2, 4'b0001, 5000);
+        wait_cycles(30);
+        expect_reg(REG_STATE, {26'b0, 2'd2, PHASE_DRAIN}, 32'h0000003F, "STATE before CANCEL with SERVICE in DRAIN");
+      end else begin
+        wait_count("spill", 2, COUNT_SPILL_BEATS, 400, 20000);
+      end
+      quiet_start(4'hB, "CANCEL with SERVICE of disabled core 1");
+
+      // Time the command to the clamp fall for the sweep across CLAMP below
+      fork
+        wr(REG_COMMAND, CMD_CANCEL | CMD_SERVICE | (32'h1 << 4));
+        begin
+          longint request;
+          wait (reg_req == 1'b1);
+          request = cycle;
+          while (clamp[2] != 4'b0000) begin
+            @(posedge clk);
+          end
+          cancel_latency = int'(cycle - request);
+        end
+      join
+      expect_status(ST_CANCELLED | ST_REFUSED_DISABLED, STATUS_REVISION1, $sformatf("STATUS after CANCEL with SERVICE in %s", pass == 0 ? "DRAIN" : "SPILL"));
+      core_config[2].hold_dones = 0;
+      end_service(2, earlier, OUT_RELEASED, ST_CANCELLED | ST_REFUSED_DISABLED, STATUS_REVISION1, 0, 0);
+      quiet_stop();
+      expect_reg(REG_STATE, {24'b0, 2'b00, 2'd2, PHASE_IDLE}, 32'h000000FF, "STATE after CANCEL with SERVICE");
+      if (core_status[1].clamp_rises != previous[1].clamp_rises) begin
+        bench_fail("CANCEL with SERVICE of disabled core 1 clamped core 1");
+      end
+      if (core_status[2].fills_started != earlier.fills_started) begin
+        bench_fail("fill after CANCEL with SERVICE");
+      end
+    end
+
+    progress("resets on CORE_DISABLE: reg_rst_n alone");
+    wr(REG_CORE_DISABLE, 32'h9);
+    pulse_reset(RESET_REG, reset_length(RESET_REG));
+    expect_reg(REG_CORE_DISABLE, 32'h9, 32'hFFFFFFFF, "CORE_DISABLE after reg_rst_n alone");
+    refused_service(CMD_SERVICE | (32'h3 << 4), ST_REFUSED_DISABLED, "a SERVICE of disabled core 3 after reg_rst_n");
+
+    window_case("rst_n alone keeps CORE_DISABLE, held SERVICE of disabled core 1 refused", 4'h2, CMD_SERVICE | (32'h1 << 4), 32'h0, -1, WINDOW_REFUSED);
+    window_case("held SERVICE of core 1, its bit set before the window end", 4'h0, CMD_SERVICE | (32'h1 << 4), 32'h0, 32'h2, WINDOW_REFUSED);
+    window_case("held SERVICE of disabled core 1, its bit cleared before the window end", 4'h2, CMD_SERVICE | (32'h1 << 4), 32'h0, 32'h0, 1);
+    window_delay = int'(core_status[1].clamp_rise_time - release_cycle);
+    window_case("held SERVICE of core 3 replaced by a SERVICE of disabled core 1", 4'h2, CMD_SERVICE | (32'h3 << 4), CMD_SERVICE | (32'h1 << 4), -1, WINDOW_REFUSED);
+    window_case("held SERVICE of disabled core 1 replaced by a SERVICE of core 3", 4'h2, CMD_SERVICE | (32'h1 << 4), CMD_SERVICE | (32'h3 << 4), -1, 3);
+    window_case("held SERVICE of disabled core 1 withdrawn by CANCEL", 4'h2, CMD_SERVICE | (32'h1 << 4), CMD_CANCEL, -1, WINDOW_WITHDRAWN);
+    window_case("held SERVICE of core 3, then CANCEL with SERVICE of disabled core 1", 4'h2, CMD_SERVICE | (32'h3 << 4), CMD_CANCEL | CMD_SERVICE | (32'h1 << 4), -1, WINDOW_REFUSED);
+
+    // Start CLAMP at a known cycle by holding a SERVICE to the window end
+    progress("CANCEL with SERVICE of a disabled core, swept across CLAMP");
+    core_config[2].hold_delay = 1000000;
+    in_clamp = 0;
+    for (int shift = 0; shift < 10; shift++) begin
+      longint target;
+      int duration;
+      earlier = core_status[2];
+      previous = core_status;
+      @(posedge reg_clk);
+      wait_cycles(shift);
+      pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+      configure();
+      clear_status();
+      start_service(2);
+      target = release_cycle + window_delay + 2 - cancel_latency;
+      while (cycle < target - 1) begin
+        @(posedge clk);
+      end
+      wr(REG_COMMAND, CMD_CANCEL | CMD_SERVICE | (32'h1 << 4));
+      wait_cycles(40);
+      if (core_status[2].clamp_rises != earlier.clamp_rises + 1 || clamp[2] != 4'b0000 || core_status[1].clamp_rises != previous[1].clamp_rises) begin
+        bench_fail($sformatf("CANCEL with SERVICE near CLAMP: core 2 clamp %04b after %0d rises, core 1 %0d rises", clamp[2], core_status[2].clamp_rises - earlier.clamp_rises, core_status[1].clamp_rises - previous[1].clamp_rises));
+      end
+      duration = int'(core_status[2].clamp_fall_time - core_status[2].clamp_rise_time);
+      expect_status(ST_CANCELLED | ST_REFUSED_DISABLED, STATUS_REVISION1, $sformatf("STATUS after CANCEL with SERVICE %0d cycles into the service", duration));
+      if (duration < 8) begin
+        in_clamp++;
+      end
+    end
+    progress($sformatf("%0d of 10 commands landed in CLAMP", in_clamp));
+    if (in_clamp == 0) begin
+      bench_fail("no CANCEL with SERVICE landed in CLAMP");
+    end
+    core_config[2].hold_delay = 2;
+
+    progress("resets on CORE_DISABLE: por_n");
+    wr(REG_CORE_DISABLE, 32'hF);
+    refused_service(CMD_SERVICE | (32'h0 << 4), ST_REFUSED_DISABLED, "a SERVICE of disabled core 0 before por_n");
+    pulse_reset(RESET_POR, reset_length(RESET_POR));
+    configure();
+    expect_reg(REG_CORE_DISABLE, 32'h0, 32'hFFFFFFFF, "CORE_DISABLE after por_n");
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after por_n");
+    service(1, OUT_ADMIT, ST_DONE, STATUS_REVISION1, 1);
+    check_signatures_passed();
+    expect_reg(REG_ID, 32'h49465314, 32'hFFFFFFFF, "ID at the end");
+  endtask
+
   // Kit SRAM instance of each BIST_FAIL bit, named below the design
   function automatic string macro_site(int index);
     if (index < 10) begin
@@ -2540,6 +2920,7 @@ module ifs_tb;
       "patterns": watchdog_cycles = 400000;
       "fabric": watchdog_cycles = 400000;
       "cancel": watchdog_cycles = 600000;
+      "disable": watchdog_cycles = 400000;
       "bist_results": watchdog_cycles = 100000;
       "bist_plant": watchdog_cycles = 400000;
       "readback": watchdog_cycles = 800000;
@@ -2624,6 +3005,14 @@ module ifs_tb;
     #2;
     if (test_name == "cancel") begin
       run_cancel();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "disable") begin
+      run_disable();
       finish_run();
     end
   end

@@ -36,6 +36,7 @@ package ifs_tb_pkg;
   localparam logic [7:0] REG_FAIL_PATTERN = 8'h0F;
   localparam logic [7:0] REG_SCRATCH = 8'h10;
   localparam logic [7:0] REG_CYCLES = 8'h11;
+  localparam logic [7:0] REG_CORE_DISABLE = 8'h12;
   localparam logic [7:0] REG_BRIDGE_STATUS = 8'h3F;
 
   // Command bits
@@ -72,6 +73,7 @@ package ifs_tb_pkg;
   localparam logic [31:0] ST_RESET_RELEASE = 32'h1 << 15;
   localparam logic [31:0] ST_RESET_RESUME = 32'h1 << 16;
   localparam logic [31:0] ST_CANCEL_IGNORED = 32'h1 << 17;
+  localparam logic [31:0] ST_REFUSED_DISABLED = 32'h1 << 18;
   localparam logic [31:0] ST_PROTOCOL_CORES = 32'hF << 24;
 
   // Core model settings, one entry per core
