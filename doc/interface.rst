@@ -6,31 +6,6 @@ This is what you see at the ports and registers of ``ifs``, with the outcome whe
 requests meet on one address or resource. Cycles are ``clk`` cycles at the pins unless a
 row says otherwise. A signal is sampled at the rising edge that ends its cycle.
 
-Revisions
----------
-
-The ID register's REVISION field tells the two revisions apart.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 74
-
-   * - REVISION
-     - Release
-     - What it has
-   * - 0
-     - 1.4
-     - The block as frozen. ID reads 0x49465304, address 0x12 is reserved and STATUS bit 18
-       reads 0.
-   * - 1
-     - 1.5
-     - Revision 0 with a per-core service disable: CORE_DISABLE at 0x12, STATUS bit 18
-       REFUSED_DISABLED, and the outcomes of "Service of a disabled core" under "Where requests
-       meet". ID reads 0x49465314.
-
-Every other register, port and outcome is the same in both. This document specifies
-revision 1; a revision 0 block behaves as the table above says at those three places.
-
 Ports
 =====
 
@@ -593,8 +568,8 @@ Commands
        SERVICE with BIST_START in IDLE starts the service and refuses BIST with
        REFUSED_BIST. RELEASE with SERVICE in FENCED releases and starts a new service.
 
-Service of a disabled core (revision 1)
----------------------------------------
+Service of a disabled core
+--------------------------
 
 CORE_DISABLE is read when a SERVICE would be accepted: in IDLE in the cycle in which the
 command is taken, or for a SERVICE held in the resume window, in the cycle in which the window
@@ -765,3 +740,27 @@ Memory BIST and services
 BIST owns every macro while it runs, so a SERVICE during BIST and a BIST_START during a
 service are refused as above. BIST clears IMAGE_VALID. A service after BIST reloads the
 pattern memories at TEST entry, so BIST never changes the outcome of a later test.
+
+Revisions
+=========
+
+The ID register's REVISION field tells the revisions apart. This document specifies
+revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - REVISION
+     - Releases
+     - What it has
+   * - 0
+     - 1.0 to 1.4
+     - ID reads 0x49465304, address 0x12 is reserved and STATUS bit 18 reads 0.
+   * - 1
+     - 1.5 as ECO 1 on the layout of release 1.4, and 2.0 as a new layout
+     - Revision 0 with a per-core service disable: CORE_DISABLE at 0x12, STATUS bit 18
+       REFUSED_DISABLED, and the outcomes of "Service of a disabled core" under "Where requests
+       meet". ID reads 0x49465314.
+
+Every other register, port and outcome is the same in both revisions.

@@ -69,6 +69,15 @@ fenced core with its state intact keeps answering snoops from its restored L1. A
 state was lost must not answer them, so the interconnect ends every snoop to it with an
 error response while ``cK_lost`` is high.
 
+Platform firmware lists the cores that it has retired in CORE_DISABLE. A SERVICE of a listed
+core is refused with REFUSED_DISABLED where it would otherwise be accepted: in IDLE, or at the
+end of the resume window for a SERVICE held there. Without the refusal the unit would clamp a
+core that may be powered down, and the drain would end only at the watchdog. A refused
+SERVICE raises no clamp and leaves the service record as it was. The sequencer drops it from
+the command before the state machine reads it (``cmd_now``, ``wait_now``), so the other bits of
+the same write act as they would without it. The interface description gives the outcome of
+the refusal against every phase, command and reset.
+
 Units
 =====
 
@@ -84,7 +93,7 @@ Units
        scoreboard. The scoreboard runs from reset whether or not the core is selected.
    * - ``ifs_sequencer``
      - Service state machine, drain and TEST watchdogs, core reset sequence, cancel,
-       interlocks, status and the service record.
+       interlocks, the refusal of a disabled core, status and the service record.
    * - ``ifs_datapath``
      - Core select, four SEC-DED (72,64) encoders and decoders, the tag code, CRC-32, the
        skid buffer of the spill path and the read-ahead FIFO of decoded beats.
@@ -95,7 +104,8 @@ Units
    * - ``ifs_mbist``
      - One March C- controller for all 22 macros.
    * - ``ifs_reg_bridge``, ``ifs_regs``
-     - Register port in ``reg_clk``, the handshake crossing, and the register file in ``clk``.
+     - Register port in ``reg_clk``, the handshake crossing, and the register file in ``clk``
+       with CORE_DISABLE.
    * - Wrappers
      - ``ifs_sram_256x128``, ``ifs_sram_256x64``, ``ifs_sram_256x32`` (macro with BIST mux
        and compare), ``ifs_clock_gate``, ``ifs_sync`` and ``ifs_reset_sync``.
@@ -105,7 +115,7 @@ so four lanes fill exactly one 288-bit bank word and a 256-bit beat passes every
 cycle. With 2 lanes each beat takes two cycles on every path, so the spill needs about
 2,600 cycles against the specification's 1,350, and the fill can no longer answer a request
 every cycle at a fixed latency. ``LANES`` therefore stays a parameter of the datapath only,
-and the ID register reports it.
+and the ID register reports it. ID reads 0x49465314, which is revision 1 with four lanes.
 
 Image and store map
 ===================
@@ -397,8 +407,9 @@ at 1 the synchronizer passes the pin directly.
        handshake. The register file, sequencer and record keep their state.
 
 The service record holds PHASE, CORE, the clamp state and LOST of each core, IMAGE_VALID,
-the saved image's CRC, FENCED, SIGNATURE_MISMATCH and the STATUS bits. Overlapping ``rst_n``
-and ``reg_rst_n`` keep the record exactly as ``rst_n`` alone does.
+the saved image's CRC, FENCED, SIGNATURE_MISMATCH and the STATUS bits. CORE_DISABLE is reset
+with the record, so only ``por_n`` clears it. Overlapping ``rst_n`` and ``reg_rst_n`` keep the
+record exactly as ``rst_n`` alone does.
 
 While ``rst_n`` is asserted, the clamp outputs and ``cK_lost`` keep their record values, the
 starts, ``cK_spill_ready``, ``cK_fill_valid``, the test outputs, ``cK_reset`` and
@@ -1015,58 +1026,13 @@ under the pads (``signoff/ifs.power.toml``).
 Functional ECO 1
 ================
 
-Revision 1 (interface description, Revisions) is made on the frozen block's final routed
-database, not by a new layout. The RTL and testbench change is one patch, ``eco/eco1.patch``,
-against the frozen tree; ``make eco1-source`` applies it to a copy in the ECO's build folder
-and stops if it does not apply. The patch writes the refusal so that it maps onto the frozen
-netlist: the sequencer reads a SERVICE command and a held SERVICE through masks
-(``cmd_now``, ``wait_now``) that drop them where the core is disabled, and the register file
-gets the two new registers and the read data of the new fields.
-
-The ECO (``make eco1``, flow/eco1_cells.tcl) opens ``6_final.odb`` of the frozen build and
-makes the change as gates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Part
-     - Gates
-   * - Flops
-     - ``u_regs.core_disable[3:0]`` and ``u_regs.refused_disabled_q``, scan flops of the base
-       drive with the synchronous reset in their D logic, named as synthesis of the patched
-       RTL names them
-   * - Logic
-     - ``eco/eco1_logic.v``, mapped by flow/eco1_logic.tcl and proved against its source in
-       the same stage. The access strobe meets it only in the last gate before each flop and
-       read data pin.
-   * - Masks
-     - Every load of the outputs of ``u_sequencer.cmd_q[2]`` and ``u_sequencer.wait_service_q``
-       moves to the masked nets, scan inputs aside
-   * - Read data
-     - The D pins of ``u_regs.acc_rdata`` bits 0 to 4 and 18 take the new read data
-   * - Inputs
-     - Each input is tapped by one buffer beside its driver: the D pin of ``u_regs.acc_done``
-       (the access strobe, equal to the bridge's ``acc_valid``), ``u_bridge.acc_we``,
-       ``acc_addr``, ``acc_wdata`` bits 0 to 3 and 18, the sequencer's ``state_q``,
-       ``cmd_q``, ``resume_window``, ``wait_service_q``, ``cmd_core_q`` and ``wait_core_q``,
-       ``u_reset_por.stage2_n`` and the ports ``scan_mode`` and ``por_n``
-
-Each attach point is found by its register, port or pin name. A flop hangs on the nearest clock
-leaf of ungated ``clk`` that carries no port register, traced to the port through buffers as
-the scan stitcher traces it, and joins the ``clk`` chain of the nearest chain flop, behind it.
-The ECO writes the new chain report. The fillers are removed first, every start cell is
-locked, and the new cells are placed between their pins and legalized alone. Only the touched
-nets are routed again, by the routed-buffer stage's own scripts, which also take the wires off
-the nets that end on a pin at a gcell line. The repair swaps threshold flavours only on cells of
-the change and on paths through a touched net. Fill, extraction, the final database, GDS and
-views follow as the frozen flow writes them.
-
-The change adds 5 flops, the mapped logic's cells (68), one tap for each of the 32 distinct
-input nets, and for each connection of the change longer than 60 um a chain of buffers, one
-for each 60 um (58 on the ECO's placement), with a hold buffer where a new path needs one.
-A single buffer before 160 um of wire read 384 ps of slew in a trial, against the library's
-320 ps. The goal ``cells_added`` of ``signoff/ifs_eco1.toml`` holds this count, 163.
+Release 1.5 carried revision 1 (interface description, Revisions) as an ECO of 163 cells on
+release 1.4's final routed database: 5 flops, 68 cells of mapped logic, 32 input taps and 58
+repeaters on the long connections, and it moved no cell of revision 0. Its build and sign-off
+are recorded in runs/eco1.rst and runs/release_1.5.rst. From release 2.0 on, revision 1 is in
+the RTL and gets a layout of its own, so the ECO's patch, stages and sign-off configuration are
+no longer in the tree. You rebuild release 1.5 from its tag ``v1.5`` with that tag's own
+``make signoff``.
 
 Verification plan
 =================
@@ -1086,6 +1052,9 @@ Verification plan
    * - Ports and registers
      - Self-checking top-level testbench, written from the interface description, with four
        core models, a fabric memory and a register-port master
+   * - Service disable
+     - Bench run ``+test=disable``, with a directed check for each outcome in the interface
+       description's "Service of a disabled core"
    * - Throughput
      - Workload run, printing ``FIGURE spill_cycles`` and ``FIGURE fill_latency``
    * - Memory BIST

@@ -2,12 +2,11 @@
 
 CHECKS_DIR := $(BUILD)/checks
 FLOW_BUILD ?= $(BUILD)/flow
-ECO_BUILD ?= $(BUILD)/eco1
 DESIGN ?= design.json
 SCAN_DATABASE ?= $(FLOW_BUILD)/3_place.odb
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 
-.PHONY: check-reset-x check-reset-x-fails check-scan-flush check-scan-flush-fails check-scan-flush-report-fails
+.PHONY: check-reset-x check-reset-x-fails check-scan-flush check-scan-flush-fails
 
 # Simulate the RTL through each reset and fail on an unknown control output
 check-reset-x:
@@ -38,27 +37,6 @@ check-scan-flush-fails:
 	grep "^FAIL flush chain 7:" $(CHECKS_DIR)/scan_flush_case.out
 	tail -1 $(CHECKS_DIR)/scan_flush_case.out
 	@echo "check-scan-flush-fails: the check failed on the swapped flops, as it must"
-
-SCAN_ECO_DATABASE ?= $(ECO_BUILD)/6_final.odb
-SCAN_ECO_REPORT ?= $(ECO_BUILD)/reports/scan_chains.txt
-SCAN_FROZEN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
-SCAN_REPORT_CASE = $(CHECKS_DIR)/scan_flush_report_case
-
-# Show the check failing on the ECO database held to the frozen block's chain report
-# The ECO's flops lengthen some chains, and the structure and flush of exactly those chains must fail.
-check-scan-flush-report-fails:
-	@mkdir -p $(CHECKS_DIR)
-	awk 'NR == FNR {frozen[$$1] = $$2; next} frozen[$$1] != $$2 {print $$1}' \
-	  $(SCAN_FROZEN_REPORT) $(SCAN_ECO_REPORT) | sort -n > $(SCAN_REPORT_CASE).expected
-	@test -s $(SCAN_REPORT_CASE).expected || { echo "check-scan-flush-report-fails: no chain differs in length"; exit 1; }
-	@echo "chains lengthened by the ECO: $$(tr '\n' ' ' < $(SCAN_REPORT_CASE).expected)"
-	python3 scripts/check_scan_flush.py --build $(SCAN_REPORT_CASE) \
-	  --database $(SCAN_ECO_DATABASE) --report $(SCAN_FROZEN_REPORT) > $(SCAN_REPORT_CASE).out; test $$? -ne 0
-	sed -nE 's/^FAIL structure chain ([0-9]+):.*/\1/p' $(SCAN_REPORT_CASE).out | sort -n | diff $(SCAN_REPORT_CASE).expected -
-	sed -nE 's/^FAIL flush chain ([0-9]+):.*/\1/p' $(SCAN_REPORT_CASE).out | sort -n | diff $(SCAN_REPORT_CASE).expected -
-	grep "^FAIL netlist has [0-9]* scan flops, the report's chains hold" $(SCAN_REPORT_CASE).out
-	tail -1 $(SCAN_REPORT_CASE).out
-	@echo "check-scan-flush-report-fails: the check failed on exactly the lengthened chains, as it must"
 
 FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 

@@ -2,9 +2,8 @@
 
 .PHONY: signoff power-sources
 
-# Build the frozen block and the ECO through GDS and the views, then run the sign-off command on
-# both and the own checks
-signoff: gds views handoff eco1
+# Build through GDS and the views, then run the sign-off command and the own checks
+signoff: gds views handoff
 	bash scripts/signoff.sh
 
 # Regenerate the power source points after a grid change

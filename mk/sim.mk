@@ -1,6 +1,6 @@
 # Testbench build and runs
 
-# DESIGN names another design description, such as an ECO's patched copy of the sources
+# DESIGN may name the design description of another copy of the sources
 DESIGN ?= design.json
 SIM_DIR ?= $(BUILD)/sim
 SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
