@@ -202,6 +202,7 @@ foreach inst $macros {
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
+source [file dirname [info script]]/spares.tcl
 
 # Block placement over the band
 # The global placer ignores rows, so without a blockage it spreads cells into the channels.

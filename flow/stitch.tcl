@@ -59,7 +59,11 @@ proc loads_through_buffers {net} {
 # Tell whether a flop feeds nothing but the D pin of one other flop
 # Such a flop is the first stage of a synchronizer or a plain shift stage, and a chain must not end on it.
 proc feeds_one_flop {flop} {
-  set loads [loads_through_buffers [[$flop findITerm QN] getNet]]
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [loads_through_buffers $net]
   if {[llength $loads] != 1 || $loads eq "port"} {
     return 0
   }
@@ -146,7 +150,11 @@ foreach flops $ordered chain [lsearch -all $ordered *] {
   }
   foreach flop $flops {
     [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    set net [$output getNet]
   }
 
   # Move scan_out off its tie cell onto the last flop's output
@@ -170,4 +178,6 @@ foreach flops $ordered chain [lsearch -all $ordered *] {
   puts $out "$chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
 }
 close $out
+set spares [llength [lsearch -all [lmap flop [concat {*}$ordered] {$flop getName}] spare_*]]
+puts "scan: $spares spare flops chained"
 puts "scan: [llength $clk_flops] clk flops in $clk_chains chains of up to $length, [llength [lindex $ordered end]] reg_clk flops in chain $clk_chains"

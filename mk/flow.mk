@@ -36,7 +36,7 @@ $(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_1_scan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_1_scan.log flow/scan.tcl
 
 $(FLOW_BUILD)/2_2_floorplan.key: $(FLOW_BUILD)/2_1_scan.odb FORCE
-	$(call key,$< flow/floorplan.tcl flow/band.tcl,Floorplan|Power grid)
+	$(call key,$< flow/floorplan.tcl flow/band.tcl flow/spares.tcl,Floorplan|Power grid|Spare cells)
 $(FLOW_BUILD)/2_2_floorplan.odb: $(FLOW_BUILD)/2_2_floorplan.key
 	$(OPENROAD) -log $(FLOW_BUILD)/2_2_floorplan.log flow/floorplan.tcl
 
@@ -67,7 +67,8 @@ endif
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $<
 
-# Show the check failing on a database with one south pin moved, and on one with a cell on a clock row
+# Show the check failing on a database with one south pin moved, one with a cell on a clock row, one
+# with a spare island moved and one with a spare island missing
 check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/cases/moved_pin.log tests/cases/moved_pin.tcl
 	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/moved_pin.odb > $(FLOW_BUILD)/cases/moved_pin.out
@@ -75,4 +76,11 @@ check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/cases/clock_row_cell.log tests/cases/clock_row_cell.tcl
 	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/clock_row_cell.odb > $(FLOW_BUILD)/cases/clock_row_cell.out
 	grep -q "FAIL keep-out: 1 cells" $(FLOW_BUILD)/cases/clock_row_cell.out
-	@echo "check-floorplan-fails: the check failed on the moved pin and on the cell on a clock row, as it must"
+	$(OPENROAD) -log $(FLOW_BUILD)/cases/island_moved.log tests/cases/island_moved.tcl
+	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/island_moved.odb > $(FLOW_BUILD)/cases/island_moved.out
+	grep -q "FAIL spare reach" $(FLOW_BUILD)/cases/island_moved.out
+	grep -q "FAIL spare grid" $(FLOW_BUILD)/cases/island_moved.out
+	$(OPENROAD) -log $(FLOW_BUILD)/cases/island_missing.log tests/cases/island_missing.tcl
+	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/cases/island_missing.odb > $(FLOW_BUILD)/cases/island_missing.out
+	grep -q "FAIL spare islands: 21 islands" $(FLOW_BUILD)/cases/island_missing.out
+	@echo "check-floorplan-fails: the check failed on the moved pin, the cell on a clock row, the moved island and the missing island, as it must"

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -36,6 +37,20 @@ RESULT_FORMATS = {
 }
 REPEATED = {"limit", "over", "insertion", "pins"}
 REQUIRED = ["unannotated", "registers", "mean", "ports", "skew", "slew", "insertion", "pins", "done"]
+SPARE_COUNT = r"""
+read_db $::env(CLOCK_DATABASE)
+set flops 0
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock [$inst findITerm CLK]
+  if {![string match spare_* [$inst getName]] || $clock eq "NULL"} continue
+  incr flops
+  if {[$clock getNet] eq "NULL"} {
+    incr open
+  }
+}
+puts "SPARES $flops $open"
+"""
 PIN_KINDS = {"tree": "clock-tree cell inputs", "register": "register clock pins", "macro": "macro clock pins",
              "other": "other cell inputs on the clock network"}
 
@@ -88,7 +103,19 @@ def parse(mode, corner, output):
     return results if good else None
 
 
-def judge(mode, corner, results, summary):
+def count_spares(database):
+    """Count the spare flops' clock pins, and those left open; None where the session fails."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write(SPARE_COUNT)
+        script.flush()
+        result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script.name],
+                                env=dict(os.environ, CLOCK_DATABASE=str(database)), stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=SESSION_SECONDS)
+    match = re.search(r"^SPARES (\d+) (\d+)$", result.stdout, flags=re.M)
+    return (int(match.group(1)), int(match.group(2))) if result.returncode == 0 and match else None
+
+
+def judge(mode, corner, results, summary, spares):
     """Hold one mode and corner to the window and the slew limits."""
     label = f"{mode} {corner}"
 
@@ -102,7 +129,7 @@ def judge(mode, corner, results, summary):
     if int(unclocked):
         fail(f"clocks {label}: {unclocked} of {registers} registers carry no clock, first {first}")
     else:
-        succeed(f"clocks {label}: all {registers} registers clocked")
+        succeed(f"clocks {label}: all {registers} registers clocked, {spares} of them spare flops")
 
     # Port-register window
     mean, count = results["mean"]
@@ -198,8 +225,16 @@ def main():
         print(f"clock-tree: applying {arguments.case.name}", flush=True)
     runs = [(mode, corner) for mode in modes for corner in corners]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        spare_future = pool.submit(count_spares, arguments.database)
         futures = {run: pool.submit(measure, *run, arguments, build) for run in runs}
         summary = []
+        spares = spare_future.result()
+        if spares is None:
+            fail("spares: openroad could not count the spare flops' clock pins")
+        elif spares[0] == 0 or spares[1]:
+            fail(f"spares: {spares[0]} spare flop clock pins in the database, {spares[1]} of them open")
+        else:
+            succeed(f"spares: {spares[0]} spare flop clock pins, each on a net")
         for mode, corner in runs:
             seconds, code, output = futures[(mode, corner)].result()
             print(f"clock-tree: {mode} {corner} took {seconds:.0f} s", flush=True)
@@ -214,7 +249,7 @@ def main():
                 continue
             results = parse(mode, corner, output)
             if results is not None:
-                judge(mode, corner, results, summary)
+                judge(mode, corner, results, summary, spares[0] if spares else "none")
 
     # Summarize by mode and corner
     if summary:

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed or final ifs database."""
 
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -23,6 +24,12 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}  # straps and rails; via stacks and their pads may lie between
 M4_TRACK = (0.012, 0.048)
 CLOCK_ROW_REACH = 3.0  # um from a macro clock pin to its clock row
+SPARE_REACH_UM = 20.0  # from an island's center to every site of the cell band, in x and in y
+SPARE_GRID = (11, 2)
+SPARE_CELLS = 16  # per island, flops and ties included
+SPARE_FLOPS = 2
+SPARE_KINDS = {"inv", "nand2", "nor2", "ao21", "oa21", "xor2", "buf"}
+SPARE_OFFSET_UM = 1.5  # from an island's center to its point of the grid
 
 DUMP = r"""
 set block [ord::get_db_block]
@@ -188,6 +195,60 @@ foreach bterm [$block getBTerms] {
     puts $out "link [$flop getName]"
   }
 }
+
+# Follow a pin back through buffers and inverters alone to a port
+proc buffered_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Spare cells with the drivers of their inputs and the loads of their outputs
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set inputs {}
+  set outputs {}
+  set supplies 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getName] in {VDD VSS}} { incr supplies }
+    } elseif {[$iterm isInputSignal]} {
+      set driver "-"
+      if {$net ne "NULL"} {
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [[$candidate getInst] getName] }
+        }
+        foreach bterm [$net getBTerms] { set driver "port:[$bterm getName]" }
+      }
+      lappend inputs "$pin=$driver"
+    } elseif {[$iterm isOutputSignal]} {
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach candidate [$net getITerms] {
+          if {[$candidate isInputSignal]} { incr loads }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      lappend outputs "$pin=$loads"
+    }
+  }
+  set clock [expr {[$inst findITerm CLK] eq "NULL" ? "-" : [buffered_port [$inst findITerm CLK]]}]
+  set enable [expr {[$inst findITerm SE] eq "NULL" ? "-" : [buffered_port [$inst findITerm SE]]}]
+  puts $out "spare [$inst getName]\t[[$inst getMaster] getName]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]\t[$inst isDoNotTouch]\t[join $inputs]\t[join $outputs]\t$clock\t$enable\t$supplies"
+}
 close $out
 """
 
@@ -266,6 +327,136 @@ def south_order(ports):
     return order
 
 
+def spare_reach(band, centers):
+    """Farthest distance, in x and in y at once, from a band site to its nearest island center."""
+    left, right = band[0], band[2]
+    worst = 0.0
+    for bottom, top in sorted({(r[1], r[3]) for r in band[4]}):
+        reach = [(x, max(abs(y - bottom), abs(y - top))) for x, y in centers]
+        points = {left, right} | {x for x, _ in reach}
+        points |= {(a[0] + b[0]) / 2 for a in reach for b in reach}
+        for point in points:
+            if left <= point <= right:
+                worst = max(worst, min(max(abs(point - x), dy) for x, dy in reach))
+    return worst
+
+
+def check_spares(check, flow, spares, rows, macros, cell_area, macro_area, core_area):
+    """Hold the spare-cell islands to the grid, their contents, ties and clocks."""
+    pattern = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+\d*)_(\d+)$")
+    islands = {}
+    unnamed = []
+    for spare in spares:
+        match = pattern.match(spare["name"])
+        if not match:
+            unnamed.append(spare["name"])
+            continue
+        spare["kind"] = match.group(3)
+        islands.setdefault((int(match.group(1)), int(match.group(2))), []).append(spare)
+    area = sum((s["box"][2] - s["box"][0]) * (s["box"][3] - s["box"][1]) for s in spares)
+    sizes = sorted({len(cells) for cells in islands.values()})
+    check("spare islands", len(islands) == SPARE_GRID[0] * SPARE_GRID[1] and sizes == [SPARE_CELLS] and not unnamed,
+          f"{len(islands)} islands of {', '.join(map(str, sizes)) or 'no'} cells, {len(spares)} in all, "
+          f"{area:.1f} um2, utilization {100 * (cell_area + macro_area) / core_area:.2f}% with and "
+          f"{100 * (cell_area - area + macro_area) / core_area:.2f}% without them"
+          + (f", {len(unnamed)} named outside the pattern" if unnamed else ""))
+
+    # Contents of each island
+    expected = {}
+    cells = setting_list("spare_cells")
+    for master, count in zip(cells[0::2], cells[1::2]):
+        kind = re.match(r"^([A-Z]+\d*)x", master).group(1).lower()
+        expected[kind] = (master, int(count))
+    expected["sdfh"] = ("SDFH", int(flow.get("spare_flops", 0)))
+    expected["tielo"] = (flow.get("tie_low", "").split()[0], 1)
+    expected["tiehi"] = (flow.get("tie_high", "").split()[0], 1)
+    wrong = []
+    for key, members in sorted(islands.items()):
+        found = {}
+        for spare in members:
+            master, _ = expected.get(spare["kind"], ("?", 0))
+            matches = (spare["master"].startswith("SDFH") and spare["master"].endswith("_L")
+                       if spare["kind"] == "sdfh" else spare["master"] == master)
+            found[spare["kind"]] = found.get(spare["kind"], 0) + (1 if matches else 100)
+        if found != {kind: count for kind, (_, count) in expected.items()}:
+            wrong.append(f"spare_{key[0]}_{key[1]}")
+    check("spare kinds", not wrong and SPARE_KINDS <= expected.keys() and expected["sdfh"][1] == SPARE_FLOPS,
+          f"{len(islands) - len(wrong)} of {len(islands)} islands hold "
+          + ", ".join(f"{count} {kind}" for kind, (_, count) in expected.items())
+          + (f", first wrong {wrong[0]}" if wrong else ""))
+
+    # Grid of island centers over the cell band
+    macro_bottom = min(m[5][1] for m in macros)
+    band_rows = [r for r in rows if r[3] <= macro_bottom + 1e-6]
+    if not band_rows:
+        check("spare grid", False, "no cell rows below the macro row")
+        return
+    band = [min(r[0] for r in band_rows), min(r[1] for r in band_rows), max(r[2] for r in band_rows),
+            max(r[3] for r in band_rows), band_rows]
+    width, height = band[2] - band[0], band[3] - band[1]
+    grid = (math.ceil(width / (2 * SPARE_REACH_UM) - 1e-9), math.ceil(height / (2 * SPARE_REACH_UM) - 1e-9))
+    centers, off_grid = {}, []
+    for (column, row), members in islands.items():
+        x = (min(s["box"][0] for s in members) + max(s["box"][2] for s in members)) / 2
+        y = (min(s["box"][1] for s in members) + max(s["box"][3] for s in members)) / 2
+        centers[(column, row)] = (x, y)
+        plan_x = band[0] + (column + 0.5) * width / grid[0]
+        plan_y = band[1] + (row + 0.5) * height / grid[1]
+        if max(abs(x - plan_x), abs(y - plan_y)) > SPARE_OFFSET_UM:
+            off_grid.append(f"spare_{column}_{row} at {x:.2f} {y:.2f} for {plan_x:.2f} {plan_y:.2f}")
+    positions = {(c, r) for c in range(grid[0]) for r in range(grid[1])}
+    check("spare grid", grid == SPARE_GRID and tuple(int(v) for v in flow.get("spare_grid", "").split()) == grid
+          and set(islands) == positions and not off_grid,
+          f"band {width:.3f} x {height:.3f} um needs {grid[0]} x {grid[1]} islands, plan {SPARE_GRID[0]} x "
+          f"{SPARE_GRID[1]}, {len(positions & set(islands))} of {len(positions)} grid points held, "
+          f"{len(off_grid)} islands more than {SPARE_OFFSET_UM} um off their point"
+          + (f", first {off_grid[0]}" if off_grid else ""))
+
+    # Reach from every band site
+    worst = spare_reach(band, list(centers.values())) if centers else math.inf
+    check("spare reach", worst <= SPARE_REACH_UM and float(flow.get("spare_reach_um", "0").split(";")[0]) == SPARE_REACH_UM,
+          f"farthest band site {worst:.2f} um from an island center in x and y, limit {SPARE_REACH_UM:.0f} um")
+
+    # Placement status and dont_touch
+    loose = [s["name"] for s in spares if s["status"] not in ("FIRM", "LOCKED")]
+    touch = [s["name"] for s in spares if s["dont_touch"] == (s["kind"] == "sdfh")]
+    check("spare fixed", not loose and not touch,
+          f"{len(spares) - len(loose)} of {len(spares)} fixed, {len(touch)} with dont_touch wrong "
+          f"(set on every spare but the flops)" + (f", first {(loose + touch)[0]}" if loose or touch else ""))
+
+    # Supply pins, which global_connect leaves open on a dont_touch cell
+    unpowered = [s["name"] for s in spares if s["supplies"] != 2]
+    check("spare supplies", not unpowered,
+          f"{len(spares) - len(unpowered)} of {len(spares)} spares with VDD and VSS connected"
+          + (f", first open {unpowered[0]}" if unpowered else ""))
+
+    # Ties of the combinational inputs and the flops' data, open outputs
+    untied, driven = [], []
+    for (column, row), members in islands.items():
+        ties = {s["name"] for s in members if s["kind"] in ("tielo", "tiehi")}
+        low = {s["name"] for s in members if s["kind"] == "tielo"}
+        for spare in members:
+            if spare["kind"] in ("tielo", "tiehi"):
+                continue
+            pins = {"D": spare["inputs"].get("D")} if spare["kind"] == "sdfh" else spare["inputs"]
+            for pin, driver in pins.items():
+                if driver not in (low if spare["kind"] == "sdfh" else ties):
+                    untied.append(f"{spare['name']}/{pin}")
+            if spare["kind"] != "sdfh":
+                driven += [f"{spare['name']}/{pin}" for pin, loads in spare["outputs"].items() if loads]
+    check("spare ties", not untied and not driven,
+          f"{len(untied)} spare inputs not on a tie cell of their island, {len(driven)} combinational outputs "
+          f"with a load" + (f", first {(untied + driven)[0]}" if untied or driven else ""))
+
+    # Flops on the ungated clock and the scan enable
+    flops = [s for s in spares if s["kind"] == "sdfh"]
+    astray = [s["name"] for s in flops if s["clock"] != "clk" or s["enable"] != "scan_en"
+              or s["inputs"].get("SI", "-") == "-"]
+    check("spare flops", flops and not astray,
+          f"{len(flops) - len(astray)} of {len(flops)} spare flops clocked by clk through buffers alone, "
+          f"enabled by scan_en and fed on SI" + (f", first {astray[0]}" if astray else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -295,7 +486,7 @@ def main():
     fillers = set(setting_list("filler_cells")) if arguments.final else set()
     dbu = 1000
     rows, insts, macro_pins, ports, supplies, chains = [], [], [], {}, {}, []
-    links = []
+    links, spares = [], []
     for line in lines:
         kind, _, rest = line.partition(" ")
         fields = rest.split("\t")
@@ -327,6 +518,14 @@ def main():
             chains.append(fields)
         elif kind == "link":
             links.append(rest)
+        elif kind == "spare":
+            name, master, status, box, dont_touch, inputs, outputs, clock, enable, powered = fields
+            spares.append({"name": name, "master": master, "status": status,
+                           "box": [int(v) / dbu for v in box.split()], "dont_touch": dont_touch == "1",
+                           "inputs": dict(pin.split("=", 1) for pin in inputs.split()),
+                           "outputs": {pin: int(loads) for pin, loads in
+                                       (entry.split("=", 1) for entry in outputs.split())},
+                           "clock": clock, "enable": enable, "supplies": int(powered)})
         else:
             raise SystemExit(f"FAIL dump: unparsed line {line[:80]}")
 
@@ -473,6 +672,9 @@ def main():
           f"{len(chains)} chains, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
           f"{len(set(links))} of {len(flops)} flops linked, ends {'right' if ends_ok else 'wrong'}, "
           f"{'one clock each' if domains_ok else 'mixed clocks'}, {len(sync_ends)} ending on a synchronizer stage")
+
+    # Spare-cell islands
+    check_spares(check, flow, spares, rows, macros, cell_area, macro_area, core_area)
 
     print(f"check_floorplan: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
     return 1 if failures else 0
