@@ -838,26 +838,26 @@ Elmore delay of the net, and each level's input slew is the worst slew of the le
      - 33.0
      - 27.0
    * - Gate copy output
-     - ICGx1
+     - ICGx1 (SLVT)
      - default
      - 2.6 um, 1
-     - 1.7
-     - 25.2
-     - 34.8
-   * - Gate trunk (``clknet_gated_34``)
-     - BUFx12
+     - 2.8
+     - 32.9
+     - 27.1
+   * - Gate trunk at its split limit
+     - BUFx12f
      - spaced
-     - 79.5 um, 4
-     - 21.7
-     - 45.4
-     - 14.6
+     - 67.3 um, 4
+     - 23.4
+     - 46.2
+     - 13.8
    * - Gate leaf (cluster limit)
-     - BUFx12
+     - BUFx12f
      - default
      - 40 um, 24
      - 19.6
-     - 36.2
-     - 23.8
+     - 34.2
+     - 25.8
 
 On the spaced nets the wire counts about as much as the driver. On the root, levels 2 to 6 and
 the gate trunk a BUFx12 gives 27 to 35 ps by itself into 17 to 26 fF, and 2.2 times the net's
@@ -896,6 +896,32 @@ The macro drivers are as follows:
   parent nets of the four north macros (bank 0 check on ``clknet_split_33``, 38.8 + 44 um,
   11 loads, 30.5 fF). The climb's buffer hangs one level higher than a leaf buffer, so that the
   macro's two buffers keep it level with its registers.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+Each clock gate is copied once for each group of up to four register clusters within 80 um,
+and each copy drives one trunk buffer, which drives a leaf buffer for each cluster. The copy
+hangs on the ungated tree two levels above its nearest leaf. Its path from that tap (gate,
+trunk buffer and leaf buffer) has one stage more than the two tree buffers that the ungated
+registers see below the same tap. Built from the tree's BUFx12 and the RTL's LVT gate, the path
+was about 13 ps longer, and because the tree's levels lie about 40 ps apart at SS the stage's
+tap balance could not correct it. In release 1.3 the copies ended 10 to 20 ps late on placement
+estimates and 15 to 30 ps late on the global routes, and the port registers behind them set the
+late edge of the window (+32.5 ps at SS before the threshold swaps).
+
+The clock tree stage therefore gives every gate the SLVT flavour and builds each gated branch
+from BUFx12f, which at these loads is about 7 ps faster than BUFx12. The gate's output then
+drives the larger BUFx12f pin (2.26 fF) at about its former delay, and the branch arrives with
+the ungated tree. On release 1.3's placement the tree stage's balance left the 78 copies from
+-6.6 to +14.2 ps of the mean at SS (mean +4.3 ps), against +0.2 to +22.4 ps (mean +12.5 ps)
+with the former cells, and the port registers from -16.4 to +14.8 ps, against -17.5 to +22.9 ps.
+
+No gate output takes a second load, since an ICGx1 into 6 to 12 fF gives 70 to 136 ps of slew
+at SS. A group whose trunk would exceed the tree's load limit (44 fF with its wire at
+0.52 fF/um) is halved, and the second half gets its own copy of the gate, with the same enable
+and test enable, and its own trunk buffer. With four BUFx12f loads the limit allows 67.3 um of
+trunk, which gives 46.2 ps at SS in the table above.
 
 Floorplan check
 ---------------

@@ -73,8 +73,8 @@ set buffer_count 0
 
 # Add a tree buffer at x, y between a net and a new net
 proc add_tree_buffer {input x y} {
-  global block buffer_master buffer_count
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_gated_$buffer_count]
+  global block gated_master buffer_count
+  set buffer [odb::dbInst_create $block $gated_master clkbuf_gated_$buffer_count]
   set output [odb::dbNet_create $block clknet_gated_$buffer_count]
   incr buffer_count
   $output setSigType CLOCK
@@ -84,6 +84,49 @@ proc add_tree_buffer {input x y} {
   return $output
 }
 
+# Build the gated branches from faster cells than the ungated tree
+# A gate copy's path (gate, trunk and leaf buffer) has one stage more than the two tree buffers
+# below its tap, and was about 13 ps longer, while the tree's levels lie about 40 ps apart at SS,
+# so no tap suited it: the copies stayed 10 to 20 ps late in release 1.3 and 15 to 30 ps late on
+# its global routes. Trunk and leaf buffers of the BUFx12f type are about 7 ps faster each than
+# the tree's BUFx12 at these loads, and the SLVT gate keeps its delay into their larger input pin.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+}
+set gated_master [[ord::get_db] findMaster $gated_tree_buffer]
+puts "cts: [llength $gates] clock gates given $clock_gate_cell, their branches $gated_tree_buffer"
+
+# Halve a group of clusters until its trunk's load is within the tree's load limit
+# A group's gate drives one trunk buffer, and the trunk buffer drives the group's leaf buffers. A
+# heavy trunk is split by a second copy of the gate with a trunk buffer of its own, so that no gate
+# output takes a second load: an ICGx1 into 6 to 12 fF gives 70 to 136 ps of slew at SS. The load
+# counts the leaf buffers' pins and the wire at the tree's bound per um of half-perimeter.
+set leaf_pin_ff [get_property [lindex [get_lib_pins */$gated_tree_buffer/A] 0] capacitance]
+proc split_heavy_trunks {groups name} {
+  global clock_trunk_cap_per_um clock_trunk_load_ff leaf_pin_ff
+  set result {}
+  foreach group $groups {
+    set xs [lmap cluster $group {lindex $cluster 1}]
+    set ys [lmap cluster $group {lindex $cluster 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {[llength $group] * $leaf_pin_ff + ($width + $height) * $clock_trunk_cap_per_um}]
+    if {[llength $group] < 2 || $load <= $clock_trunk_load_ff} {
+      lappend result $group
+      continue
+    }
+    incr ::trunk_splits
+    puts [format "cts: %s trunk of %d clusters over %.1f x %.1f um, %.1f fF, split" $name [llength $group] \
+      $width $height $load]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend result {*}[split_heavy_trunks [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] $name]
+  }
+  return $result
+}
+
+set trunk_splits 0
 set gate_clocks {}
 set gate_leaves {}
 foreach gate $gates {
@@ -100,7 +143,7 @@ foreach gate $gates {
     set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
     lappend clusters [list $cluster $x $y]
   }
-  set groups [split_sinks $clusters $gate_group_size $gate_group_span_um]
+  set groups [split_heavy_trunks [split_sinks $clusters $gate_group_size $gate_group_span_um] [$gate getName]]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -139,6 +182,8 @@ foreach gate $gates {
   puts [format "cts: %s drives %d registers in %d clusters under %d gates" [$gate getName] [llength $sinks] \
     [llength $clusters] [llength $groups]]
 }
+
+puts "cts: $trunk_splits gate trunks split by load"
 
 # Build the trees of clk and reg_clk
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -dont_use_dummy_load \

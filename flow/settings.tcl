@@ -58,6 +58,13 @@ set m8_pitch 5.6
 set macro_stack_columns 6
 set cut_pitch 0.114
 
+# Spare cells
+set spare_reach_um 20.0  ;# from an island's center to every site of the band, in x and in y
+set spare_grid {11 2}
+set spare_cells {INVx2_ASAP7_75t_L 2 NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 AO21x2_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 2 BUFx4f_ASAP7_75t_L 2}
+set spare_flops 2
+
 # Placement
 set place_density 0.62
 set timing_overflows {64 29}
@@ -73,6 +80,8 @@ set gate_tap_radius_um 40.0
 set gate_tap_fanout 4
 set gate_balance_tolerance_ps 8.0
 set gate_balance_rounds 2
+set clock_gate_cell ICGx1_ASAP7_75t_SL
+set gated_tree_buffer BUFx12f_ASAP7_75t_L
 set tree_split_fanout 10
 set clock_trunk_cap_per_um 0.52  ;# set for the 0.160-um rule, now a conservative bound on the default wire
 set clock_trunk_load_ff 44.0  ;# 56 ps at SS behind a BUFx12
@@ -135,10 +144,3 @@ set eco_slew_buffer BUFx4f_ASAP7_75t_L
 # route with 183 um of its 236 um on M2 to M5 (half of it had run on M6 before) and read 547 ps of
 # slew at SS, and a 108-um one 353 ps, against 320.
 set eco_long_net_um 80.0
-
-# ECO 1
-set eco1_flop SDFHx1_ASAP7_75t_L  ;# the scan flop of the base drive and flavour
-set eco1_repair_rounds 4
-set eco1_setup_margin_ps 10.0
-set eco1_hold_margin_ps 5.0
-set eco1_repeater_span_um 60.0  ;# wire that one BUFx4f of the change drives at most

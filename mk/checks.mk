@@ -64,13 +64,19 @@ CLOCK_SPEF ?= $(FLOW_BUILD)/6_final.spef
 CLOCK_PARASITICS ?= --spef $(CLOCK_SPEF)
 VT_DATABASE ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: check-clock-tree check-clock-tree-fails clock-net-lengths check-vt-mix check-vt-mix-fails
+.PHONY: check-clock-tree check-clock-tree-before-swaps check-clock-tree-fails clock-net-lengths check-vt-mix check-vt-mix-fails
 
 # Measure the port-register window and the clock slew in every mode at each corner
 # CLOCK_PARASITICS=--estimate times a globally routed database on its routes instead of a SPEF.
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree \
 	  --database $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
+
+# Measure them on the extracted detailed route before the threshold swaps, which must not be needed
+# to hold the window
+check-clock-tree-before-swaps: $(FLOW_BUILD)/5_4_cleared.spef
+	python3 scripts/check_clock_tree.py --build $(CHECKS_DIR)/clock_tree_before_swaps \
+	  --database $(FLOW_BUILD)/5_4_cleared.odb --spef $(FLOW_BUILD)/5_4_cleared.spef
 
 # Show the check failing on a port register behind four delay cells, on leaf nets behind a weak cell,
 # and at the fast corner against a clock-path slew limit

@@ -32,6 +32,7 @@ step check-reset-x make check-reset-x
 step check-reset-x-fails make check-reset-x-fails
 step check-scan-flush make check-scan-flush FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
 step check-scan-flush-fails make check-scan-flush-fails FLOW_BUILD="$flow_build" SCAN_DATABASE="$flow_build/6_final.odb"
+step check-clock-tree-before-swaps make check-clock-tree-before-swaps FLOW_BUILD="$flow_build"
 step check-clock-tree make check-clock-tree FLOW_BUILD="$flow_build"
 step clock-net-lengths make clock-net-lengths FLOW_BUILD="$flow_build"
 step check-clock-tree-fails make check-clock-tree-fails FLOW_BUILD="$flow_build"
@@ -41,6 +42,8 @@ step check-lef-pins make check-lef-pins FLOW_BUILD="$flow_build"
 step check-lef-pins-fails make check-lef-pins-fails FLOW_BUILD="$flow_build"
 step check-liberty-boundary make check-liberty-boundary FLOW_BUILD="$flow_build"
 step check-liberty-boundary-fails make check-liberty-boundary-fails FLOW_BUILD="$flow_build"
+step prove-mutant make prove-mutant
+step prove-mutant-fails make prove-mutant-fails
 step check-vt-mix make check-vt-mix FLOW_BUILD="$flow_build"
 step check-vt-mix-fails make check-vt-mix-fails FLOW_BUILD="$flow_build"
 
