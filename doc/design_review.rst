@@ -357,8 +357,9 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
      - high
      - The ECO traces each leaf to its port through buffers as the scan stitcher does, and
        hangs a new flop only on a leaf of ungated ``clk`` that carries no port register.
-     - ``equiv`` (clock source) and ``crossings`` of ``signoff/ifs_eco1.toml``, test=disable
-       (a write in IDLE refuses the next SERVICE), the clock lines of runs/eco1.rst
+     - In release 1.5 (tag ``v1.5``): ``equiv`` (clock source) and ``crossings`` of
+       ``signoff/ifs_eco1.toml``, test=disable (a write in IDLE refuses the next SERVICE) on
+       the ECO's netlists, the clock lines of runs/eco1.rst, runs/release_1.5.rst
    * - E2
      - Every routed-buffer route up to release 1.2 stopped on an untouched pin whose wires end
        at a gcell line (DRT-1231), and the frozen flow routes 53 to 67 such nets again. A
@@ -367,14 +368,16 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
      - medium
      - The ECO's detailed route is the routed-buffer stage's own script, which takes the wires
        off those nets first. The bound on ``nets_rerouted`` comes from a trial route.
-     - the route lines of runs/eco1.rst, goal ``nets_rerouted``
+     - In release 1.5 (tag ``v1.5``): the route lines of runs/eco1.rst, goal
+       ``nets_rerouted`` of ``signoff/ifs_eco1.toml``, runs/release_1.5.rst
    * - E3
      - runs/signoff.csv held rows of ``ifs`` only, so the record check of ``ifs_eco1`` could
        not run and failed.
      - medium
      - The first ``make signoff`` of the ECO records its rows, they are committed, and the
        release runs are held to them.
-     - ``record`` of ``signoff/ifs_eco1.toml``
+     - In release 1.5 (tag ``v1.5``): ``record`` of ``signoff/ifs_eco1.toml``, runs/eco1.rst,
+       runs/release_1.5.rst
    * - E4
      - The floorplan and scan-flush checks read the placed database, so on the frozen placement
        they pass without seeing the new flops. On the final database utilization counted
@@ -385,13 +388,16 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
        and fails with the frozen report on the chain that the ECO lengthened (chain 24, five
        flops longer). The floorplan check
        has a final-database mode (design specification, Floorplan check).
-     - ``make check-scan-flush-report-fails``, ``make check-floorplan-final-fails``
+     - In release 1.5 (tag ``v1.5``): ``make check-scan-flush-report-fails``,
+       ``make check-floorplan-final-fails`` on the ECO's final database, runs/release_1.5.rst,
+       runs/eco1.rst
    * - E5
      - The final database is filled, so a legalizer with every start cell locked places
        nothing.
      - high
      - The ECO removes the fillers first and fills the free sites again after its route.
-     - ``frozen`` (``cells_moved`` 0)
+     - In release 1.5 (tag ``v1.5``): ``frozen`` (``cells_moved`` 0) of
+       ``signoff/ifs_eco1.toml``, runs/eco1.rst, runs/release_1.5.rst
    * - E6
      - The refusal masks the outputs of ``cmd_q[2]`` and ``wait_service_q`` for every reader.
        A load left on the raw output, or a copy of it, would leave a reader unmasked or close
@@ -399,14 +405,16 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
      - high
      - The ECO moves every load of both outputs to the masked nets, scan inputs and its own
        cells aside, and the RTL patch reads the masked values everywhere.
-     - ``equiv`` and ``rtl`` of ``signoff/ifs_eco1.toml``, test=disable
+     - In release 1.5 (tag ``v1.5``): ``equiv`` and ``rtl`` of ``signoff/ifs_eco1.toml``,
+       test=disable, runs/eco1.rst, runs/release_1.5.rst
    * - E7
      - This ABC build, given the four LVT libraries alone, stopped on a segmentation fault with
        its newer mapper and returned wrong logic with its gate mapper.
      - high
      - The logic is mapped with every flavour as synthesis maps it, placed in its LVT twins,
        and proved against its source in the same stage.
-     - ``make eco1-logic-fails``, ``equiv``
+     - In release 1.5 (tag ``v1.5``): ``make eco1-logic-fails``, ``equiv`` of
+       ``signoff/ifs_eco1.toml``, runs/eco1.rst, runs/release_1.5.rst
    * - E8
      - The access strobe reaches the register file late through the reset logic (1,193 ps at
        SS), and the address bits through the write decode. The first trials loaded them
@@ -416,4 +424,5 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
      - Every input of the change is tapped by one buffer beside its driver, the flops sit at
        the register file, the strobe meets the logic only in the last gate, and long
        connections of the change get a buffer at their driver.
-     - ``slack`` of ``signoff/ifs_eco1.toml``, runs/eco1.rst
+     - In release 1.5 (tag ``v1.5``): ``slack`` of ``signoff/ifs_eco1.toml``, runs/eco1.rst,
+       runs/release_1.5.rst

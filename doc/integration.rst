@@ -56,20 +56,22 @@ them apart by the REVISION field, bits [7:4] of ID (0x00).
      - What changed at the registers
    * - 1.4
      - 0
-     - ``build/flow``
+     - tag ``v1.4``
      - The frozen block. ID reads 0x49465304.
    * - 1.5
      - 1
-     - ``build/eco1``
+     - tag ``v1.5``
      - ID reads 0x49465314. CORE_DISABLE (0x12, RW, reset by ``por_n`` alone) refuses
        every SERVICE of a core whose bit is set, and STATUS bit 18 (REFUSED_DISABLED) records
        the refusal. Address 0x12 was reserved and bit 18 read 0 in revision 0.
 
-Revision 1 is a functional ECO on revision 0's routed database (design specification,
-Functional ECO 1). ``make eco1`` builds its views into ``handoff/`` of ``build/eco1``, with the
-same file names. Platform firmware writes CORE_DISABLE once after power-on with the cores it has
-retired. A SERVICE of such a core then ends at once with REFUSED_DISABLED, instead of clamping
-a core that may be powered down and waiting for the drain watchdog.
+Release 1.5 made revision 1 as a functional ECO on revision 0's routed database (design
+specification, Functional ECO 1). Its views are rebuilt from tag ``v1.5`` by that tag's own
+``make signoff``, with the same file names. Release 2.0 is a new layout of revision 1, and
+``make handoff`` on main builds its views. Platform firmware writes CORE_DISABLE once after
+power-on with the cores it has retired. A SERVICE of such a core then ends at once with
+REFUSED_DISABLED, instead of clamping a core that may be powered down and waiting for the drain
+watchdog.
 
 Pin order
 =========
@@ -611,12 +613,14 @@ specification's interface description (Ports and registers, Registers) gives eve
 Known limits
 ============
 
-The views of revision 1 (release 1.5, commit 1bab6e5) come from the ECO's final database in
-``build/eco1``, and runs/release_1.5.rst lists every view with its checksum. The views of
-revision 0 come from the routed database of release 1.3 (commit 870a707), which releases 1.4
-(commit 65ce8f2) and 1.5 keep; release 1.4 replaced the timing models, and runs/release_1.4.rst
-lists those views. The sign-off command passes on both revisions, every own check passes on
-both, and the sign-off pending list is empty.
+The views of revision 1 (release 1.5, commit 1bab6e5) come from the ECO's final database,
+which tag ``v1.5`` rebuilds with its own ``make signoff``, and runs/release_1.5.rst lists every
+view with its checksum. The views of revision 0 come from the routed database of release 1.3
+(commit 870a707), which releases 1.4 (commit 65ce8f2) and 1.5 keep; release 1.4 replaced the
+timing models, and runs/release_1.4.rst lists those views. The sign-off command passes on both
+revisions, every own check passes on both, and the sign-off pending list is empty. Main builds
+the views of release 2.0, which is not yet signed off, so the figures below are those of
+releases 1.4 and 1.5.
 
 Revision 1 keeps revision 0's LEF abstract byte for byte, and the constraints of shift mode.
 The func and mbist constraints differ in one name only: their port delays count from the

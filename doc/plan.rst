@@ -1049,6 +1049,244 @@ the only via that the kit's rules allow there), about 16 ohm a stack. The sign-o
 check measures the drop with the source points that ``scripts/power_sources.tcl`` places
 under the pads (``signoff/ifs.power.toml``).
 
+Spare cells
+===========
+
+The cell band holds 22 islands of spare cells, so that a later metal-only change finds a gate
+or a scan flop within 20 um of any site, in x and in y. The floorplan stage builds the islands
+right after the tap cells and fixes them before global placement, so that placement, repair and
+the clock tree are built around them.
+
+Grid
+----
+
+The floorplan stage finds the cell band by query, as the rows below the lowest macro:
+401.274 x 75.06 um, 7,431 sites by 278 rows. An island serves every site within 20 um of its
+center in x and in y, a square of 40 um, so the band needs 401.274 / 40 = 10.03, rounded up to
+11 columns, and 75.06 / 40 = 1.88, rounded up to 2 rows. Ten columns would leave the sites at
+the band's ends 20.06 um from the nearest center. The stage stops if the band gives another
+grid than 11 by 2.
+
+The centers are spread evenly, 36.48 um apart in x and 37.53 um in y, so the farthest site
+lies 18.24 um from a center in x and 18.77 um in y. Measured from the placed cells of each
+island, which sit on whole sites around the center, the farthest site lies 18.90 um away.
+
+Islands are named by column, counted from 0 at the west end, and row, 0 at the south. A cell
+is named ``spare_<column>_<row>_<kind>_<n>``, for example ``spare_5_1_nand2_0``, and an
+island's tie nets are ``spare_<column>_<row>_low`` and ``spare_<column>_<row>_high``. The
+floorplan stage lists every spare with its place in ``reports/spares.rpt`` of the build
+folder.
+
+Contents
+--------
+
+Every island holds the same 16 LVT cells. The combinational kinds are those that a fix of a
+few gates needs, in drives that can take a wire across an island's reach. The flop is the scan
+flop that the scan stage uses most, found in the netlist. No master is on the flow's dont_use
+lists (``*x1p*``, ``*xp*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 12 40
+
+   * - Kind
+     - Master
+     - Count
+     - Area (um2)
+     - Inputs tied
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - 2
+     - 0.117
+     - A low
+   * - nand2
+     - NAND2x2_ASAP7_75t_L
+     - 2
+     - 0.292
+     - A and B high
+   * - nor2
+     - NOR2x2_ASAP7_75t_L
+     - 2
+     - 0.292
+     - A and B low
+   * - ao21
+     - AO21x2_ASAP7_75t_L
+     - 1
+     - 0.102
+     - A1 high, A2 and B low
+   * - oa21
+     - OA21x2_ASAP7_75t_L
+     - 1
+     - 0.102
+     - A1 and A2 low, B high
+   * - xor2
+     - XOR2x2_ASAP7_75t_L
+     - 2
+     - 0.321
+     - A and B low
+   * - buf
+     - BUFx4f_ASAP7_75t_L
+     - 2
+     - 0.233
+     - A low
+   * - sdfh
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - 0.729
+     - D low
+   * - tielo
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - 0.044
+     -
+   * - tiehi
+     - TIEHIx1_ASAP7_75t_L
+     - 1
+     - 0.044
+     -
+   * - Island
+     -
+     - 16
+     - 2.274
+     -
+   * - Block, 22 islands
+     -
+     - 352
+     - 50.04
+     -
+
+Every combinational input is on a tie cell of its own island, at its gate's non-controlling
+value, and every combinational output is open. When you cut one input from its tie, the gate
+becomes a buffer or an inverter of the new signal: an inverter for NAND2 and NOR2, a buffer for
+either free input of AO21 (A2, B) and OA21 (A1, A2) and for either input of XOR2.
+
+A spare flop is a working scan flop. Its clock pin is on the net of the ``clk`` port, so the
+tree builder hangs it on a leaf of the ungated tree, its scan enable is on ``scan_en`` with
+every other scan flop, and its D pin is on the island's low tie. SI and QN are left to the
+stitcher, which chains the spare flops by location like any other ``clk`` flop. In the trial
+placement the 44 spare flops are spread over the ``clk`` chains, which hold 14,715 flops in 31
+chains of at most 475.
+
+The combinational spares, the tie cells and the two tie nets of each island carry dont_touch,
+so that repair neither resizes, buffers nor removes them. The flops do not, because a
+dont_touch flop stops the tree builder (ODB-0370). Since ``global_connect`` skips a dont_touch
+cell (ODB-0383), the floorplan stage connects the spares' VDD and VSS pins itself.
+
+Placement
+---------
+
+Each cell is placed on the free site nearest its island's center, widest first, so that the
+flops sit at the center. Only the band's rows are used, never a clock row, and sites that a
+tap, an end cap or a blockage takes are skipped. Every spare keeps two free sites to its
+neighbors, because the legalizer pads each cell by one site on each side. An island then spans
+about 2.5 um in x and 8 rows. Every spare is FIRM, so global placement, the legalizer and the
+clock tree stage leave it where it is.
+
+Area and utilization
+--------------------
+
+The outline was sized for 52% from the placed cells and taps of the scan netlist, and the
+floorplan check holds the placed design to 52% within 3 points. The spares add
+50.0 / 64,356 = 0.078 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Utilization, cells and taps with the macros
+     - Without spares
+     - With spares
+   * - Floorplan stage, synthesized cells
+     - 51.14%
+     - 51.22%
+   * - Placed, trial build
+     - 52.00%
+     - 52.08%
+
+The specification's planned size of 100,000 cells, in the sign-off limits, binds the
+synthesized netlist, which the spares are added after, so they do not enter that count. The
+final netlist holds 352 more cells, 0.35% of that ceiling.
+
+Using a spare
+-------------
+
+A metal-only change leaves the cells, their places and M1 as they are. Signal routing starts at
+M2, so a tie that you cut and every new connection lie on V1, M2 and above. To use a spare,
+take the nearest island's cell, clear dont_touch on it and on its tie net (OpenDB refuses to
+disconnect a pin from a dont_touch net, ODB-0372), move the input from the tie to the new net,
+and connect the output. Destroy the wires of every net whose pins changed and route them
+again. The change is signed off with a [frozen] table that keeps the base layers.
+
+The port-register window does not move when you use a spare flop. It was a clock sink from the
+first build, so the tree was built and balanced with its load, and using it adds no sink and no
+clock pin. Only a spare flop that becomes a port register joins the 30-ps window, at the
+arrival of its leaf, and new wires beside the clock nets add coupling. Run the clock tree check
+on the change's extracted route for both.
+
+Hold is the tighter constraint, because a metal-only change cannot add delay cells. A new path
+from a nearby flop through one or two spare gates into a spare flop can be short, and its only
+delay comes from the island's own buffers and inverter pairs and from wire. Check hold at the
+fast corner on the change's extracted route.
+
+The chains keep their order. A spare flop that you use keeps its SI and QN chain wiring, so the
+chain lengths, the stitcher's report and the flush stay valid. Its D pin moves from the tie to
+the new logic, which shift does not use, and capture then takes the new function. If the new
+logic makes a spare flop the first stage of a synchronizer, that flop must not be the last of
+its chain, because the crossing check fails a chain that ends on such a stage. The stitcher's
+report names the last flop of every chain.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Check
+     - Spares
+     - Run on the islands
+   * - Equivalence (sign-off ``equiv``)
+     - Compares the final netlist with the synthesized one in functional mode, with ``scan_en``
+       held at 0. The spare gates drive nothing. The spare flops load a constant 0, and their
+       outputs reach only the next flop's SI, which the held enable deselects, or a
+       ``scan_out`` port, which is not compared. No compared output or register therefore
+       depends on a spare.
+     - Not run. How the check treats the 44 flops without a counterpart in the synthesized
+       netlist has not been seen.
+   * - Four-state reset simulation (``scripts/check_reset_x.py``)
+     - Simulates the elaborated RTL in Icarus. The spares are added in the layout and are not
+       in the RTL, so the check does not see them.
+     - Not run, since the RTL is unchanged.
+   * - Scan flush (``scripts/check_scan_flush.py``)
+     - Writes the netlist of the placed database, traces every chain against the stitcher's
+       report, requires every SDFH flop of the netlist to be on a chain, and shifts all chains
+       in Verilator. The spare flops are chain members, so they are counted and flushed.
+     - Passed on the trial placement: 14,801 scan flops, the 44 spares among them, all on the
+       report's 32 chains, and every chain flushed.
+   * - Floorplan (``scripts/check_floorplan.py``)
+     - Requires 22 islands of 16 cells named by the grid, each with the kinds above, the 11 by
+       2 grid found from the band, every island within 1.5 um of its grid point, every band
+       site within 20 um of an island's center in x and in y, every spare FIRM, dont_touch on
+       all but the flops, VDD and VSS connected, every combinational input and flop D pin on a
+       tie of its island, open combinational outputs, and each flop clocked from ``clk``
+       through buffers alone, enabled from ``scan_en`` and fed on SI. It fails on a moved and
+       on a missing island (``make check-floorplan-fails``).
+     - Passed on the trial placement.
+   * - Vt mix (``scripts/check_vt_mix.py``)
+     - Counts the logic cells of the final database by flavour. The 352 spares are LVT logic
+       cells (tie cells count as logic), so they lower the SLVT share slightly.
+     - Run on the trial placement only, not on a final database: SLVT 13.3% of 61,678 cells,
+       against 13.4% without the spares.
+   * - Clock tree (``scripts/check_clock_tree.py``)
+     - Counts the spare flops' clock pins among the register clock pins, and fails if there
+       are none or one is open.
+     - Not run on a routed database of this layout. The count alone read 44, none open, on the
+       grid-stage database, and the check failed on a routed database built without spares.
+   * - LVS (sign-off)
+     - Compares the GDS with the final netlist. The spares are ordinary cells in both, their
+       open outputs are pins without a net, and the tie nets are ordinary nets.
+     - Not run, since no GDS of this layout exists yet.
+
 Functional ECO 1
 ================
 

@@ -23,8 +23,7 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Stages of the frozen block, left out where make builds the ECO's stages in an ECO build folder
-ifndef ECO_STAGES
+# Stages through placement
 $(FLOW_BUILD)/1_synth.key: design.json $(RTL_FILES) FORCE
 	$(call key,design.json $(RTL_FILES) flow/synth.tcl,Synthesis)
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.key
@@ -60,8 +59,6 @@ $(FLOW_BUILD)/reports/placed_%.key: $(FLOW_BUILD)/3_place.odb FORCE
 	$(call key,$< flow/report.tcl flow/timing.tcl $(CONSTRAINTS),Floorplan|Placement)
 $(FLOW_BUILD)/reports/placed_%.rpt: $(FLOW_BUILD)/reports/placed_%.key
 	MODE=$* $(OPENROAD) -log $(FLOW_BUILD)/reports/placed_$*.log flow/report.tcl
-
-endif
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(FLOW_BUILD)/3_place.odb

@@ -10,38 +10,7 @@ route: $(FLOW_BUILD)/5_5_repaired.odb
 views: $(HANDOFF_MODELS:%=$(FLOW_BUILD)/views/%)
 gds: $(FLOW_BUILD)/6_final.odb
 
-# Detailed route of changed nets, in sessions of its own, shared with the ECO
-# A session that stops on a pin without an access point lists the pin and exits with 3; the next
-# session takes the wires off the listed pins' nets before it routes.
-ECO_ROUTE_ATTEMPTS := 4
-define eco_detail_route
-	@rm -f $(FLOW_BUILD)/5_4_no_access.txt
-	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  ECO_NO_ACCESS=$(FLOW_BUILD)/5_4_no_access.txt $(OPENROAD) -log $(FLOW_BUILD)/5_4_rerouted_$$attempt.log \
-	    flow/eco_detail.tcl; code=$$?; \
-	  if [ $$code -ne 3 ]; then exit $$code; fi; \
-	done; echo "flow: the detailed route stopped on pins without access in $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
-endef
-
-# Detailed route, marker stage and extraction of changed nets, in the frozen block and the ECO
-$(FLOW_BUILD)/5_4_rerouted.key: $(FLOW_BUILD)/5_4_buffered.odb FORCE
-	$(call key,$< flow/eco_detail.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
-$(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
-	$(eco_detail_route)
-
-# Route again the nets of markers at a macro edge, with a strip along the edge kept free
-$(FLOW_BUILD)/5_4_cleared.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
-	$(call key,$< flow/eco_clear.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
-$(FLOW_BUILD)/5_4_cleared.odb: $(FLOW_BUILD)/5_4_cleared.key
-	$(OPENROAD) -log $(FLOW_BUILD)/5_4_cleared.log flow/eco_clear.tcl
-
-$(FLOW_BUILD)/5_4_cleared.spef.key: $(FLOW_BUILD)/5_4_cleared.odb FORCE
-	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
-$(FLOW_BUILD)/5_4_cleared.spef: $(FLOW_BUILD)/5_4_cleared.spef.key
-	EXTRACT_STAGE=5_4_cleared $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
-
-# Stages of the frozen block, left out where make builds the ECO's stages in an ECO build folder
-ifndef ECO_STAGES
+# Clock tree
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb FORCE
 	$(call key,$< flow/cts.tcl flow/balance.tcl flow/band.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Clock tree)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
@@ -84,6 +53,36 @@ $(FLOW_BUILD)/5_4_buffered.key: $(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fil
 $(FLOW_BUILD)/5_4_buffered.odb: $(FLOW_BUILD)/5_4_buffered.key
 	$(OPENROAD) -log $(FLOW_BUILD)/5_4_buffered.log flow/eco_route.tcl
 
+# Detailed route of changed nets, in sessions of its own
+# A session that stops on a pin without an access point lists the pin and exits with 3; the next
+# session takes the wires off the listed pins' nets before it routes.
+ECO_ROUTE_ATTEMPTS := 4
+define eco_detail_route
+	@rm -f $(FLOW_BUILD)/5_4_no_access.txt
+	@for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  ECO_NO_ACCESS=$(FLOW_BUILD)/5_4_no_access.txt $(OPENROAD) -log $(FLOW_BUILD)/5_4_rerouted_$$attempt.log \
+	    flow/eco_detail.tcl; code=$$?; \
+	  if [ $$code -ne 3 ]; then exit $$code; fi; \
+	done; echo "flow: the detailed route stopped on pins without access in $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
+endef
+
+# Detailed route, marker stage and extraction of changed nets
+$(FLOW_BUILD)/5_4_rerouted.key: $(FLOW_BUILD)/5_4_buffered.odb FORCE
+	$(call key,$< flow/eco_detail.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
+$(FLOW_BUILD)/5_4_rerouted.odb: $(FLOW_BUILD)/5_4_rerouted.key
+	$(eco_detail_route)
+
+# Route again the nets of markers at a macro edge, with a strip along the edge kept free
+$(FLOW_BUILD)/5_4_cleared.key: $(FLOW_BUILD)/5_4_rerouted.odb FORCE
+	$(call key,$< flow/eco_clear.tcl flow/gcell_wires.tcl,Floorplan|Detailed route)
+$(FLOW_BUILD)/5_4_cleared.odb: $(FLOW_BUILD)/5_4_cleared.key
+	$(OPENROAD) -log $(FLOW_BUILD)/5_4_cleared.log flow/eco_clear.tcl
+
+$(FLOW_BUILD)/5_4_cleared.spef.key: $(FLOW_BUILD)/5_4_cleared.odb FORCE
+	$(call key,$< flow/extract.tcl flow/stage_timing.tcl,Floorplan)
+$(FLOW_BUILD)/5_4_cleared.spef: $(FLOW_BUILD)/5_4_cleared.spef.key
+	EXTRACT_STAGE=5_4_cleared $(OPENROAD) -log $(FLOW_BUILD)/5_4_extract.log flow/extract.tcl
+
 # Repair timing on the rerouted database by threshold swaps, which leave every wire in place
 eco-repair: $(FLOW_BUILD)/5_5_repaired.odb
 $(FLOW_BUILD)/5_5_repaired.key: $(FLOW_BUILD)/5_4_cleared.odb $(FLOW_BUILD)/5_4_cleared.spef FORCE
@@ -95,8 +94,6 @@ $(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/5_5_repaired.odb FORCE
 	$(call key,$< flow/final.tcl $(TIMING_SCRIPTS),Floorplan|Placement|Detailed route)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
-
-endif
 
 # Write the timing models of every mode and corner, late and early, from the hand-off netlist and
 # SDCs and the routed parasitics; one sta session for each mode, corner and load, THREADS at once
