@@ -13,6 +13,6 @@ FLOW_THREADS ?= 8
 all: place
 
 help:
-	@echo "targets: sim bench model synth floorplan place check-floorplan signoff-ci ci"
+	@echo "targets: bench synth floorplan place cts route gds views handoff check-floorplan prove-mutant signoff ci"
 
 include $(sort $(wildcard mk/*.mk))

@@ -32,7 +32,7 @@ RESULT_FORMATS = {
     "slew": r"(\d+) ([\d.]+) (\S+) (\S+) (\d+)",
     "over": r"(\S+) (\d+) ([\d.]+) (\S+)",
     "insertion": r"(\S+) (\d+) (-?[\d.]+) (\S+) (-?[\d.]+) (\S+) ([\d.]+)",
-    "pins": r"(tree|register|macro|other) (\d+) ([\d.]+|-) (\S+)",
+    "pins": r"(tree|register|macro|gate|other) (\d+) ([\d.]+|-) (\S+)",
     "done": r"",
 }
 REPEATED = {"limit", "over", "insertion", "pins"}
@@ -52,6 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "SPARES $flops $open"
 """
 PIN_KINDS = {"tree": "clock-tree cell inputs", "register": "register clock pins", "macro": "macro clock pins",
+             "gate": "clock-gate output pins",
              "other": "other cell inputs on the clock network"}
 
 

@@ -217,12 +217,13 @@ dict for {name value} $limits {
 
 # Read the slew at every pin of the clock network
 # Each input pin is also sorted into the tree's cells, the register clock pins and the macro clock
-# pins. An input of any other cell on the clock network goes under other.
+# pins. An input of any other cell on the clock network goes under other. The clock gates' outputs
+# are listed apart, since each must drive its trunk buffer alone.
 set pin_count 0
 set over_count 0
 set worst {0 -}
 set clock_path_over {}
-set kinds {tree register macro other}
+set kinds {tree register macro gate other}
 foreach kind $kinds {
   dict set kind_count $kind 0
   dict set kind_worst $kind {-1 -}
@@ -249,6 +250,11 @@ foreach pin [get_pins -hierarchical *] {
     dict incr kind_count $kind
     if {$slew > [lindex [dict get $kind_worst $kind] 0]} {
       dict set kind_worst $kind [list $slew [get_full_name $pin]]
+    }
+  } elseif {[get_property [$pin instance] is_clock_gate]} {
+    dict incr kind_count gate
+    if {$slew > [lindex [dict get $kind_worst gate] 0]} {
+      dict set kind_worst gate [list $slew [get_full_name $pin]]
     }
   }
   if {$slew > $slew_limit_ps} {
