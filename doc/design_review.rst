@@ -16,7 +16,9 @@ C9 and C10 from the first run of that structure (runs/closure_fifth.rst), and C1
 first full build (runs/closure_sixth.rst); release 1.3 (runs/release_1.3.rst) is the
 routed result of C1 to C11. E1 to E5 come from a review of the plan of the first functional ECO
 (design specification, Functional ECO 1), which worked cases through it against the frozen
-block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
+block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst). N1 to N6 come from a review of the plan of
+the block's second layout (revision 1 in the source, spare cells, gate trunks, clock route),
+worked against the block as built in releases 1.3 and 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +428,59 @@ block, and E6 to E8 from the ECO's own trial runs (runs/eco1.rst).
        connections of the change get a buffer at their driver.
      - In release 1.5 (tag ``v1.5``): ``slack`` of ``signoff/ifs_eco1.toml``, runs/eco1.rst,
        runs/release_1.5.rst
+   * - N1
+     - A spare flop with a tied clock ends the stitcher's trace on the tie cell, so global
+       placement stops, and the clock-tree report counts a register clock pin with no arrival.
+       With an ungated clock but an open QN and a tied scan enable, the stitcher reads a
+       missing net as the next flop's scan input, or the flush captures D in shift.
+     - high
+     - A spare flop is a working scan flop: its clock on the net of ``clk``, its scan enable on
+       ``scan_en``, chained by the stitcher like any other flop, only D tied. The stitcher
+       gives an open QN a net when it chains the flop (design specification, Spare cells).
+     - CI's placement (``make place``) with the islands in; the floorplan check's spare rules;
+       the scan flush through every chain of the final netlist; ``make check-clock-tree``
+       counting the spare flops' clock pins; runs/revision2.rst
+   * - N2
+     - Splitting a gate trunk by a copy of its buffer adds a load on the clock gate's output.
+       An ICGx1 into 6 to 8 fF gives 80 to 96 ps of slew at SS against the tree's 60 ps, and
+       the branch ends about 20 ps later.
+     - high
+     - A heavy trunk is split by a second copy of the gate with the same enable and test
+       enable and its own trunk buffer, so that no gate output takes a second load
+       (design specification, Gated branches).
+     - ``make check-clock-tree-before-swaps`` (window at SS, TT and FF) and the gate output
+       pins of ``make check-clock-tree``; runs/revision2.rst
+   * - N3
+     - A route of the clock nets alone (``set_nets_to_route``) ended its session without a
+       message in release 1.3, and the global router drops the spaced rule by itself
+       (GRT-0273), restarting its rounds each time.
+     - medium
+     - The clock-first route is a trial on the global route with a time bound, and release
+       1.3's joint route stands until a method has run once. Sign-off's routing check holds
+       the rule's spacing either way.
+     - The trials' record with the router's lines (runs/revision2.rst, Clock-first route) and
+       the routing check of the release run
+   * - N4
+     - With revision 1's ``rtl/``, ``tb/`` and ``design.json`` locked, a rebuild of release 1.5
+       or any earlier tag from its tag finds seven files changed and ends SIGNOFF FAIL, and
+       main fails CI's lock check until a landing folds the patch in.
+     - high
+     - Only the limits are locked. The fold into the source is exactly the patch's result.
+     - ``signoff run --only lock`` on main and on tag ``v1.5``; runs/revision2.rst
+   * - N5
+     - From an empty build folder the extraction before the swaps comes about 2 h 50 min after
+       the last change and make signoff at 4 h 13 min, so a missed window needs a second build
+       that does not fit in a six-hour landing.
+     - medium
+     - A first landing carries the changes with one trial through the extraction before the
+       swaps, its misses in the pending list, and a second carries the clean make signoff and
+       the release.
+     - The run table of runs/revision2.rst and the records of both landings
+   * - N6
+     - Ten equal columns over the band's 401.274 um leave the sites at its ends 20.06 um from
+       the nearest island's center.
+     - low
+     - The grid is 11 columns by 2 rows, 22 islands, 352 cells and 44 spare flops, derived
+       from the band found by query.
+     - The floorplan stage stops on another grid; the floorplan check's spare reach and its
+       moved and missing island cases (``make check-floorplan-fails``)
