@@ -96,3 +96,13 @@ check-liberty-boundary-fails: $(HANDOFF)/manifest.txt
 	tail -1 $(CHECKS_DIR)/liberty_boundary_nominal.out
 	@echo "check-liberty-boundary-fails: the check failed on the moved setup arc, on the model without early arcs" \
 	  "and on the models without derates, as it must"
+
+# Layout picture of the final database with the spare islands ringed (runs/layout_2.0.png)
+# Run with the Python that has the klayout module ($PYTHON_EXE).
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/6_final.odb
+	awk 'NR > 1 {print $$3}' $(FLOW_BUILD)/reports/spares.rpt > $(FLOW_BUILD)/reports/spare_names.txt
+	@test -s $(FLOW_BUILD)/reports/spare_names.txt || { echo "layout-picture: no spare cells listed"; exit 1; }
+	$${PYTHON_EXE:?set PYTHON_EXE to the Python with the klayout module} scripts/layout_picture.py --floorplan \
+	  $(FLOW_BUILD)/6_final.def runs/layout_2.0.png 1600 --wires $(FLOW_BUILD)/6_final.gds \
+	  --mark $(FLOW_BUILD)/reports/spare_names.txt --mark-label "spare cells"
