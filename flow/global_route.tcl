@@ -71,16 +71,98 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-pin_access
 
 # Route with a bounded number of rip-up rounds, keeping the congestion map for the viewer
 # After the placement was spread to 50%, the first route was still removing overflow in its
 # eighteenth extra round, at 2.5 minutes a round. The first route only feeds the repairs, so its
 # rounds are capped low. The final route, which the detailed router follows, gets more.
+#
+# Each route lays the clock nets first and routes every other net around them. In a joint route the
+# rip-up rounds bent the clock nets of the crowded south band around congestion on M2 to M4, which
+# moving a net held to M6 and M7 does not relieve, and dropped the spaced rule (GRT-0273), each time
+# starting the rounds again. The global router passes over special nets, and it leaves a net that
+# has wires as it is and counts its wires against the capacity.
 proc route_all {name rounds} {
-  global report_dir
+  global report_dir build_dir
+  set block [ord::get_db_block]
+
+  # Find the access points of the cells as they stand
+  # The detailed router finds them again for the clock pins, and a clock pin whose access point
+  # moved to another gcell after the repairs is then not covered by its route (GRT-0263).
+  pin_access
+
+  # Set every other net aside and route the clock nets alone
+  # The detailed router routes every net that has guides, special or not, so the guides of an
+  # earlier route are taken off the nets set aside: with them, the final route's clock wires became
+  # a detailed route of the whole design (23,000 markers and 12.5 GB after 15 minutes).
+  set clock_nets {}
+  set aside {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    } elseif {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      $net setSpecial
+      $net clearGuides
+      lappend aside $net
+    }
+  }
+  puts "global_route: $name route of [llength $clock_nets] clock nets, [llength $aside] nets set aside"
+  utl::teeStringBegin
+  global_route -congestion_iterations $rounds -allow_congestion \
+    -congestion_report_file $report_dir/congestion_${name}_clock.rpt -verbose
+  set dropped [regexp -all {GRT-0273} [utl::teeStringEnd]]
+  puts "global_route: $name route of the clock nets took the spaced rule off $dropped nets"
+  set clock_segments $build_dir/5_0_${name}_clock.segments
+  write_global_route_segments $clock_segments
+
+  # Lay the clock wires on their guides
+  # Two rounds are enough, since the wires only hold room for the clock nets and are taken off again.
+  detailed_route -droute_end_iter 1 -output_drc $report_dir/clock_wires_$name.rpt -verbose 1
+  foreach net $aside {
+    $net clearSpecial
+  }
+  set wired 0
+  foreach net $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  puts "global_route: $name route, $wired of [llength $clock_nets] clock nets with wires"
+
+  # Route the other nets around the clock wires
   global_route -congestion_iterations $rounds -allow_congestion \
     -congestion_report_file $report_dir/congestion_$name.rpt -verbose
+
+  # Take the clock wires off and give the router the clock routes again
+  # The estimate leaves out a net that has wires but no global route. Reading segments replaces
+  # every route in the router, so the other nets' routes are read back with the clock routes.
+  set signal_segments $build_dir/5_0_${name}_signal.segments
+  write_global_route_segments $signal_segments
+  set clock_names {}
+  foreach net $clock_nets {
+    dict set clock_names [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set all_segments $build_dir/5_0_$name.segments
+  set output [open $all_segments w]
+  set input [open $signal_segments]
+  set keep 1
+  while {[gets $input line] >= 0} {
+    if {[regexp {^[^()\s]+$} $line]} {
+      set keep [expr {![dict exists $clock_names $line]}]
+    }
+    if {$keep} {
+      puts $output $line
+    }
+  }
+  close $input
+  set input [open $clock_segments]
+  puts -nonewline $output [read $input]
+  close $input
+  close $output
+  read_global_route_segments $all_segments
   estimate_parasitics -global_routing
 }
 route_all first $grt_congestion_rounds

@@ -163,3 +163,122 @@ routed first (the final route and the balance rounds included) is the open step.
 Trial build
 -----------
 
+The first build of the layout from an empty build folder ran at commit 48839b9 (the source fold,
+the spare cells and the gated branches), with release 1.3's joint global route, from 11:09 UTC.
+Helpers' runs shared the machine with it, so its stage times are longer than release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - What it gave
+   * - Synthesis, scan, floorplan, grid
+     - 1 min 36 s, 17 s, 27 s, 26 s
+     - 14,757 scan flops; 352 spare cells
+   * - Global placement, detailed placement and repair
+     - 12 min 32 s, 3 min 41 s
+     - 44 spare flops chained; func WNS +9.6 ps at SS; utilization 52.08%
+   * - Clock tree, post-tree
+     - 6 min 24 s, 6 min 51 s
+     - 81 gate copies (2 trunks split by load) from -11.0 to +12.9 ps of the mean (mean +2.9);
+       port registers -14.4 to +15.6 ps at SS on placement estimates
+   * - Global route
+     - 61 min 21 s
+     - see below
+   * - Repair on the global routes
+     - 21 min 24 s
+     - func WNS +31.3 ps at SS, hold +4.1 ps at FF
+   * - Detailed route and fill
+     - RESULT_DETAIL
+     - RESULT_DETAIL_GAVE
+
+On the global routes the cores' data-gate branches now arrive with the tree: after the final
+route the stage's balance read the 37 branches that carry port registers from -8.8 to +27.4 ps
+of the mean at SS (mean +6.8 ps), against -2.5 to +29.9 ps (mean +14.9 ps) in release 1.3. The
+joint route still bent the clock nets. It took the spaced rule off two of 76 nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_5_7_0_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0_clk
+    clock routed clk slow: mean arrival 568.6 ps over 14715 registers, span 89.1 ps; 2763 port registers from -31.0 to +42.4 ps
+    clock routed clock-pin slew: worst 93.8 ps at g_core[1].u_core.u_data_gate.u_icg_5/CLK
+    clock grt clk slow: mean arrival 544.3 ps over 14715 registers, span 57.8 ps; 2763 port registers from -21.1 to +30.3 ps
+    clock grt clock-pin slew: worst 74.9 ps at g_core[2].u_core.outstanding[48]$_SDFF_PP0_/CLK
+
+Seven of core 1's eight copies stay +18.5 to +24.4 ps late after the final route. Three of them
+hang on ``clknet_5_7_0_clk``, whose rule the first route dropped, and the other four on
+``clknet_5_4_0_clk`` and ``clknet_split_3``; why those four are late was not traced. At the
+stage's end the window is
+-21.1 to +30.3 ps at SS (release 1.3: -21.7 to +31.7 ps), and the worst clock-pin slew at SS is
+74.9 ps on an ungated leaf of 11 registers within 34 by 7 um (release 1.3: 50.6 ps).
+
+Clock first through the whole stage
+-----------------------------------
+
+The same post-tree database went through the whole global-route stage in a side run at 6
+threads, with the stage's ``route_all`` changed to route the clock nets first in both the first
+and the final route, each step else unchanged. Each route sets every other net aside as special
+(with its old guides taken off, since the detailed router routes every net that has guides),
+routes the clock nets globally, lays their wires in two detailed rounds, routes the other nets
+around the wires, then takes the wires off and reads back one segment file of the clock-alone
+routes and the other nets' routes, so that the estimate and the later steps see every net's
+route. Two runs failed first and were fixed:
+
+- With the old guides left on the nets set aside, the final route's clock wiring became a
+  detailed route of the whole design (``Completing 50% with 23101 violations`` after 11 min,
+  12 GB); it was stopped at 45 min.
+- With ``pin_access`` run once before the first route, the final route's clock pins kept the
+  access points of the unrepaired placement, and reading the segments back stopped the stage
+  (``[ERROR GRT-0263] Pin(s) u_store.bank_rdata\[576\]$_DFF_P_/CLK not covered in net
+  clknet_gated_239.``). Each route now finds the access points first.
+
+The third run ended in 42 min 34 s at 8.46 GB, with no GRT-0273 line in either route::
+
+    global_route: first route of the clock nets took the spaced rule off 0 nets
+    global_route: final route, 1429 of 1429 clock nets with wires
+    Total          7445701       2391485           32.12%             0 /  0 /  0
+    clock grt clk slow: mean arrival 527.6 ps over 14715 registers, span 41.2 ps; 2763 port registers from -15.3 to +18.1 ps
+    clock grt clk fast: mean arrival 316.2 ps over 14715 registers, span 26.8 ps; 2763 port registers from -9.7 to +11.5 ps
+    clock grt clock-pin slew: worst 44.2 ps at g_core[2].u_core.u_data_gate.u_icg_1/CLK
+
+New sessions that read the stage's databases read the same clock lines to 0.1 ps, so the later
+stages see the routes that the stage timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage, same post-tree database
+     - Joint (trial build)
+     - Clock first (side run)
+   * - Spaced rule dropped (GRT-0273)
+     - 2 nets
+     - 0
+   * - Final route overflow
+     - 0
+     - 0
+   * - Port registers at SS, after the first route
+     - -31.0 to +42.4 ps
+     - -15.4 to +18.0 ps
+   * - Port registers at SS and FF, at the stage's end
+     - -21.1 to +30.3 ps, -14.4 to +23.0 ps
+     - -15.3 to +18.1 ps, -9.7 to +11.5 ps
+   * - Worst clock-pin slew at SS, at the stage's end
+     - 74.9 ps
+     - 44.2 ps
+   * - func setup at SS and hold at FF, at the stage's end
+     - -39.4 ps, -7.0 ps
+     - -11.4 ps, +0.9 ps
+   * - Port repeater nets over 1.10 times their box
+     - 2 of 7, worst 1.71
+     - 0 of 7, worst 1.03
+   * - Tree nets over 40 um, over 1.10 times their Steiner tree
+     - 13 of 75, worst 1.78
+     - 0 of 75, worst 1.07
+   * - Stage time and peak memory
+     - about 61 min at 8 threads, not measured
+     - 42 min 34 s at 6 threads, 8.46 GB
+
+The clock-first stage is now flow/global_route.tcl, since it has run once through the whole
+stage. The joint route is kept nowhere else. Its later stages (repair on the global routes,
+detailed route, extraction) had not finished on the side run's database when this record was
+written, so the detailed route of clock nets laid first is still to be seen in a full build.

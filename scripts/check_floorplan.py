@@ -125,7 +125,8 @@ proc loads {net {depth 0}} {
   return $found
 }
 
-proc clock_port {iterm} {
+# Follow a pin back to a port, through buffers and inverters and, unless buffered_only, clock gates
+proc trace_port {iterm {buffered_only 0}} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
@@ -136,6 +137,11 @@ proc clock_port {iterm} {
     }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
+    if {$buffered_only} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+      set iterm [$inst findITerm A]
+      continue
+    }
     set next [$inst findITerm CLK]
     if {$next eq "NULL"} { set next [$inst findITerm A] }
     if {$next eq "NULL"} { return "" }
@@ -188,30 +194,12 @@ foreach bterm [$block getBTerms] {
   }
   set clocks {}
   foreach flop $flops {
-    lappend clocks [clock_port [$flop findITerm CLK]]
+    lappend clocks [trace_port [$flop findITerm CLK]]
   }
   puts $out "chain $chain\t[llength $flops]\t$end\t[lsort -unique $clocks]\t[expr {$fanout == 1 && $data_loads == 1}]\t[expr {$last eq {} ? {} : [$last getName]}]"
   foreach flop $flops {
     puts $out "link [$flop getName]"
   }
-}
-
-# Follow a pin back through buffers and inverters alone to a port
-proc buffered_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
-    set iterm [$inst findITerm A]
-  }
-  return ""
 }
 
 # Spare cells with the drivers of their inputs and the loads of their outputs
@@ -245,8 +233,8 @@ foreach inst [$block getInsts] {
       lappend outputs "$pin=$loads"
     }
   }
-  set clock [expr {[$inst findITerm CLK] eq "NULL" ? "-" : [buffered_port [$inst findITerm CLK]]}]
-  set enable [expr {[$inst findITerm SE] eq "NULL" ? "-" : [buffered_port [$inst findITerm SE]]}]
+  set clock [expr {[$inst findITerm CLK] eq "NULL" ? "-" : [trace_port [$inst findITerm CLK] 1]}]
+  set enable [expr {[$inst findITerm SE] eq "NULL" ? "-" : [trace_port [$inst findITerm SE] 1]}]
   puts $out "spare [$inst getName]\t[[$inst getMaster] getName]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]\t[$inst isDoNotTouch]\t[join $inputs]\t[join $outputs]\t$clock\t$enable\t$supplies"
 }
 close $out

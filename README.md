@@ -37,12 +37,21 @@ Releases 1.0 to 1.3 are superseded. Release 1.4 stays the block of revision 0.
 ## Release 2.0
 
 Release 2.0 is a new layout of revision 1, built on main and not yet signed off. It keeps
-release 1.5's outline, pins, macro row and power grid. It adds 22 islands of spare cells
-fixed before global placement (design specification, Spare cells), gated clock branches built
-from an SLVT gate and BUFx12f buffers, with a heavy gate trunk split by a second copy of its
-gate (design specification, Gated branches), and a formal proof that the surviving mutant of
-revision 1 changes no output (`make prove-mutant`). Its first trial build is running, and no
-figure of it is known yet. The trial build's figures follow in runs/revision2.rst.
+release 1.5's outline, pins, macro row and power grid, and adds:
+- 22 islands of 16 spare cells, fixed before global placement, whose 44 scan flops are chained
+  like any other (design specification, Spare cells);
+- gated clock branches built from an SLVT gate and BUFx12f buffers, so that they arrive with
+  the ungated tree, and a heavy gate trunk split by a second copy of its gate (design
+  specification, Gated branches);
+- a global route that lays the clock nets first and routes the signal nets around them;
+- a formal proof that the surviving mutant of revision 1 changes no output (`make prove-mutant`).
+
+The first build from an empty build folder (commit 48839b9, with the joint global route) and a
+side run of the clock-first global route on its post-tree database are recorded in
+runs/revision2.rst. At the end of the global-route stage the port registers lay from -21.1 to
++30.3 ps of the mean at SS with the joint route and from -15.3 to +18.1 ps with the clock nets
+routed first, and the worst clock-pin slew at SS was 74.9 and 44.2 ps. TRIAL_DETAIL
+The signoff/pending list names what this build missed.
 
 ## Targets and results of release 1.5
 
@@ -101,8 +110,15 @@ Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 - One mutant of revision 1 survives every bench run. `make prove-mutant` now proves that it
   changes no output of the sequencer.
 
-Open on main: the clean `make signoff` of release 2.0 and its release run, the trial of a
-clock route ahead of the signal nets, and the detours above. Also open for both releases:
+Open on main (runs/revision2.rst):
+- The clean `make signoff` of release 2.0 from an empty build folder, its record rows, views,
+  results and release run.
+- The port-register window on the extracted route before the threshold swaps
+  (`make check-clock-tree-before-swaps`), which the first build did not reach.
+- The clock-first global route has run once through its stage, but not yet through the
+  detailed route of a full build.
+
+Also open for both releases:
 - The timing models' tables span 4 to 240 ps and 0.5 to 96 fF, and they carry no arc for the
   path-delay bounds inside the block (integration notes, Timing models).
 - `LANES` is fixed at 4, since only 4 lanes meet the 1,350-cycle spill, so the 2-lane trial
