@@ -190,8 +190,8 @@ Helpers' runs shared the machine with it, so its stage times are longer than rel
      - 21 min 24 s
      - func WNS +31.3 ps at SS, hold +4.1 ps at FF
    * - Detailed route and fill
-     - RESULT_DETAIL
-     - RESULT_DETAIL_GAVE
+     - not ended at landing
+     - 2,033 markers after 10 of at most 25 rounds, see below
 
 On the global routes the cores' data-gate branches now arrive with the tree: after the final
 route the stage's balance read the 37 branches that carry port registers from -8.8 to +27.4 ps
@@ -282,3 +282,28 @@ The clock-first stage is now flow/global_route.tcl, since it has run once throug
 stage. The joint route is kept nowhere else. Its later stages (repair on the global routes,
 detailed route, extraction) had not finished on the side run's database when this record was
 written, so the detailed route of clock nets laid first is still to be seen in a full build.
+
+Detailed route of the trial
+---------------------------
+
+The detailed route of the trial build converged more slowly than release 1.3's. Its markers
+after each round::
+
+    trial build:  19063 16159 7882 6467 5696 4832 4408 4222 3846 2033
+    release 1.3:  41934  9692 7046  842  348  225  145   98   58   27
+
+The report after the tenth round (``route_drc.rpt-10.rpt``) puts 1,985 of the 2,033 markers
+below y = 10 um, at the south pin edge, and 1,629 of them between x = 120 and 160 um, under
+core 1's pins. They are end-of-line keep-outs on M2 to M5 (837), shorts on M2 to M4 (596) and
+spacing. None lies within 4 um of a spare cell. The cause was not traced before this landing,
+so the extraction before the threshold swaps, the routed-buffer stage and the window check
+``make check-clock-tree-before-swaps`` were not reached, and the window stands in signoff/pending
+with the global-route stage's figures.
+
+Not run in this landing
+-----------------------
+
+``make signoff`` and ``signoff run`` on the new layout, the threshold-swap stage, the final
+database, views and timing models, the scan flush, four-state reset check and Vt mix on a
+final netlist, the BIST and readback results, ``make clock-net-lengths`` on the new routes, and
+the detailed route with the clock nets laid first.
