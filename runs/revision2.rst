@@ -295,7 +295,11 @@ after each round::
 The report after the tenth round (``route_drc.rpt-10.rpt``) puts 1,985 of the 2,033 markers
 below y = 10 um, at the south pin edge, and 1,629 of them between x = 120 and 160 um, under
 core 1's pins. They are end-of-line keep-outs on M2 to M5 (837), shorts on M2 to M4 (596) and
-spacing. None lies within 4 um of a spare cell. The cause was not traced before this landing,
+spacing. None lies within 4 um of a spare cell, and the markers spread over many nets. After the
+repairs on the global routes the cells in that strip (x = 120 to 160 um, y = 0 to 10 um, taps
+and fillers aside) cover 69.5% of it, against 62.3% in release 1.3's database of the same stage,
+and the neighbouring strips are 2 to 6 points denser too. Why placement and repair put more
+there was not traced before this landing,
 so the extraction before the threshold swaps, the routed-buffer stage and the window check
 ``make check-clock-tree-before-swaps`` were not reached, and the window stands in signoff/pending
 with the global-route stage's figures.
