@@ -50,8 +50,9 @@ The first build from an empty build folder (commit 48839b9, with the joint globa
 side run of the clock-first global route on its post-tree database are recorded in
 runs/revision2.rst. At the end of the global-route stage the port registers lay from -21.1 to
 +30.3 ps of the mean at SS with the joint route and from -15.3 to +18.1 ps with the clock nets
-routed first, and the worst clock-pin slew at SS was 74.9 and 44.2 ps. Its detailed route had not ended at this landing (2,033 markers after 10 of at most 25 rounds,
-almost all at the south pin edge under core 1), so the window before the threshold swaps was not
+routed first, and the worst clock-pin slew at SS was 74.9 and 44.2 ps. The first build's
+detailed route had not ended at this landing (2,033 markers after 10 of at most 25 rounds, almost
+all at the south pin edge under core 1), so the window before the threshold swaps was not
 measured, and signoff/pending lists it.
 
 ## Targets and results of release 1.5
