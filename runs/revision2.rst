@@ -279,9 +279,10 @@ stages see the routes that the stage timed.
      - 42 min 34 s at 6 threads, 8.46 GB
 
 The clock-first stage is now flow/global_route.tcl, since it has run once through the whole
-stage. The joint route is kept nowhere else. Its later stages (repair on the global routes,
-detailed route, extraction) had not finished on the side run's database when this record was
-written, so the detailed route of clock nets laid first is still to be seen in a full build.
+stage. The joint route is kept nowhere else. The side run's repair on the global routes ended
+with func setup +13.3 ps at SS and hold +11.3 ps at FF (trial build: +31.3 and +4.1 ps). Its
+detailed route had not ended when this record was written, so the detailed route of clock nets
+laid first is still to be seen in a full build.
 
 Detailed route of the trial
 ---------------------------
