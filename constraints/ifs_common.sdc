@@ -30,6 +30,10 @@ set_case_analysis $scan_held [get_ports scan_mode]
 
 # BIST select registers: each SRAM wrapper's select register is held by case analysis on its output,
 # at 0 in func and shift (functional macro ports) and at 1 in mbist. The flop has only QN.
+# Reason: the select changes only in cycles in which the macro is not enabled from either side of
+# its port mux. The BIST controller raises the select a cycle before its first enable and drops it
+# six cycles after its last, and no functional access runs while BIST selects the macros. The
+# testbench checks this at every wrapper in every cycle of every run.
 set select_pins {}
 foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
   set wrapper [regsub {\.u_macro$} [get_full_name $macro] {}]

@@ -24,7 +24,7 @@ module sequencer_mutant (
   input  logic        readback_done,
   input  logic        readback_ok,
   input  logic        test_done,
-  input  logic        test_sig_mismatch,
+  input  logic        test_sig_fail,
   input  logic        test_fabric_error,
   input  logic        test_fabric_timeout,
   input  logic        bist_done,
