@@ -26,16 +26,19 @@ RESULTS_LIBERTY_GROUPS := INVBUF_%_SS_nldm_220122 SIMPLE_%_SS_nldm_211120 AO_%_S
 RESULTS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,$(RESULTS_LIBERTY_GROUPS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)).lib*)))
 
 # Select the RTL, or a netlist with cell models from the kit's Liberty functions
+# A flat netlist has no SRAM wrappers, so its build leaves out the select check bound into them.
 ifeq ($(NETLIST),)
 RESULTS_SIM := $(RESULTS_DIR)/rtl
 RESULTS_DESIGN := $(RESULTS_RTL)
 RESULTS_CELLS :=
 RESULTS_LABEL := rtl
+RESULTS_DEFINES :=
 else
 RESULTS_SIM := $(RESULTS_DIR)/gate
 RESULTS_DESIGN := $(NETLIST)
 RESULTS_CELLS := $(RESULTS_SIM)/cells.v
 RESULTS_LABEL := $(NETLIST)
+RESULTS_DEFINES := +define+IFS_FLAT_NETLIST
 endif
 
 RESULTS_BIN := $(RESULTS_SIM)/ifs_tb
@@ -57,7 +60,7 @@ $(RESULTS_BIN): $(RESULTS_MODELS) $(RESULTS_CELLS) $(RESULTS_DESIGN) $(RESULTS_T
 	@test -z "$(NETLIST)" -o -f "$(NETLIST)" || (echo "netlist $(NETLIST) is missing"; exit 1)
 	mkdir -p $(RESULTS_SIM)
 	@echo "results: building $(RESULTS_LABEL) with $(RESULTS_THREADS) threads"
-	$(RESULTS_VERILATOR) -Mdir $(RESULTS_SIM)/obj -o ../ifs_tb \
+	$(RESULTS_VERILATOR) $(RESULTS_DEFINES) -Mdir $(RESULTS_SIM)/obj -o ../ifs_tb \
 	  $(RESULTS_CELLS) $(RESULTS_MODELS) $(RESULTS_DESIGN) $(RESULTS_TB) > $(RESULTS_SIM)/build.log 2>&1 \
 	  || (tail -40 $(RESULTS_SIM)/build.log; exit 1)
 

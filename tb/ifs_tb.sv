@@ -837,6 +837,8 @@ module ifs_tb;
     report_bist();
     service(3, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
     check_signatures_passed();
+
+    bist_at_window_end();
   endtask
 
   // Drain, scoreboard and hold_ack
@@ -941,6 +943,29 @@ module ifs_tb;
     wait_cycles(100);
     service(0, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
     progress($sformatf("holds rose %0d cycles after issue stop", core_status[0].hold_rise_time - core_status[0].clamp_rise_time));
+    default_cores();
+
+    progress("drain watchdog expiry swept across a CANCEL");
+    core_config[1].traffic = 0;
+    core_config[1].hold_delay = 1000000;
+    wait_cycles(200);
+    begin
+      int timeouts [$];
+      int ends [$];
+      logic [31:0] statuses [$];
+      for (int timeout = 40; timeout <= 140; timeout++) begin
+        int duration;
+        logic [31:0] status;
+        drain_cancel_point(1, timeout, duration, status);
+        timeouts.push_back(timeout);
+        ends.push_back(duration);
+        statuses.push_back(status);
+      end
+      check_meeting("drain watchdog and CANCEL", timeouts, ends, statuses, ST_DRAIN_TIMEOUT, ST_DRAIN_TIMEOUT | ST_CANCELLED, ST_CANCELLED, STATUS_DEFINED);
+    end
+    clear_status();
+    drain_timeout = 4096;
+    configure();
     default_cores();
   endtask
 
@@ -1214,6 +1239,10 @@ module ifs_tb;
     wait_window_end();
     service(1, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
     check_signatures_passed();
+
+    progress("rst_n in TEST after a signature mismatch");
+    load_patterns(6, 2);
+    reset_after_mismatch(2);
   endtask
 
   localparam logic [31:0] ID_VALUE = 32'h49465314;
@@ -1587,6 +1616,9 @@ module ifs_tb;
     progress("single-bit errors swept over every lane and codeword bit");
     load_patterns(1, 1);
     inject_sweep(2);
+
+    progress("second ECC_INJECT write swept across the first flip of a spill");
+    inject_at_flip(3);
   endtask
 
   // Signatures, refills and the TEST watchdog
@@ -1642,6 +1674,40 @@ module ifs_tb;
     if (core_status[2].patterns_checked >= pattern_count) begin
       bench_fail("TEST ran to the end despite the watchdog");
     end
+    test_timeout = 32'h00100000;
+    configure();
+
+    // Keep every service alike, so that a CANCEL at a fixed delay acts at a fixed cycle of TEST
+    progress("TEST watchdog swept across a CANCEL and across the end of the run");
+    load_patterns(8, 2);
+    core_config[2].traffic = 0;
+    fabric.latency_min = 20;
+    fabric.latency_max = 20;
+    wait_cycles(200);
+    begin
+      int duration;
+      int offset;
+      int cancelled;
+      int complete;
+      logic [31:0] status;
+      bit finished;
+      test_exit_point(2, 100, -1, duration, status, finished);
+      offset = duration - 100;
+      test_exit_point(2, 32'h00100000, 300, duration, status, finished);
+      cancelled = duration;
+      test_exit_point(2, 32'h00100000, -1, duration, status, finished);
+      complete = duration;
+      progress($sformatf("TEST ends %0d cycles after the watchdog's time-out, %0d cycles into TEST for the CANCEL, %0d for the whole run", offset, cancelled, complete));
+      test_exit_sweep("TEST watchdog and CANCEL", 2, cancelled - offset - 10, cancelled - offset + 10, 300,
+                      ST_DONE | ST_TEST_WATCHDOG | ST_TEST_ABORTED, ST_DONE | ST_TEST_WATCHDOG | ST_TEST_ABORTED, ST_DONE | ST_TEST_ABORTED,
+                      STATUS_DEFINED & ~ST_CANCEL_IGNORED);
+      test_exit_sweep("TEST watchdog and run complete", 2, complete - offset - 10, complete - offset + 10, -1,
+                      ST_DONE | ST_TEST_WATCHDOG | ST_TEST_ABORTED, ST_DONE | ST_TEST_WATCHDOG | ST_TEST_ABORTED, ST_DONE,
+                      STATUS_DEFINED);
+    end
+    default_cores();
+    fabric.latency_min = 1;
+    fabric.latency_max = 8;
     test_timeout = 32'h00100000;
     configure();
 
@@ -2546,6 +2612,21 @@ module ifs_tb;
     bist_for_results(fails, cycles);
     report_macros("none", fails, cycles, 32'h0);
     $display("FIGURE mbist_cycles %0d", cycles);
+
+    // A flat netlist has no wrappers to bind the select check into
+`ifdef IFS_FLAT_NETLIST
+    if (select_checks == 0) begin
+      progress("no BIST select check bound, as in a flat netlist");
+    end else begin
+      bench_fail($sformatf("%0d BIST select checks bound into a flat netlist", select_checks));
+    end
+`else
+    if (select_checks != 22 || select_changes < 44) begin
+      bench_fail($sformatf("%0d BIST select checks saw %0d select changes, 22 and 44 at least expected", select_checks, select_changes));
+    end else begin
+      progress($sformatf("BIST select checks in %0d wrappers saw %0d select changes", select_checks, select_changes));
+    end
+`endif
   endtask
 
   // One stuck cell in each selected macro in turn, then a clean BIST
@@ -2787,6 +2868,460 @@ module ifs_tb;
     end
   endtask
 
+  // Check a time-out swept one cycle at a time across another event that ends the same phase
+  // Each point gives the cycles from a fixed reference to the end of the phase. The first point
+  // must end by the expiry and the last one by the other event, so their ends give the expiry's
+  // offset and the other event's cycle, and the events meet where the two agree. This takes both
+  // events to leave the phase by the same path, as two causes of a release or of an abort do.
+  task automatic check_meeting(input string what, input int timeouts [$], input int ends [$], input logic [31:0] statuses [$],
+                               input logic [31:0] expiry_bits, input logic [31:0] both_bits, input logic [31:0] other_bits,
+                               input logic [31:0] care);
+    int offset;
+    int other;
+    int meeting;
+    offset = ends[0] - timeouts[0];
+    other = ends[ends.size() - 1];
+    meeting = other - offset;
+    if (meeting <= timeouts[0] || meeting >= timeouts[timeouts.size() - 1]) begin
+      bench_fail($sformatf("%s: the sweep of %0d to %0d misses the meeting at %0d", what, timeouts[0], timeouts[timeouts.size() - 1], meeting));
+    end
+    foreach (timeouts[i]) begin
+      int expected_end;
+      logic [31:0] expected;
+      string order;
+      expected_end = (timeouts[i] + offset < other) ? timeouts[i] + offset : other;
+      if (ends[i] != expected_end) begin
+        bench_fail($sformatf("%s: time-out %0d ended the phase after %0d cycles, %0d expected from the first and last points", what, timeouts[i], ends[i], expected_end));
+      end
+      if (timeouts[i] < meeting) begin
+        expected = expiry_bits;
+        order = "expiry first";
+      end else if (timeouts[i] == meeting) begin
+        expected = both_bits;
+        order = "both in one cycle";
+      end else begin
+        expected = other_bits;
+        order = "expiry later";
+      end
+      if (((statuses[i] ^ expected) & care) != 0) begin
+        bench_fail($sformatf("%s: time-out %0d (%s): STATUS %08x, expected %08x under mask %08x", what, timeouts[i], order, statuses[i], expected, care));
+      end
+    end
+    progress($sformatf("%s: the events meet at a time-out of %0d, STATUS %08x there", what, meeting, statuses[meeting - timeouts[0]]));
+  endtask
+
+  // SERVICE and CANCEL back to back while the core holds back cK_hold_ack
+  task automatic drain_cancel_point(input int core, input int timeout, output int duration, output logic [31:0] status);
+    core_status_t earlier;
+    earlier = core_status[core];
+    wr(REG_DRAIN_TIMEOUT, timeout);
+    clear_status();
+    start_service(core);
+    wr(REG_COMMAND, CMD_CANCEL);
+    wait_cycles(20);
+    if (clamp[core] != 4'b0000 || core_status[core].clamp_rises != earlier.clamp_rises + 1) begin
+      bench_fail($sformatf("drain time-out %0d with CANCEL: core %0d clamp %04b after %0d rises", timeout, core, clamp[core], core_status[core].clamp_rises - earlier.clamp_rises));
+    end
+    if (core_status[core].spills_started != earlier.spills_started) begin
+      bench_fail($sformatf("drain time-out %0d with CANCEL: the spill started", timeout));
+    end
+    duration = int'(core_status[core].clamp_fall_time - core_status[core].clamp_rise_time);
+    rd(REG_STATUS, status);
+    expect_reg(REG_STATE, 32'h0, 32'h000000CF, $sformatf("STATE after drain time-out %0d with CANCEL", timeout));
+  endtask
+
+  // Check a TEST watchdog swept across the end of the run
+  // The end of the run and the watchdog leave TEST by paths of different length, so the cycle in
+  // which they meet cannot be told at the pins. Every point must set the watchdog's bits or end a
+  // complete run without them, and the watchdog's points come first.
+  task automatic check_run_end(input string what, input int timeouts [$], input int ends [$], input logic [31:0] statuses [$],
+                               input bit finished [$], input logic [31:0] expiry_bits, input logic [31:0] other_bits,
+                               input logic [31:0] care);
+    int offset;
+    int other;
+    int last_expiry;
+    offset = ends[0] - timeouts[0];
+    other = ends[ends.size() - 1];
+    last_expiry = -1;
+    foreach (timeouts[i]) begin
+      int bound;
+      bound = (timeouts[i] + offset < other) ? timeouts[i] + offset : other;
+      if (ends[i] > bound) begin
+        bench_fail($sformatf("%s: time-out %0d ended TEST after %0d cycles, later than either cause alone (%0d)", what, timeouts[i], ends[i], bound));
+      end
+      if (((statuses[i] ^ expiry_bits) & care) == 0) begin
+        if (last_expiry != i - 1) begin
+          bench_fail($sformatf("%s: time-out %0d sets the watchdog's bits after a time-out that did not", what, timeouts[i]));
+        end
+        last_expiry = i;
+      end else if (((statuses[i] ^ other_bits) & care) == 0) begin
+        if (!finished[i]) begin
+          bench_fail($sformatf("%s: time-out %0d: STATUS %08x without the watchdog's bits, and the run was not complete", what, timeouts[i], statuses[i]));
+        end
+      end else begin
+        bench_fail($sformatf("%s: time-out %0d: STATUS %08x, expected %08x or %08x under mask %08x", what, timeouts[i], statuses[i], expiry_bits, other_bits, care));
+      end
+    end
+    if (last_expiry < 0 || last_expiry == timeouts.size() - 1) begin
+      bench_fail($sformatf("%s: the sweep of %0d to %0d does not cross the end of the run", what, timeouts[0], timeouts[timeouts.size() - 1]));
+    end
+    progress($sformatf("%s: the last time-out that sets the watchdog's bits is %0d, TEST then ends after %0d cycles", what, timeouts[last_expiry], ends[last_expiry]));
+  endtask
+
+  // Service with a TEST watchdog and a CANCEL at a fixed cycle of TEST
+  // A negative delay leaves the CANCEL out.
+  task automatic test_exit_point(input int core, input int timeout, input int cancel_delay, output int duration, output logic [31:0] status, output bit finished);
+    core_status_t earlier;
+    longint entry;
+    longint leave;
+    logic [31:0] low;
+    logic [31:0] high;
+    earlier = core_status[core];
+    wr(REG_TEST_TIMEOUT, timeout);
+    clear_status();
+    fork
+      start_service(core);
+      begin
+        while (clamp[core] != 4'b1111) begin
+          @(posedge clk);
+        end
+        entry = cycle;
+        fork
+          begin
+            while (!core_reset[core]) begin
+              @(posedge clk);
+            end
+            leave = cycle;
+          end
+          begin
+            if (cancel_delay >= 0) begin
+              wait_cycles(cancel_delay);
+              wr(REG_COMMAND, CMD_CANCEL);
+            end
+          end
+        join
+      end
+    join
+    duration = int'(leave - entry);
+    end_service(core, earlier, OUT_ADMIT, ST_DONE, ST_DONE, 1, 0);
+    rd(REG_STATUS, status);
+
+    // Take the run as complete when every pattern was shifted and the last signature compared
+    rd(REG_MISR_LO, low);
+    rd(REG_MISR_HI, high);
+    finished = core_status[core].patterns_checked == pattern_count && core_status[core].unload_complete && {high, low} == signature[pattern_count - 1];
+  endtask
+
+  // Sweep TEST_TIMEOUT across a CANCEL at a fixed cycle of TEST, or across the end of the run
+  task automatic test_exit_sweep(input string what, input int core, input int first, input int last, input int cancel_delay,
+                                 input logic [31:0] expiry_bits, input logic [31:0] both_bits, input logic [31:0] other_bits,
+                                 input logic [31:0] care);
+    int timeouts [$];
+    int ends [$];
+    logic [31:0] statuses [$];
+    bit finished [$];
+    progress($sformatf("%s: TEST_TIMEOUT from %0d to %0d", what, first, last));
+    for (int timeout = first; timeout <= last; timeout++) begin
+      int duration;
+      logic [31:0] status;
+      bit complete;
+      test_exit_point(core, timeout, cancel_delay, duration, status, complete);
+      progress($sformatf("TEST_TIMEOUT %0d: TEST ended after %0d cycles, STATUS %08x, run %s", timeout, duration, status, complete ? "complete" : "cut short"));
+      timeouts.push_back(timeout);
+      ends.push_back(duration);
+      statuses.push_back(status);
+      finished.push_back(complete);
+    end
+    if (cancel_delay >= 0) begin
+      check_meeting(what, timeouts, ends, statuses, expiry_bits, both_bits, other_bits, care);
+    end else begin
+      check_run_end(what, timeouts, ends, statuses, finished, expiry_bits, other_bits, care);
+    end
+  endtask
+
+  localparam int MISMATCH_REACH = 12;
+
+  // Reset around and after the compare of a mismatching signature
+  // Each service resumes from the record. The compare follows the last unload shift of its group
+  // by the two-cycle channel round trip, so a reset from MISMATCH_REACH cycles after that shift on
+  // must find the mismatch in the record. A reset 8 shifts before the end of the unload comes
+  // before the compare and must admit the core. One near the compare may do either, but no later
+  // reset may admit it again.
+  task automatic reset_after_mismatch(int core);
+    int length;
+    int targets [$];
+    int delays [$];
+    int first_fenced;
+    int admitted;
+    length = 32 * stimulus_per_pattern;
+    targets.push_back(2 * length - 8);
+    delays.push_back(0);
+    for (int ahead = 3; ahead > 0; ahead--) begin
+      targets.push_back(2 * length - ahead);
+      delays.push_back(0);
+    end
+    for (int delay = 0; delay <= MISMATCH_REACH; delay++) begin
+      targets.push_back(2 * length);
+      delays.push_back(delay);
+    end
+    targets.push_back(2 * length);
+    delays.push_back(150);
+    targets.push_back(3 * length + 20);
+    delays.push_back(0);
+    targets.push_back(pattern_count * length + length / 2);
+    delays.push_back(0);
+    core_config[core].flip_response = 1;
+    core_config[core].flip_pattern = 0;
+    core_config[core].flip_shift = 5;
+    core_config[core].flip_channel = 7;
+    first_fenced = -1;
+    admitted = 0;
+    foreach (targets[i]) begin
+      core_status_t earlier;
+      logic [31:0] state;
+      int shifts;
+      string point;
+      point = $sformatf("rst_n %0d cycles after shift %0d of TEST", delays[i], targets[i]);
+      earlier = core_status[core];
+      clear_status();
+      fork
+        start_service(core);
+        begin
+          wait_count("test", core, COUNT_SHIFTS, earlier.shifts + targets[i], 40000);
+          wait_cycles(delays[i]);
+          pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+          shifts = core_status[core].shifts;
+        end
+      join
+      wr(REG_BRIDGE_STATUS, 32'h1);
+      snapshot_valid = 0;
+      configure();
+      wait_end(state, 400000);
+      point = $sformatf("%s (%0d shifts at the pins)", point, shifts - earlier.shifts);
+      if (state[3:0] == PHASE_FENCED) begin
+        end_service(core, earlier, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH | ST_RESET_RESUME, STATUS_DEFINED & ~ST_TEST_ABORTED, 1, 0);
+        if (shifts - earlier.shifts < 2 * length) begin
+          bench_fail($sformatf("%s: fenced before the unload of signature 0 was complete", point));
+        end
+        if (first_fenced < 0) begin
+          first_fenced = i;
+        end
+        progress($sformatf("%s: FENCED with SIGNATURE_MISMATCH", point));
+        release_fence(core);
+      end else begin
+        if (targets[i] > 2 * length || (targets[i] == 2 * length && delays[i] >= MISMATCH_REACH) || first_fenced >= 0) begin
+          bench_fail($sformatf("%s, after signature 0 mismatched: STATE %08x, the core was not fenced", point, state));
+        end
+        end_service(core, earlier, OUT_ADMIT, ST_DONE | ST_RESET_RESUME, STATUS_DEFINED & ~ST_TEST_ABORTED, 1, 0);
+        progress($sformatf("%s: admitted, as for a reset before the compare", point));
+        admitted++;
+      end
+      if (i == 0 && admitted == 0) begin
+        bench_fail($sformatf("%s, before the unload of signature 0 ended: the core was fenced", point));
+      end
+      if (core_status[core].shifts != shifts) begin
+        bench_fail($sformatf("%s: TEST ran again after the reset", point));
+      end
+      if (core_status[core].reset_pulses == earlier.reset_pulses) begin
+        bench_fail($sformatf("%s: no core reset before the resumed fill", point));
+      end
+      wait_window_end();
+    end
+    core_config[core].flip_response = 0;
+    progress($sformatf("the first reset that found the mismatch fell %0d cycles after shift %0d, the last unload shift of signature 0 is %0d",
+                       delays[first_fenced], targets[first_fenced], 2 * length));
+  endtask
+
+  // BIST_START swept across the end of the resume window with a SERVICE held
+  // Each BIST_START must either run BIST or be refused with REFUSED_BIST, and exactly one of BIST
+  // and the held SERVICE of core 0 runs.
+  task automatic bist_at_window_end();
+    int window_delay;
+    int bist_runs;
+    int bist_refused;
+    logic [31:0] state;
+    progress("BIST_START swept across the end of the window with a SERVICE held");
+    pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+    configure();
+    start_service(0);
+    wait_clamp(0, 4'b0001, 8000);
+    window_delay = int'(core_status[0].clamp_rise_time - release_cycle);
+    wr(REG_COMMAND, CMD_CANCEL);
+    wait_cycles(40);
+    bist_runs = 0;
+    bist_refused = 0;
+    for (int base = -24; base <= -4; base += 10) begin
+      for (int shift = 0; shift < 10; shift++) begin
+        longint window_end;
+        longint request;
+        int offset;
+        int rises;
+        int cycles;
+        realtime start;
+        clear_status();
+        @(posedge reg_clk);
+        wait_cycles(shift);
+        pulse_reset(RESET_CLK, reset_length(RESET_CLK));
+        configure();
+        rises = core_status[0].clamp_rises;
+        start_service(0);
+        window_end = release_cycle + window_delay;
+        while (cycle < window_end + base) begin
+          @(posedge clk);
+        end
+        fork
+          wr(REG_COMMAND, CMD_BIST);
+          begin
+            wait (reg_req == 1'b1);
+            request = cycle;
+          end
+        join
+        start = master.ack_time;
+        offset = int'(request - window_end);
+        while (cycle < window_end + 40) begin
+          @(posedge clk);
+        end
+        rd(REG_STATE, state);
+        if (state[3:0] == PHASE_BIST) begin
+          wait_bist_done(start, cycles);
+          if (core_status[0].clamp_rises != rises) begin
+            bench_fail($sformatf("BIST_START %0d cycles from the window end: BIST ran and the held SERVICE clamped core 0", offset));
+          end
+          expect_status(ST_REFUSED_BIST, STATUS_DEFINED, $sformatf("STATUS after BIST_START %0d cycles from the window end, BIST run and the held SERVICE refused", offset));
+          progress($sformatf("BIST_START %0d cycles from the window end: BIST ran, the held SERVICE was refused", offset));
+          bist_runs++;
+        end else if (core_status[0].clamp_rises == rises + 1) begin
+          expect_status(ST_REFUSED_BIST, ST_REFUSED_BIST | ST_DONE | ST_CANCELLED, $sformatf("STATUS after BIST_START %0d cycles from the window end, the held SERVICE accepted", offset));
+          wr(REG_COMMAND, CMD_CANCEL);
+          wait_cycles(40);
+          expect_reg(REG_STATE, 32'h0, (32'h1 << STATE_BIST_DONE) | 32'h4F, $sformatf("STATE after BIST_START %0d cycles from the window end and a CANCEL of the service", offset));
+          progress($sformatf("BIST_START %0d cycles from the window end: refused, the held SERVICE ran", offset));
+          bist_refused++;
+        end else begin
+          bench_fail($sformatf("BIST_START %0d cycles from the window end: neither BIST nor the held SERVICE runs (STATE %08x)", offset, state));
+        end
+      end
+    end
+    progress($sformatf("%0d BIST runs and %0d BIST_START refusals around the window end", bist_runs, bist_refused));
+  endtask
+
+  // Data beat of an image beat, counting line and register beats only
+  function automatic int data_beat(int beat);
+    if (beat >= 1152) begin
+      return beat - 128;
+    end
+    return 8 * (beat / 9) + beat % 9;
+  endfunction
+
+  localparam int INJECT_REACH = 48;
+
+  // Second ECC_INJECT write swept across the first flip of a spill
+  // The first injection flips the first data beat. The write wins in the flip's cycle, and an
+  // armed injection lands on the next data beat, so the double error in lane 2 loses the state
+  // wherever the write falls. A write before the flip replaces the first injection, whose single
+  // error is then never made.
+  task automatic inject_at_flip(int core);
+    int requests [$];
+    int beats [$];
+    int first_beat;
+    int last_beat;
+    core_config[core].traffic = 0;
+    wait_cycles(200);
+    for (int i = 0; i < INJECT_REACH; i++) begin
+      fill_error_mask[core][i][64 * 2 + 30 +: 2] = 2'b11;
+    end
+    for (int delay = 22; delay <= 45; delay++) begin
+      core_status_t earlier;
+      longint holds;
+      longint request;
+      longint spill;
+      logic [31:0] data;
+      int beat;
+      int differing;
+      core_config[core].hold_delay = delay;
+      earlier = core_status[core];
+      clear_status();
+      wr(REG_ECC_INJECT, inject_word(1, 1, 10));
+      fork
+        start_service(core);
+        begin
+          while (clamp[core] != 4'b0111) begin
+            @(posedge clk);
+          end
+          holds = cycle;
+          while (cycle < holds + 20) begin
+            @(posedge clk);
+          end
+          fork
+            wr(REG_ECC_INJECT, inject_word(2, 2, 30));
+            begin
+              wait (reg_req == 1'b1);
+              request = cycle;
+            end
+          join
+        end
+        begin
+          while (!spill_start[core]) begin
+            @(posedge clk);
+          end
+          spill = cycle;
+        end
+      join
+      progress($sformatf("second ECC_INJECT written %0d cycles after the spill start", int'(request - spill)));
+      end_service(core, earlier, OUT_LOST, ST_DONE | ST_ECC_UNCORRECTABLE | ST_CRC_MISMATCH | ST_READBACK_MISMATCH,
+                  STATUS_DEFINED & ~ST_ECC_CORRECTED, 1, 1);
+      beat = -1;
+      differing = 0;
+      for (int i = 0; i < BEATS; i++) begin
+        logic [255:0] difference;
+        difference = image_restored[core][i] ^ stored_beat(i, image_saved[core][i]);
+        if (difference != '0) begin
+          differing++;
+          beat = i;
+          if (difference != (256'h3 << (64 * 2 + 30))) begin
+            bench_fail($sformatf("ECC_INJECT written %0d cycles after the spill start: beat %0d restored with xor %h", int'(request - spill), i, difference));
+          end
+        end
+      end
+      if (differing != 1 || (beat < 1152 && beat % 9 == 8)) begin
+        bench_fail($sformatf("ECC_INJECT written %0d cycles after the spill start: %0d beats restored with the double error, the last beat %0d", int'(request - spill), differing, beat));
+      end
+      rd(REG_ECC_CORRECTED, data);
+      if (data != ((data_beat(beat) == 0) ? 32'd0 : 32'd2)) begin
+        bench_fail($sformatf("ECC_INJECT written %0d cycles after the spill start, double error in data beat %0d: ECC_CORRECTED %0d", int'(request - spill), data_beat(beat), data));
+      end
+      expect_status(ST_DONE | ST_ECC_UNCORRECTABLE | ST_CRC_MISMATCH | ST_READBACK_MISMATCH | ((data_beat(beat) == 0) ? 32'h0 : ST_ECC_CORRECTED),
+                    STATUS_DEFINED, $sformatf("STATUS with the double error in data beat %0d", data_beat(beat)));
+      expect_reg(REG_ECC_INJECT, 32'h0, 32'h1, $sformatf("ECC_INJECT ARM after the double error in data beat %0d", data_beat(beat)));
+      progress($sformatf("double error in data beat %0d, state lost", data_beat(beat)));
+      requests.push_back(int'(request - spill));
+      beats.push_back(data_beat(beat));
+      release_fence(core);
+    end
+
+    // Later writes land on later beats, at most one data beat a cycle at full rate
+    first_beat = INJECT_REACH;
+    last_beat = 0;
+    foreach (requests[i]) begin
+      foreach (requests[j]) begin
+        if (requests[j] > requests[i] && (beats[j] < beats[i] || beats[j] - beats[i] > requests[j] - requests[i])) begin
+          bench_fail($sformatf("ECC_INJECT written %0d cycles after the spill start lands on data beat %0d, and %0d cycles after on data beat %0d",
+                               requests[i], beats[i], requests[j], beats[j]));
+        end
+      end
+      first_beat = (beats[i] < first_beat) ? beats[i] : first_beat;
+      last_beat = (beats[i] > last_beat) ? beats[i] : last_beat;
+    end
+    if (first_beat != 0 || last_beat < 2) begin
+      bench_fail($sformatf("the second ECC_INJECT landed on data beats %0d to %0d, which does not cross the first flip", first_beat, last_beat));
+    end
+    progress($sformatf("second ECC_INJECT written %0d to %0d cycles after the spill start landed on data beats %0d to %0d",
+                       requests[requests.size() - 1], requests[0], first_beat, last_beat));
+    for (int i = 0; i < INJECT_REACH; i++) begin
+      fill_error_mask[core][i] = '0;
+    end
+    default_cores();
+  endtask
 
   // Procedure server, so that each long check is built once
   localparam int OP_EXPECT_REG = 0;
@@ -2899,6 +3434,13 @@ module ifs_tb;
   // Select the run
   task automatic finish_run();
     wait_cycles(20);
+`ifdef IFS_SELECT_CHECK
+    // make bench binds the BIST select check into every wrapper
+    if (select_checks != 22) begin
+      bench_fail($sformatf("%0d BIST select checks bound, 22 expected", select_checks));
+    end
+    progress($sformatf("BIST select checks in %0d wrappers saw %0d select changes", select_checks, select_changes));
+`endif
     progress($sformatf("done at cycle %0d", cycle));
     $display("BENCH PASS");
     $finish(0);
@@ -2911,13 +3453,13 @@ module ifs_tb;
     progress($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
     case (test_name)
       "workload": watchdog_cycles = 200000;
-      "bist": watchdog_cycles = 400000;
+      "bist": watchdog_cycles = 600000;
       "drain": watchdog_cycles = 400000;
       "resets": watchdog_cycles = 800000;
       "transfer": watchdog_cycles = 800000;
       "registers": watchdog_cycles = 200000;
       "ecc": watchdog_cycles = 800000;
-      "patterns": watchdog_cycles = 400000;
+      "patterns": watchdog_cycles = 600000;
       "fabric": watchdog_cycles = 400000;
       "cancel": watchdog_cycles = 600000;
       "disable": watchdog_cycles = 400000;

@@ -184,8 +184,12 @@ package ifs_tb_pkg;
   plant_stuck_t plant_stucks [$];
   plant_flip_t plant_flips [$];
 
-  // Name a macro by its path below the design, the same in the RTL and in a flat netlist
-  function automatic string plant_register(string hierarchy, string macro);
+  // Select checks bound into the SRAM wrappers, and the select changes that they saw
+  int select_checks;
+  int select_changes;
+
+  // Name an instance by its path below the design, without the bound module's own name
+  function automatic string design_site(string hierarchy, string bound);
     string site;
     int start;
     site = "";
@@ -202,9 +206,16 @@ package ifs_tb_pkg;
       end
     end
     site = site.substr(start, site.len() - 1);
-    if (site.len() > 8 && site.substr(site.len() - 8, site.len() - 1) == ".u_plant") begin
-      site = site.substr(0, site.len() - 9);
+    if (site.len() > bound.len() + 1 && site.substr(site.len() - bound.len() - 1, site.len() - 1) == {".", bound}) begin
+      site = site.substr(0, site.len() - bound.len() - 2);
     end
+    return site;
+  endfunction
+
+  // Name a macro by its path below the design, the same in the RTL and in a flat netlist
+  function automatic string plant_register(string hierarchy, string macro);
+    string site;
+    site = design_site(hierarchy, "u_plant");
     plant_sites.push_back(site);
     plant_types[site] = macro;
     plant_accesses[site] = 0;
