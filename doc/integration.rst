@@ -366,7 +366,8 @@ Duties of the interconnect and the cores
    * - ``cK_spill_start``
      - At the rise the core halts at an instruction boundary and sends its image at one beat
        a cycle. When the start falls the core abandons the transfer within 4 cycles and
-       restarts from beat 0 at the next rise.
+       restarts from beat 0 at the next rise. The core may leave gaps in ``cK_spill_valid``,
+       and the 1,350- and 1,300-cycle bounds hold at one beat a cycle.
    * - ``cK_fill_start``
      - The core requests at most one beat a cycle, at most 1,280, accepts each beat exactly 4
        cycles after its request without back-pressure, and abandons the fill within 4 cycles
@@ -377,9 +378,8 @@ Duties of the interconnect and the cores
      - A restored core resumes execution only when every clamp bit is low. A fenced core
        stays halted and, unless ``cK_lost`` is high, answers snoops from its restored L1.
    * - ``cK_txn_done``
-     - Every transaction of a core completes within DRAIN_TIMEOUT cycles (4,096 by default),
-       so the resume window after a reset outlasts every transaction that the reset left
-       untracked.
+     - Every transaction of a core completes within 4,096 cycles, so the resume window after
+       a reset outlasts every transaction that the reset left untracked.
    * - ``cK_test_shift``, ``cK_test_capture``
      - The core shifts its chains only in cycles with ``cK_test_shift`` at 1 and captures only
        with ``cK_test_capture`` at 1. TEST can end after any cycle (a cancel, a fabric error or
@@ -595,7 +595,7 @@ specification's interface description (Ports and registers, Registers) gives eve
      - Use
    * - 0x00
      - ID
-     - Reads 0x49465304 for the four-lane build
+     - Reads 0x49465314 (revision 1, four lanes)
    * - 0x02
      - STATE
      - PHASE, CORE, BUSY, IMAGE_VALID, FENCED, LOST, BIST_DONE, BIST_FAIL, RESUME_WINDOW

@@ -80,11 +80,16 @@ domain.
      - 1
      -
      - Request for the next fill beat, at most one a cycle
-   * - ``cK_fill_valid``, ``cK_fill_data``
+   * - ``cK_fill_valid``
      - out
-     - 1 + 256
+     - 1
      - 0
-     - Fill beat, exactly 4 cycles after its request
+     - Fill beat valid, exactly 4 cycles after its request
+   * - ``cK_fill_data``
+     - out
+     - 256
+     -
+     - Fill beat, valid only while ``cK_fill_valid`` is high
    * - ``cK_test_shift``, ``cK_test_capture``
      - out
      - 1 + 1
@@ -101,7 +106,7 @@ domain.
      -
      - Scan response, one bit a channel
 
-A core that is not selected sees 0 on its starts, ready, fill outputs, test outputs and
+A core that is not selected sees 0 on its starts, ready, ``cK_fill_valid``, test outputs and
 ``cK_reset``. Its clamp and ``cK_lost`` come from the record and are 0 unless it is the
 serviced core.
 
@@ -203,8 +208,8 @@ Register, clock and scan ports
    * - ``reg_rdata``
      - out
      - 32
-     - 0
-     - Read data, valid while ``reg_ack`` is high
+     -
+     - Read data, valid only while ``reg_ack`` is high
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 + 1
@@ -220,7 +225,7 @@ Registers
 =========
 
 ``reg_addr`` is a word address and every register is 32 bits. Reserved addresses read 0 and
-ignore writes.
+ignore writes. Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,8 @@ ignore writes.
      - PATTERN_BASE_LO
      - RW
      - 0
-     - Byte address [31:0] of the pattern set, bits [3:0] ignored
+     - Byte address [31:0] of the pattern set. Bits [3:0] read back as written and are taken
+       as 0.
    * - 0x05
      - PATTERN_BASE_HI
      - RW
@@ -268,7 +274,7 @@ ignore writes.
      - DRAIN_TIMEOUT
      - RW
      - 4,096
-     - Drain watchdog and resume window, in cycles
+     - Drain watchdog, in cycles
    * - 0x07
      - TEST_TIMEOUT
      - RW
@@ -278,7 +284,8 @@ ignore writes.
      - FABRIC_TIMEOUT
      - RW
      - 2,048
-     - Cycles a fabric read may stay unanswered
+     - Cycles without a fabric response while a read is requested or owed. Each response
+       restarts the count.
    * - 0x09
      - ECC_INJECT
      - RW
@@ -315,7 +322,7 @@ ignore writes.
      - FAIL_PATTERN
      - RO
      - 0
-     - [15:0] first pattern whose signature mismatched, bit 31 valid
+     - [15:0] first pattern whose signature mismatched, bit 31 valid, cleared when TEST starts
    * - 0x10
      - SCRATCH
      - RW
@@ -384,13 +391,15 @@ once in the readback read.
      - An error response during TEST
    * - 8
      - FABRIC_TIMEOUT
-     - A fabric read stayed unanswered for FABRIC_TIMEOUT cycles
+     - FABRIC_TIMEOUT cycles passed without a fabric response while a read was requested or
+       owed
    * - 9
      - TEST_WATCHDOG
      - The TEST watchdog expired
    * - 10
      - SIGNATURE_MISMATCH
-     - A signature did not match
+     - A signature did not match. Set, with the mismatch written into the service record,
+       4 cycles after the last unload shift of the compared response at the pins
    * - 11
      - ECC_CORRECTED
      - A single error was corrected
@@ -411,7 +420,8 @@ once in the readback read.
      - ``rst_n`` resumed a service at the core reset sequence
    * - 17
      - CANCEL_IGNORED
-     - A cancel in FILL, READBACK or ADMIT
+     - A cancel after TEST has ended, or in the cycle in which it ends after an abort cause,
+       up to ADMIT
    * - 18
      - REFUSED_DISABLED
      - A SERVICE was refused because its core's CORE_DISABLE bit was set when it would have
@@ -460,15 +470,18 @@ in which the sequencer holds CLAMP.
      - DRAIN starts and reads the scoreboard, which has seen every issue up to cycle 4.
    * - D
      - With the scoreboard empty, snoop and inbound hold rise in the sequencer's register, and
-       at the pins in D+1.
+       at the pins in D+1. D is 9, or 4 cycles after the last ``cK_txn_done`` at the pins if
+       that is later.
    * - A
      - ``cK_hold_ack`` is high at the pins. The sequencer sees it in A+1 and waits three
        cycles so that the scoreboard has taken every issue and done seen up to A. It then
        checks the scoreboard and ``cK_hold_ack`` again and raises ``cK_spill_start``, which is
-       at the pins in A+7.
+       at the pins in A+7. If an ID is outstanding or ``cK_hold_ack`` is low at the recheck,
+       the holds are dropped and the wait starts over.
 
 An issue sets its ID in the scoreboard and a done clears it. An issue and a done on the same
-ID in one cycle leave it set. A done for an ID that is not set, and an issue of an ID that is
+ID in one cycle leave it set. If the ID was not set, the done is a protocol error and the issue
+leaves the ID set. A done for an ID that is not set, and an issue of an ID that is
 set and not cleared by a done in the same cycle, are protocol errors. They set
 PROTOCOL_ERROR and the core's bit in PROTOCOL_CORES, the scoreboard keeps its bit as it
 was, and the service goes on. Inside the resume window after ``rst_n`` a done for an ID that
@@ -521,15 +534,17 @@ L shift cycles follows with ``cK_test_in`` at 0. The decompressor, MISR and sign
 are given in the specification.
 
 After every exit from TEST, ``cK_reset`` is high for 16 cycles with ``cK_clamp`` at 1111.
-It falls, 8 cycles later the clamp goes to 0111, and 8 cycles after that FILL starts.
+It falls, 8 cycles later the clamp goes to 0111, and 8 cycles after that FILL starts. PHASE
+reads TEST, or after a resume the phase in which ``rst_n`` came, until FILL starts.
 
 Fabric
 ------
 
 A read request is taken in a cycle with ``fab_req_valid`` and ``fab_req_ready`` both high,
 and valid and address stay stable until then. Responses come in request order with a latency
-of at most 1,024 cycles and are never back-pressured. A read unanswered for FABRIC_TIMEOUT
-cycles, or an error response, ends TEST. Responses that arrive after TEST has ended, or while
+of at most 1,024 cycles and are never back-pressured. FABRIC_TIMEOUT cycles without a
+response while a read is requested or owed (each response restarts the count), or an error
+response, end TEST. Responses that arrive after TEST has ended, or while
 the ``clk`` domain is in reset, are dropped, and the unit keeps counting the reads that it
 still owes.
 
@@ -546,7 +561,7 @@ Commands
    * - Request and state
      - Outcome
    * - SERVICE in IDLE
-     - Accepted. CLAMP with CORE, ECC_CORRECTED cleared.
+     - Accepted. CLAMP with CORE, IMAGE_VALID and ECC_CORRECTED cleared.
    * - SERVICE in IDLE inside the resume window
      - Held until the window ends, then accepted. A later SERVICE in the window replaces
        it, and a CANCEL withdraws it.
@@ -556,6 +571,9 @@ Commands
      - Refused, REFUSED_BUSY
    * - BIST_START in IDLE
      - BIST runs, BIST_DONE and BIST_FAIL cleared at the start
+   * - BIST_START in IDLE while a SERVICE is held in the resume window, or in the cycle in
+       which the window ends and the held SERVICE is accepted
+     - Refused, REFUSED_BIST
    * - BIST_START in any other phase, FENCED included
      - Refused, REFUSED_BIST
    * - RELEASE in FENCED
@@ -567,6 +585,8 @@ Commands
        one before left. CANCEL with SERVICE in DRAIN cancels and starts a new service.
        SERVICE with BIST_START in IDLE starts the service and refuses BIST with
        REFUSED_BIST. RELEASE with SERVICE in FENCED releases and starts a new service.
+       CANCEL with SERVICE in CLAMP, DRAIN or SPILL, and RELEASE with SERVICE in FENCED,
+       leave every clamp bit low at the pins for one cycle before the new CLAMP.
 
 Service of a disabled core
 --------------------------
@@ -641,7 +661,8 @@ Cancel
      - ``cK_spill_start`` low, clamps released, IDLE, IMAGE_VALID cleared, CANCELLED
    * - TEST
      - TEST ends early, TEST_ABORTED, then the core reset sequence, FILL, READBACK and ADMIT
-   * - FILL, READBACK, ADMIT
+   * - TEST after it has ended, or in the cycle in which it ends after an abort cause, and
+       FILL, READBACK, ADMIT
      - Ignored, CANCEL_IGNORED
 
 Events in one cycle
@@ -661,20 +682,24 @@ Events in one cycle
      - The expiry wins. Clamps released, IDLE, DRAIN_TIMEOUT.
    * - Drain watchdog expiry and CANCEL
      - Clamps released, IDLE, with both DRAIN_TIMEOUT and CANCELLED
+   * - TEST watchdog expiry and CANCEL
+     - TEST ends early with both TEST_WATCHDOG and TEST_ABORTED
    * - Run complete and an abort cause (CANCEL, fabric error, fabric time-out, watchdog)
      - Every cause present sets its bit, and any abort cause sets TEST_ABORTED
    * - A STATUS bit set by an event and cleared by a write
      - The bit stays set
    * - ECC_INJECT written in the cycle its flip is applied
-     - The write wins, so ARM takes the written value
+     - The write wins, so ARM takes the written value, and an armed write applies to the next
+       data beat
 
 Register writes during a service
 --------------------------------
 
 A write takes effect at once. A time-out value is read when its watchdog starts, so a write
 during DRAIN or TEST applies to the next service. PATTERN_BASE is sampled at TEST entry.
-ECC_INJECT applies to the next store write of a data beat, which may be a spill beat of the
-running service. SCRATCH and the read-only registers are unaffected by a service. A
+ECC_INJECT applies to the next store write of a line or register beat (any beat but a tag
+beat), which may be a spill beat of the running service. A time-out of 0 expires in the first
+cycle of its watchdog. SCRATCH and the read-only registers are unaffected by a service. A
 CORE_DISABLE write applies to the next SERVICE that is accepted, as above.
 
 Resets in a service
@@ -710,9 +735,10 @@ Resets in a register transfer
 -----------------------------
 
 Either reset clears both halves of the bridge handshake, the other domain's half through a
-synchronizer. The reset ends when both halves are released, two edges of their clocks after
-the later pin rises. A request that is still high then and was not acknowledged is acknowledged
-as caught.
+synchronizer. At the rated clocks the reset ends at the second or the third ``reg_clk`` edge
+after the later pin rises, and a request raised after the third edge is a new access. A request
+that is still high when the reset ends and was not acknowledged is acknowledged as caught. A
+request that falls during the reset gets no caught acknowledge and does not set CAUGHT.
 
 .. list-table::
    :header-rows: 1
@@ -763,4 +789,10 @@ revision 1.
        REFUSED_DISABLED, and the outcomes of "Service of a disabled core" under "Where requests
        meet". ID reads 0x49465314.
 
-Every other register, port and outcome is the same in both revisions.
+Every other register, port and outcome is the same in both revisions. Releases 1.0 to 1.5
+depart from this document in five cases, which the RTL on main mends: a reset
+of ``rst_n`` in TEST after a signature mismatch admits the core, an expiry of a watchdog in the
+cycle in which a CANCEL acts sets only the CANCEL's bit, a BIST_START taken in the cycle in
+which a held SERVICE is accepted is neither run nor refused, an ECC_INJECT write in the cycle
+of an armed flip or the cycle after it is never applied, and the first BIST write can meet a
+late select.

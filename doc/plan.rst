@@ -64,7 +64,10 @@ record, so a reset of the core clock domain alone resumes it (see `Resets`_).
 A service ends in ADMIT when the restore was exact, in FENCED with issue stop only when a
 signature mismatched, and in FENCED with the holds and ``cK_lost`` asserted when the state
 was lost. State is lost on an uncorrectable ECC error in the fill or readback reads, on a
-CRC mismatch of the fill data against the saved image's CRC, or on a readback mismatch. A
+CRC mismatch of the fill data against the saved image's CRC, or on a readback mismatch. After
+an uncorrectable error the fill and the readback run to their end, and the outcome is decided
+after the readback. A mismatched signature is written into the service record at its compare,
+so a reset later in the service still fences the core. A
 fenced core with its state intact keeps answering snoops from its restored L1. A core whose
 state was lost must not answer them, so the interconnect ends every snoop to it with an
 error response while ``cK_lost`` is high.
@@ -309,10 +312,12 @@ t+2. The round trip is therefore two cycles, and the MISR follows the shift comm
 that fixed delay. Gaps with neither shift nor capture may occur at any point, for example
 while a refill is outstanding.
 
-TEST ends early on CANCEL, a fabric error response, a fabric read that stays unanswered for
-FABRIC_TIMEOUT cycles, or the TEST watchdog (TEST_TIMEOUT cycles from TEST entry). The
-core is then restored and admitted with TEST_ABORTED. Responses that arrive after TEST has
-ended are counted and dropped.
+TEST ends early on CANCEL, a fabric error response, FABRIC_TIMEOUT cycles without a fabric
+response while a read is requested or owed (each response restarts the count), or the TEST
+watchdog (TEST_TIMEOUT cycles from TEST entry). TEST ends, and ``cK_reset`` rises at the pins,
+within 7 cycles of an abort cause (for a CANCEL, of the cycle in which its write
+takes effect). The core is then restored and admitted with TEST_ABORTED. Responses that arrive
+after TEST has ended are counted and dropped.
 
 Memory BIST
 ===========
@@ -419,7 +424,9 @@ the core's own state is intact. A service from TEST to READBACK resumes at the c
 sequence and restores from the store, since the core's L1 then holds scan data. ADMIT
 completes and FENCED stays. The interface description gives the outcome for each phase.
 
-For DRAIN_TIMEOUT cycles after the release of ``rst_n`` the unit is in its resume window.
+For 4,096 cycles after the release of ``rst_n`` (the reset value of DRAIN_TIMEOUT, which
+``rst_n`` restores) the unit is in its resume window. No resume window follows ``por_n``, with
+or without ``rst_n``.
 A done for an ID that is not outstanding is then ignored rather than reported, because the
 reset cleared the scoreboard while transactions were in flight. A SERVICE written in the
 window waits until it ends. The window must therefore outlast the longest transaction of a
