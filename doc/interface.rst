@@ -420,8 +420,8 @@ once in the readback read.
      - ``rst_n`` resumed a service at the core reset sequence
    * - 17
      - CANCEL_IGNORED
-     - A cancel after TEST has ended, or in the cycle in which it ends after an abort cause,
-       up to ADMIT
+     - A cancel after TEST has ended, or while it ends after an abort cause, up to ADMIT, and
+       a cancel in the cycle in which the run completes
    * - 18
      - REFUSED_DISABLED
      - A SERVICE was refused because its core's CORE_DISABLE bit was set when it would have
@@ -661,8 +661,8 @@ Cancel
      - ``cK_spill_start`` low, clamps released, IDLE, IMAGE_VALID cleared, CANCELLED
    * - TEST
      - TEST ends early, TEST_ABORTED, then the core reset sequence, FILL, READBACK and ADMIT
-   * - TEST after it has ended, or in the cycle in which it ends after an abort cause, and
-       FILL, READBACK, ADMIT
+   * - TEST after it has ended, or while it ends after an abort cause, and FILL, READBACK,
+       ADMIT
      - Ignored, CANCEL_IGNORED
 
 Events in one cycle
@@ -684,8 +684,10 @@ Events in one cycle
      - Clamps released, IDLE, with both DRAIN_TIMEOUT and CANCELLED
    * - TEST watchdog expiry and CANCEL
      - TEST ends early with both TEST_WATCHDOG and TEST_ABORTED
-   * - Run complete and an abort cause (CANCEL, fabric error, fabric time-out, watchdog)
+   * - Run complete and an abort cause (fabric error, fabric time-out, watchdog)
      - Every cause present sets its bit, and any abort cause sets TEST_ABORTED
+   * - Run complete and CANCEL
+     - The run ends as complete, CANCEL_IGNORED
    * - A STATUS bit set by an event and cleared by a write
      - The bit stays set
    * - ECC_INJECT written in the cycle its flip is applied
