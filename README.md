@@ -8,8 +8,6 @@ three cores keep running. The block `ifs` is one flat ASAP7 level at 1.0 GHz wit
 standard cells. The source holds revision 1 of the block, which adds a per-core service
 disable (CORE_DISABLE at 0x12, ID 0x49465314; interface description, Revisions).
 
-![Final layout of release 1.5 with the 163 cells that ECO 1 added ringed in red](runs/layout_eco1.png)
-
 ## Releases
 
 **Release 1.5 (tag `v1.5`, commit 1bab6e5) is the current signed-off release.** It made
@@ -19,9 +17,8 @@ it off beside the frozen block. Its `make signoff` ended `SIGNOFF PASS ifs: 29 p
 passed on both configurations, and the pending list was empty (runs/release_1.5.rst,
 runs/eco1.rst). The picture above is that ECO's final layout.
 
-Main no longer holds the ECO's patch, stages or sign-off configuration. To rebuild release
-1.5, check out tag `v1.5` in a clean clone and run that tag's own `make signoff`, which builds
-the frozen block and the ECO and signs off both.
+To rebuild release 1.5, check out tag `v1.5` in a clean clone and run that tag's own
+`make signoff`, which builds the frozen block and the ECO and signs off both.
 
 | Release | Tag | Commit | What it was | Verdict | Record |
 | --- | --- | --- | --- | --- | --- |
@@ -34,10 +31,18 @@ the frozen block and the ECO and signs off both.
 
 Releases 1.0 to 1.3 are superseded. Release 1.4 stays the block of revision 0.
 
-## Release 2.0
+## Main: revision 1 mended, in the revision 2 layout
 
-Release 2.0 is a new layout of revision 1, built on main and not yet signed off. It keeps
-release 1.5's outline, pins, macro row and power grid, and adds:
+Main holds revision 1 with five defects mended, each with a bench test that fails on the RTL
+before the mend (runs/mends.rst). A reset of `rst_n` in TEST after a signature mismatch now
+fences the core, two events of one cycle set both their STATUS bits, a BIST_START beside an
+accepted held SERVICE is refused, an ECC_INJECT write beside an armed flip wins and applies to
+the next beat, and the BIST select rises a cycle before the first enable, so that the case
+analysis on the select registers holds in every cycle in which a macro is enabled. The ID
+stays 0x49465314. Releases 1.0 to 1.5 keep the five defects (interface description, Revisions).
+
+The layout on main is the revision 2 layout. It keeps release 1.5's outline, pins, macro row and
+power grid, and adds:
 - 22 islands of 16 spare cells, fixed before global placement, whose 44 scan flops are chained
   like any other (design specification, Spare cells);
 - gated clock branches built from an SLVT gate and BUFx12f buffers, so that they arrive with
@@ -46,14 +51,30 @@ release 1.5's outline, pins, macro row and power grid, and adds:
 - a global route that lays the clock nets first and routes the signal nets around them;
 - a formal proof that the surviving mutant of revision 1 changes no output (`make prove-mutant`).
 
-The first build from an empty build folder (commit 48839b9, with the joint global route) and a
-side run of the clock-first global route on its post-tree database are recorded in
-runs/revision2.rst. At the end of the global-route stage the port registers lay from -21.1 to
-+30.3 ps of the mean at SS with the joint route and from -15.3 to +18.1 ps with the clock nets
-routed first, and the worst clock-pin slew at SS was 74.9 and 44.2 ps. The first build's
-detailed route had not ended at this landing (2,033 markers after 10 of at most 25 rounds, almost
-all at the south pin edge under core 1), so the window before the threshold swaps was not
-measured, and signoff/pending lists it.
+The first full build of main's flow with the mended RTL ran from an empty build folder at the
+flow inputs of ef46b2b, which every later commit keeps (runs/mends.rst). Its detailed route with
+the clock nets routed first converged as release 1.3's did, to 0 markers after the routed-buffer
+stage's route. Figures of that build:
+
+| Item | Result |
+| --- | --- |
+| Setup at SS, func and mbist | +1.8 ps (flow's final report); sign-off `slack` passes, 54 of 54 |
+| Hold at FF | +6.6 ps (flow's final report) |
+| Port registers before the threshold swaps, extracted route | -26.0 to +24.2 ps at SS, -19.2 to +17.9 at TT, -15.6 to +14.3 at FF (`check_clock_tree.py` on 5_4_cleared, 22 of 22 passed) |
+| Port registers, final | -23.7 to +23.4 ps at SS, after 7 clock cells swapped |
+| Clock-pin slew at typical | worst 43.0 ps before the swaps |
+| Detailed route | 1 marker after 25 rounds, 0 after the routed-buffer route; 2 h 15 min, 15.6 GB |
+| Sign-off command on the final database | every check run passes but `electrical`: 2 pins over the 320-ps slew limit at SS (329.4 ps at `place6390/A`, 326.9 ps at a select register's D pin) |
+
+![Final layout of main's build with the 22 spare-cell islands ringed in red](runs/layout_2.0.png)
+
+`make signoff` has not yet run on this layout, so no record rows are written and the own checks
+other than the clock-tree check before the swaps have not run on it. The two slew pins lie on the
+BIST select broadcast, which the routed-buffer stage left alone at 13.9 ps of setup slack at the
+driver, under its 30-ps reserve. They are in signoff/pending.
+
+ECO 1's patch, stages and configuration lie in eco/, outside the build and CI. They run at tag
+`v1.5` (commit 1bab6e5), which rebuilds release 1.5 with its own `make signoff`.
 
 ## Targets and results of release 1.5
 
@@ -96,7 +117,8 @@ Closed: the specification with its floorplan, the review table, the protocol and
 models, the RTL of revision 1 with its self-checking testbench, the constraints of func, mbist
 and shift, the flow to GDS with the hand-off views and timing models, `make signoff`, the own
 checks with a failing case each, and releases 1.0 to 1.5 with their records. Release 1.5 is
-signed off.
+signed off. On main, the five revision 1 defects are mended with a bench test each, and the
+revision 2 layout's port-register window holds 30 ps on the extracted route before any swap.
 
 Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 - Setup at SS is 10.7 ps, against release 1.4's 24.5 ps. The worst path runs from the `por_n`
@@ -112,13 +134,14 @@ Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 - One mutant of revision 1 survives every bench run. `make prove-mutant` now proves that it
   changes no output of the sequencer.
 
-Open on main (runs/revision2.rst):
-- The clean `make signoff` of release 2.0 from an empty build folder, its record rows, views,
-  results and release run.
-- The port-register window on the extracted route before the threshold swaps
-  (`make check-clock-tree-before-swaps`), which the first build did not reach.
-- The clock-first global route has run once through its stage, but not yet through the
-  detailed route of a full build.
+Open on main (runs/mends.rst, runs/revision2.rst):
+- The final layout of the mended RTL has 2 pins over the slew limit at SS (sign-off
+  `electrical`, in signoff/pending). They need a routed ECO on the BIST select broadcast.
+- `make signoff` on that layout, with its record rows (the `ifs` rows of runs/signoff.csv are
+  taken out so that its first run records them), every own check, the hand-off views, the BIST
+  and readback results on the final netlist, and the release run of release 2.0 with its tag.
+- The BIST select check runs in `make bench`, the plant bench and the RTL results runs, but not
+  in sign-off's own bench, which may not reach inside the design, nor on gate-level netlists.
 
 Also open for both releases:
 - The timing models' tables span 4 to 240 ps and 0.5 to 96 fF, and they carry no arc for the
