@@ -15,7 +15,7 @@ revision 1 as a functional ECO of 163 cells on release 1.4's final routed databa
 it off beside the frozen block. Its `make signoff` ended `SIGNOFF PASS ifs: 29 passed` and
 `SIGNOFF PASS ifs_eco1: 30 passed` and passed all 34 of its steps, `signoff run --release`
 passed on both configurations, and the pending list was empty (runs/release_1.5.rst,
-runs/eco1.rst). The picture above is that ECO's final layout.
+runs/eco1.rst). Its final layout is runs/layout_eco1.png.
 
 To rebuild release 1.5, check out tag `v1.5` in a clean clone and run that tag's own
 `make signoff`, which builds the frozen block and the ECO and signs off both.
