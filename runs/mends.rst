@@ -215,14 +215,18 @@ rule of ``make check-clock-tree-before-swaps``) passed 22 of 22::
 The window so holds without any swap. The swap stage still changed 7 clock cells, to reach its
 own 24-ps target (``eco: window round 2, -23.7 to +23.4 ps at SS``).
 
-The sign-off command (``signoff run signoff/ifs.toml -j 8``, from 08:01 UTC, without
-``--record``) passed every check that had reported by 08:35 but one::
+The sign-off command (``signoff run signoff/ifs.toml -j 8``, 08:01 to 08:47 UTC, without
+``--record``) ended ``SIGNOFF FAIL ifs (not signed off): 27 passed; failed: electrical,
+record``. The record check fails because runs/signoff.csv holds no ``ifs`` row yet, which the
+first ``make signoff`` writes. Its figures: setup slack 1.845 ps, hold slack 6.556 ps, 190.75 mW,
+wire 1,584,200 um, cell area 12,441 um2, 99,854 timed endpoints. Among its lines::
 
     FAIL  electrical   16 of 19 items passed, 930 s
             fail slew/func/SS: 2 pins over; worst place6390/A 0.3294 ns (at most 0.32), u_store.g_bank[1].u_bank.u_data1.sel_q$_DFF_P_/D 0.3269 ns (at most 0.32)
     PASS  slack        54 of 54 items passed, 934 s
     PASS  lvs          7 of 7 items passed, 335 s
     PASS  drc          3 of 3 items passed, 1474 s
+    PASS  routing      6 of 6 items passed, 2415 s
 
 Both pins are on the net that carries the BIST select to the wrappers' select registers
 (``net6391``, behind ``place6391``). The routed-buffer stage saw them at 345.6 and 343.2 ps and

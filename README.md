@@ -64,7 +64,7 @@ stage's route. Figures of that build:
 | Port registers, final | -23.7 to +23.4 ps at SS, after 7 clock cells swapped |
 | Clock-pin slew at typical | worst 43.0 ps before the swaps |
 | Detailed route | 1 marker after 25 rounds, 0 after the routed-buffer route; 2 h 15 min, 15.6 GB |
-| Sign-off command on the final database | every check run passes but `electrical`: 2 pins over the 320-ps slew limit at SS (329.4 ps at `place6390/A`, 326.9 ps at a select register's D pin) |
+| Sign-off command on the final database | `SIGNOFF FAIL`, 27 passed: `electrical` fails on 2 pins over the 320-ps slew limit at SS (329.4 ps at `place6390/A`, 326.9 ps at a select register's D pin), and `record` because no `ifs` row is recorded yet; slack, routing, DRC, LVS and IR pass |
 
 ![Final layout of main's build with the 22 spare-cell islands ringed in red](runs/layout_2.0.png)
 
