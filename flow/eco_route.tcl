@@ -1,9 +1,11 @@
-# Routed repair by buffers, up to the global route of the changed nets
+# Routed repair by buffers and stronger drivers, up to the global route of the changed nets
 # The threshold swaps of the next stage move no wire, so they cannot mend a hold miss on a path
 # whose cells are all of the slowest flavour, or a slew miss behind a driver that is of the fastest
 # flavour already. This stage mends those on the extracted wires of the routed database and routes
-# the changed nets again; the extraction and the swaps follow on its result. The clock tree is left
-# as routed.
+# the changed nets again; the extraction and the swaps follow on its result. A slew load gets a
+# buffer where its driver has setup room for one; where it has not and the slew is past the
+# library's limit, the driver becomes a stronger cell of its function and flavour instead. The
+# clock tree is left as routed.
 source [file dirname [info script]]/settings.tcl
 read_db $build_dir/5_3_fill.odb
 source [file dirname [info script]]/libraries.tcl
@@ -91,6 +93,7 @@ report_check_types -max_slew -violators
 set slew_text [sta::redirect_string_end]
 read_constraints func
 set slew_loads {}
+set slew_drivers {}
 foreach line [split $slew_text "\n"] {
   if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit slew]} continue
   set pin [sta::find_pin $name]
@@ -102,6 +105,13 @@ foreach line [split $slew_text "\n"] {
   set net [get_nets -of_objects $pin]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   if {$driver ne "" && [get_property $driver slack_max] < $eco_buffer_slew_reserve_ps} {
+    # Past the library's limit, the driver is made stronger, which adds no stage to the path.
+    if {$slew > $eco_slew_limit_ps && ![$driver is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set slew_drivers [$inst getName] [list $inst [format "slew %s %s ps, setup slack %.1f ps at its driver" \
+        $name $slew [get_property $driver slack_max]]]
+      continue
+    }
     puts [format "reroute: slew %s %s ps left alone, setup slack %.1f ps at its driver" $name $slew \
       [get_property $driver slack_max]]
     continue
@@ -109,7 +119,7 @@ foreach line [split $slew_text "\n"] {
   dict lappend slew_loads [get_full_name $net] $name
 }
 
-puts "reroute: [dict size $slew_loads] nets with slew loads found"
+puts "reroute: [dict size $slew_loads] nets with slew loads found, [dict size $slew_drivers] drivers to make stronger"
 
 puts "reroute: [dict size $hold_endpoints] hold endpoints, [dict size $slew_loads] nets with slew loads"
 dict for {name reason} $hold_endpoints { puts "reroute: hold $name $reason" }
@@ -187,10 +197,83 @@ dict for {net_name loads} $slew_loads {
   lappend changed_nets {*}[insert_before $loads $eco_slew_buffer $x $y eco_slew]
 }
 
-# Legalize the new buffers alone
+# Drive of a cell from its name: x3 is 3, xp5 is 0.5, xp33 is 0.33
+proc master_drive {name} {
+  if {![regexp {^(.+)x(p?)(\d+)([a-z]*)_(ASAP7_75t_[A-Z]+)$} $name -> base point digits letter flavour]} {
+    return {}
+  }
+  set drive [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+  return [list $base $drive $letter $flavour]
+}
+
+# The smallest cell of the same function and flavour with at least twice the drive, or the
+# strongest there is, with the same pins and not barred from placement
+proc stronger_master {master} {
+  global place_dont_use
+  lassign [master_drive [$master getName]] base drive letter flavour
+  if {$base eq ""} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set candidates {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      lassign [master_drive $name] other_base other_drive other_letter other_flavour
+      if {$other_base ne $base || $other_flavour ne $flavour || $other_drive <= $drive} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      set barred 0
+      foreach pattern $place_dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      # At equal drive the cell with the same letter as the first one comes first.
+      lappend candidates [list $other_drive [expr {$other_letter ne $letter}] $name $other]
+    }
+  }
+  if {![llength $candidates]} {
+    return ""
+  }
+  set candidates [lsort -real -index 0 [lsort -integer -index 1 [lsort -index 2 $candidates]]]
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] >= 2 * $drive} {
+      return [lindex $candidate 3]
+    }
+  }
+  return [lindex [lindex $candidates end] 3]
+}
+
+# Slew past the limit behind a driver without setup room: a stronger driver of the same flavour,
+# legalized with the new buffers, and both its nets routed again
+set resized {}
+dict for {name entry} $slew_drivers {
+  lassign $entry inst reason
+  set master [$inst getMaster]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    puts "reroute: $reason, driver $name ([$master getName]) has no stronger cell, left alone"
+    continue
+  }
+  $inst swapMaster $stronger
+  $inst setPlacementStatus PLACED
+  set ::wanted($name) [$inst getLocation]
+  dict set resized $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets $net
+    }
+  }
+  puts "reroute: $reason, driver $name made [$stronger getName] from [$master getName]"
+}
+
+# Legalize the new buffers and the stronger drivers alone
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] &&
+      ![dict exists $resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -212,7 +295,8 @@ foreach name [array names wanted] {
     set largest_name $name
   }
 }
-puts [format "reroute: largest legalization move %.2f um, %s, of %d buffers" $largest $largest_name [array size wanted]]
+puts [format "reroute: largest legalization move %.2f um, %s, of %d buffers and stronger drivers" $largest $largest_name \
+  [array size wanted]]
 global_connect
 
 # Take the wires off the changed nets and route them globally
@@ -222,7 +306,7 @@ foreach net [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-puts "reroute: [llength [lsort -unique $changed_nets]] nets changed by $eco_index buffers"
+puts "reroute: [llength [lsort -unique $changed_nets]] nets changed by $eco_index buffers and [dict size $resized] stronger drivers"
 
 # Give each long changed net guides on the upper layers alone
 # The vertical runs then lie on M7 and the horizontal on M6, which have about a third of M3's and

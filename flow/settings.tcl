@@ -137,6 +137,12 @@ set eco_buffer_setup_reserve_ps 60.0  ;# setup slack that a hold buffer needs at
 # the library's 320 ps in sign-off.
 set eco_buffer_slew_reserve_ps 30.0
 set eco_buffer_slew_bound_ps 304.0  ;# 95% of the library's 320 ps limit at the slow corner
+# A load past the limit itself, behind a driver with less setup slack than the reserve above, gets
+# a driver of at least twice the drive. In the first build of the mended RTL, two loads of the BIST
+# select broadcast read 329.4 and 326.9 ps in sign-off behind a BUFx3 with 13.9 ps of setup slack
+# at this stage; on the final database's extraction, a BUFx6f in its place gave 286.7 ps at the
+# worse load and 20 ps more setup slack there.
+set eco_slew_limit_ps 320.0
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
 # A changed signal net whose pins span more than this, without a port, gets the upper layers too:

@@ -15,10 +15,13 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/placed_mbist.rpt $(FLOW_B
 
 # Rewrite a stage's key only when the hash of its inputs changes, so that make sees content, not dates.
 # A stage hashes the thread count, the common part of the settings and its own sections only. The
-# file names stay out of the hash, so that a build folder can be moved or copied.
+# file names stay out of the hash, so that a build folder can be moved or copied. A section's title
+# is a comment line after an empty one; a comment inside a section belongs to it, with the lines
+# that follow it.
 define key
 	@mkdir -p $(dir $@)
-	@{ echo "threads $(FLOW_THREADS)"; for file in $(1) flow/libraries.tcl; do sha256sum < $$file; done; awk -v keep='$(2)' '/^# /{section = substr($$0, 3)} \
+	@{ echo "threads $(FLOW_THREADS)"; for file in $(1) flow/libraries.tcl; do sha256sum < $$file; done; awk -v keep='$(2)' \
+	  '/^# / && (NR == 1 || last == "") {section = substr($$0, 3)} {last = $$0} \
 	  section ~ "^(Flow settings by stage|Libraries|" keep ")$$"' flow/settings.tcl; } | sha256sum | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
