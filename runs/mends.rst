@@ -232,12 +232,102 @@ Both pins are on the net that carries the BIST select to the wrappers' select re
 (``net6391``, behind ``place6391``). The routed-buffer stage saw them at 345.6 and 343.2 ps and
 left them alone, since the setup slack at their driver was 13.9 ps, under the 30-ps reserve that
 a slew buffer asks (``reroute: slew place6390/A 345.56 ps left alone, setup slack 13.9 ps at its
-driver``), and the swap stage's two faster drivers brought them only to 329.4 and 326.9 ps. A
-buffer on that net, by a routed ECO, is still to be made.
+driver``), and the swap stage's two faster drivers brought them only to 329.4 and 326.9 ps.
+
+Stronger driver on the select broadcast (658dd84)
+=================================================
+
+On the final database's extraction, with the wires as routed, ``place6391`` (BUFx3, SLVT) drove
+42.5 fF over 106 um, and its own output slew was 167 ps of the 329 ps at the far load. Each cell
+tried in its place in one sta session (func, SS) gave, at ``place6390/A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Slew at ``place6390/A``
+     - Setup slack at the driver
+   * - BUFx3 (as built)
+     - 329.4 ps
+     - 29.9 ps
+   * - BUFx4f
+     - 307.9 ps
+     - 39.6 ps
+   * - BUFx6f
+     - 286.7 ps
+     - 50.0 ps
+   * - BUFx8
+     - 277.2 ps
+     - 41.1 ps
+
+So the routed-buffer stage now gives a load past the library's 320-ps limit whose driver has no
+room for a buffer a driver of at least twice the drive, of the same function and flavour,
+legalized with the new buffers; both of the driver's nets are routed again, on M6 and M7 where
+they span more than 80 um. In the same commit the stage keys were mended: a comment line inside a
+section of the flow settings had been taken for a new section's title, so the settings after it,
+most of the global route's and of the routed buffers', were in no stage's hash. A title is now a
+comment line after an empty one. This changes the keys of the two global-route stages and of the
+routed-buffer stage only, and no input of the global-route stages changed from ef46b2b to
+658dd84 (``git diff ef46b2b 658dd84`` touches only the routed-buffer stage, the settings of its
+section and the key rule). So in this build folder the two global-route keys were written anew
+by make and their databases kept, and the build went on from the routed-buffer stage
+(``make gds FLOW_THREADS=8``, 10:02 to 10:57 UTC). A build from an empty folder runs every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figure
+   * - Routed buffers
+     - 10:07
+     - 1 hold buffer, 34 slew buffers, 2 stronger drivers: ``place6391`` BUFx3 to BUFx6f (for
+       the select broadcast) and ``place9630`` BUFx10 to BUFx24 (``_52981_/A1`` at 320.01 ps,
+       1.3 ps of setup slack at the driver); largest legalization move 0.82 um; 74 nets changed
+   * - Route of the changed nets, marker stage, extraction
+     - 10:36
+     - reroute markers 2395 251 148 9 3 3 0; 0 markers after the routed-buffer route
+   * - Threshold swaps
+     - 10:51
+     - 7 clock cells for the window, 6 cells for func setup; 0 slew pins over the limit
+   * - Final database, GDS, SPEF
+     - 10:57
+     - func and mbist setup +1.8 ps at SS, hold +6.6 ps at FF
+
+The stage's log names the last load of each driver's net in its reason line, not the worst one:
+for ``place6391`` it names ``u_store.g_bank[2].u_bank.u_data0.sel_q$_DFF_P_/D`` (325.2 ps), while
+``place6390/A`` read 345.6 ps. The choice of driver does not depend on it.
+
+make signoff on the final database (658dd84)
+============================================
+
+``make signoff THREADS=8`` ran from 11:03 UTC on this build folder and passed all 23 of its
+steps (``signoff: 23 passed, 0 open, 0 failed``). The sign-off command's run took 2,875 s and
+ended ``SIGNOFF PASS ifs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. Since runs/signoff.csv held no ``ifs`` row, it ran with ``--record`` and wrote the 16
+figures that later runs are held to: setup slack 1.846 ps, hold slack 6.556 ps, 190.746 mW,
+wire 1,584,180 um, cell area 12,441.1 um2, 55,502 synthesized cells, 99,854 timed endpoints.
+``electrical`` passed 19 of 19, ``slack`` 54 of 54, ``routing`` 6 of 6, ``drc`` 3 of 3 and
+``lvs`` 7 of 7. signoff/pending is empty.
+
+Own checks in that run:
+
+- ``check-clock-tree-before-swaps`` (5_4_cleared): port registers -26.0 to +24.2 ps at SS, -19.2
+  to +17.9 at TT, -15.6 to +14.3 at FF; clock-pin slew 43.0 ps at typical.
+- ``check-clock-tree`` (final): -23.8 to +23.4 ps at SS, -17.6 to +17.0 at TT, -14.6 to +13.7 at
+  FF; clock-pin slew 43.0 ps at typical over 17,772 pins.
+- ``check-vt-mix``: SLVT 10.2% of 85,561 cells (LVT 26,156, RVT 50,718, SLVT 8,687).
+- ``check-scan-flush`` on the final netlist: 32 chains of 86 to 475 flops flushed.
+- ``check-liberty-boundary``: largest difference +0.68 ps, every mode and corner.
+- ``bist-results`` and ``readback-results`` on the final netlist (rows of 658dd84 in
+  runs/bist_results.csv and runs/readback_results.csv): 22 macros pass, each planted fault
+  flags its macro, and every core's clean service is admitted and its faults lose the state.
+- ``check-floorplan``, ``check-floorplan-final``, ``check-reset-x``, ``check-lef-pins``,
+  ``clock-net-lengths`` and ``prove-mutant`` pass, and each ``-fails`` target fails on its case
+  as it must.
 
 Not run on this layout
 ----------------------
 
-``make signoff`` with its record rows, the own checks other than the clock-tree check before the
-swaps, the BIST and readback results on the final netlist, the timing models' boundary check,
-``make clock-net-lengths`` and the release run.
+The release run (``signoff run --release``) and a build of this layout from an empty build
+folder at 658dd84 or later.

@@ -52,26 +52,35 @@ power grid, and adds:
 - a formal proof that the surviving mutant of revision 1 changes no output (`make prove-mutant`).
 
 The first full build of main's flow with the mended RTL ran from an empty build folder at the
-flow inputs of ef46b2b, which every later commit keeps (runs/mends.rst). Its detailed route with
-the clock nets routed first converged as release 1.3's did, to 0 markers after the routed-buffer
-stage's route. Figures of that build:
+flow inputs of ef46b2b. Commit 658dd84 then gave the routed-buffer stage stronger drivers for
+slew loads past the limit behind a driver without setup room, and mended the stage keys; the
+build went on from that stage in the same folder (runs/mends.rst). Its detailed route with the
+clock nets routed first converged as release 1.3's did, to 0 markers after the routed-buffer
+stage's route. `make signoff` on that final database, at 658dd84, passed all 23 of its steps,
+and the sign-off command ended `SIGNOFF PASS ifs: 28 passed` and wrote the block's rows of
+runs/signoff.csv. The pending list is empty. Figures of that build and run:
 
 | Item | Result |
 | --- | --- |
-| Setup at SS, func and mbist | +1.8 ps (flow's final report); sign-off `slack` passes, 54 of 54 |
-| Hold at FF | +6.6 ps (flow's final report) |
-| Port registers before the threshold swaps, extracted route | -26.0 to +24.2 ps at SS, -19.2 to +17.9 at TT, -15.6 to +14.3 at FF (`check_clock_tree.py` on 5_4_cleared, 22 of 22 passed) |
-| Port registers, final | -23.7 to +23.4 ps at SS, after 7 clock cells swapped |
-| Clock-pin slew at typical | worst 43.0 ps before the swaps |
+| Setup at SS, func and mbist | +1.846 ps (sign-off `slack`, 54 of 54) |
+| Hold at FF | +6.556 ps (sign-off) |
+| Slew and load | none over (sign-off `electrical`, 19 of 19) |
+| Port registers before the threshold swaps, extracted route | -26.0 to +24.2 ps at SS, -19.2 to +17.9 at TT, -15.6 to +14.3 at FF (`make check-clock-tree-before-swaps`) |
+| Port registers, final | -23.8 to +23.4 ps at SS, -17.6 to +17.0 at TT, -14.6 to +13.7 at FF, after 7 clock cells swapped (`make check-clock-tree`) |
+| Clock-pin slew at typical | worst 43.0 ps of 17,772 pins |
 | Detailed route | 1 marker after 25 rounds, 0 after the routed-buffer route; 2 h 15 min, 15.6 GB |
-| Sign-off command on the final database | `SIGNOFF FAIL`, 27 passed: `electrical` fails on 2 pins over the 320-ps slew limit at SS (329.4 ps at `place6390/A`, 326.9 ps at a select register's D pin), and `record` because no `ifs` row is recorded yet; slack, routing, DRC, LVS and IR pass |
+| DRC, LVS, routing | pass (sign-off) |
+| Power | 190.7 mW (sign-off) |
+| Vt mix | SLVT 10.2% of 85,561 cells (`make check-vt-mix`) |
+| Scan | 32 chains of 86 to 475 flops, flushed through the final netlist (`make check-scan-flush`) |
+| Timing models | largest boundary difference +0.68 ps (`make check-liberty-boundary`) |
+| BIST, readback | 22 macros pass and each plant flags its macro; every core's service passes, on the final netlist (runs/bist_results.csv, runs/readback_results.csv, rows of 658dd84) |
 
 ![Final layout of main's build with the 22 spare-cell islands ringed in red](runs/layout_2.0.png)
 
-`make signoff` has not yet run on this layout, so no record rows are written and the own checks
-other than the clock-tree check before the swaps have not run on it. The two slew pins lie on the
-BIST select broadcast, which the routed-buffer stage left alone at 13.9 ps of setup slack at the
-driver, under its 30-ps reserve. They are in signoff/pending.
+This layout has not had the release run (`signoff run --release`), and has not been built from an
+empty folder at 658dd84 or later: the two global-route stages' keys were written anew after the
+key rule was mended, with their inputs unchanged from ef46b2b, and their databases kept.
 
 ECO 1's patch, stages and configuration lie in eco/, outside the build and CI. They run at tag
 `v1.5` (commit 1bab6e5), which rebuilds release 1.5 with its own `make signoff`.
@@ -117,8 +126,9 @@ Closed: the specification with its floorplan, the review table, the protocol and
 models, the RTL of revision 1 with its self-checking testbench, the constraints of func, mbist
 and shift, the flow to GDS with the hand-off views and timing models, `make signoff`, the own
 checks with a failing case each, and releases 1.0 to 1.5 with their records. Release 1.5 is
-signed off. On main, the five revision 1 defects are mended with a bench test each, and the
-revision 2 layout's port-register window holds 30 ps on the extracted route before any swap.
+signed off. On main, the five revision 1 defects are mended with a bench test each, the
+revision 2 layout's port-register window holds 30 ps on the extracted route before any swap,
+and `make signoff` passes on the layout of the mended RTL (SIGNOFF PASS, 658dd84).
 
 Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 - Setup at SS is 10.7 ps, against release 1.4's 24.5 ps. The worst path runs from the `por_n`
@@ -135,11 +145,9 @@ Open in release 1.5 (runs/release_1.5.rst, Open after this release):
   changes no output of the sequencer.
 
 Open on main (runs/mends.rst, runs/revision2.rst):
-- The final layout of the mended RTL has 2 pins over the slew limit at SS (sign-off
-  `electrical`, in signoff/pending). They need a routed ECO on the BIST select broadcast.
-- `make signoff` on that layout, with its record rows (the `ifs` rows of runs/signoff.csv are
-  taken out so that its first run records them), every own check, the hand-off views, the BIST
-  and readback results on the final netlist, and the release run of release 2.0 with its tag.
+- The release run of release 2.0 with its tag, and a build of the layout from an empty folder at
+  658dd84 or later.
+- Setup at SS is +1.8 ps, against release 1.5's +10.7 ps.
 - The BIST select check runs in `make bench`, the plant bench and the RTL results runs, but not
   in sign-off's own bench, which may not reach inside the design, nor on gate-level netlists.
 
