@@ -420,8 +420,8 @@ once in the readback read.
      - ``rst_n`` resumed a service at the core reset sequence
    * - 17
      - CANCEL_IGNORED
-     - A cancel after TEST has ended, or while it ends after an abort cause, up to ADMIT, and
-       a cancel in the cycle in which the run completes
+     - A cancel after TEST has ended, or while it ends after a CANCEL or the TEST watchdog, up
+       to ADMIT, and a cancel in the cycle in which the run completes
    * - 18
      - REFUSED_DISABLED
      - A SERVICE was refused because its core's CORE_DISABLE bit was set when it would have
@@ -661,8 +661,8 @@ Cancel
      - ``cK_spill_start`` low, clamps released, IDLE, IMAGE_VALID cleared, CANCELLED
    * - TEST
      - TEST ends early, TEST_ABORTED, then the core reset sequence, FILL, READBACK and ADMIT
-   * - TEST after it has ended, or while it ends after an abort cause, and FILL, READBACK,
-       ADMIT
+   * - TEST after it has ended, or while it ends after a CANCEL or the TEST watchdog, and
+       FILL, READBACK, ADMIT
      - Ignored, CANCEL_IGNORED
 
 Events in one cycle
