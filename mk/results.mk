@@ -46,7 +46,7 @@ RESULTS_VERILATOR := verilator --binary --timing -j $(RESULTS_THREADS) --timesca
   -Wno-SPECIFYIGN --top-module ifs_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 RESULTS_REPORT = python3 tb/bench_results.py --sim $(RESULTS_BIN) --logs $(RESULTS_SIM)/logs --design $(RESULTS_LABEL)
 
-.PHONY: results-sim bist-results readback-results bist-results-fails readback-results-fails results-survivors
+.PHONY: results-sim bist-results readback-results bist-results-fails readback-results-fails results-survivors bench-faults
 
 $(RESULTS_SIM)/cells.v: $(RESULTS_LIBERTY)
 	@test $(words $(RESULTS_LIBERTY)) -eq 15 || (echo "found $(words $(RESULTS_LIBERTY)) of 15 Liberty files"; exit 1)
@@ -96,7 +96,9 @@ SURVIVOR_TEXT_bank_address := fill beat 14 differs from the saved image
 SURVIVOR_RUN_syndrome_bit0 := +test=readback +case=syndrome
 SURVIVOR_TEXT_syndrome_bit0 := STATUS after the service of core 2
 
-$(RESULTS_DIR)/survivors/%/ifs_tb: tests/cases/survivor_%.patch $(RESULTS_MODELS) $(RESULTS_RTL) $(RESULTS_TB)
+# Build the bench on a copy of the RTL with one patch of tests/cases applied
+.PRECIOUS: $(RESULTS_DIR)/patched/%/ifs_tb
+$(RESULTS_DIR)/patched/%/ifs_tb: tests/cases/%.patch $(RESULTS_MODELS) $(RESULTS_RTL) $(RESULTS_TB)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r $(RESULTS_SOURCE)rtl $(@D)/rtl
@@ -105,8 +107,19 @@ $(RESULTS_DIR)/survivors/%/ifs_tb: tests/cases/survivor_%.patch $(RESULTS_MODELS
 	  $(addprefix $(@D)/,$(patsubst $(RESULTS_SOURCE)%,%,$(RESULTS_RTL))) $(RESULTS_TB) \
 	  > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
-results-survivor-%: $(RESULTS_DIR)/survivors/%/ifs_tb
+results-survivor-%: $(RESULTS_DIR)/patched/survivor_%/ifs_tb
 	python3 tb/bench_results.py --sim $< --logs $(<D)/logs --design rtl \
 	  --expect-fail "$(SURVIVOR_TEXT_$*)" --run "$(SURVIVOR_RUN_$*)"
 
 results-survivors: $(addprefix results-survivor-,$(RESULTS_SURVIVORS))
+
+# Show a run of design.json failing on RTL faults that the runs once let pass
+BENCH_FAULTS := cancel_test_entry
+FAULT_RUN_cancel_test_entry := +test=cancel
+FAULT_TEXT_cancel_test_entry := left output hold without a core reset pulse
+
+bench-fault-%: $(RESULTS_DIR)/patched/fault_%/ifs_tb
+	python3 tb/bench_results.py --sim $< --logs $(<D)/logs --design rtl \
+	  --expect-fail "$(FAULT_TEXT_$*)" --run "$(FAULT_RUN_$*)"
+
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))

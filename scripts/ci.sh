@@ -24,6 +24,7 @@ step reference-model python3 model/ifs_model.py --self-test
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step mutant-proof make prove-mutant
 step mutant-proof-bad-input make prove-mutant-fails
+step bench-faults make bench-faults RESULTS_THREADS="$threads"
 step place make place THREADS="$threads"
 step early signoff_step build/ci/early --early build/flow/3_place.odb
 step floorplan make check-floorplan

@@ -213,6 +213,7 @@ module ifs_core_model
         ring = '0;
         pulse_in_test = 0;
         core_status[k].tests_entered++;
+        core_status[k].test_rise_time = now;
         core_status[k].unload_complete = 0;
         core_status[k].patterns_checked = 0;
       end
@@ -425,6 +426,7 @@ module ifs_core_model
             image_saved[k][i] = pending[i];
           end
           core_status[k].spill_cycles = int'(now - spill_rise + 1);
+          core_status[k].spill_last_time = now;
           core_status[k].spills_done++;
           reset_since_spill = 0;
         end
@@ -452,6 +454,12 @@ module ifs_core_model
         end
       end else begin
         beat = pending[spill_index];
+        if (spill_index == BEATS - 1 && core_config[k].hold_last_spill != 0) begin
+          offer = 0;
+          if (core_config[k].hold_last_spill > 0) begin
+            core_config[k].hold_last_spill--;
+          end
+        end
       end
       spill_valid <= offer;
       spill_data <= beat;

@@ -1855,6 +1855,38 @@ module ifs_tb;
     join
   endtask
 
+  // Hold back the last beat of a spill or readback, write CANCEL, and give the beat delay
+  // cycles (plus the register port's latency) after the write starts, so that the cancel
+  // acts at a set cycle against the end of the transfer
+  task automatic cancel_against_last_beat(input int core, input bit readback, input int delay);
+    int release_at;
+    if (readback) begin
+      core_config[core].hold_last_readback = -1;
+    end else begin
+      core_config[core].hold_last_spill = -1;
+    end
+    clear_status();
+    start_service(core);
+    if (readback) begin
+      wait_count("readback", core, COUNT_READBACK_BEATS, BEATS - 1, 200000);
+    end else begin
+      wait_count("spill", core, COUNT_SPILL_BEATS, BEATS - 1, 20000);
+    end
+    wait_cycles(20);
+    @(posedge reg_clk);
+    release_at = int'(5.0 / period_ns) + delay;
+    fork
+      wr(REG_COMMAND, CMD_CANCEL);
+      begin
+        if (release_at > 0) begin
+          wait_cycles(release_at);
+        end
+        core_config[core].hold_last_readback = 0;
+        core_config[core].hold_last_spill = 0;
+      end
+    join
+  endtask
+
   // Cancel, release and command order in every phase
   task automatic run_cancel();
     logic [31:0] state;
@@ -1910,25 +1942,9 @@ module ifs_tb;
       outcomes[0] = 0;
       outcomes[1] = 0;
       for (int offset = -3; offset <= 6; offset++) begin
-        int release_at;
         logic [31:0] status;
         earlier = core_status[1];
-        core_config[1].hold_last_readback = -1;
-        clear_status();
-        start_service(1);
-        wait_count("readback", 1, COUNT_READBACK_BEATS, BEATS - 1, 200000);
-        wait_cycles(20);
-        @(posedge reg_clk);
-        release_at = int'(5.0 / period_ns) + cancel_latency - admit_delay - offset;
-        fork
-          wr(REG_COMMAND, CMD_CANCEL);
-          begin
-            if (release_at > 0) begin
-              wait_cycles(release_at);
-            end
-            core_config[1].hold_last_readback = 0;
-          end
-        join
+        cancel_against_last_beat(1, 1, cancel_latency - admit_delay - offset);
         end_service(1, earlier, OUT_ADMIT, ST_DONE, ST_DONE | ST_CANCELLED | ST_TEST_ABORTED, 1, 1);
         rd(REG_STATUS, status);
         outcomes[status[17]]++;
@@ -1936,6 +1952,49 @@ module ifs_tb;
       progress($sformatf("%0d cancels ignored, %0d after the service", outcomes[1], outcomes[0]));
       if (outcomes[0] == 0 || outcomes[1] == 0) begin
         bench_fail("the sweep did not cross the end of the service");
+      end
+    end
+
+    progress("cancel swept across the end of SPILL into TEST");
+    begin
+      int entry_delay;
+      int cancelled;
+      int aborted;
+      int aborted_unshifted;
+      core_status_t earlier;
+      service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+      entry_delay = int'(core_status[2].test_rise_time - core_status[2].spill_last_time);
+      progress($sformatf("last spill beat to output hold %0d cycles", entry_delay));
+      cancelled = 0;
+      aborted = 0;
+      aborted_unshifted = 0;
+      // Each step moves the end of the spill one cycle earlier against the cancel
+      for (int offset = -3; offset <= 12; offset++) begin
+        earlier = core_status[2];
+        cancel_against_last_beat(2, 0, cancel_latency - entry_delay - offset);
+        wait_cycles(40);
+        if (core_status[2].tests_entered == earlier.tests_entered) begin
+          // The cancel acted in SPILL
+          end_service(2, earlier, OUT_RELEASED, ST_CANCELLED, STATUS_DEFINED, 0, 0);
+          if (core_status[2].fills_started != earlier.fills_started || core_status[2].reset_pulses != earlier.reset_pulses) begin
+            bench_fail("core reset or fill after a cancel in SPILL");
+          end
+          cancelled++;
+        end else begin
+          // The cancel acted in TEST: the core reset sequence, FILL, READBACK and ADMIT follow
+          end_service(2, earlier, OUT_ADMIT, ST_DONE | ST_TEST_ABORTED, STATUS_DEFINED, 1, 0);
+          if (core_status[2].reset_pulses != earlier.reset_pulses + 1) begin
+            bench_fail($sformatf("%0d core reset pulses after a cancel in TEST at step %0d of the sweep", core_status[2].reset_pulses - earlier.reset_pulses, offset));
+          end
+          if (core_status[2].shifts == earlier.shifts) begin
+            aborted_unshifted++;
+          end
+          aborted++;
+        end
+      end
+      progress($sformatf("%0d cancels in SPILL, %0d in TEST of which %0d before the first shift", cancelled, aborted, aborted_unshifted));
+      if (cancelled == 0 || aborted_unshifted == 0) begin
+        bench_fail("the sweep did not cross the start of TEST");
       end
     end
 

@@ -169,13 +169,14 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model`
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Reference model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the mutant proof, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset simulation and the scan flush, each own check and the proof also on its failing case |
+| `make ci` | Reference model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the mutant proof, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the four-state reset simulation and the scan flush, each own check and the proof also on its failing case, and `make bench-faults` |
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make model`, `make model-test` | Murphi protocol models, and the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | Flow stages through placement, with the spare islands, each saved under `BUILD/flow` |
 | `make cts`, `make route`, `make gds` | Clock tree, global route with its repair, detailed route, the repair stages on the routed database (`make eco-repair`), and the final database with GDS, abstract, SPEF and SDC by mode |
 | `make views`, `make handoff` | Timing models of each mode and corner, late and early, then every hand-off view with a manifest of sizes and checksums |
 | `make bist-results`, `make readback-results` | BIST with each macro's fault plant, and each core's service with planted readback and store faults; `NETLIST=` runs them on a gate-level netlist |
+| `make bench-faults` | The bench runs on RTL faults that they once let pass (`tests/cases/fault_*.patch`), each of which must fail with its stated error |
 | `make prove-mutant` | k-induction proof that the surviving mutant changes no output of the sequencer |
 | `make signoff` | Everything above from a clean checkout, then `signoff run` on `signoff/ifs.toml` and every own check with its failing case (`scripts/signoff.sh`) |
 | `make check-floorplan`, `check-floorplan-final`, `check-reset-x`, `check-scan-flush`, `check-clock-tree`, `check-clock-tree-before-swaps`, `check-vt-mix`, `check-lef-pins`, `check-liberty-boundary` | The own checks one at a time; each but `check-clock-tree-before-swaps` has a `-fails` target, as does `prove-mutant` |
