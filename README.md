@@ -156,7 +156,9 @@ Also open for both releases:
   path-delay bounds inside the block (integration notes, Timing models).
 - `LANES` is fixed at 4, since only 4 lanes meet the 1,350-cycle spill, so the 2-lane trial
   synthesis was not run.
-- CI takes about 30 minutes against the 20-minute aim (runs/ci_time.rst).
+- CI takes about 30 minutes against the 20-minute aim (runs/ci_time.rst). A local run of
+  `.ci/run` on a clean clone of b4762d5 at 8 threads took 34 min 14 s, of which `make place` took
+  1,306 s and `make bench-faults` 60 s.
 
 ## Using the repository
 
