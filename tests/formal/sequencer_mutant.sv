@@ -48,6 +48,7 @@ module sequencer_mutant (
   logic        original_dp_fill_begin;
   logic        original_dp_readback_begin;
   logic        original_dp_abort;
+  logic        original_test_entry;
   logic        original_test_start;
   logic        original_test_abort;
   logic        original_bist_start;
@@ -72,6 +73,7 @@ module sequencer_mutant (
   logic        mutant_dp_fill_begin;
   logic        mutant_dp_readback_begin;
   logic        mutant_dp_abort;
+  logic        mutant_test_entry;
   logic        mutant_test_start;
   logic        mutant_test_abort;
   logic        mutant_bist_start;
@@ -99,6 +101,7 @@ module sequencer_mutant (
     .dp_fill_begin         (original_dp_fill_begin),
     .dp_readback_begin     (original_dp_readback_begin),
     .dp_abort              (original_dp_abort),
+    .test_entry            (original_test_entry),
     .test_start            (original_test_start),
     .test_abort            (original_test_abort),
     .bist_start            (original_bist_start),
@@ -126,6 +129,7 @@ module sequencer_mutant (
     .dp_fill_begin         (mutant_dp_fill_begin),
     .dp_readback_begin     (mutant_dp_readback_begin),
     .dp_abort              (mutant_dp_abort),
+    .test_entry            (mutant_test_entry),
     .test_start            (mutant_test_start),
     .test_abort            (mutant_test_abort),
     .bist_start            (mutant_bist_start),
@@ -189,6 +193,7 @@ module sequencer_mutant (
       assume (original.dp_fill_begin == mutant.dp_fill_begin);
       assume (original.dp_readback_begin == mutant.dp_readback_begin);
       assume (original.dp_abort == mutant.dp_abort);
+      assume (original.test_entry == mutant.test_entry);
       assume (original.test_start == mutant.test_start);
       assume (original.test_abort == mutant.test_abort);
       assume (original.bist_start == mutant.bist_start);
@@ -217,6 +222,7 @@ module sequencer_mutant (
     output_dp_fill_begin: assert (original_dp_fill_begin == mutant_dp_fill_begin);
     output_dp_readback_begin: assert (original_dp_readback_begin == mutant_dp_readback_begin);
     output_dp_abort: assert (original_dp_abort == mutant_dp_abort);
+    output_test_entry: assert (original_test_entry == mutant_test_entry);
     output_test_start: assert (original_test_start == mutant_test_start);
     output_test_abort: assert (original_test_abort == mutant_test_abort);
     output_bist_start: assert (original_bist_start == mutant_bist_start);
@@ -288,6 +294,7 @@ module sequencer_mutant (
       equal_dp_fill_begin: assert (original.dp_fill_begin == mutant.dp_fill_begin);
       equal_dp_readback_begin: assert (original.dp_readback_begin == mutant.dp_readback_begin);
       equal_dp_abort: assert (original.dp_abort == mutant.dp_abort);
+      equal_test_entry: assert (original.test_entry == mutant.test_entry);
       equal_test_start: assert (original.test_start == mutant.test_start);
       equal_test_abort: assert (original.test_abort == mutant.test_abort);
       equal_bist_start: assert (original.bist_start == mutant.bist_start);
