@@ -792,9 +792,12 @@ revision 1.
        meet". ID reads 0x49465314.
 
 Every other register, port and outcome is the same in both revisions. Releases 1.0 to 1.5
-depart from this document in five cases, which the RTL on main mends: a reset
+depart from this document in six cases, which the RTL on main mends: a reset
 of ``rst_n`` in TEST after a signature mismatch admits the core, an expiry of a watchdog in the
 cycle in which a CANCEL acts sets only the CANCEL's bit, a BIST_START taken in the cycle in
 which a held SERVICE is accepted is neither run nor refused, an ECC_INJECT write in the cycle
-of an armed flip or the cycle after it is never applied, and the first BIST write can meet a
-late select.
+of an armed flip or the cycle after it is never applied, the first BIST write can meet a
+late select, and a CANCEL in the four cycles between TEST entry and the first scan shift
+leaves FAIL_PATTERN of an earlier run, and PATTERN_BASE, FABRIC_TIMEOUT and TEST_TIMEOUT are
+read, and the TEST watchdog started, four cycles after TEST entry. The last layout built on
+main, of commit 658dd84, mends the first five cases and keeps the sixth.

@@ -114,9 +114,18 @@ results-survivor-%: $(RESULTS_DIR)/patched/survivor_%/ifs_tb
 results-survivors: $(addprefix results-survivor-,$(RESULTS_SURVIVORS))
 
 # Show a run of design.json failing on RTL faults that the runs once let pass
-BENCH_FAULTS := cancel_test_entry
+BENCH_FAULTS := cancel_test_entry fail_pattern_at_run_start base_at_run_start fabric_timeout_at_run_start \
+  watchdog_at_run_start
 FAULT_RUN_cancel_test_entry := +test=cancel
 FAULT_TEXT_cancel_test_entry := left output hold without a core reset pulse
+FAULT_RUN_fail_pattern_at_run_start := +test=cancel
+FAULT_TEXT_fail_pattern_at_run_start := FAIL_PATTERN after a cancel in TEST
+FAULT_RUN_base_at_run_start := +test=cancel
+FAULT_TEXT_base_at_run_start := PATTERN_BASE is taken
+FAULT_RUN_fabric_timeout_at_run_start := +test=cancel
+FAULT_TEXT_fabric_timeout_at_run_start := FABRIC_TIMEOUT is taken
+FAULT_RUN_watchdog_at_run_start := +test=cancel
+FAULT_TEXT_watchdog_at_run_start := TEST_TIMEOUT is taken
 
 bench-fault-%: $(RESULTS_DIR)/patched/fault_%/ifs_tb
 	python3 tb/bench_results.py --sim $< --logs $(<D)/logs --design rtl \

@@ -2,10 +2,12 @@
 Revision 1 mends
 ===================
 
-Five defects of revision 1 were found at the ports and in the constraints after release 1.5.
-Each was mended in the RTL, each has a bench test that fails on the RTL before the mend
-(0cee4e3) and passes after it, and the mended RTL went through a full build of main's flow and
-``make signoff``. The ID stays 0x49465314.
+Six defects of revision 1 were found at the ports and in the constraints after release 1.5.
+Each was mended in the RTL, and each has a bench test that fails on the RTL before its mend and
+passes after it: the first five against the RTL of 0cee4e3, the sixth against the RTL of
+60e8dad. The RTL with the first five mends went through a full build of main's flow and
+``make signoff`` (658dd84). The sixth mend is b4c8e82 (TEST entry, below). The ID stays
+0x49465314.
 
 Causes and mends
 ================
@@ -39,6 +41,16 @@ Causes and mends
        which the select registers, held by case analysis, changed.
      - ``bist_sel`` rises with ``bist_start``, a cycle before the first enable. The bench
        checks every wrapper in every cycle.
+   * - A CANCEL between TEST entry and the first scan shift leaves FAIL_PATTERN of an earlier
+       run
+     - The sequencer committed PHASE TEST and the clamp 1111 at the end of SPILL, then waited
+       four cycles for output hold to reach the core before it raised ``test_start``. The
+       pattern engine cleared FAIL_PATTERN and took PATTERN_BASE and FABRIC_TIMEOUT only on
+       ``test_start``, and the TEST watchdog was loaded there too. The CANCEL branch of those
+       four cycles never raised ``test_start``.
+     - The sequencer raises ``test_entry`` with PHASE TEST and loads the TEST watchdog there,
+       and the four cycles end TEST on a CANCEL or on the watchdog's expiry. On ``test_entry``
+       the engine takes PATTERN_BASE and FABRIC_TIMEOUT and clears FAIL_PATTERN (b4c8e82).
 
 Bench
 =====
@@ -112,10 +124,83 @@ Weaknesses of the tests
 - The select check is bound into the wrappers, so sign-off's own bench, which may not reach
   inside the design, and the gate-level runs do not carry it.
 
-Layout
-======
+TEST entry (b4c8e82)
+====================
 
-The mended RTL was built by main's flow as it stands (``make gds FLOW_THREADS=8``) from an empty
+The cancel run's sweep across the end of SPILL (16 steps, each moving the last spill beat one
+cycle earlier against a register write) now also covers FAIL_PATTERN and the three settings
+that TEST takes:
+
+- Each step first runs a service of core 2 whose response mismatches at pattern 1 to 7 (by
+  step). It must end FENCED with SIGNATURE_MISMATCH and FAIL_PATTERN 0x80000000 plus that
+  pattern, and the fence is released.
+- Then the CANCEL: after a cancel that acted in SPILL, FAIL_PATTERN must keep that value; after
+  one that acted in TEST, it must read 0.
+- Then, one service each, a write of TEST_TIMEOUT 0, of FABRIC_TIMEOUT 0 and of PATTERN_BASE_LO
+  with the base of a second copy of the pattern set, with the same timing as the cancel. A
+  write that applies to the running TEST shows as TEST_WATCHDOG with TEST_ABORTED, as
+  FABRIC_TIMEOUT with TEST_ABORTED, or as the first fabric read from the copy. One that does not
+  must leave a full TEST and STATUS DONE, and the next service, run before the register is
+  written back, must show it. Once a write has missed the running TEST, every later step's must
+  miss it too.
+- The first step at which a write misses the running TEST must come one step after the first
+  cancel in TEST for TEST_TIMEOUT, and one or two steps after it for PATTERN_BASE and
+  FABRIC_TIMEOUT. A COMMAND acts a cycle after a setting written by the same access, since the
+  sequencer decodes it from a register; the sequencer takes TEST_TIMEOUT in the cycle that
+  decides a CANCEL at TEST entry, and the engine takes its settings one cycle later, with
+  PHASE TEST.
+
+The bench with this sweep (``make build/sim/ifs_tb``, Verilator 5, 4 threads), cancel run
+(``+test=cancel +period_ns=1.0``):
+
+- On the RTL of 60e8dad it stops at step 1, the first cancel in TEST: ``FAIL_PATTERN after a
+  cancel in TEST at step 1 of the sweep: register 0f reads 80000005, expected 00000000 under
+  mask 8000ffff``.
+- On the RTL of b4c8e82 it passes in about 9 s of wall time and 715,000 ``clk`` cycles (the
+  run's cycle limit went from 600,000 to 800,000 for it): 4 cancels in SPILL and 12 in TEST,
+  all 12 before the first shift; TEST_TIMEOUT misses the running TEST from step 2 (one step
+  after the first cancel in TEST), and FABRIC_TIMEOUT and PATTERN_BASE from step 3 (two steps).
+
+Four patches in ``tests/cases`` put back one part of the defect each, and ``make bench-faults``
+requires the cancel run to stop with its error. On the tree of this record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Patch
+     - Error of the cancel run
+   * - fault_fail_pattern_at_run_start
+     - ``FAIL_PATTERN after a cancel in TEST at step 1 of the sweep: register 0f reads
+       80000005, expected 00000000 under mask 8000ffff``
+   * - fault_base_at_run_start
+     - ``PATTERN_BASE is taken 5 cycles after TEST entry``
+   * - fault_fabric_timeout_at_run_start
+     - ``FABRIC_TIMEOUT is taken 5 cycles after TEST entry``
+   * - fault_watchdog_at_run_start
+     - ``TEST_TIMEOUT is taken 4 cycles after TEST entry``
+
+The patch of the earlier fault, ``fault_cancel_test_entry``, was written anew against b4c8e82's
+sequencer, since the CANCEL branch it edits now also tests the watchdog. It still stops the
+cancel run with ``left output hold without a core reset pulse``.
+
+The check that a PATTERN_BASE_LO write which missed the running TEST applies to the next
+service has its own bad input, ``tests/cases/bad_base_taken_once.patch`` (the engine takes
+PATTERN_BASE at the first TEST entry after reset only). The bench built on it
+(``make build/results/patched/bad_base_taken_once/ifs_tb``) stops the cancel run with
+``first pattern read at 3a5c001200 in the service after a PATTERN_BASE_LO write in TEST``.
+The TEST_TIMEOUT and FABRIC_TIMEOUT writes are checked in the next service by its
+STATUS, through the service task's STATUS check.
+
+Weakness of this test:
+
+- The sweep runs at the rated clocks only, with the register port's latency fixed by the
+  bench's ``reg_clk``; the step count between the write and TEST entry comes from that latency.
+
+Layout of the first five mends
+==============================
+
+The RTL with the first five mends was built by main's flow as it stands (``make gds FLOW_THREADS=8``) from an empty
 build folder, starting at 03:05 UTC on 28 December 2026 from commit ef46b2b. Every later commit
 of this work leaves the flow's inputs as they were, so the stage keys hold for it. It is the
 first full build with the clock nets routed first in both global routes.

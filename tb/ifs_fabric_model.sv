@@ -34,11 +34,15 @@ module ifs_fabric_model
   bit hung;
   logic [39:0] window_low;
   logic [39:0] window_high;
+  logic [39:0] copy_low;
+  logic [39:0] copy_high;
 
   // Figures
   int requests;
   int responses;
   int errors_sent;
+  bit first_seen;
+  logic [39:0] first_addr;
 
   initial begin
     enable = 0;
@@ -52,6 +56,10 @@ module ifs_fabric_model
     hung = 0;
     window_low = '0;
     window_high = '0;
+    copy_low = '0;
+    copy_high = '0;
+    first_seen = 0;
+    first_addr = '0;
     requests = 0;
     responses = 0;
     errors_sent = 0;
@@ -69,6 +77,17 @@ module ifs_fabric_model
     end
     window_low = base;
     window_high = base + 40'(16 * pattern_words());
+    copy_low = '0;
+    copy_high = '0;
+  endtask
+
+  // Place a second copy of the pattern set, so that a service may read from either base
+  task automatic copy_pattern_set(logic [39:0] base);
+    for (int w = 0; w < pattern_words(); w++) begin
+      memory[base[39:4] + 36'(w)] = pattern_word(w);
+    end
+    copy_low = base;
+    copy_high = base + 40'(16 * pattern_words());
   endtask
 
   // Drop every read still queued, as after a lost transaction
@@ -85,8 +104,13 @@ module ifs_fabric_model
 
     // Accept a request
     if (enable && req_valid && req_ready) begin
-      if (checking && (req_addr[3:0] != 4'h0 || req_addr < window_low || req_addr >= window_high)) begin
+      if (checking && (req_addr[3:0] != 4'h0 || ((req_addr < window_low || req_addr >= window_high)
+                                                  && (req_addr < copy_low || req_addr >= copy_high)))) begin
         bench_fail($sformatf("fabric read at %010x outside the pattern set", req_addr));
+      end
+      if (!first_seen) begin
+        first_addr = req_addr;
+        first_seen = 1;
       end
       latency = latency_min + int'($urandom % (latency_max - latency_min + 1));
       entry.addr = req_addr;

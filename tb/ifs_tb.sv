@@ -1855,10 +1855,11 @@ module ifs_tb;
     join
   endtask
 
-  // Hold back the last beat of a spill or readback, write CANCEL, and give the beat delay
-  // cycles (plus the register port's latency) after the write starts, so that the cancel
+  // Hold back the last beat of a spill or readback, write a register, and give the beat delay
+  // cycles (plus the register port's latency) after the write starts, so that the write
   // acts at a set cycle against the end of the transfer
-  task automatic cancel_against_last_beat(input int core, input bit readback, input int delay);
+  task automatic write_against_last_beat(input int core, input bit readback, input int delay,
+                                         input logic [7:0] address, input logic [31:0] data);
     int release_at;
     if (readback) begin
       core_config[core].hold_last_readback = -1;
@@ -1876,7 +1877,7 @@ module ifs_tb;
     @(posedge reg_clk);
     release_at = int'(5.0 / period_ns) + delay;
     fork
-      wr(REG_COMMAND, CMD_CANCEL);
+      wr(address, data);
       begin
         if (release_at > 0) begin
           wait_cycles(release_at);
@@ -1885,6 +1886,70 @@ module ifs_tb;
         core_config[core].hold_last_spill = 0;
       end
     join
+  endtask
+
+  task automatic cancel_against_last_beat(input int core, input bit readback, input int delay);
+    write_against_last_beat(core, readback, delay, REG_COMMAND, CMD_CANCEL);
+  endtask
+
+  // Write TEST_TIMEOUT 0, FABRIC_TIMEOUT 0 or the second pattern base against the end of a
+  // spill, and tell whether the write applied to that service's TEST; one that did not must
+  // apply to the next service
+  task automatic setting_against_last_beat(input int setting, input int delay, input logic [39:0] other_base,
+                                           output bit applied);
+    core_status_t earlier;
+    logic [31:0] status;
+    logic [7:0] address;
+    logic [31:0] restore;
+    earlier = core_status[2];
+    case (setting)
+      0: begin
+        address = REG_TEST_TIMEOUT;
+        restore = test_timeout;
+      end
+      1: begin
+        address = REG_FABRIC_TIMEOUT;
+        restore = fabric_timeout;
+      end
+      default: begin
+        address = REG_PATTERN_BASE_LO;
+        restore = pattern_base[31:0];
+      end
+    endcase
+    fabric.first_seen = 0;
+    write_against_last_beat(2, 0, delay, address, (setting == 2) ? other_base[31:0] : 32'h0);
+    end_service(2, earlier, OUT_ADMIT, ST_DONE, ST_DONE, 1, 0);
+    rd(REG_STATUS, status);
+    case (setting)
+      0: applied = (status & STATUS_DEFINED) == (ST_DONE | ST_TEST_ABORTED | ST_TEST_WATCHDOG);
+      1: applied = (status & STATUS_DEFINED) == (ST_DONE | ST_TEST_ABORTED | ST_FABRIC_TIMEOUT);
+      default: applied = fabric.first_addr == other_base;
+    endcase
+    if (!applied && (status & STATUS_DEFINED) != ST_DONE) begin
+      bench_fail($sformatf("STATUS %08x after a service with a setting written at its TEST entry", status));
+    end
+    if (setting == 2 && (!fabric.first_seen || (fabric.first_addr != other_base && fabric.first_addr != pattern_base))) begin
+      bench_fail($sformatf("first pattern read at %010x, from neither base", fabric.first_addr));
+    end
+    if (!applied && core_status[2].patterns_checked != pattern_count) begin
+      bench_fail("TEST cut short by a setting that applies to the next service");
+    end
+
+    // A write that missed the running TEST applies to the next service
+    if (!applied) begin
+      fabric.first_seen = 0;
+      case (setting)
+        0: service(2, OUT_ADMIT, ST_DONE | ST_TEST_ABORTED | ST_TEST_WATCHDOG, STATUS_DEFINED, 0);
+        1: service(2, OUT_ADMIT, ST_DONE | ST_TEST_ABORTED | ST_FABRIC_TIMEOUT, STATUS_DEFINED, 0);
+        default: begin
+          service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
+          if (fabric.first_addr != other_base) begin
+            bench_fail($sformatf("first pattern read at %010x in the service after a PATTERN_BASE_LO write in TEST", fabric.first_addr));
+          end
+        end
+      endcase
+    end
+    wr(address, restore);
   endtask
 
   // Cancel, release and command order in every phase
@@ -1955,30 +2020,53 @@ module ifs_tb;
       end
     end
 
-    progress("cancel swept across the end of SPILL into TEST");
+    progress("cancel and settings swept across the end of SPILL into TEST");
     begin
+      string setting_names [3] = '{"TEST_TIMEOUT", "FABRIC_TIMEOUT", "PATTERN_BASE"};
       int entry_delay;
       int cancelled;
       int aborted;
       int aborted_unshifted;
+      int first_in_test [4];
+      logic [39:0] other_base;
       core_status_t earlier;
       service(2, OUT_ADMIT, ST_DONE, STATUS_DEFINED, 1);
       entry_delay = int'(core_status[2].test_rise_time - core_status[2].spill_last_time);
       progress($sformatf("last spill beat to output hold %0d cycles", entry_delay));
+      other_base = pattern_base + 40'h0010_0000;
+      fabric.copy_pattern_set(other_base);
       cancelled = 0;
       aborted = 0;
       aborted_unshifted = 0;
-      // Each step moves the end of the spill one cycle earlier against the cancel
+      first_in_test = '{99, 99, 99, 99};
+
+      // Each step moves the end of the spill one cycle earlier against the write
       for (int offset = -3; offset <= 12; offset++) begin
+        int delay;
+        int fail_pattern;
+        delay = cancel_latency - entry_delay - offset;
+
+        // Leave a first failing pattern from a service before
+        fail_pattern = 1 + (offset + 3) % 7;
+        core_config[2].flip_response = 1;
+        core_config[2].flip_pattern = fail_pattern;
+        core_config[2].flip_shift = 1;
+        core_config[2].flip_channel = 0;
+        service(2, OUT_FENCED, ST_DONE | ST_SIGNATURE_MISMATCH, STATUS_DEFINED, 1);
+        core_config[2].flip_response = 0;
+        release_fence(2);
+        expect_reg(REG_FAIL_PATTERN, 32'h80000000 | 32'(fail_pattern), 32'h8000FFFF, "FAIL_PATTERN after a mismatch");
+
         earlier = core_status[2];
-        cancel_against_last_beat(2, 0, cancel_latency - entry_delay - offset);
+        cancel_against_last_beat(2, 0, delay);
         wait_cycles(40);
         if (core_status[2].tests_entered == earlier.tests_entered) begin
-          // The cancel acted in SPILL
+          // The cancel acted in SPILL, and FAIL_PATTERN keeps the earlier service's result
           end_service(2, earlier, OUT_RELEASED, ST_CANCELLED, STATUS_DEFINED, 0, 0);
           if (core_status[2].fills_started != earlier.fills_started || core_status[2].reset_pulses != earlier.reset_pulses) begin
             bench_fail("core reset or fill after a cancel in SPILL");
           end
+          expect_reg(REG_FAIL_PATTERN, 32'h80000000 | 32'(fail_pattern), 32'h8000FFFF, "FAIL_PATTERN after a cancel in SPILL");
           cancelled++;
         end else begin
           // The cancel acted in TEST: the core reset sequence, FILL, READBACK and ADMIT follow
@@ -1986,15 +2074,44 @@ module ifs_tb;
           if (core_status[2].reset_pulses != earlier.reset_pulses + 1) begin
             bench_fail($sformatf("%0d core reset pulses after a cancel in TEST at step %0d of the sweep", core_status[2].reset_pulses - earlier.reset_pulses, offset));
           end
+          expect_reg(REG_FAIL_PATTERN, 32'h0, 32'h8000FFFF, $sformatf("FAIL_PATTERN after a cancel in TEST at step %0d of the sweep", offset));
           if (core_status[2].shifts == earlier.shifts) begin
             aborted_unshifted++;
           end
+          if (first_in_test[3] == 99) begin
+            first_in_test[3] = offset;
+          end
           aborted++;
+        end
+
+        // A setting written after TEST entry applies to the next service
+        for (int setting = 0; setting < 3; setting++) begin
+          bit applied;
+          setting_against_last_beat(setting, delay, other_base, applied);
+          if (!applied && first_in_test[setting] == 99) begin
+            first_in_test[setting] = offset;
+          end else if (applied && first_in_test[setting] != 99) begin
+            bench_fail($sformatf("%s written at step %0d applied to its service, after one at step %0d did not", setting_names[setting], offset, first_in_test[setting]));
+          end
         end
       end
       progress($sformatf("%0d cancels in SPILL, %0d in TEST of which %0d before the first shift", cancelled, aborted, aborted_unshifted));
       if (cancelled == 0 || aborted_unshifted == 0) begin
         bench_fail("the sweep did not cross the start of TEST");
+      end
+
+      // A COMMAND acts one cycle after a setting written by the same access, since the sequencer
+      // decodes it from a register. TEST entry takes TEST_TIMEOUT in the cycle that decides a
+      // CANCEL, and the pattern engine takes its settings one cycle later, with PHASE TEST.
+      for (int setting = 0; setting < 3; setting++) begin
+        int lag;
+        lag = first_in_test[setting] - first_in_test[3];
+        progress($sformatf("%s applies to the next service from step %0d, %0d steps after the first cancel in TEST", setting_names[setting], first_in_test[setting], lag));
+        if (first_in_test[setting] == 99 || first_in_test[setting] == -3) begin
+          bench_fail($sformatf("the %s sweep did not cross TEST entry", setting_names[setting]));
+        end else if (lag < 1 || lag > ((setting == 0) ? 1 : 2)) begin
+          bench_fail($sformatf("%s is taken %0d cycles after TEST entry", setting_names[setting], lag - 1));
+        end
       end
     end
 
@@ -3520,7 +3637,7 @@ module ifs_tb;
       "ecc": watchdog_cycles = 800000;
       "patterns": watchdog_cycles = 600000;
       "fabric": watchdog_cycles = 400000;
-      "cancel": watchdog_cycles = 600000;
+      "cancel": watchdog_cycles = 800000;
       "disable": watchdog_cycles = 400000;
       "bist_results": watchdog_cycles = 100000;
       "bist_plant": watchdog_cycles = 400000;

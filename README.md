@@ -31,18 +31,23 @@ To rebuild release 1.5, check out tag `v1.5` in a clean clone and run that tag's
 
 Releases 1.0 to 1.3 are superseded. Release 1.4 stays the block of revision 0.
 
-## Main: revision 1 mended, in the revision 2 layout
+## Main: revision 1 mended; the revision 2 layout
 
-Main holds revision 1 with five defects mended, each with a bench test that fails on the RTL
+Main holds revision 1 with six defects mended, each with a bench test that fails on the RTL
 before the mend (runs/mends.rst). A reset of `rst_n` in TEST after a signature mismatch now
 fences the core, two events of one cycle set both their STATUS bits, a BIST_START beside an
 accepted held SERVICE is refused, an ECC_INJECT write beside an armed flip wins and applies to
 the next beat, and the BIST select rises a cycle before the first enable, so that the case
-analysis on the select registers holds in every cycle in which a macro is enabled. The ID
-stays 0x49465314. Releases 1.0 to 1.5 keep the five defects (interface description, Revisions).
+analysis on the select registers holds in every cycle in which a macro is enabled. Since
+b4c8e82, TEST entry, the cycle in which PHASE turns to TEST, clears FAIL_PATTERN, takes
+PATTERN_BASE, FABRIC_TIMEOUT and TEST_TIMEOUT, and starts the TEST watchdog, so that a CANCEL
+before the first scan shift no longer leaves an earlier run's FAIL_PATTERN. The ID stays
+0x49465314. Releases 1.0 to 1.5 keep the six defects (interface description, Revisions).
 
-The layout on main is the revision 2 layout. It keeps release 1.5's outline, pins, macro row and
-power grid, and adds:
+**The RTL on main has not been laid out.** The last finished layout and sign-off on main are of
+658dd84, which has the first five mends and lacks the sixth (b4c8e82); laying out the RTL of
+b4c8e82 and signing it off is open. That layout is the revision 2 layout. It keeps release
+1.5's outline, pins, macro row and power grid, and adds:
 - 22 islands of 16 spare cells, fixed before global placement, whose 44 scan flops are chained
   like any other (design specification, Spare cells);
 - gated clock branches built from an SLVT gate and BUFx12f buffers, so that they arrive with
@@ -51,8 +56,8 @@ power grid, and adds:
 - a global route that lays the clock nets first and routes the signal nets around them;
 - a formal proof that the surviving mutant of revision 1 changes no output (`make prove-mutant`).
 
-The first full build of main's flow with the mended RTL ran from an empty build folder at the
-flow inputs of ef46b2b. Commit 658dd84 then gave the routed-buffer stage stronger drivers for
+The first full build of main's flow with the first five mends ran from an empty build folder at
+the flow inputs of ef46b2b. Commit 658dd84 then gave the routed-buffer stage stronger drivers for
 slew loads past the limit behind a driver without setup room, and mended the stage keys; the
 build went on from that stage in the same folder (runs/mends.rst). Its detailed route with the
 clock nets routed first converged as release 1.3's did, to 0 markers after the routed-buffer
@@ -126,9 +131,9 @@ Closed: the specification with its floorplan, the review table, the protocol and
 models, the RTL of revision 1 with its self-checking testbench, the constraints of func, mbist
 and shift, the flow to GDS with the hand-off views and timing models, `make signoff`, the own
 checks with a failing case each, and releases 1.0 to 1.5 with their records. Release 1.5 is
-signed off. On main, the five revision 1 defects are mended with a bench test each, the
-revision 2 layout's port-register window holds 30 ps on the extracted route before any swap,
-and `make signoff` passes on the layout of the mended RTL (SIGNOFF PASS, 658dd84).
+signed off. On main, the six revision 1 defects are mended in the RTL with a bench test each. The
+layout of 658dd84, which has the first five mends, passed `make signoff` (SIGNOFF PASS), and its
+port-register window holds 30 ps on the extracted route before any swap.
 
 Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 - Setup at SS is 10.7 ps, against release 1.4's 24.5 ps. The worst path runs from the `por_n`
@@ -145,6 +150,8 @@ Open in release 1.5 (runs/release_1.5.rst, Open after this release):
   changes no output of the sequencer.
 
 Open on main (runs/mends.rst, runs/revision2.rst):
+- The layout and sign-off of main's RTL, with the sixth mend (b4c8e82); the last layout and
+  sign-off are of 658dd84.
 - The release run of release 2.0 with its tag, and a build of the layout from an empty folder at
   658dd84 or later.
 - Setup at SS is +1.8 ps, against release 1.5's +10.7 ps.
