@@ -6,8 +6,8 @@ Six defects of revision 1 were found at the ports and in the constraints after r
 Each was mended in the RTL, and each has a bench test that fails on the RTL before its mend and
 passes after it: the first five against the RTL of 0cee4e3, the sixth against the RTL of
 60e8dad. The RTL with the first five mends went through a full build of main's flow and
-``make signoff`` (658dd84). The sixth mend is b4c8e82 (TEST entry, below). The ID stays
-0x49465314.
+``make signoff`` (658dd84). The sixth mend is b4c8e82 (TEST entry, below); its layout build was
+stopped in the detailed route (Layout of the six mends, below). The ID stays 0x49465314.
 
 Causes and mends
 ================
@@ -200,9 +200,9 @@ Weakness of this test:
 Layout of the first five mends
 ==============================
 
-The RTL with the first five mends was built by main's flow as it stands (``make gds FLOW_THREADS=8``) from an empty
-build folder, starting at 03:05 UTC on 28 December 2026 from commit ef46b2b. Every later commit
-of this work leaves the flow's inputs as they were, so the stage keys hold for it. It is the
+The RTL with the first five mends was built by main's flow as it stands (``make gds
+FLOW_THREADS=8``) from an empty build folder, starting at 03:05 UTC on 28 December 2026 from
+commit ef46b2b. Every later commit before 658dd84 leaves the flow's inputs as they were, so the stage keys hold for it. It is the
 first full build with the clock nets routed first in both global routes.
 
 .. list-table::
@@ -416,3 +416,87 @@ Not run on this layout
 
 The release run (``signoff run --release``) and a build of this layout from an empty build
 folder at 658dd84 or later.
+
+Layout of the six mends (b4c8e82): stopped in the detailed route
+================================================================
+
+Main's flow as it stands (``make gds views handoff FLOW_THREADS=8``) was started on the RTL of
+b4c8e82 from an empty build folder at 00:27 UTC on 30 December 2026. No input of the flow
+differs between b4c8e82 and the commit of this record. Until 02:20 UTC the machine also ran the
+bench, the function checks and a local run of ``.ci/run``, so the stage times up to the global
+route are longer than they would be alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figure at the stage's end
+   * - Synthesis, scan, floorplan with the spare islands, grid
+     - 00:31
+     - 55,372 cells, 8,220 um2
+   * - Global placement and stitching
+     - 00:53
+     -
+   * - Repair and legalization
+     - 01:00
+     -
+   * - Clock tree (tree, balance, repair)
+     - 01:08
+     - func setup +3.0 ps at SS, hold +7.4 ps at FF, 10,571 hold buffers
+   * - Scan enable tree, mbist hold
+     - 01:17
+     - mbist setup +1.3 ps at SS, 420 hold buffers
+   * - Global route, clock nets first
+     - 02:38
+     - 0 spaced rules dropped, 0 overflow, func setup -31.0 ps at SS
+   * - Repair on the global routes
+     - 03:04
+     - func and mbist setup +33.4 ps at SS, hold +13.1 ps at FF, 3,416 hold buffers
+   * - Detailed route and fill
+     - not finished
+     - markers after rounds 0 to 7: 51776 14379 10480 3187 2366 1859 1488 1186
+
+The detailed route converged more slowly than the build of the first five mends, whose rounds 0
+to 7 ended at 57455 15892 11890 1516 535 169 135 97. Its rounds took about 12 minutes each at 8
+threads and 13.5 to 14.3 GB, and round 7 ended at about 05:40 UTC. The route would not have
+ended, with the routed stages and ``make signoff`` after it, within the time left to this work,
+so the build was stopped in the detailed route.
+No routed database of the RTL of b4c8e82 exists, and ``make signoff`` was not run on it.
+
+The strips along the south edge are denser than in the earlier build.
+``scripts/strip_density.tcl`` on the database after the global-route repair (cells other than
+macros, taps and fillers, by percent of each 40 x 10 um strip from the core's lower left
+corner)::
+
+    x from (um)          0    40    80   120   160   200   240   280   320   360   400
+    y 0-10 density     56.6  47.0  60.4  73.9  69.0  74.1  62.8  42.9  30.8  29.6   2.3
+    y 0-10 hold bufs   12.4   8.5  16.2  20.3  15.0  19.6  16.3   8.2   7.4  10.8   0.6
+    y 10-20 density    47.0  43.9  48.5  55.3  57.0  57.7  38.7  21.1  20.3  34.8   1.7
+
+The strip under core 1's pins (x = 120 to 160 um, y = 0 to 10 um) holds 73.9%, against 55.5% in
+the earlier build at the same stage, and hold buffers cover 20.3% of it (17.0% before). The
+whole bottom 10 um holds 7,431 hold buffers, against 5,755 before. The same script on this
+build's earlier databases shows that the strip is denser from global placement on, before any
+hold buffer (percent of the strip, this build against the build of the first five mends)::
+
+    stage               this build   first five mends
+    placement              48.1           34.2
+    clock tree             65.8           49.7
+    global route           72.3           54.5
+    global-route repair    73.9           55.5 Where the route's markers lie
+was not read, since the route writes its marker report only at its end; that the dense strips
+slow the route is a reading of these figures, not a measured cause.
+
+Not run on the RTL of b4c8e82: the detailed route to its end, the routed stages, the timing
+models and hand-off of this RTL, ``make signoff``, and the release run. The layout and
+sign-off on main stay those of 658dd84, above, which lacks the sixth mend.
+
+Function sign-off of the bench of this record (``signoff run signoff/ifs.toml -j 6 --only
+lock,design,bench,coverage,mutants``, on the tree of e336622): SIGNOFF PARTIAL with all 5 run
+checks passing; bench 15 of 15, coverage 98.7% of lines and 97.6% of branches, mutants 90.0%
+and 95.0% by the design's own bench alone. ``make prove-mutant`` and ``make prove-mutant-fails``
+pass, all 11 runs of ``make bench`` pass, and ``make bench-faults`` passes with its five
+patches. A local run of ``.ci/run`` on a clean clone of e336622 (8 threads, empty HOME) passed
+13 of 13 steps in 63 min 54 s while the layout build shared the machine; ``make place`` took
+2,092 s of it and ``make bench-faults`` 482 s.

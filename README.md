@@ -151,7 +151,9 @@ Open in release 1.5 (runs/release_1.5.rst, Open after this release):
 
 Open on main (runs/mends.rst, runs/revision2.rst):
 - The layout and sign-off of main's RTL, with the sixth mend (b4c8e82); the last layout and
-  sign-off are of 658dd84.
+  sign-off are of 658dd84. A build of b4c8e82's RTL from an empty folder was stopped in its
+  detailed route, which converged more slowly than 658dd84's beside denser strips along the
+  south edge (runs/mends.rst, Layout of the six mends).
 - The release run of release 2.0 with its tag, and a build of the layout from an empty folder at
   658dd84 or later.
 - Setup at SS is +1.8 ps, against release 1.5's +10.7 ps.
@@ -165,7 +167,8 @@ Also open for both releases:
   synthesis was not run.
 - CI takes about 30 minutes against the 20-minute aim (runs/ci_time.rst). A local run of
   `.ci/run` on a clean clone of b4762d5 at 8 threads took 34 min 14 s, of which `make place` took
-  1,306 s and `make bench-faults` 60 s.
+  1,306 s and `make bench-faults` 60 s. Since e336622, `make bench-faults` builds five patched
+  benches; it took 482 s in a local run of e336622 that shared the machine with a layout build.
 
 ## Using the repository
 
